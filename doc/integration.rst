@@ -1,0 +1,166 @@
+Integration notes
+=================
+
+The macroblock reorder unit (``mbr``) is a hard block of about 1.98 x 1.42 mm in IHP SG13G2. It takes
+descriptors from the four entropy engines on its west edge, reads syntax records through an AXI4 read port
+on its north edge, sends records to reconstruction on its east edge and is controlled over APB on its
+south edge. Its ports, registers and behaviour are given in the Interface specification, and its port
+budgets in the Design plan, section Timing plan. These notes give what the chip must provide around it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Chip provides
+   * - ``clk``
+     - 100 MHz, from the clock tree that also clocks the engines, reconstruction and the AXI interconnect
+   * - ``pclk``
+     - 50 MHz from the APB bridge, with no phase relation to ``clk``
+   * - ``rst_n``
+     - The reset of the engines and of the interconnect's port for this master, asserted asynchronously
+   * - ``presetn``
+     - The APB bridge's reset, asserted asynchronously
+
+- The insertion delay from ``clk`` to the block's registers is at most 3.0 ns at the slow corner, to
+  match the engines and reconstruction. The Liberty view gives the block's own figure.
+- The port budgets count from the mean clock arrival at the block's registers, so the chip balances its
+  neighbours' registers to that mean.
+- ``rst_n`` must reset the four entropy engines and the interconnect with the core. AXI allows no reset of
+  one side of an interface alone, and the engines must restart their picture numbers at 0.
+- The engines are also held in reset, or reset once, while the core shows idle (``STATUS.IDLE``).
+- The block synchronizes the release of both resets itself. The two resets need no relation to each
+  other. Their minimum lengths are given in the Interface specification, section Resets.
+
+Entropy engines
+---------------
+
+The engines must keep the rules in the Interface specification, section Descriptor ports. They cover when
+a descriptor may be sent after its record's writes, the numbering and order of slices, one descriptor for
+each macroblock, how far ahead of the reader an engine may run, and the engines' resets. The block cannot
+check the first of these, so a stale record read is a fault of the system, not of the block.
+
+AXI4 read port
+--------------
+
+The block is a read-only master with 3-bit IDs. Fields that never change are not ports, and the chip
+ties them as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+     - Meaning
+   * - ``ARSIZE``
+     - 0b100
+     - 16 bytes a beat
+   * - ``ARBURST``
+     - 0b01
+     - INCR
+   * - ``ARCACHE``
+     - 0b0011
+     - Normal, non-cacheable, bufferable
+   * - ``ARPROT``
+     - 0b000
+     - Unprivileged, secure, data
+   * - ``ARLOCK``
+     - 0
+     - Normal access
+   * - ``ARQOS``
+     - 0b0000
+     - No priority
+   * - ``ARREGION``, where present
+     - 0b0000
+     - One region
+
+We use 0b0011 for ``ARCACHE`` rather than 0b0000 because the records are ordinary memory that the block
+reads once and never caches. A modifiable, bufferable read lets the interconnect split or merge accesses
+as it does for other bulk data, and it may still be served from a write on its way to memory, so the
+engines' rule on write responses keeps the data current. A device read (0b0000) would forbid that and
+gain nothing. With ``ARPROT`` at 0b000 the record window must accept unprivileged secure data reads.
+
+The interconnect's port for this master has no write channels. Where it needs them, it ties ``AWVALID``
+and ``WVALID`` low and ``BREADY`` high. Revision A0 ignores ``RRESP``, and revision A1 records any response
+other than OKAY in ``STATUS.AXI_ERROR``.
+
+Memories
+--------
+
+Memory BIST is not in scope. The BIST pins of the ten SRAM macros are tied inactive (``A_BIST_EN`` and
+every other ``A_BIST_*`` input low) and ``A_DLY`` is tied to 1, so the chip has no test access to the
+macros. Scan reaches the registers around them but not their arrays.
+
+Power grid
+----------
+
+- The block's supply pins are its TopMetal1 straps, VDD and VSS, running north-south with a pair every
+  100.8 um.
+- TopMetal2 belongs to the chip, and the block draws nothing on it.
+- The chip runs TopMetal2 straps of each net across the block no more than 100 um apart and joins them to
+  the block's TopMetal1 straps at every crossing. The block's IR analysis assumes exactly these feeds.
+- The chip's TopMetal2 straps keep 5 um between lines wider than 5 um that run side by side for over
+  50 um (the kit's TM2.bR).
+- The block's static drop is measured from ideal sources at those crossings (*measured in the power grid
+  run*, given in the Design plan, section Power grid). The drops of the levels add, so the chip's own drop
+  from its pads to the crossings must fit in what its total budget leaves after the block's figure.
+
+Hand-off views
+--------------
+
+Make builds every view from a clean checkout, for both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - Layout of A0 and of A1, with a layer comparison showing that A1 changes only Metal1 and above
+   * - LEF
+     - Abstract with pins, Metal1 to Metal5 blockages and the TopMetal1 supply pins
+   * - Liberty
+     - Timing model at the slow, typical and fast corners, each written in a session of its own
+   * - Netlist
+     - Verilog gate netlist with the scan chains
+   * - SPEF
+     - Parasitics at maximum, nominal and minimum RC
+   * - SDC
+     - Constraints for the ``func`` and ``shift`` modes
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ``func``
+     - ``shift``
+     - Use
+   * - ``scan_en``
+     - 0
+     - 1
+     - Selects the scan path of every flop and enables every clock gate
+   * - ``test_mode``
+     - 0
+     - 1
+     - Passes ``rst_n`` and ``presetn`` straight to the flops, around their synchronizers
+   * - ``scan_in[15:0]``
+     - 0
+     - data
+     - Chain inputs
+   * - ``scan_out[15:0]``
+     -
+     - data
+     - Chain outputs
+
+- There are 16 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by
+  ``clk`` and chain 15 by ``pclk``. No chain mixes the clocks.
+- Both clocks shift at up to 25 MHz. The chain lengths are given in the Design plan, section Scan.
+- The spare flops are on the chains.
+- The block is timed in ``func`` and ``shift`` only. Patterns capture at the shift rate with ``scan_en``
+  low and ``test_mode`` high, and the tester holds ``rst_n`` and ``presetn`` high except to apply a
+  reset.

@@ -1,0 +1,803 @@
+Design plan
+===========
+
+The macroblock reorder unit (``mbr``) sits in our HD broadcast AVC decoder between the four entropy
+engines and reconstruction. Each engine decodes its own slices, writes one syntax record for each
+macroblock to DRAM, and then sends the unit a 64-bit descriptor that says where the record lies. The
+engines finish macroblocks in any order across slices. The unit files the descriptors in an index map that
+covers a whole picture, walks the map in raster order, reads each record over a 128-bit AXI4 port, and
+passes the records to reconstruction in raster order, tagged with the availability of the four neighbours
+and the slice's deblocking flag. Software controls the unit through an APB register port on its own clock.
+
+We build the unit flat in IHP SG13G2 for 100 MHz at the slow corner (1.08 V, 125 C). It holds about
+31,000 cells and ten SRAM macros. A flat block keeps the crossbar-to-bank paths, the hardest in the design,
+inside one placement, and the metal-only A1 respin is simplest on one routed database.
+
+What is seen at the ports and registers is given in the Interface specification, and this plan does not
+repeat it. Where the two differ, the Interface specification holds.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module
+     - Contents
+   * - Descriptor queues
+     - ``desc_queue`` (four)
+     - ``DESC_QUEUE_DEPTH`` entries in flops, a head register with the bank decoded one-hot, registered
+       ``descN_ready``
+   * - Write crossbar
+     - ``write_xbar``
+     - Head classification, eight bank arbiters, four issue registers, a bank register beside each bank,
+       slice table writes, drop counting
+   * - Index map
+     - ``index_map``, ``bank_sram``
+     - Eight RM_IHPSG13_1P_1024x32_c2_bm_bist banks, a read data register beside each, the 32-bit OR bus
+   * - Raster reader
+     - ``raster_reader``
+     - Core state (idle, initialization, run, skip sweep, drain), captured configuration, x and y counters,
+       stall counter
+   * - Availability
+     - ``avail_unit``
+     - Slice numbers of the row above (120 x 7 bits), the 32-entry slice table, neighbour tags
+   * - Fetch scheduler
+     - ``fetch_sched``
+     - Slot allocation, AXI read requests, R register and two-entry skid, beat counters, drain control
+   * - Reassembly buffer
+     - ``reasm_buffer``, ``buffer_sram``
+     - Two RM_IHPSG13_1P_512x64_c2_bm_bist used as one 512 x 128 single-port memory
+   * - Output stage
+     - ``recon_out``
+     - Registered 128-bit stream with a three-beat skid
+   * - Registers
+     - ``mbr_regs``
+     - APB registers on ``pclk``, every crossing between the clocks, Gray-coded counts
+   * - Wrappers
+     - ``clock_gate``, ``sync_2ff``, ``reset_sync``, ``spare_group``
+     - sg13g2_slgcp_1 with its test enable on ``scan_en``, two-flop synchronizers, reset synchronizers
+       bypassed by ``test_mode``, spare cells
+
+Filing
+~~~~~~
+
+Each queue stores only the 57 defined bits of a descriptor, because the reserved bits are ignored. Every
+entry is written through eight clock gates on one enable, so no gate drives more than eight flops (384
+gates at depth 12). IHP's Liberty limits every net to a fanout of eight, clock nets included. The head
+register holds the oldest entry with its bank decoded one-hot, so the arbiter sees no queue multiplexer,
+and a descriptor accepted into an empty queue goes straight to it.
+
+Each cycle the head is classified against the reader's picture, position and slice, as the Interface
+specification gives in section Filing. No head requests while the core is idle or initializing the map.
+For each bank, an arbiter grants one requesting head, engine 0 first in A0. The grant pops the queue and
+loads the engine's issue register with the 32-bit map entry, the 10-bit row and the 8-bit bank one-hot (50
+bits), together with the slot, the slice number modulo 128 and the filter flag for the slice table. The
+four issue registers run east along the channel between the bank rows. Beside each bank a bank register
+takes the issue word addressed to it and drives the bank's pins. When no issue word addresses a bank, its
+bank register carries the initialization or skip sweep write, or else the reader's poll.
+
+Without contention a descriptor accepted on edge 0 is in the head register after that edge, in the issue
+register after edge 1 and in the bank register after edge 2, and the bank writes it on edge 3. The
+Interface specification allows up to the fourth edge, and the requirement five cycles.
+
+Reading and fetching
+~~~~~~~~~~~~~~~~~~~~
+
+The reader keeps x and y counters beside the macroblock address, so it needs no division. It polls the
+entry's bank through the bank register. Each bank's read data is registered beside its pins and combined
+on a 32-bit OR bus back to the reader, because only the polled bank's register is non-zero. A present
+entry goes through a hand-off register to the availability unit, which adds the neighbour tag, and then to
+the fetch scheduler.
+
+The fetch scheduler gives each entry the next of eight slots and issues its read with ``axi_arid`` equal to
+the slot. A record that crosses a 4 KB boundary is read as two bursts with one ID, so its beats still
+arrive in order. A record has at most 64 beats (1 KB), so it crosses at most one boundary. R beats land in
+the R register beside the pins, and a beat counter for each slot gives the buffer row ``{slot, beat}``.
+Eight slots of 64 beats fill the 512 rows exactly. Slots drain in allocation order.
+
+Fill and drain share the buffer's one port. A drain burst takes the port for ``length + 1`` consecutive
+reads. ``axi_rready`` is a register beside its pin, so it falls one cycle after the drain takes the port.
+By then the R register holds one beat and the interconnect can complete one more, so the R skid holds two
+beats.
+
+A drain read lands in the read data register two cycles after it is issued, and ``recon_ready`` is
+captured in a register beside its pin, so the drain learns of a stall one cycle late. Three reads are
+then in flight when the drain stops, and the output skid holds three beats.
+
+Throughput and slots
+~~~~~~~~~~~~~~~~~~~~
+
+For a 12-beat record the port spends 12 cycles on fill, 12 on drain and one turning between them, so a
+macroblock leaves every 25 cycles in steady state. Within a record the beats leave one a cycle. The R
+channel then carries 192 bytes every 25 cycles (768 MB/s), 48% of its peak.
+
+At that rate a slot is held for its read latency, about 25 cycles of fill interleaved with other drains,
+and 25 cycles waiting for and making its drain. Eight slots cover 200 cycles, so the rate holds for a read
+latency of up to about 150 cycles (1.5 us). The workload run checks the rate against its memory model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Measured
+   * - Cycles between the first beats of consecutive 12-beat macroblocks
+     - 25
+     - *measured in* ``mbr_tb +test=workload``
+
+Queue depth
+~~~~~~~~~~~
+
+The depth does not set the reader's rate. A queue fills only while its head waits: behind a bank
+conflict, for a next-picture address that the reader has not passed, for a slice 16 or more ahead of the
+reader's, or for a picture two to seven ahead. A bank conflict holds a head for a few cycles (in A1 at most
+four after its first refusal), which one or two entries absorb. The other waits last until the reader
+moves on, and no practical depth covers them, so the engine is held off by ``descN_ready``, which is the
+intended flow control. The depth therefore sets how far an engine can run ahead of the reader before it
+stops.
+
+The depth is the parameter that moves the size most. Each entry adds, over the four queues, 228 flops,
+32 clock gates and a wider read multiplexer, about 19,600 um2 of cells and 36,300 um2 of core at 54%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DESC_QUEUE_DEPTH``
+     - Cell area estimate (um2)
+     - Core (um2)
+     - Core, 1.4:1 (um)
+   * - 8
+     - 581,600
+     - 2,662,200
+     - 1,931 x 1,379
+   * - 12
+     - 660,000
+     - 2,807,400
+     - 1,982 x 1,416
+   * - 16
+     - 738,400
+     - 2,952,600
+     - 2,033 x 1,452
+
+We keep the planned 12, in the middle of the accepted 8 to 16. A deeper queue lets an engine run further
+ahead at a picture boundary, and a shallower one holds it off sooner. The workload run shows how long
+engines are held off by a full queue (*measured in* ``mbr_tb +test=workload``), and a depth change is
+decided from that figure.
+
+Data formats
+------------
+
+The descriptor is given in the Interface specification, section Descriptor ports, and the registers in
+section Registers. The internal words are:
+
+- Map entry, 32 bits: the picture bit, the 5-bit slot, the 6-bit length and the 20-bit offset, which fill
+  a bank word exactly. Bank = ``mb_addr[2:0]``, row = ``mb_addr[12:3]``.
+- Issue word, 50 bits: the map entry, the row and the bank one-hot.
+- Slice table entry: the slice number modulo 128 and ``filter_across``, 16 entries for each picture
+  parity, indexed by the slot ``{picture[0], slice[3:0]}``.
+- Row above: the slice number modulo 128 of each macroblock of the previous row.
+- Tag: ``mb_addr``, the four availability bits and the filter flag, carried with the slot.
+- Reassembly row: one 128-bit beat at row ``{slot, beat}``.
+
+Slice numbers modulo 128 are exact, because a macroblock and its above-left neighbour are 121 addresses
+apart in a 120-wide picture, so their slice numbers differ by at most 121.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk``
+     - 10 ns
+     - Every unit but the register side of ``mbr_regs``, and the ten macros
+   * - ``pclk``
+     - 20 ns, asynchronous to ``clk``
+     - The register side of ``mbr_regs`` only
+
+Each reset is asserted asynchronously and released through its own domain's ``reset_sync``. The core
+runs on ``core_rst_n`` from ``rst_n``, the register side on the synchronized ``presetn``. The register side
+also sees ``rst_n`` through a ``reset_sync`` in the ``pclk`` domain, and clears its copies of the counts
+and the reader picture from it. The reset lengths and what each reset alone does are given in the
+Interface specification, section Resets. The Integration notes say which neighbours are reset with
+``rst_n``.
+
+Every crossing lives in ``mbr_regs``. Status bits cross through ``sync_2ff``. The reader picture and the
+two counts change by at most one step a core cycle and cross in Gray code. The configuration is steady
+whenever the core captures it, because writes are refused unless the core is idle and disabled. The skip
+command crosses through a handshake, with its picture number held steady until the core has taken it.
+Each crossing path is bounded at 10 ns, one ``clk`` period, so the bits of a Gray-coded word never arrive
+more than one step apart.
+
+Clocking plan
+~~~~~~~~~~~~~
+
+- ``clk`` enters on the south edge at the foot of the corridor described under Floorplan. The trunk runs
+  north through the corridor, with a repeater where it crosses the channel, to a spine in the north band.
+  Spines run east and west in the south band, in the channel and in the north band, and the west column
+  is fed from the west end of the channel spine.
+- Insertion delay is at most 3.0 ns over every ``clk`` sink at the slow corner, and skew at most 0.6 ns,
+  the ten macro clock pins included. From the pin, the farthest sinks (the north-west and north-east
+  corners) are about 2.5 mm away. Four levels of buffers below the trunk and a clock gate give an
+  estimate of 2.5 ns.
+- The macros sit on a short branch that arrives 0.2 to 0.4 ns before the register mean. The banks tap
+  the channel spine and the buffers the north spine, with fewer levels. The early clock gives the bank
+  and buffer read paths time (see Timing plan) and helps the macros' large input hold.
+- With the macros up to 0.4 ns early and 0.6 ns of skew over all sinks, the registers must arrive within
+  about 0.2 ns of their mean.
+- Leaves are clusters of at most eight sinks, because the fanout limit of eight holds on clock nets too.
+- Clock gates are leaves. Each drives at most eight flops directly, about 30 fF with its wires, with about
+  0.35 ns of delay at the slow corner, and the tree taps the gate earlier by that much.
+- ``pclk`` enters on the south edge beside the register block and has its own small tree there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Estimate
+     - Measured
+   * - ``clk`` insertion delay, slow corner
+     - 3.0 ns
+     - 2.5 ns
+     - *measured in the clock tree run*
+   * - ``clk`` skew, all sinks
+     - 0.6 ns
+     -
+     - *measured in the clock tree run*
+   * - Macro arrival before the register mean
+     - 0.2 to 0.4 ns
+     -
+     - *measured in the clock tree run*
+   * - Largest fanout on a clock net
+     - 8
+     - 8
+     - *measured in the clock tree run*
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - ``pclk``
+   * - ``func``
+     - 0
+     - 0
+     - 10 ns
+     - 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
+
+In ``shift`` every flop takes its scan input, every clock gate is enabled through its test enable, and
+the reset synchronizers pass the reset pins straight through. The port budgets apply in ``func``. In
+``shift`` the scan ports are timed against the clock of their chain.
+
+Scan
+----
+
+- Full scan, 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are on ``clk`` and chain 15
+  is on ``pclk``, so no chain mixes the clocks and none needs a lockup latch.
+- About 6,900 ``clk`` flops, spares included, give chains of about 460, and the ``pclk`` side has about
+  220 flops. Shifting a ``clk`` chain takes about 18 us at 25 MHz.
+- Chains are stitched by placement after global placement, in the order of their flops' positions, and
+  balanced in length among the 15 ``clk`` chains.
+- Spare flops are on the chains from the start, so the A1 change uses flops that are already scanned.
+- No chain ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Measured
+   * - Longest ``clk`` chain
+     - about 460 flops
+     - *measured in the scan insertion run*
+   * - ``pclk`` chain
+     - about 220 flops
+     - *measured in the scan insertion run*
+
+Spares and the A1 change
+------------------------
+
+Spare groups take 2% of the standard-cell area, about 13,200 um2 at the plan's cell area. They are RTL
+instances of ``spare_group``, each of four scan flops with reset on the local clock, four NAND2, four
+NOR2, two AOI21, two OAI21, two MUX2, two XOR2, four inverters and two buffers, with the inputs tied
+(about 450 um2). That gives about 29 groups. They are spread over the placeable regions, with extra groups
+where A1 needs them:
+
+- Beside the arbiter, three groups (12 flops, 66 gates). The A1 grant rule of the Interface specification,
+  section Revision A1, needs four refused-last-cycle flops, a free-running modulo-4 counter of two flops
+  and the priority terms. We write the A0 arbiter in terms of pairwise bank conflicts between engines, so
+  A1 only changes which engine of a pair wins, about 50 gates.
+- Beside the AXI R register, one group for the sticky error flop and its gates. A0 keeps ``axi_rresp`` in
+  the R register, with its flops kept through synthesis, so the pins have a register in both revisions and
+  A1 needs no new capture flop.
+- Beside the register block, one ``pclk`` group for the error bit's synchronizer and the read path of
+  ``STATUS[3]``.
+
+A1 changes Metal1 and above only, and every layer below Metal1 stays as in A0. Each change is a script on
+the routed A0 database, with the RTL change as a patch that make applies to a copy. The result is proved
+equivalent to the patched RTL and signed off as the level ``mbr_a1`` with the same limits as ``mbr``.
+
+Floorplan
+---------
+
+The core is a rectangle of 1.4:1, width to height. Utilization is the standard-cell area (logic, scan
+flops, clock gates and spares, with no fill, tap, decap or diodes) over the placeable area, which is the
+core less each macro grown by a 10 um halo. It is measured on the synthesized netlist after scan
+replacement and starts at 54%. The halo in this definition stays 10 um whatever the floorplan uses. The
+sign-off reports its own utilization figure as cells and macros over the core, which reads about 74% for
+the same floorplan.
+
+Outline arithmetic
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Area (um2)
+   * - Bank, eight
+     - 416.64 x 336.46
+     - 8 x 140,183 = 1,121,461
+   * - Buffer, two
+     - 784.48 x 191.34
+     - 2 x 150,102 = 300,205
+   * - Macros
+     -
+     - 1,421,666
+   * - Bank halos, 10 um
+     - 436.64 x 356.46 less the bank
+     - 8 x 15,462 = 123,696
+   * - Buffer halos, 10 um
+     - 804.48 x 211.34 less the buffer
+     - 2 x 19,916 = 39,833
+   * - Macros grown by their halos
+     -
+     - 1,585,195
+
+The halos do not overlap and stay inside the core, because the floorplan keeps macros 20 um apart and
+10 um from the core edge. With a cell area A, the core is A / 0.54 + 1,585,195 um2, with a width of
+the square root of 1.4 times that.
+
+Our first estimate of the cell area, by unit, comes from flop counts at 63.5 um2 for a scan flop with
+reset (sg13g2_sdfrbpq_1), 30.8 um2 for a clock gate and the multiplexers and logic of each unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Cell area estimate (um2)
+   * - Descriptor queues (entries and pointers)
+     - 2,556
+     - 214,500
+   * - Heads, classification, arbiter, issue registers
+     - 520
+     - 51,000
+   * - Raster reader
+     - 230
+     - 20,700
+   * - Bank and read data registers, bank selects
+     - 608
+     - 56,100
+   * - Availability
+     - 1,168
+     - 97,000
+   * - Fetch scheduler, R register and skid
+     - 757
+     - 63,100
+   * - Reassembly buffer registers
+     - 268
+     - 19,300
+   * - Output stage
+     - 594
+     - 45,800
+   * - Register block
+     - 280
+     - 26,100
+   * - Synthesis buffers (6%) and spares (2%)
+     -
+     - 48,400
+   * - Total
+     - 6,981
+     - 642,000
+
+We plan with 660,000 um2, which leaves about 3% for what the table omits (tie cells of flops without
+reset, more buffering than allowed). That gives a core of 2,807,400 um2, or 1,982 x 1,416 um (about
+1.98 x 1.42 mm).
+
+The outline is fixed from the first real synthesis, by the same arithmetic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard-cell area after scan replacement
+     - *measured in the first synthesis run*
+   * - Core width x height
+     - *from that figure*
+   * - Utilization on the placed design
+     - *measured in the floorplan run*
+
+Placement
+~~~~~~~~~
+
+::
+
+                              north: axi_*
+    +------------------------------------------------------------------------+
+    | north band: AXI registers, fetch scheduler, availability,              |  east:
+    | slice table, reassembly registers, output stage (north-east)           |  recon_*
+    +---------+------------------------------::------------------------------+
+    | NW      | BUF0  MX, pins north         :: BUF1  MX, pins north         |
+    +---------+------------------------------::------------------------------+
+    | west    | B4         B5                :: B6        B7   R0, pins down |
+    | column  |==============================::= channel ====================|
+    | heads,  | B0         B1                :: B2        B3   MX, pins up   |
+    | arbiter,|                              ::                              |
+    | reader  |                              ::                              |
+    +------------------------------------------------------------+-----------+
+    | south band: descriptor queues, engine 0 westmost           | registers |
+    +------------------------------------------------------------+-----------+
+      west: desc*    south: clk at the corridor (::), apb_*, pclk, test
+
+- The banks stand in two rows of four, 20 um apart, pins facing one east-west channel 120 um wide. The
+  lower row is mirrored (MX) so that its pins face up. Metal1 to Metal4 are blocked over every macro, so
+  signals cross a macro only east-west on Metal5.
+- The buffers stand in one row above the upper bank row, mirrored so that their pins face the AXI
+  registers in the north band. Their 20 um gap lies above the gaps between B5 and B6 and between B1 and B2,
+  which gives a corridor through the whole macro field for the clock trunk. The gaps lie within the
+  macros' halos and carry no cells.
+- The west column, between the core's west edge and the bank rows, holds the heads, the arbiter, the
+  issue registers and the reader at the channel's mouth, and carries the north-south signals between the
+  south band, the channel and the north band.
+- The descriptor queues take the south band from the west edge over about 1,650 um, engine 0 westmost.
+  The register block, the ``pclk`` entry and the test ports take its east end. ``clk`` enters within the
+  queue region, at the foot of the corridor.
+- The fetch scheduler, the availability unit, the reassembly registers and the output stage take the north
+  band and the north-west corner, so the west column keeps room for its routes. The output stage sits in
+  the north-east corner beside the ``recon_*`` pins.
+
+At the planning outline the bank rows are 4 x 416.64 + 3 x 20 = 1,726.6 um long. With 10 um halos at
+both ends, the west column is 1,982.5 - 1,746.6 = 236 um wide. The macro field is 10 + 336.46 + 120 +
+336.46 + 20 + 191.34 + 10 = 1,024.3 um tall, so the two bands share 391.8 um. We give the south band 225
+um and the north band 166.8 um, which balances their utilization.
+
+Regions
+~~~~~~~
+
+The floorplan script keeps a table of each region's placeable area and cell area, and places the macros,
+halos, blockages and pins by query. A CI check compares the placed design with these rules. At the
+planning outline the estimate is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent (um)
+     - Placeable (um2)
+     - Cells (um2)
+     - Utilization
+   * - South band, queues
+     - 1,650 x 225
+     - 371,300
+     - 232,100
+     - 63%
+   * - South band, east end
+     - 332 x 225
+     - 74,800
+     - 28,200
+     - 38%
+   * - West column
+     - 236 x 813
+     - 191,800
+     - 77,500
+     - 40%
+   * - Channel, between the halos
+     - 1,727 x 100
+     - 172,700
+     - 60,600
+     - 35%
+   * - North band, north-west corner, east strip beside BUF1
+     - 1,982 x 167, 305 x 211, 69 x 211
+     - 409,700
+     - 243,600
+     - 59%
+   * - Total
+     -
+     - 1,220,300
+     - 642,000
+     - 53%
+
+Strips beside the halos make up the rest of the 1,222,200 um2 of placeable area. The bands carry most
+of the cells, at about 60% before the clock tree and repair, which add 15 to 20% of area on IHP. The
+channel and the column stay light because they are the routing paths of the design. The region table of
+the floorplan run gives the real figures (*measured in the floorplan run*).
+
+Channel and column
+~~~~~~~~~~~~~~~~~~
+
+The channel carries the four issue words (4 x 50 bits), the 32-bit OR bus and the reader's row, bank
+selects and sweep controls, about 250 nets. They run east-west on Metal3 and Metal5 at a pitch of 0.42
+um. With half the tracks left for the bank registers' own wiring and the macro pin access, 250 nets need
+250 tracks on each layer, 105 um. We make the channel 120 um, which gives 571 tracks on the two layers and
+leaves 100 um of rows between the halos for the bank registers.
+
+The west column carries, north-south on Metal2 and Metal4 at a pitch of 0.48 um:
+
+- Below the channel, the queue read data to the heads (4 x 57 bits), the pops and valid bits, and the
+  configuration and status between the register block and the reader, about 300 nets.
+- Above the channel, the hand-off to the availability unit, the four slice table writes (4 x 13 bits) and
+  the captured base and width, about 130 nets.
+
+At 236 um it has 491 tracks on each layer, 983 in all. With half kept free for the cells, 491 remain, so
+the busier lower part uses about 61% of them. The column holds about 77,500 um2 of cells over 191,800
+um2 (40%).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Pins
+     - Position
+   * - West
+     - Descriptors
+     - 264
+     - Beside the head registers, from the south band up to the channel mouth
+   * - East
+     - Reconstruction stream
+     - 150
+     - Upper part, beside the output stage
+   * - North
+     - AXI4 read master
+     - 181
+     - ``axi_r*`` over the buffers' pin edges, ``axi_ar*`` beside the fetch scheduler
+   * - South
+     - APB, clocks, resets, test
+     - 115
+     - ``clk`` at the corridor, APB and ``pclk`` beside the register block
+
+Pins use Metal3 and Metal5 on the west and east edges and Metal2 and Metal4 on the north and south edges.
+The 264 west pins, spread over about 290 um on two layers, stand five tracks apart.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Where
+     - Purpose
+   * - Metal1
+     - east-west
+     - every row
+     - Cell rails, 0.44 um
+   * - Metal5
+     - east-west
+     - over each macro only
+     - Crosses the macros' Metal4 supply pins
+   * - TopMetal1
+     - north-south
+     - the whole core
+     - Block straps, which are also the block's supply pins
+   * - TopMetal2
+     -
+     - nothing in the block
+     - Belongs to the chip
+
+- TopMetal1 carries a VDD and a VSS strap every 100.8 um (210 sites), which matches the 100 um spacing of
+  the chip's TopMetal2 straps that we assume, so the feeds form a square grid. Via stacks join the straps
+  to the Metal1 rails, and TopVia1 joins them to the Metal5 straps over the macros.
+- Over each macro, one VDD strap crosses the periphery stubs of ``VDD!``, which reach only 38.8 um from the
+  pin edge. Further VDD and VSS straps cross the full-height ``VSS!``, ``VDD!`` and ``VDDARRAY!`` pins.
+  ``VDD!`` and ``VDDARRAY!`` both join VDD.
+- The chip is assumed to feed each net from TopMetal2 straps every 100 um, so the IR analysis feeds at
+  the crossings of those straps with our TopMetal1 straps.
+- Static drop is at most 3% of the supply on VDD and on VSS.
+
+The block's own drop is small. At an estimated 20 mW (17 mA), a Metal1 rail between straps 100.8 um apart
+carries about 0.1 uA/um and drops about 0.04 mV at its middle, and a strap section between feeds drops
+well under 0.01 mV. The via stacks, at about 11 uA each, add a few tenths of a millivolt. Most of the 3%
+is therefore left for the chip's share, as the Integration notes say.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - Static drop, VDD
+     - 3%
+     - *measured in the power grid run*
+   * - Static drop, VSS
+     - 3%
+     - *measured in the power grid run*
+
+Timing plan
+-----------
+
+At the slow corner a ``clk`` cycle has 10 ns less 0.3 ns of setup uncertainty, and every delay carries a
+5% derate, late on the launch side and early on the capture side. A register's setup is about 0.35 ns and
+its clock-to-output about 0.45 ns (sg13g2_sdfrbpq_1). For planning, a buffered wire costs about 0.5 ns
+per mm at the slow corner.
+
+Bank and buffer reads
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (ns)
+     - Bank read
+     - Buffer read
+   * - Period less setup uncertainty
+     - 9.70
+     - 9.70
+   * - Macro clock ahead of the capture register, least
+     - +0.20
+     - +0.20
+   * - Clock-to-output with 5% derate (7.30 and 6.50)
+     - -7.67
+     - -6.83
+   * - Clock derate on the uncommon tree, about 1 ns on each side
+     - -0.10
+     - -0.10
+   * - Pin to register, derated
+     - -0.10
+     - -0.10
+   * - Register setup
+     - -0.35
+     - -0.35
+   * - Slack
+     - 1.68
+     - 2.52
+
+So each macro's read data register sits beside its pins with no logic before it.
+
+The macros' input hold is large at the slow corner. With 0.1 ns slews it is about 0.85 ns at the banks'
+address and data pins and 1.0 ns at the buffers' data pins, and it rises to 1.4 ns at the address pins
+with slow clock slews. The early macro clock covers 0.2 to 0.4 ns of it, and hold buffers on the macro
+inputs cover the rest. The input setup paths have over 8 ns to spare.
+
+Grant, channel and OR bus
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate before derate (ns)
+     - Slack estimate (ns)
+     - Requirement
+   * - Grant: head register, classification, arbiter, grant, pop into the farthest queue's pointer
+     - 4.3 + 0.35 setup
+     - 4.8
+     - 2.0 ns kept for A1
+   * - Channel: issue register to the farthest bank register, about 1.8 mm
+     - 1.75 + 0.35 setup
+     - 7.5
+     - a full cycle
+   * - OR bus: read data registers to the reader, about 1.8 mm
+     - 1.95 + 0.35 setup
+     - 7.3
+     - a full cycle
+
+The grant path keeps at least 2.0 ns of slack at the slow corner in A0, so the A1 priority terms fit
+without new registers. The head registers, the arbiter and the issue registers sit together at the
+channel's mouth. The classification compares ``mb_addr`` with the reader's position and ``slice`` with
+the reader's slice plus 16, both 13-bit compares against registered values. The slice table is written
+from the issue registers one cycle after the grant, so its route to the north band gets a full cycle.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the registers. Every port that switches is driven from,
+or captured in, a register beside its pin, and the port registers are held within about 0.2 ns of the
+mean by the clock plan. The descriptor data pins also load the queue entries in the south band, up to
+about 1.9 mm away, and the first row of the table below is that path. Each input is assumed driven by sg13g2_buf_4 and each output loaded with 20 fF.
+The minimum delay is 0 ns in both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside (ns)
+     - Left inside (ns)
+     - Path estimate (ns)
+     - Slack estimate (ns)
+   * - ``desc*`` in, to the farthest queue entry
+     - ``clk``
+     - 4.5
+     - 5.2
+     - 1.7
+     - 3.5
+   * - ``descN_ready``
+     - ``clk``
+     - 4.5
+     - 5.2
+     - 1.1
+     - 4.1
+   * - ``recon_*`` out
+     - ``clk``
+     - 4.0
+     - 5.7
+     - 1.1
+     - 4.6
+   * - ``recon_ready``
+     - ``clk``
+     - 4.0
+     - 5.7
+     - 0.9
+     - 4.8
+   * - ``axi_*`` in
+     - ``clk``
+     - 5.0
+     - 4.7
+     - 0.9
+     - 3.8
+   * - ``axi_*`` out
+     - ``clk``
+     - 5.5
+     - 4.2
+     - 1.1
+     - 3.1
+   * - ``apb_*`` in and out
+     - ``pclk``
+     - 8.0
+     - 11.7
+     - 1.1
+     - 10.6
+
+With a minimum delay of 0 ns and port registers up to 0.2 ns late, some inputs need hold buffers.
+
+The placed design must reach a slow-corner WNS no worse than -0.5 ns before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - WNS after placement, slow corner
+     - -0.5 ns
+     - *measured in the placement run*
+   * - Grant path slack, slow corner, A0
+     - 2.0 ns
+     - *measured in the first routed run*
+   * - Setup and hold WNS, every mode and corner
+     - 0 ns
+     - *measured in the sign-off run*
+
+Verification
+------------
+
+The Interface specification and a Python reference model come before the RTL. The map filing and reader
+protocol and the AXI read and slot protocol are checked in small Murphi models before their RTL. The
+self-checking top-level testbench is written from the specification by another author than the RTL's,
+and its sustained workload gives the throughput figure and the activity for power. The tests that cover
+each finding of the design review are named in the Design review.
