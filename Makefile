@@ -1,0 +1,41 @@
+# Salinas-MBR build and check targets, run from the repository root
+SHELL := /bin/bash
+NUM_THREADS ?= 8
+export NUM_THREADS
+
+.PHONY: all ci bench mutants early check-floorplan xcheck model signoff doc clean
+
+all: place
+
+include flow/flow.mk
+
+# FUNCTION
+bench:
+	signoff run signoff/mbr.toml --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run signoff/mbr.toml --only lock,design,bench,mutants --out build/signoff/mutants
+
+xcheck:
+	bash checks/xcheck.sh
+
+# PROTOCOL MODELS (outside CI)
+model:
+	bash murphi/run.sh
+
+# PLACED DESIGN
+early: build/mbr/place.odb
+	signoff run signoff/mbr.toml --early build/mbr/place.odb --out build/signoff/early
+
+check-floorplan: build/mbr/place.odb
+	python3 checks/check_floorplan.py build/mbr/place.odb
+
+# CONTINUOUS INTEGRATION
+ci: mutants xcheck place early check-floorplan
+
+doc:
+	mkdir -p build/doc
+	for f in doc/*.rst; do python3 -m docutils --halt=warning $$f build/doc/$$(basename $$f .rst).html || exit 1; done
+
+clean:
+	rm -rf build/mbr build/signoff

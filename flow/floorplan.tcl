@@ -1,0 +1,290 @@
+source flow/libraries.tcl
+read_db $::env(SCAN_DB)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo $::env(MACRO_HALO_UM)
+set site_width 0.48
+set row_height 3.78
+
+proc snap {value step} {
+  return [expr {round(ceil($value / $step - 1e-9)) * $step}]
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# MACROS
+set banks [instances_of $::env(BANK_MACRO)]
+set buffers [instances_of $::env(BUFFER_MACRO)]
+if {[llength $banks] != 8 || [llength $buffers] != 2} {
+  error "expected 8 banks and 2 buffers, found [llength $banks] and [llength $buffers]"
+}
+set bank_master [$db findMaster $::env(BANK_MACRO)]
+set buffer_master [$db findMaster $::env(BUFFER_MACRO)]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set buffer_width [expr {[$buffer_master getWidth] / double($dbu)}]
+set buffer_height [expr {[$buffer_master getHeight] / double($dbu)}]
+
+# CORE SIZE
+# Utilization is the standard-cell area over the core less each macro grown by its halo.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set grown_bank [expr {($bank_width + 2 * $halo) * ($bank_height + 2 * $halo)}]
+set grown_buffer [expr {($buffer_width + 2 * $halo) * ($buffer_height + 2 * $halo)}]
+set grown_area [expr {8 * $grown_bank + 2 * $grown_buffer}]
+set utilization [expr {$::env(UTILIZATION_PCT) / 100.0}]
+set aspect $::env(ASPECT_RATIO)
+set target_core [expr {$cell_area / $utilization + $grown_area}]
+set core_height [expr {round(sqrt($target_core / $aspect) / $row_height) * $row_height}]
+set core_width [expr {round($target_core / $core_height / $site_width) * $site_width}]
+set core_area [expr {$core_width * $core_height}]
+set placeable [expr {$core_area - $grown_area}]
+set sizing [list \
+  [format "cell area after scan replacement: %.1f um2" $cell_area] \
+  [format "macros grown by %g um: 8 x %.1f + 2 x %.1f = %.1f um2" $halo $grown_bank $grown_buffer $grown_area] \
+  [format "core for %g%%: %.1f / %.2f + %.1f = %.1f um2" $::env(UTILIZATION_PCT) $cell_area $utilization $grown_area $target_core] \
+  [format "core on whole rows and sites: %.2f x %.2f um (%.3f:1), %.1f um2" $core_width $core_height [expr {$core_width / $core_height}] $core_area] \
+  [format "utilization: %.1f / (%.1f - %.1f) = %.2f%%" $cell_area $core_area $grown_area [expr {100.0 * $cell_area / $placeable}]]]
+
+# OUTLINE
+# The margin between die and core is whole sites and rows, so that the routing tracks from the die origin fall on
+# the cells' pin grid.
+set margin_x [expr {16 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+set core_x $margin_x
+set core_y $margin_y
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+lappend sizing [format "die: %.2f x %.2f um" $die_width $die_height]
+set report [open $::env(REPORTS_DIR)/floorplan_size.txt w]
+puts $report [join $sizing "\n"]
+close $report
+puts [join $sizing "\n"]
+
+# TRACKS
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $::env(TRACK_PITCH_X_UM) -y_offset 0 -y_pitch $::env(TRACK_PITCH_Y_UM)
+}
+
+# PLANNED CELL AREA
+# Each unit is planned for one region of the floorplan.
+set unit_instances {
+  g_queue*.u_queue.* desc_queue
+  u_xbar.* write_xbar
+  u_map.* index_map
+  u_reader.* raster_reader
+  u_fetch.* fetch_sched
+  u_avail.* avail_unit
+  u_buffer.* reasm_buffer
+  u_out.* recon_out
+  u_regs.* mbr_regs
+  u_core_reset.* reset_sync
+  u_apb_reset.* reset_sync
+  u_core_reset_seen.* reset_sync
+}
+set unit_regions {
+  desc_queue south
+  mbr_regs south
+  reset_sync south
+  write_xbar west
+  raster_reader west
+  index_map channel
+  bank_sram channel
+  fetch_sched north
+  avail_unit north
+  reasm_buffer north
+  buffer_sram north
+  recon_out north
+}
+
+# A cell belongs to the unit whose instance its name starts with. Failing that, it belongs to the module of its
+# RTL source, since a register on a unit's output takes the name of the top-level net. Mapped logic has neither, so
+# it joins the unit of the cells that it drives.
+set source_module [dict create]
+set units_file [open $::env(SYNTH_UNITS)]
+while {[gets $units_file line] >= 0} {
+  lassign [split $line "\t"] name module
+  dict set source_module [string map {"\\" ""} $name] $module
+}
+close $units_file
+set unit_of [dict create]
+set unassigned {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set plain [string map {"\\" ""} $name]
+  foreach {pattern unit} $unit_instances {
+    if {[string match $pattern $plain]} {
+      dict set unit_of $name $unit
+      break
+    }
+  }
+  if {![dict exists $unit_of $name] && [dict exists $source_module $plain]} {
+    set module [dict get $source_module $plain]
+    if {[dict exists $unit_regions $module]} {
+      dict set unit_of $name $module
+    }
+  }
+  if {![dict exists $unit_of $name]} {
+    lappend unassigned $inst
+  }
+}
+set changed 1
+while {$changed} {
+  set changed 0
+  set remaining {}
+  foreach inst $unassigned {
+    set found ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach sink [$net getITerms] {
+        set sink_name [[$sink getInst] getName]
+        if {[dict exists $unit_of $sink_name]} {
+          set found [dict get $unit_of $sink_name]
+          break
+        }
+      }
+    }
+    if {$found eq ""} {
+      lappend remaining $inst
+    } else {
+      dict set unit_of [$inst getName] $found
+      set changed 1
+    }
+  }
+  set unassigned $remaining
+}
+
+set planned [dict create south 0.0 west 0.0 channel 0.0 northwest 0.0 north 0.0 other 0.0]
+set unit_area [dict create]
+set units_file [open $::env(FLOORPLAN_UNITS) w]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set unit [expr {[dict exists $unit_of $name] ? [dict get $unit_of $name] : "other"}]
+  set region [expr {[dict exists $unit_regions $unit] ? [dict get $unit_regions $unit] : "other"}]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  dict set planned $region [expr {[dict get $planned $region] + $area}]
+  dict set unit_area $unit [expr {([dict exists $unit_area $unit] ? [dict get $unit_area $unit] : 0.0) + $area}]
+  puts $units_file "[string map {"\\" ""} $name]\t$unit"
+}
+close $units_file
+
+# MACRO STACK
+# From the south: south band, banks B0 to B3 with pins up, the channel, banks B4 to B7 with pins down, the two
+# buffers with pins north, and the north band. The macros keep a halo from the east edge, and the west column is
+# left for the arbiter, the issue registers and the reader. The bands share the height that remains in proportion
+# to the cell area planned for them.
+set stack [expr {2 * $bank_height + $::env(CHANNEL_UM) + 2 * $halo + $buffer_height}]
+set bands [expr {$core_height - $stack}]
+set south_share [expr {[dict get $planned south] / ([dict get $planned south] + [dict get $planned north])}]
+set south_height [snap [expr {$halo + ($bands - 2 * $halo) * $south_share}] $row_height]
+set bank_y(0) $south_height
+set bank_y(1) [snap [expr {$bank_y(0) + $bank_height + $::env(CHANNEL_UM)}] $row_height]
+set buffer_y [snap [expr {$bank_y(1) + $bank_height + 2 * $halo}] $row_height]
+set north_y [expr {$buffer_y + $buffer_height + $halo}]
+set bank_x(3) [expr {floor(($core_width - $halo - $bank_width) / $site_width) * $site_width}]
+for {set column 2} {$column >= 0} {incr column -1} {
+  set bank_x($column) [expr {floor(($bank_x([expr {$column + 1}]) - 2 * $halo - $bank_width) / $site_width) * $site_width}]
+}
+set buffer_x(1) [expr {floor(($core_width - $halo - $buffer_width) / $site_width) * $site_width}]
+set buffer_x(0) [expr {floor(($buffer_x(1) - 2 * $halo - $buffer_width) / $site_width) * $site_width}]
+
+proc place_macro_at {name x y orient} {
+  set inst [[ord::get_db_block] findInst $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+for {set index 0} {$index < 8} {incr index} {
+  set row [expr {$index / 4}]
+  set orient [expr {$row == 0 ? "MX" : "R0"}]
+  place_macro_at [lindex $banks $index] [expr {$core_x + $bank_x([expr {$index % 4}])}] [expr {$core_y + $bank_y($row)}] $orient
+}
+for {set index 0} {$index < 2} {incr index} {
+  place_macro_at [lindex $buffers $index] [expr {$core_x + $buffer_x($index)}] [expr {$core_y + $buffer_y}] MX
+}
+
+# HALOS
+# Rows are cut around each macro and its halo, so no cell can be placed there.
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# PINS
+source flow/pins.tcl
+
+# REGIONS
+# Each region's placeable area, less the macro halos, against the cell area planned for it.
+set column_right [expr {$bank_x(0) - $halo}]
+set northwest_right [expr {$buffer_x(0) - $halo}]
+set bank_top(0) [expr {$bank_y(0) + $bank_height}]
+set bank_top(1) [expr {$bank_y(1) + $bank_height}]
+set region_names {
+  south "south band: queues, registers, resets"
+  west "west column: arbiter, issue registers, reader"
+  channel "channel: bank registers, read bus"
+  northwest "north-west: reader hand-off"
+  north "north band: fetch, availability, buffer, output"
+}
+set region_boxes [dict create \
+  south [list 0 0 $core_width [expr {$bank_y(0) - $halo}]] \
+  west [list 0 [expr {$bank_y(0) - $halo}] $column_right [expr {$bank_top(1) + $halo}]] \
+  channel [list $column_right [expr {$bank_top(0) + $halo}] $core_width [expr {$bank_y(1) - $halo}]] \
+  northwest [list 0 [expr {$bank_top(1) + $halo}] $northwest_right $north_y] \
+  north [list 0 $north_y $core_width $core_height]]
+set boxes_file [open $::env(FLOORPLAN_REGIONS) w]
+dict for {region corners} $region_boxes {
+  lassign $corners left bottom right top
+  puts $boxes_file [format "%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.1f" $region [expr {$core_x + $left}] [expr {$core_y + $bottom}] \
+    [expr {$core_x + $right}] [expr {$core_y + $top}] [dict get $planned $region]]
+}
+close $boxes_file
+
+set report [open $::env(REPORTS_DIR)/floorplan_regions.txt w]
+puts $report [format "%-50s %12s %12s %8s" region "area um2" "cells um2" "density"]
+set total_region 0.0
+dict for {region label} $region_names {
+  lassign [dict get $region_boxes $region] left bottom right top
+  set area [expr {($right - $left) * ($top - $bottom)}]
+  set cells [dict get $planned $region]
+  set total_region [expr {$total_region + $area}]
+  puts $report [format "%-50s %12.0f %12.0f %7.1f%%" $label $area $cells [expr {100.0 * $cells / $area}]]
+}
+puts $report [format "%-50s %12s %12.0f" "other: top-level logic and spares" "" [dict get $planned other]]
+puts $report [format "%-50s %12.0f %12.0f %7.1f%%" "placeable core" $placeable $cell_area [expr {100.0 * $cell_area / $placeable}]]
+if {abs($total_region - $placeable) > 0.01 * $placeable} {
+  puts $report [format "regions cover %.0f um2 of %.0f um2 placeable" $total_region $placeable]
+}
+puts $report ""
+puts $report [format "%-50s %12s" unit "cells um2"]
+foreach unit [lsort [dict keys $unit_area]] {
+  puts $report [format "%-50s %12.0f" $unit [dict get $unit_area $unit]]
+}
+close $report
+puts [exec cat $::env(REPORTS_DIR)/floorplan_regions.txt]
+
+write_db $::env(FLOORPLAN_DB)

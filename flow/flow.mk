@@ -1,0 +1,143 @@
+NUM_THREADS ?= 8
+DESIGN_TOP ?= mbr
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+
+export DESIGN_TOP
+export RTL_FILES
+export NUM_THREADS
+
+# DIRECTORIES
+STAGE_DIR = build/mbr
+export REPORTS_DIR = $(STAGE_DIR)/reports
+export WORK_DIR = build/flow
+LOG_DIR = $(STAGE_DIR)/logs
+HASH_DIR = $(STAGE_DIR)/hashes
+
+# KIT
+KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export STDCELL_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export STDCELL_SLOW_LIB = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export BANK_MACRO = RM_IHPSG13_1P_1024x32_c2_bm_bist
+export BUFFER_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
+export MACRO_LEFS = $(foreach macro,$(BANK_MACRO) $(BUFFER_MACRO),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
+export MACRO_SLOW_LIBS = $(foreach macro,$(BANK_MACRO) $(BUFFER_MACRO),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# CONSTRAINTS
+export FUNC_SDC = constraints/mbr_func.sdc
+export SHIFT_SDC = constraints/mbr_shift.sdc
+
+# SYNTHESIS
+export CLOCK_PERIOD_PS = 10000
+export ABC_DRIVER_CELL = sg13g2_buf_4
+export ABC_LOAD_FF = 6
+# Flops other than the two with scan twins, latches and the clock gates that only the RTL instantiates
+export DONT_USE_CELLS = sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+
+# FLOORPLAN
+export ASPECT_RATIO = 1.4
+export UTILIZATION_PCT = 54
+export MACRO_HALO_UM = 10
+export CHANNEL_UM = 120
+export TRACK_PITCH_X_UM = 0.48
+export TRACK_PITCH_Y_UM = 0.42
+
+# POWER GRID
+export TOPMETAL1_STRAP_UM = 2.2
+export TOPMETAL1_PITCH_UM = 50.0
+export TOPMETAL1_OFFSET_UM = 10.0
+export METAL5_STRAP_UM = 2.0
+export METAL5_PITCH_UM = 40.0
+export METAL5_OFFSET_UM = 10.0
+
+# ROUTING LAYERS
+# Signals and clocks stay on Metal2 to Metal5. TopMetal1 carries the supply straps and TopMetal2 belongs to the chip.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# SCAN
+export SCAN_CHAINS = 16
+export SCAN_CHAINS_PCLK = 1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.65
+# Cells that repair may not choose: flops without scan twins, latches and clock gates
+export RESIZER_DONT_USE = sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1 sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+export GRANT_FROM = g_queue*.u_queue.*head*
+export GRANT_TO = issue_valid*
+
+# CHECKPOINTS
+export SYNTH_NETLIST = $(STAGE_DIR)/synth.v
+export SYNTH_UNITS = $(STAGE_DIR)/synth_units.tsv
+export FLOORPLAN_UNITS = $(STAGE_DIR)/floorplan_units.tsv
+export FLOORPLAN_REGIONS = $(STAGE_DIR)/floorplan_regions.tsv
+export SCAN_DB = $(STAGE_DIR)/scan.odb
+export FLOORPLAN_DB = $(STAGE_DIR)/floorplan.odb
+export PDN_DB = $(STAGE_DIR)/pdn.odb
+export PLACE_DB = $(STAGE_DIR)/place.odb
+export PLACE_DEF = $(STAGE_DIR)/place.def
+
+PYTHON_EXE ?= python3
+OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+TIME = /usr/bin/time -f "%e s elapsed, %M kB peak"
+
+# A stage's hash covers its scripts, its inputs and the settings that it reads. The hash file is rewritten only
+# when that content changes, so a stage runs again only then, whatever the files' times.
+define hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach name,$(1),'$(name)=$($(name))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR) $(WORK_DIR)
+	@echo "$(1): log in $(LOG_DIR)/$(1).log"
+	@$(TIME) -o $(LOG_DIR)/$(1).time $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
+	@echo "$(1): $$(cat $(LOG_DIR)/$(1).time)"
+endef
+
+.PHONY: synth scan floorplan pdn place FORCE
+
+synth: $(SYNTH_NETLIST)
+scan: $(SCAN_DB)
+floorplan: $(FLOORPLAN_DB)
+pdn: $(PDN_DB)
+place: $(PLACE_DB)
+
+# STAGES
+$(HASH_DIR)/synth: flow/synth.tcl $(RTL_FILES) $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS) FORCE
+	$(call hash,DESIGN_TOP CLOCK_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF DONT_USE_CELLS)
+
+$(SYNTH_NETLIST): $(HASH_DIR)/synth
+	$(call run,synth,yosys -c flow/synth.tcl)
+
+$(SYNTH_UNITS): $(SYNTH_NETLIST) ;
+
+$(HASH_DIR)/scan: flow/scan.tcl flow/libraries.tcl $(SYNTH_NETLIST) FORCE
+	$(call hash,TECH_LEF STDCELL_LEF MACRO_LEFS)
+
+$(SCAN_DB): $(HASH_DIR)/scan
+	$(call run,scan,$(OPENROAD) flow/scan.tcl)
+
+$(HASH_DIR)/floorplan: flow/floorplan.tcl flow/pins.tcl flow/libraries.tcl $(SCAN_DB) $(SYNTH_UNITS) FORCE
+	$(call hash,BANK_MACRO BUFFER_MACRO ASPECT_RATIO UTILIZATION_PCT MACRO_HALO_UM CHANNEL_UM TRACK_PITCH_X_UM TRACK_PITCH_Y_UM)
+
+$(FLOORPLAN_DB): $(HASH_DIR)/floorplan
+	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(FLOORPLAN_UNITS) $(FLOORPLAN_REGIONS): $(FLOORPLAN_DB) ;
+
+$(HASH_DIR)/pdn: flow/pdn.tcl flow/libraries.tcl $(FLOORPLAN_DB) FORCE
+	$(call hash,BANK_MACRO BUFFER_MACRO MACRO_HALO_UM TOPMETAL1_STRAP_UM TOPMETAL1_PITCH_UM TOPMETAL1_OFFSET_UM METAL5_STRAP_UM METAL5_PITCH_UM METAL5_OFFSET_UM)
+
+$(PDN_DB): $(HASH_DIR)/pdn
+	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(HASH_DIR)/place: flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/picture.py flow/libraries.tcl $(FUNC_SDC) $(PDN_DB) $(FLOORPLAN_UNITS) $(FLOORPLAN_REGIONS) FORCE
+	$(call hash,SCAN_CHAINS SCAN_CHAINS_PCLK MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY RESIZER_DONT_USE GRANT_FROM GRANT_TO)
+
+$(PLACE_DB): $(HASH_DIR)/place
+	$(call run,place,$(OPENROAD) flow/place.tcl)
+	$(PYTHON_EXE) flow/picture.py $(PLACE_DEF) $(FLOORPLAN_UNITS) $(REPORTS_DIR)/place.png
