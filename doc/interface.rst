@@ -8,7 +8,8 @@ the availability of its neighbours. This note specifies what is seen at the port
 reference for the testbench and the reference model.
 
 The size parameter ``DESC_QUEUE_DEPTH`` (legal 8 to 16) sets the number of descriptors that each engine's
-queue holds. All figures below that depend on it are given for the value the design is built with, 12.
+queue holds. The design is built with 16, the legal value that brings it nearest its planned size, and
+every figure below that depends on the depth is given for 16.
 
 Clocks and resets
 -----------------
@@ -147,14 +148,19 @@ The first row of the table below that matches a head gives its outcome.
      - Dropped and counted in ``DROP_STALE`` (a picture the reader has left).
 
 At most one head is dropped in a cycle, the lowest-numbered engine first. The others keep their heads
-until a later cycle.
+until a later cycle. Heads are classified against the reader's state of the previous cycle, and every
+head waits in the first cycle of a picture. The only effect that can be seen is that a repeat of the
+macroblock the reader took in the previous cycle may be filed rather than dropped, which is an engine
+error in any case.
 
 A requesting head wants the bank ``mb_addr[2:0]``. Each cycle, each bank is granted to one requesting head,
 the lowest-numbered engine first. A refused head requests again in the next cycle. A granted head leaves
 its queue and its entry is written into row ``mb_addr[12:3]`` of its bank, together with the slice table
 entry of its slot. A descriptor accepted while its queue is empty, whose head requests at once and meets no other
 request for its bank, is written into the map no later than
-the fourth rising edge after the one that accepted it, inside the limit of five cycles.
+the fourth rising edge after the one that accepted it, inside the limit of five cycles. When the reader is waiting for that macroblock, a reassembly slot is
+free and ``axi_arready`` is high, its first read request is issued no later than 13 cycles after the
+acceptance.
 
 The slot of a descriptor is ``{picture[0], slice[3:0]}``. The slice table keeps, for each of the 32 slots,
 the slice number modulo 128 and ``filter_across``.
@@ -355,12 +361,16 @@ for picture 0. If it sees ``ENABLE`` clear during the initialization, it returns
 values are discarded. After the initialization, ``descN_ready`` rises and the reader starts at picture 0,
 macroblock 0.
 
-When the reader finishes a picture while ``ENABLE`` is clear, it stops there. Once every fetched record has
-left on the stream, the core empties the four queues, discarding their descriptors uncounted, and shows
-idle. It never goes idle in mid-picture except by a core reset.
+After the last macroblock of a picture the reader moves to macroblock 0 of the next picture. If it sees
+``ENABLE`` clear there before it has taken that macroblock, including while it waits for it, it stops.
+From then on nothing is filed or dropped, although ``descN_ready`` may stay high. Once every fetched
+record has left on the stream, the core empties the four queues, discarding their descriptors
+uncounted, and shows idle with ``READER_PICTURE`` at the picture it stopped in. It never goes idle in
+mid-picture except by a core reset.
 
-``STALLED`` is set while the reader has waited on one entry for more than ``STALL_LIMIT`` cycles, and clears
-when it moves on.
+``STALLED`` is set while the reader has waited on one entry for more than ``STALL_LIMIT`` cycles, not
+counting cycles in which the fetch side holds an entry back, and clears when the reader moves on or a
+skip sweep starts.
 
 Skip command
 ------------
@@ -370,11 +380,12 @@ sweeping and not waiting at the end of its last picture, and R equals the named 
 command has no effect. A skip that software decided on for a
 stalled picture that has since completed therefore does nothing.
 
-From the cycle in which the core accepts the command, heads of picture R are dropped and counted in
+From the cycle after the core accepts the command, heads of picture R are dropped and counted in
 ``DROP_STALE``. The reader writes every entry from P to the end of the picture as absent for picture
 R + 1, one entry a cycle, and then moves to picture R + 1 at macroblock 0 with S = 0. Heads of picture
-R + 1 file as the sweep passes their addresses. Records of picture R that were fetched before the command
-still leave on the stream. Macroblocks from P on produce no record. ``SKIP_PENDING`` is set by the
+R + 1 file as the sweep passes their addresses. Records of picture R that were handed to the fetch side before the command still leave on the stream.
+Macroblocks from P on produce no record, including one whose entry the reader found present in the
+cycle of the command. ``SKIP_PENDING`` is set by the
 ``SKIP`` write and clears once the command has been taken by the core, whether or not it had an effect.
 
 Resets
