@@ -21,7 +21,7 @@ xcheck:
 
 # PROTOCOL MODELS (outside CI)
 model:
-	bash murphi/run.sh
+	sh murphi/run.sh
 
 # PLACED DESIGN
 early: build/mbr/place.odb

@@ -105,11 +105,13 @@ Rules for the engines:
 - An engine sends a descriptor only after it has received the AXI write responses for the whole record,
   from a point of the interconnect where the unit's reads see the written data. AXI orders a read after
   another master's write only once the write response has returned.
-- Slices are numbered from 0 in each picture and in raster order, and an engine sends the descriptors of
-  one slice in raster order.
+- Slices are numbered from 0 in each picture, consecutively and in raster order, and an engine sends
+  the descriptors of one slice in raster order.
 - Every macroblock of a picture is sent exactly once. A picture whose descriptors never all arrive stalls
   the reader until software issues a skip command.
-- The engines never run eight or more pictures ahead of the picture being read.
+- The engines never run eight or more pictures ahead of the picture being read, and a descriptor of a
+  picture that the reader has left reaches its queue head before the reader is seven pictures further
+  on. Otherwise its picture number aliases a later picture.
 - The engines are reset with ``rst_n``, and are also reset while the core shows idle, so that their picture
   numbers restart at 0 with each enable.
 
@@ -119,6 +121,7 @@ Filing
 The oldest descriptor of each queue is its head. Each cycle, each head is classified against the reader's
 picture number R, its position P (the macroblock address that the reader is reading or waiting for) and
 its slice number S (the slice of the macroblock that the reader read last, 0 at the start of a picture).
+P is the first macroblock of the picture not yet handed to the fetch scheduler.
 The difference d is the head's picture number minus R, modulo 16.
 
 The first row of the table below that matches a head gives its outcome.
@@ -203,7 +206,8 @@ Record fetch
 
 The fetch scheduler takes present entries in reader order. Each gets a reassembly slot (eight slots of
 64 beats) in allocation order, and is read with ``axi_arid`` equal to its slot number. At most eight
-slots are in use, and at most eight read bursts are outstanding.
+slots are in use, and at most eight read bursts are outstanding. Bursts are issued in allocation order.
+A slot is complete when all its beats have arrived, and is free again after its last drain read.
 
 The record starts at byte address ``{RECORD_BASE[31:24], offset, 4'b0000}`` and has ``length + 1`` beats
 of 16 bytes. A record that crosses a 4 KB boundary is read as two bursts with the same ID, the first up
