@@ -20,10 +20,14 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 export TECH_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export STDCELL_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export STDCELL_SLOW_LIB = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export STDCELL_FAST_LIB = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export STDCELL_GDS = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export BANK_MACRO = RM_IHPSG13_1P_1024x32_c2_bm_bist
 export BUFFER_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
 export MACRO_LEFS = $(foreach macro,$(BANK_MACRO) $(BUFFER_MACRO),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
 export MACRO_SLOW_LIBS = $(foreach macro,$(BANK_MACRO) $(BUFFER_MACRO),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+export MACRO_FAST_LIBS = $(foreach macro,$(BANK_MACRO) $(BUFFER_MACRO),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+export MACRO_GDS = $(foreach macro,$(BANK_MACRO) $(BUFFER_MACRO),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
 
 # CONSTRAINTS
 export FUNC_SDC = constraints/mbr_func.sdc
@@ -68,6 +72,33 @@ export RESIZER_DONT_USE = sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1 sg13g2_
 export GRANT_FROM = g_queue*.u_queue.*head*
 export GRANT_TO = issue_valid*
 
+# CLOCK TREE
+# A buffer every 400 um in the trees of the regions. At 100 um a tree across the core had paths of 20 buffers.
+export CTS_BUFFER = sg13g2_buf_8
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER_UM = 60
+export CTS_BUF_DISTANCE_UM = 400
+# Longest clock wire without a repeater, on the trunk from the port to each region
+export CLOCK_WIRE_UM = 600
+export MACRO_CLOCK_BUFFER = sg13g2_buf_8
+export MACRO_CLOCK_LEAD_NS = 0.3
+export SETUP_MARGIN_NS = 0.1
+export HOLD_MARGIN_NS = 0.05
+# The macros' input hold of up to 1.4 ns at the slow corner takes several buffers on each of their 900 inputs.
+export HOLD_BUFFER_PCT = 60
+
+# ROUTING
+export ROUTING_ADJUSTMENT = 0.3
+# Extra rounds of the global router to remove overflow. A route that converges needs few, and one that fails
+# stops within about ten minutes.
+export GLOBAL_ROUTE_ITERATIONS = 30
+# Detailed routing starts only when global routing left slack above this in setup and hold.
+export ROUTE_LEAST_SLACK_NS = -0.1
+export DROUTE_END_ITER = 30
+# Plain fill only: the kit's decap cells break M1.b.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
 # CHECKPOINTS
 export SYNTH_NETLIST = $(STAGE_DIR)/synth.v
 export SYNTH_UNITS = $(STAGE_DIR)/synth_units.tsv
@@ -78,6 +109,16 @@ export FLOORPLAN_DB = $(STAGE_DIR)/floorplan.odb
 export PDN_DB = $(STAGE_DIR)/pdn.odb
 export PLACE_DB = $(STAGE_DIR)/place.odb
 export PLACE_DEF = $(STAGE_DIR)/place.def
+export CTS_TREE_DB = $(STAGE_DIR)/cts_tree.odb
+export CTS_DB = $(STAGE_DIR)/cts.odb
+export GLOBAL_ROUTE_DB = $(STAGE_DIR)/route_global.odb
+export ROUTE_DB = $(STAGE_DIR)/route.odb
+export FINAL_DB = $(STAGE_DIR)/final.odb
+export FINAL_DEF = $(STAGE_DIR)/final.def
+export FINAL_GDS = $(STAGE_DIR)/final.gds
+export ROUTE_SPEF = $(STAGE_DIR)/route.spef
+export FINAL_NETLIST = $(STAGE_DIR)/final.v
+export FINAL_POWER_NETLIST = $(STAGE_DIR)/final_power.v
 
 PYTHON_EXE ?= python3
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
@@ -98,13 +139,16 @@ define run
 	@echo "$(1): $$(cat $(LOG_DIR)/$(1).time)"
 endef
 
-.PHONY: synth scan floorplan pdn place FORCE
+.PHONY: synth scan floorplan pdn place cts route final power_sources FORCE
 
 synth: $(SYNTH_NETLIST)
 scan: $(SCAN_DB)
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACE_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_GDS)
 
 # STAGES
 $(HASH_DIR)/synth: flow/synth.tcl $(RTL_FILES) $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS) FORCE
@@ -135,9 +179,33 @@ $(HASH_DIR)/pdn: flow/pdn.tcl flow/libraries.tcl $(FLOORPLAN_DB) FORCE
 $(PDN_DB): $(HASH_DIR)/pdn
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(HASH_DIR)/place: flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/picture.py flow/libraries.tcl $(FUNC_SDC) $(PDN_DB) $(FLOORPLAN_UNITS) $(FLOORPLAN_REGIONS) FORCE
+$(HASH_DIR)/place: flow/place.tcl flow/fanout_tree.tcl flow/scan_stitch.tcl flow/pins.tcl flow/picture.py flow/libraries.tcl $(FUNC_SDC) $(PDN_DB) $(FLOORPLAN_UNITS) $(FLOORPLAN_REGIONS) FORCE
 	$(call hash,SCAN_CHAINS SCAN_CHAINS_PCLK MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY RESIZER_DONT_USE GRANT_FROM GRANT_TO)
 
 $(PLACE_DB): $(HASH_DIR)/place
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 	$(PYTHON_EXE) flow/picture.py $(PLACE_DEF) $(FLOORPLAN_UNITS) $(REPORTS_DIR)/place.png
+
+$(HASH_DIR)/cts: flow/cts.tcl flow/corners.tcl flow/fanout_tree.tcl $(FLOORPLAN_REGIONS) $(FUNC_SDC) $(SHIFT_SDC) $(PLACE_DB) $(STDCELL_FAST_LIB) $(MACRO_FAST_LIBS) FORCE
+	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER RESIZER_DONT_USE CTS_BUFFER CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM CTS_BUF_DISTANCE_UM CLOCK_WIRE_UM MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD_NS SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT)
+
+$(CTS_DB): $(HASH_DIR)/cts
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+$(HASH_DIR)/route: flow/route.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CTS_DB) FORCE
+	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER RESIZER_DONT_USE SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT ROUTING_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS ROUTE_LEAST_SLACK_NS DROUTE_END_ITER FILL_CELLS)
+
+$(ROUTE_DB): $(HASH_DIR)/route
+	$(call run,route,$(OPENROAD) flow/route.tcl)
+
+$(HASH_DIR)/final: flow/final.tcl flow/stream.py flow/corners.tcl $(FUNC_SDC) $(ROUTE_DB) $(STDCELL_GDS) $(MACRO_GDS) FORCE
+	$(call hash,TECH_LEF STDCELL_LEF MACRO_LEFS)
+
+$(FINAL_GDS): $(HASH_DIR)/final
+	$(call run,final,$(OPENROAD) flow/final.tcl)
+	$(call run,stream,$(PYTHON_EXE) flow/stream.py)
+
+# IR analysis feeds, from the power grid
+export POWER_SOURCES = signoff/mbr_power.toml
+power_sources: $(PDN_DB) flow/power_sources.py
+	openroad -python -no_splash -exit flow/power_sources.py

@@ -27,6 +27,18 @@ foreach name {scan_en test_mode} {
   insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$block findBTerm $name] getNet] getName] -buffer_name ${name}_port_buffer
 }
 
+# FANOUT TREES
+# repair_design leaves nets under case analysis alone, so the scan enable would keep its 7,800 loads. Its loads
+# are cut by location into groups of at most eight, each driven by a buffer at its centre, and so on up to the
+# port buffer. The kit's fanout limit of eight then holds on it too.
+source flow/fanout_tree.tcl
+
+# The port buffer is the only load of its port, under the name that insert_buffer gave it.
+foreach name {scan_en test_mode} {
+  set port_buffer [[lindex [[[$block findBTerm $name] getNet] getITerms] 0] getInst]
+  build_fanout_tree [[[$port_buffer findITerm X] getNet] getName] sg13g2_buf_4
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
