@@ -147,6 +147,12 @@ foreach entry $chains {
   set scan_output [$block findBTerm "scan_out\[$index\]"]
   set tied [$scan_output getNet]
   $scan_output disconnect
+
+  # Synthesis merges every constant-0 output onto one net named after a scan output. Once that port
+  # leaves the net, the net is renamed so that a written netlist does not join it to the chain.
+  if {$tied ne "NULL" && [$tied getName] eq [$scan_output getName]} {
+    $tied rename "[$scan_output getName]_tie"
+  }
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
     set tie [[lindex [$tied getITerms] 0] getInst]
     if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {

@@ -1,4 +1,4 @@
-include = "signoff/mbr.limits.toml"
+include = ["signoff/mbr.limits.toml", "signoff/mbr_power.toml"]
 design = "design.json"
 
 [files]
@@ -52,3 +52,49 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.drop_range_gray", "u_regs.drop_stale_gray", "u_regs.picture_gray", "u_regs.picture_count[3]"]
+reason = "Gray-coded counts and reader picture, one step a core cycle, into pclk; the top Gray bit equals the binary one and synthesis merges them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.enable", "u_regs.skip_request", "u_regs.skip_ack", "u_regs.idle_core", "u_regs.stalled_core"]
+reason = "enable, the skip request and acknowledge of the four-phase handshake, and the idle and stalled status levels"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset_seen.stage1", "u_core_reset_seen.stage2"]
+reason = "the core reset, released through its own synchronizer in clk and seen by the register side in pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+reason = "the register port reset, released through its own synchronizer in pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_width", "cfg_height", "cfg_base", "cfg_stall_limit"]
+to = ["cap_width", "u_reader.cap_height", "cap_base", "u_reader.cap_stall_limit"]
+reason = "configuration held steady while ENABLE is set; captured only when the synchronized enable takes the core out of idle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.skip_picture_held"]
+to = ["skip_picture"]
+reason = "skip picture held from the SKIP write until the handshake completes; loaded when the synchronized request rises"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "bursts are 16-byte aligned and at most 64 beats long"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp", "desc0_data[31]", "desc0_data[58]", "desc0_data[59]", "desc0_data[60]", "desc0_data[61]", "desc0_data[62]", "desc0_data[63]", "desc1_data[31]", "desc1_data[58]", "desc1_data[59]", "desc1_data[60]", "desc1_data[61]", "desc1_data[62]", "desc1_data[63]", "desc2_data[31]", "desc2_data[58]", "desc2_data[59]", "desc2_data[60]", "desc2_data[61]", "desc2_data[62]", "desc2_data[63]", "desc3_data[31]", "desc3_data[58]", "desc3_data[59]", "desc3_data[60]", "desc3_data[61]", "desc3_data[62]", "desc3_data[63]"]
+reason = "reserved descriptor bits are ignored; the response is read only from the A1 stepping on"
