@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The macroblock reorder unit (``mbr``) is a hard block of about 1.98 x 1.42 mm in IHP SG13G2. It takes
+The macroblock reorder unit (``mbr``) is a hard block of about 2.01 x 1.44 mm in IHP SG13G2. It takes
 descriptors from the four entropy engines on its west edge, reads syntax records through an AXI4 read port
 on its north edge, sends records to reconstruction on its east edge and is controlled over APB on its
 south edge. Its ports, registers and behaviour are given in the Interface specification, and its port
@@ -97,7 +97,7 @@ Power grid
 ----------
 
 - The block's supply pins are its TopMetal1 straps, VDD and VSS, running north-south with a pair every
-  100.8 um.
+  50 um.
 - TopMetal2 belongs to the chip, and the block draws nothing on it.
 - The chip runs TopMetal2 straps of each net across the block no more than 100 um apart and joins them to
   the block's TopMetal1 straps at every crossing. The block's IR analysis assumes exactly these feeds.

@@ -9,8 +9,9 @@ covers a whole picture, walks the map in raster order, reads each record over a 
 passes the records to reconstruction in raster order, tagged with the availability of the four neighbours
 and the slice's deblocking flag. Software controls the unit through an APB register port on its own clock.
 
-We build the unit flat in IHP SG13G2 for 100 MHz at the slow corner (1.08 V, 125 C). It holds about
-31,000 cells and ten SRAM macros. A flat block keeps the crossbar-to-bank paths, the hardest in the design,
+We build the unit flat in IHP SG13G2 for 100 MHz at the slow corner (1.08 V, 125 C). We planned it at
+about 31,000 cells and ten SRAM macros, and synthesis at ``DESC_QUEUE_DEPTH`` 16 gives 24,374 cells, the
+macros included. A flat block keeps the crossbar-to-bank paths, the hardest in the design,
 inside one placement, and the metal-only A1 respin is simplest on one routed database.
 
 What is seen at the ports and registers is given in the Interface specification, and this plan does not
@@ -65,10 +66,11 @@ Filing
 ~~~~~~
 
 Each queue stores only the 57 defined bits of a descriptor, because the reserved bits are ignored. Every
-entry is written through eight clock gates on one enable, so no gate drives more than eight flops (384
-gates at depth 12). IHP's Liberty limits every net to a fanout of eight, clock nets included. The head
-register holds the oldest entry with its bank decoded one-hot, so the arbiter sees no queue multiplexer,
-and a descriptor accepted into an empty queue goes straight to it.
+entry is written through eight clock gates on one enable, so no gate drives more than eight flops. The
+head register holds one of the ``DESC_QUEUE_DEPTH`` entries, so at depth 16 each queue has 15 entries
+behind it and the four queues have 480 entry gates. IHP's Liberty limits every net to a fanout of eight,
+clock nets included. The head register holds the oldest entry with its bank decoded one-hot, so the
+arbiter sees no queue multiplexer, and a descriptor accepted into an empty queue goes straight to it.
 
 Each cycle the head is classified against the reader's picture, position and slice, as the Interface
 specification gives in section Filing. No head requests while the core is idle or initializing the map.
@@ -117,6 +119,8 @@ channel then carries 192 bytes every 25 cycles (768 MB/s), 48% of its peak.
 At that rate a slot is held for its read latency, about 25 cycles of fill interleaved with other drains,
 and 25 cycles waiting for and making its drain. Eight slots cover 200 cycles, so the rate holds for a read
 latency of up to about 150 cycles (1.5 us). The workload run checks the rate against its memory model.
+On the RTL it measures 24 cycles (seed 1, 4,081 records), as the unit benches of the fetch side did
+before, against the 25 of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +130,7 @@ latency of up to about 150 cycles (1.5 us). The workload run checks the rate aga
      - Measured
    * - Cycles between the first beats of consecutive 12-beat macroblocks
      - 25
-     - *measured in* ``mbr_tb +test=workload``
+     - 24 (``mbr_tb +test=workload``)
 
 Queue depth
 ~~~~~~~~~~~
@@ -149,23 +153,37 @@ The depth is the parameter that moves the size most. Each entry adds, over the f
      - Cell area estimate (um2)
      - Core (um2)
      - Core, 1.4:1 (um)
+     - Cell area measured (um2)
+     - Core measured (um)
    * - 8
      - 581,600
      - 2,662,200
      - 1,931 x 1,379
+     -
+     -
    * - 12
      - 660,000
      - 2,807,400
      - 1,982 x 1,416
+     - 609,049 (``place_depth12``)
+     - 1,950.24 x 1,391.04
    * - 16
      - 738,400
      - 2,952,600
      - 2,033 x 1,452
+     - 685,889 (placement at 8c25eaf)
+     - 1,998.24 x 1,428.84
 
-We keep the planned 12, in the middle of the accepted 8 to 16. A deeper queue lets an engine run further
-ahead at a picture boundary, and a shallower one holds it off sooner. The workload run shows how long
-engines are held off by a full queue (*measured in* ``mbr_tb +test=workload``), and a depth change is
-decided from that figure.
+The measured cell area is taken after scan replacement, and the measured core is sized from it as
+described under Outline arithmetic.
+
+``DESC_QUEUE_DEPTH`` is 16, at the top of the accepted 8 to 16. The first synthesis gave 20,506 cells at
+depth 12 and 22,792 at depth 16 (a quick synthesis of both in the same tool), against the 31,000 that we
+planned, and 16 is the legal value nearest that. With the parameter at its limit the design stays about a
+fifth below the planned size (24,374 cells at depth 16), because the estimate counted more logic than the
+units need. Nothing was added to reach the planned size. A deeper queue also lets an engine run further
+ahead at a picture boundary before it is held off. How long the engines are held off by a full queue is
+not measured yet, because the workload run does not report it.
 
 Data formats
 ------------
@@ -242,23 +260,33 @@ Clocking plan
    * - Figure
      - Limit
      - Estimate
-     - Measured
+     - ``cts_first``, depth 12
+     - ``cts_regions``, depth 16
    * - ``clk`` insertion delay, slow corner
      - 3.0 ns
      - 2.5 ns
-     - *measured in the clock tree run*
+     - 3.000 ns
+     - 3.031 ns
    * - ``clk`` skew, all sinks
      - 0.6 ns
      -
-     - *measured in the clock tree run*
+     - 1.209 ns
+     - 0.778 ns
    * - Macro arrival before the register mean
      - 0.2 to 0.4 ns
      -
-     - *measured in the clock tree run*
+     - 0.152 to 0.331 ns
+     - 0.167 to 0.358 ns
    * - Largest fanout on a clock net
      - 8
      - 8
-     - *measured in the clock tree run*
+     - not reported
+     - not reported
+
+Both runs were measured with placement parasitics, before routing. The ``cts_first`` run predates the
+depth change (commit a90b52b, ``DESC_QUEUE_DEPTH`` 12). The ``cts_regions`` figures come from its last
+tree, with ``sg13g2_buf_8`` in the trees, built on the depth-16 placement (8,064 sinks). Neither tree meets
+the insertion and skew limits, and no clock tree has been measured on a routed design yet.
 
 Modes
 -----
@@ -291,8 +319,9 @@ Scan
 
 - Full scan, 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are on ``clk`` and chain 15
   is on ``pclk``, so no chain mixes the clocks and none needs a lockup latch.
-- About 6,900 ``clk`` flops, spares included, give chains of about 460, and the ``pclk`` side has about
-  220 flops. Shifting a ``clk`` chain takes about 18 us at 25 MHz.
+- We planned about 6,900 ``clk`` flops, spares included, in chains of about 460, and about 220 ``pclk``
+  flops. At depth 16 there are 7,892 ``clk`` flops and 172 ``pclk`` flops, so shifting a ``clk`` chain
+  takes about 21 us at 25 MHz.
 - Chains are stitched by placement after global placement, in the order of their flops' positions, and
   balanced in length among the 15 ``clk`` chains.
 - Spare flops are on the chains from the start, so the A1 change uses flops that are already scanned.
@@ -306,29 +335,32 @@ Scan
      - Measured
    * - Longest ``clk`` chain
      - about 460 flops
-     - *measured in the scan insertion run*
+     - 527 flops
    * - ``pclk`` chain
      - about 220 flops
-     - *measured in the scan insertion run*
+     - 172 flops
+
+The chains were measured in the placement at commit 8c25eaf, with ``DESC_QUEUE_DEPTH`` 16. The 15 ``clk``
+chains hold 526 or 527 flops each.
 
 Spares and the A1 change
 ------------------------
 
-Spare groups take 2% of the standard-cell area, about 13,200 um2 at the plan's cell area. They are RTL
-instances of ``spare_group``, each of four scan flops with reset on the local clock, four NAND2, four
-NOR2, two AOI21, two OAI21, two MUX2, two XOR2, four inverters and two buffers, with the inputs tied
-(about 450 um2). That gives about 29 groups. They are spread over the placeable regions, with extra groups
-where A1 needs them:
+Spare groups take 2% of the standard-cell area. They are RTL instances of ``spare_group``, each of two
+flops with reset on the local clock (scan flops after scan replacement, so they are on the chains), one
+each of NAND2, NOR2, AOI21, OAI21, MUX2 and XOR2, an inverter and a buffer, with the inputs tied. A group
+is 176 um2 from the Liberty areas and 205 um2 after scan replacement. The top level has 69 groups, or
+14,147 um2, which is 2.1% of the 685,889 um2 of cells after scan replacement at depth 16. They are spread
+over the placeable regions, with extra groups where A1 needs them:
 
-- Beside the arbiter, three groups (12 flops, 66 gates). The A1 grant rule of the Interface specification,
+- Beside the arbiter, three groups (6 flops, 24 gates). The A1 grant rule of the Interface specification,
   section Revision A1, needs four refused-last-cycle flops, a free-running modulo-4 counter of two flops
-  and the priority terms. We write the A0 arbiter in terms of pairwise bank conflicts between engines, so
-  A1 only changes which engine of a pair wins, about 50 gates.
-- Beside the AXI R register, one group for the sticky error flop and its gates. A0 keeps ``axi_rresp`` in
-  the R register, with its flops kept through synthesis, so the pins have a register in both revisions and
-  A1 needs no new capture flop.
-- Beside the register block, one ``pclk`` group for the error bit's synchronizer and the read path of
-  ``STATUS[3]``.
+  and the priority terms, about 50 gates. The flops are there, and the remaining gates must come from the
+  core groups nearest the arbiter, so this is a known shortfall to settle before A1.
+- Beside the AXI R register, two groups for the sticky error flop and its gates. A0 does not read
+  ``axi_rresp``, so A1 also needs the response bits captured, from the same groups.
+- Beside the register block, two ``clk`` groups and two ``pclk`` groups for the error bit's synchronizer
+  and the read path of ``STATUS[3]``.
 
 A1 changes Metal1 and above only, and every layer below Metal1 stays as in A0. Each change is a script on
 the routed A0 database, with the RTL change as a patch that make applies to a copy. The result is proved
@@ -423,19 +455,33 @@ We plan with 660,000 um2, which leaves about 3% for what the table omits (tie ce
 reset, more buffering than allowed). That gives a core of 2,807,400 um2, or 1,982 x 1,416 um (about
 1.98 x 1.42 mm).
 
-The outline is fixed from the first real synthesis, by the same arithmetic:
+The floorplan script fixes the outline from the synthesized netlist by the same arithmetic, with the core
+rounded to whole rows and sites:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - ``place_depth12``, depth 12
+     - Placement at 8c25eaf, depth 16
+   * - Cells at synthesis
+     - 21,692
+     - 24,374
    * - Standard-cell area after scan replacement
-     - *measured in the first synthesis run*
+     - 609,049 um2
+     - 685,888.6 um2
    * - Core width x height
-     - *from that figure*
-   * - Utilization on the placed design
-     - *measured in the floorplan run*
+     - 1,950.24 x 1,391.04 um (1.402:1)
+     - 1,998.24 x 1,428.84 um (1.399:1)
+   * - Die width x height
+     - 1,965.60 x 1,406.16 um
+     - 2,013.60 x 1,443.96 um
+   * - Utilization at the floorplan
+     - 54.01%
+     - 54.01%
+   * - Utilization on the placed design, repair buffers included
+     - 56.74%
+     - 58.2%
 
 Placement
 ~~~~~~~~~
@@ -469,9 +515,9 @@ Placement
 - The west column, between the core's west edge and the bank rows, holds the heads, the arbiter, the
   issue registers and the reader at the channel's mouth, and carries the north-south signals between the
   south band, the channel and the north band.
-- The descriptor queues take the south band from the west edge over about 1,650 um, engine 0 westmost.
-  The register block, the ``pclk`` entry and the test ports take its east end. ``clk`` enters within the
-  queue region, at the foot of the corridor.
+- The descriptor queues take the south band from the west edge over most of its length, engine 0
+  westmost. The register block, the ``pclk`` entry and the test ports take its east end. ``clk`` enters
+  within the queue region, at the foot of the corridor.
 - The fetch scheduler, the availability unit, the reassembly registers and the output stage take the north
   band and the north-west corner, so the west column keeps room for its routes. The output stage sits in
   the north-east corner beside the ``recon_*`` pins.
@@ -480,6 +526,9 @@ At the planning outline the bank rows are 4 x 416.64 + 3 x 20 = 1,726.6 um long.
 both ends, the west column is 1,982.5 - 1,746.6 = 236 um wide. The macro field is 10 + 336.46 + 120 +
 336.46 + 20 + 191.34 + 10 = 1,024.3 um tall, so the two bands share 391.8 um. We give the south band 225
 um and the north band 166.8 um, which balances their utilization.
+
+At the depth-16 outline the floorplan run gives the bands their height in proportion to their planned
+cells. The south band is 250.8 um high and the north band 150.2 um, and the west column is 251.1 um wide.
 
 Regions
 ~~~~~~~
@@ -529,8 +578,71 @@ planning outline the estimate is:
 
 Strips beside the halos make up the rest of the 1,222,200 um2 of placeable area. The bands carry most
 of the cells, at about 60% before the clock tree and repair, which add 15 to 20% of area on IHP. The
-channel and the column stay light because they are the routing paths of the design. The region table of
-the floorplan run gives the real figures (*measured in the floorplan run*).
+channel and the column stay light because they are the routing paths of the design.
+
+The floorplan and placement at commit 8c25eaf (``DESC_QUEUE_DEPTH`` 16) give the following. The planned
+cells are those that the floorplan assigns to each region by unit, and the placed cells include the
+repair buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent (um)
+     - Placeable (um2)
+     - Planned cells (um2)
+     - Planned utilization
+     - Placed cells (um2)
+     - Placed utilization
+   * - South band, queues, registers, resets
+     - 1,998 x 251
+     - 501,199
+     - 353,989
+     - 70.6%
+     - 284,012
+     - 56.7%
+   * - West column
+     - 251 x 814
+     - 204,372
+     - 39,287
+     - 19.2%
+     - 116,265
+     - 56.9%
+   * - Channel, between the halos
+     - 1,747 x 101
+     - 176,319
+     - 52,062
+     - 29.5%
+     - 113,208
+     - 64.2%
+   * - North-west corner
+     - 388 x 214
+     - 83,110
+     - 0
+     - 0%
+     - 42,325
+     - 50.9%
+   * - North band
+     - 1,998 x 150
+     - 300,136
+     - 225,060
+     - 75.0%
+     - 182,989
+     - 61.0%
+   * - Total
+     -
+     - 1,269,970
+     - 685,889
+     - 54.0%
+     - 738,799
+     - 58.2%
+
+The planned total includes 15,490 um2 of top-level logic and spares, which no region is assigned. The
+descriptor queues take 335,301 um2 of the south band's 353,989 um2, so they do not fit the west half of
+the band. At the band's planned utilization they run from the west edge over about 1,890 of its 1,998 um,
+and the register block and the resets take the last 100 um or so. The placer was not held to the regions
+in this run. It left the south and north bands near 60%, and the west column and the channel hold about
+77,000 and 61,000 um2 more than planned, which loads the routing paths that were meant to stay light.
 
 Channel and column
 ~~~~~~~~~~~~~~~~~~
@@ -609,9 +721,10 @@ Power grid
      - nothing in the block
      - Belongs to the chip
 
-- TopMetal1 carries a VDD and a VSS strap every 100.8 um (210 sites), which matches the 100 um spacing of
-  the chip's TopMetal2 straps that we assume, so the feeds form a square grid. Via stacks join the straps
-  to the Metal1 rails, and TopVia1 joins them to the Metal5 straps over the macros.
+- TopMetal1 carries a VDD and a VSS strap every 50 um, 2.2 um wide, and the two nets alternate 25 um
+  apart. Each TopMetal2 strap that we assume for the chip, every 100 um, crosses every strap of
+  its net, so the feeds of each net lie 50 um apart east-west and 100 um apart north-south. Via stacks
+  join the straps to the Metal1 rails, and TopVia1 joins them to the Metal5 straps over the macros.
 - Over each macro, one VDD strap crosses the periphery stubs of ``VDD!``, which reach only 38.8 um from the
   pin edge. Further VDD and VSS straps cross the full-height ``VSS!``, ``VDD!`` and ``VDDARRAY!`` pins.
   ``VDD!`` and ``VDDARRAY!`` both join VDD.
@@ -619,10 +732,10 @@ Power grid
   the crossings of those straps with our TopMetal1 straps.
 - Static drop is at most 3% of the supply on VDD and on VSS.
 
-The block's own drop is small. At an estimated 20 mW (17 mA), a Metal1 rail between straps 100.8 um apart
-carries about 0.1 uA/um and drops about 0.04 mV at its middle, and a strap section between feeds drops
-well under 0.01 mV. The via stacks, at about 11 uA each, add a few tenths of a millivolt. Most of the 3%
-is therefore left for the chip's share, as the Integration notes say.
+The block's own drop is small. At an estimated 20 mW (17 mA), a Metal1 rail between straps of its net
+50 um apart carries about 0.1 uA/um and drops about 0.01 mV at its middle, and a strap section between
+feeds drops well under 0.01 mV. The via stacks, at about 6 uA each, add one or two tenths of a
+millivolt. Most of the 3% is therefore left for the chip's share, as the Integration notes say.
 
 .. list-table::
    :header-rows: 1
@@ -632,10 +745,12 @@ is therefore left for the chip's share, as the Integration notes say.
      - Measured
    * - Static drop, VDD
      - 3%
-     - *measured in the power grid run*
+     - not measured yet
    * - Static drop, VSS
      - 3%
-     - *measured in the power grid run*
+     - not measured yet
+
+The drop is analysed on the routed design, and no run has reached routing yet.
 
 Timing plan
 -----------
@@ -785,13 +900,21 @@ The placed design must reach a slow-corner WNS no worse than -0.5 ns before rout
      - Measured
    * - WNS after placement, slow corner
      - -0.5 ns
-     - *measured in the placement run*
-   * - Grant path slack, slow corner, A0
+     - +0.156 ns
+   * - Grant path slack after placement, slow corner, A0
      - 2.0 ns
-     - *measured in the first routed run*
+     - 4.546 ns
+   * - Grant path slack after routing, slow corner, A0
+     - 2.0 ns
+     - not measured yet
    * - Setup and hold WNS, every mode and corner
      - 0 ns
-     - *measured in the sign-off run*
+     - not measured yet
+
+The placement figures come from the placement at commit 8c25eaf, with ``DESC_QUEUE_DEPTH`` 16, ideal
+clocks and placement parasitics in the ``func`` mode. At depth 12 the ``place_depth12`` run gave +0.720 ns
+and 5.06 ns. The worst grant path runs from a queue's head request register through the arbiter to an
+issue valid bit. No run has reached routing, so the routed and sign-off figures do not exist yet.
 
 Verification
 ------------
