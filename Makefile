@@ -11,10 +11,10 @@ include flow/flow.mk
 
 # FUNCTION
 bench:
-	signoff run signoff/mbr.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/mbr.toml --only lock,design,bench -j $(NUM_THREADS) --out build/signoff/bench
 
 mutants:
-	signoff run signoff/mbr.toml --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run signoff/mbr.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out build/signoff/mutants
 
 xcheck:
 	bash checks/xcheck.sh
@@ -25,7 +25,7 @@ model:
 
 # PLACED DESIGN
 early: build/mbr/place.odb
-	signoff run signoff/mbr.toml --early build/mbr/place.odb --out build/signoff/early
+	signoff run signoff/mbr.toml --early build/mbr/place.odb -j $(NUM_THREADS) --out build/signoff/early
 
 check-floorplan: build/mbr/place.odb
 	python3 checks/check_floorplan.py build/mbr/place.odb
