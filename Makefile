@@ -3,7 +3,7 @@ SHELL := /bin/bash
 NUM_THREADS ?= 8
 export NUM_THREADS
 
-.PHONY: all ci bench mutants early check-floorplan xcheck model signoff doc clean
+.PHONY: all ci bench function early check-floorplan xcheck model signoff doc clean
 
 all: place
 
@@ -13,8 +13,8 @@ include flow/flow.mk
 bench:
 	signoff run signoff/mbr.toml --only lock,design,bench -j $(NUM_THREADS) --out build/signoff/bench
 
-mutants:
-	signoff run signoff/mbr.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out build/signoff/mutants
+function:
+	signoff run signoff/mbr.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/function
 
 xcheck:
 	bash checks/xcheck.sh
@@ -31,7 +31,7 @@ check-floorplan: build/mbr/place.odb
 	python3 checks/check_floorplan.py build/mbr/place.odb
 
 # CONTINUOUS INTEGRATION
-ci: mutants xcheck place early check-floorplan
+ci: function xcheck place early check-floorplan
 
 doc:
 	mkdir -p build/doc
