@@ -10,8 +10,8 @@ registered output stream. It is one flat block in IHP SG13G2 at 100 MHz at the s
 Before any design work the plan was reviewed against the requirements by reviewers who had no part in it
 and saw only the requirements and the plan. They worked concrete cases through it: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
-design's own hazards. Findings DR-1 to DR-11 came from that review. Once their fixes were in, a second
-review worked cases through the Interface specification, and its findings are DR-12 to DR-17.
+design's own hazards. Findings DR-1 to DR-11 came from that review. A second reading of the plan and
+the requirements, with nothing run, gave the cases DR-12 to DR-17, each then tested on the design.
 
 A finding is high when its case gives wrong output, a hang or a missed target, and medium when it loses
 performance or breaks a limit with a local fix. Every fix is now in the Design plan or the Interface
@@ -22,7 +22,7 @@ Findings
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 16 6
+   :widths: 6 30 7 27 20 10
 
    * - ID
      - Failing case
@@ -38,9 +38,8 @@ Findings
      - A 4-bit picture number in the descriptor. A head files only for the reader's picture, or for the
        next one behind the reader's position. The map keeps one bit, and the engines stay fewer than
        eight pictures ahead.
-     - ``mbr_tb +test=random`` and ``mbr_tb +test=sizes``, engines several pictures ahead on small
-       pictures of one slice
-     - open
+     - ``make model`` (``map_protocol``, which fails with a one-bit picture number), and ``mbr_tb +test=random`` with several pictures in flight. The model's exact P, P + 2 trace is not yet a bench case.
+     - model passes, bench case open
    * - DR-2
      - Four slices of 2,040 macroblocks, one for each engine, end together. If every next-picture head
        waited for the whole current picture, it would wait for 6,120 reads (at least 153,000 cycles),
@@ -49,33 +48,31 @@ Findings
      - A next-picture head files once the reader has passed its address. The slice table keeps 16 slots
        for each picture parity, so slices 0 to 15 of the next picture take no slot that the current one
        still uses.
-     - ``mbr_tb +test=workload``, four slices, one for each engine
-     - open
+     - ``mbr_tb +test=workload``, four slices, one for each engine, next-picture heads filing behind the reader
+     - passes
    * - DR-3
      - Engines 0, 1 and 2 want bank 3 and engine 0 wins. Under the first A1 rule, "a refused engine
        wins", engines 1 and 2 are both granted bank 3 in the next cycle, and one descriptor is lost after
        its queue has popped.
      - medium
      - Refused heads outrank heads that were not refused, and each bank still has exactly one winner.
-     - ``mbr_tb +test=contention``, which asserts one grant for each bank and cycle in A0 and A1
-     - open, A1 not built
+     - ``mbr_tb +test=contention`` (four heads on one bank every cycle, no descriptor lost or repeated) in A0; ``make model`` (``map_protocol_a1``) for the A1 rule
+     - A0 passes; A1 not built
    * - DR-4
      - A drain read lands two cycles after it is issued, and the drain sees ``recon_ready`` low one
        cycle late. Three reads are in flight when the sink stalls, and a two-beat skid loses one beat.
      - medium
      - A three-beat output skid.
-     - ``mbr_tb +test=random`` drops ``recon_ready`` inside records, ``mbr_tb +test=workload`` checks 25
-       cycles with the stream ready
-     - open
+     - ``mbr_tb +test=random`` drops ``recon_ready`` inside records; ``mbr_tb +test=workload`` measures 24 cycles with the stream ready
+     - passes
    * - DR-5
      - After enable the initialization writes row r of every bank in cycle r. A descriptor for
        macroblock 4,000 filed in cycle 5 is erased in cycle 500, and the reader stalls for good.
      - high
      - No head requests while the core is idle or initializing, and ``descN_ready`` stays low until the
        initialization ends.
-     - ``mbr_tb +test=init``, descriptors offered during the initialization, and the first-cycle
-       accesses of ``reset_core``, ``reset_reg`` and ``reset_both``
-     - open
+     - ``mbr_tb +test=modes`` and ``mbr_tb +test=resets``, descriptors offered during the initialization and in the first cycle after each reset
+     - passes
    * - DR-6
      - A register reset clears ``ENABLE`` at macroblock 3,000, and the core runs on to the picture
        boundary, 129,000 cycles away. Software meanwhile rewrites the size and base and sets ``ENABLE``
@@ -83,9 +80,8 @@ Findings
      - high
      - An idle status. The core leaves idle only while ``ENABLE`` is set and enters it only at a picture
        boundary. Configuration writes are refused unless the core is idle and disabled.
-     - ``mbr_tb +test=disable`` and ``mbr_tb +test=regs``, configuration writes and a new enable in
-       mid-picture
-     - open
+     - ``mbr_tb +test=drops`` (configuration refused while the core runs) and ``mbr_tb +test=modes`` (``ENABLE`` cleared and set again in mid-picture)
+     - passes
    * - DR-7
      - Picture P loses a slice, and the reader stalls with heads of P + 1 waiting. A core reset alone
        drops up to 12 descriptors of P + 1 in each queue, macroblock 0 among them, while the engines
@@ -94,8 +90,8 @@ Findings
      - A skip command. The reader writes every entry from its position to the end of the picture as
        absent for the next picture, moves on, and drops the heads of the skipped picture. ``rst_n``
        resets the engines too, as the Integration notes say.
-     - ``mbr_tb +test=skip``, a lost slice, a skip and the next picture
-     - open
+     - ``mbr_tb +test=skip``, a lost slice, ``STALLED``, a skip and the next pictures
+     - passes
    * - DR-8
      - Two heads outside the picture are dropped in one cycle, so a count goes from 5 to 7, two Gray
        bits change, and the register side can read 4 after 5. A core reset alone takes a count from 5 to
@@ -103,9 +99,8 @@ Findings
      - medium
      - At most one drop in a cycle. The register side clears its copy when it sees the core reset
        through a synchronizer.
-     - ``mbr_tb +test=regs``, counts read during drops, and ``mbr_tb +test=reset_core``, counts read
-       across a core reset
-     - open
+     - ``mbr_tb +test=contention`` and ``mbr_tb +test=drops`` read the counts during drops and across a core reset; ``mbr_tb +test=resets`` resets at each cycle of a count crossing
+     - passes
    * - DR-9
      - The four banks of a row took 1,667 um of a 1,920 um core, which left a west column of 253 um.
        The queues, heads, issue registers and availability unit planned there came to about 4,850 flops
@@ -113,8 +108,8 @@ Findings
      - high
      - The queues move to the south band, and the fetch scheduler and the availability unit to the north
        band. The floorplan script keeps a table of each region's area and cell area.
-     - Floorplan run, region table
-     - open
+     - Floorplan region table of ``make floorplan`` and ``make place`` (run place_depth16); the queues overflow the west half of the south band
+     - open, see the region placement runs
    * - DR-10
      - 54% over the core less the macros was 60 to 71% where cells can go, since the halos and the
        channel's routing share counted as placeable. With 10 um halos the bands came to 65%, and to 69
@@ -122,15 +117,15 @@ Findings
      - high
      - Utilization is taken over the core less each macro grown by a fixed 10 um halo, which gives a core
        of about 2.8 mm2 (1.98 x 1.42 mm) from the cell area estimate.
-     - Floorplan run, utilization measured on the placed design by the CI floorplan check
-     - open
+     - ``checks/check_floorplan.py`` in CI, 54.01% at floorplan by this definition
+     - passes
    * - DR-11
      - One sg13g2_slgcp_1 driving the 64 flops of an entry sees about 0.28 pF, 1.4 ns of delay and
        1.75 ns of slew at the slow corner, and a fanout of 64 against a limit of 8.
      - medium
      - Eight gates on one enable for each entry (384 at depth 12), counted in the area and cells.
-     - Clock tree run, report of clock gate fanout and clock slew
-     - open
+     - Eight gates for each entry in the RTL (480 at depth 16); clock gate fanout in the clock tree runs
+     - RTL done; tree limits open
    * - DR-12
      - Software disables the core while descriptors of the following picture sit in the queues. After
        the next enable they are classified against picture 0 of the new run, where they do not belong,
@@ -138,8 +133,8 @@ Findings
      - high
      - On entry to idle the core empties the queues without counting, and ``descN_ready`` stays low
        until the initialization ends. The engines are reset while the core shows idle.
-     - ``mbr_tb +test=disable``
-     - open
+     - ``mbr_tb +test=modes``, ``ENABLE`` cleared with descriptors queued, then a new enable
+     - passes
    * - DR-13
      - The A1 rule as first planned, refused heads first and engine 0 first among them, still starves
        engines 2 and 3. With all four engines on one bank, engines 0 and 1 are refused in turn, and the
@@ -147,8 +142,8 @@ Findings
      - medium
      - Among refused heads the first is the engine named by a free-running modulo-4 counter, so a head
        that keeps requesting is granted within four cycles of its first refusal.
-     - ``mbr_tb +test=contention`` on A1
-     - open, A1 not built
+     - ``make model`` (``map_protocol_a1``), the four-cycle bound with three engines on one bank
+     - model passes; A1 not built
    * - DR-14
      - During a skip, a late head of the skipped picture files behind the sweep at an address where the
        next picture's entry is already written, and turns that entry absent. The reader then stalls
@@ -156,24 +151,24 @@ Findings
      - high
      - Heads of the skipped picture are dropped and counted from the cycle in which the core accepts the
        skip.
-     - ``mbr_tb +test=skip``, late descriptors of the skipped picture
-     - open
+     - ``mbr_tb +test=skip``, late descriptors of the skipped picture during a long sweep
+     - passes
    * - DR-15
      - Software decides on a skip while picture R stalls, but the missing descriptor arrives and the
        reader moves on before the command reaches the core. The skip then abandons picture R + 1, which
        was good.
      - medium
      - The skip command carries a picture number and is ignored unless it names the reader's picture.
-     - ``mbr_tb +test=skip``, a skip that arrives after its picture has completed
-     - open
+     - ``mbr_tb +test=skip``, a skip after the stalled picture completed, and a skip naming another picture
+     - passes
    * - DR-16
      - A register reset just after ``ENABLE`` is set clears ``ENABLE`` and the configuration while the
        core is capturing them, so the core can run with a mix of old and reset values.
      - high
      - The core returns to idle and discards what it captured if it sees ``ENABLE`` clear during the
        initialization. Configuration writes are refused unless ``ENABLE`` is 0 and the core shows idle.
-     - ``mbr_tb +test=reset_reg``, a register reset in each cycle of the initialization
-     - open
+     - ``mbr_tb +test=resets``, a register reset at each register cycle of the enable crossing
+     - passes
    * - DR-17
      - Nothing required a record to be readable in DRAM before its descriptor reached the unit. A record
        whose write still sat in the interconnect could be read stale.
