@@ -2001,12 +2001,12 @@ module mbr_tb;
     apb_write(ADDRESS_CTRL, 32'd1, 1'b0);
     wait_init("drops");
 
-    // Out-of-range heads of all four engines, at most one dropped a cycle.
+    // Out-of-range heads of all four engines, at most one dropped a cycle. Both counts pass 4,096.
     start_polling();
-    for (int e = 0; e < ENGINES; e++) send_range_drops(e, 300);
+    for (int e = 0; e < ENGINES; e++) send_range_drops(e, 1030);
     start = cycle;
     wait_engines_empty(20_000, "drops: range");
-    total = 4 * 300;
+    total = 4 * 1030;
     if (cycle - start < total - ENGINES * (QUEUE_DEPTH + 4)) begin
       fail($sformatf("drops: %0d out-of-range descriptors taken in %0d cycles", total, cycle - start));
     end
@@ -2016,11 +2016,11 @@ module mbr_tb;
 
     // Pictures that the reader has left.
     start_polling();
-    for (int e = 0; e < ENGINES; e++) send_old_picture_drops(e, 150, 0);
+    for (int e = 0; e < ENGINES; e++) send_old_picture_drops(e, 1030, 0);
     start = cycle;
     wait_engines_empty(20_000, "drops: stale");
-    if (cycle - start < 600 - ENGINES * (QUEUE_DEPTH + 4)) begin
-      fail($sformatf("drops: 600 stale descriptors taken in %0d cycles", cycle - start));
+    if (cycle - start < total - ENGINES * (QUEUE_DEPTH + 4)) begin
+      fail($sformatf("drops: %0d stale descriptors taken in %0d cycles", total, cycle - start));
     end
     wait_quiet(40, 5000, "drops: stale");
     stop_polling();
