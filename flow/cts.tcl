@@ -30,32 +30,10 @@ foreach inst [$block getInsts] {
 # to 1 mm. Instead each region of the floorplan gets its own trees, one for its clock gates and one for its
 # registers, each driven from a root buffer among its sinks. A trunk from the port feeds one buffer for each
 # region, and delay buffers ahead of each root then line up the registers' arrivals, the gates' own delay
-# included.
+# included. The region buffers stand at their regions' entries, so that the trunk runs up the west column and
+# never over a bank.
 source flow/fanout_tree.tcl
-set regions {}
-set regions_file [open $::env(FLOORPLAN_REGIONS)]
-while {[gets $regions_file line] >= 0} {
-  lassign [split $line "\t"] name left bottom right top
-  lappend regions [list $name $left $bottom $right $top]
-}
-close $regions_file
-
-# The region that holds the point, or else the nearest.
-proc region_of {x y} {
-  set best ""
-  set best_distance 1e9
-  foreach region $::regions {
-    lassign $region name left bottom right top
-    set dx [expr {max($left - $x, 0, $x - $right)}]
-    set dy [expr {max($bottom - $y, 0, $y - $top)}]
-    set distance [expr {$dx + $dy}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $name
-    }
-  }
-  return $best
-}
+source flow/regions.tcl
 
 proc add_buffer {master_name name x y input_net} {
   set block [ord::get_db_block]
@@ -105,7 +83,8 @@ dict for {key iterms} $groups {
       }
     }
     lassign [centroid $members] x y
-    dict set region_nets $region [add_buffer $::env(CTS_ROOT_BUFFER) clock_$region $x $y $trunk_net]
+    lassign [region_entry $region [expr {$x / $dbu}] [expr {$y / $dbu}]] x y
+    dict set region_nets $region [add_buffer $::env(CTS_ROOT_BUFFER) clock_$region [expr {$x * $dbu}] [expr {$y * $dbu}] $trunk_net]
   }
   lassign [centroid $iterms] x y
   foreach iterm $iterms {
@@ -402,6 +381,7 @@ puts [exec cat $::env(REPORTS_DIR)/cts_macro_branch.txt]
 global_connect
 
 # LEGALIZE
+join_region_groups
 detailed_placement
 estimate_parasitics -placement
 sta::redirect_file_begin $::env(REPORTS_DIR)/cts_tree.txt
@@ -427,6 +407,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::e
 read_sdc $::env(FUNC_SDC)
 
 # DETAILED PLACEMENT
+join_region_groups
 detailed_placement
 optimize_mirroring
 check_placement -verbose

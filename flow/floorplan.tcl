@@ -85,8 +85,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 
 # PLANNED CELL AREA
-# Each unit is planned for one region of the floorplan.
+# Each unit is planned for one region of the floorplan, with the exceptions below.
 set unit_instances {
+  g_queue*.u_queue.*head* queue_head
   g_queue*.u_queue.* desc_queue
   u_xbar.* write_xbar
   u_map.* index_map
@@ -104,8 +105,9 @@ set unit_regions {
   desc_queue south
   mbr_regs south
   reset_sync south
+  queue_head west
   write_xbar west
-  raster_reader west
+  raster_reader northwest
   index_map channel
   bank_sram channel
   fetch_sched north
@@ -113,11 +115,34 @@ set unit_regions {
   reasm_buffer north
   buffer_sram north
   recon_out north
+  spare_south south
+  spare_west west
+  spare_channel channel
+  spare_northwest northwest
+  spare_north north
 }
+
+# Queue 0 stands at the foot of the west column, beside its ports, with the queue heads, the arbiter and the issue
+# registers above it. The other queues fill the south band. Logic that feeds a head stays with its queue's
+# storage, since its inputs are the whole queue and its output only the head.
+set instance_regions {
+  {g_queue\[0\].u_queue.*} west west
+  g_queue*.u_queue.*head* west south
+}
+
+# Spare groups stand beside the logic that the A1 change needs, and the core's spares are dealt out in turn to
+# the five regions.
+set spare_units {
+  g_spare_xbar* spare_west
+  g_spare_axi* spare_north
+  g_spare_regs* spare_south
+  g_spare_pclk* spare_south
+}
+set core_spare_units {spare_south spare_west spare_channel spare_northwest spare_north}
 
 # A cell belongs to the unit whose instance its name starts with. Failing that, it belongs to the module of its
 # RTL source, since a register on a unit's output takes the name of the top-level net. Mapped logic has neither, so
-# it joins the unit of the cells that it drives.
+# it joins the unit and region of the cells that it drives.
 set source_module [dict create]
 set units_file [open $::env(SYNTH_UNITS)]
 while {[gets $units_file line] >= 0} {
@@ -126,6 +151,8 @@ while {[gets $units_file line] >= 0} {
 }
 close $units_file
 set unit_of [dict create]
+set region_of_cell [dict create]
+set feeder_region [dict create]
 set unassigned {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -136,6 +163,14 @@ foreach inst [$block getInsts] {
       break
     }
   }
+  foreach {pattern unit} $spare_units {
+    if {[string match $pattern $plain]} {
+      dict set unit_of $name $unit
+    }
+  }
+  if {[regexp {^g_spare_core\[(\d+)\]} $plain -> index]} {
+    dict set unit_of $name [lindex $core_spare_units [expr {$index % [llength $core_spare_units]}]]
+  }
   if {![dict exists $unit_of $name] && [dict exists $source_module $plain]} {
     set module [dict get $source_module $plain]
     if {[dict exists $unit_regions $module]} {
@@ -144,8 +179,22 @@ foreach inst [$block getInsts] {
   }
   if {![dict exists $unit_of $name]} {
     lappend unassigned $inst
+    continue
+  }
+  set unit [dict get $unit_of $name]
+  if {[dict exists $unit_regions $unit]} {
+    dict set region_of_cell $name [dict get $unit_regions $unit]
+    dict set feeder_region $name [dict get $unit_regions $unit]
+  }
+  foreach {pattern region feeder} $instance_regions {
+    if {[string match $pattern $plain]} {
+      dict set region_of_cell $name $region
+      dict set feeder_region $name $feeder
+      break
+    }
   }
 }
+set mapped {}
 set changed 1
 while {$changed} {
   set changed 0
@@ -160,7 +209,8 @@ while {$changed} {
       foreach sink [$net getITerms] {
         set sink_name [[$sink getInst] getName]
         if {[dict exists $unit_of $sink_name]} {
-          set found [dict get $unit_of $sink_name]
+          set found [string map {queue_head desc_queue} [dict get $unit_of $sink_name]]
+          set region [expr {[dict exists $feeder_region $sink_name] ? [dict get $feeder_region $sink_name] : ""}]
           break
         }
       }
@@ -169,10 +219,50 @@ while {$changed} {
       lappend remaining $inst
     } else {
       dict set unit_of [$inst getName] $found
+      lappend mapped $inst
+      if {$region ne ""} {
+        dict set region_of_cell [$inst getName] $region
+        dict set feeder_region [$inst getName] $region
+      }
       set changed 1
     }
   }
   set unassigned $remaining
+}
+
+# The read bus ORs the banks' read data registers together on its way to the reader. Logic whose inputs all come
+# from the channel stays there, rather than following its output to the reader.
+proc channel_inputs {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [[$candidate getInst] getName]
+      }
+    }
+    if {$driver eq "" || ![dict exists $::region_of_cell $driver] || [dict get $::region_of_cell $driver] ne "channel"} {
+      return 0
+    }
+    incr inputs
+  }
+  return [expr {$inputs > 0}]
+}
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst $mapped {
+    set name [$inst getName]
+    if {[dict get $region_of_cell $name] ne "channel" && [channel_inputs $inst]} {
+      dict set region_of_cell $name channel
+      dict set unit_of $name index_map
+      set changed 1
+    }
+  }
 }
 
 set planned [dict create south 0.0 west 0.0 channel 0.0 northwest 0.0 north 0.0 other 0.0]
@@ -185,11 +275,11 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set unit [expr {[dict exists $unit_of $name] ? [dict get $unit_of $name] : "other"}]
-  set region [expr {[dict exists $unit_regions $unit] ? [dict get $unit_regions $unit] : "other"}]
+  set region [expr {[dict exists $region_of_cell $name] ? [dict get $region_of_cell $name] : "other"}]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   dict set planned $region [expr {[dict get $planned $region] + $area}]
   dict set unit_area $unit [expr {([dict exists $unit_area $unit] ? [dict get $unit_area $unit] : 0.0) + $area}]
-  puts $units_file "[string map {"\\" ""} $name]\t$unit"
+  puts $units_file "[string map {"\\" ""} $name]\t$unit\t$region"
 }
 close $units_file
 
@@ -238,51 +328,113 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 source flow/pins.tcl
 
 # REGIONS
-# Each region's placeable area, less the macro halos, against the cell area planned for it.
+# Each unit's cells are held to the region planned for them, so that no net between two units has to cross a bank
+# row, where Metal2 to Metal4 are blocked. The west column is the only north-south path past the banks. Each
+# region is one rectangle, because the global placer spreads a region's cells over the box around all its parts,
+# macros included.
 set column_right [expr {$bank_x(0) - $halo}]
 set northwest_right [expr {$buffer_x(0) - $halo}]
 set bank_top(0) [expr {$bank_y(0) + $bank_height}]
 set bank_top(1) [expr {$bank_y(1) + $bank_height}]
 set region_names {
-  south "south band: queues, registers, resets"
-  west "west column: arbiter, issue registers, reader"
+  south "south band: queues 1 to 3, registers, resets"
+  west "west column: queue 0, heads, arbiter, issue registers"
   channel "channel: bank registers, read bus"
-  northwest "north-west: reader hand-off"
+  northwest "north-west: reader"
   north "north band: fetch, availability, buffer, output"
 }
 set region_boxes [dict create \
-  south [list 0 0 $core_width [expr {$bank_y(0) - $halo}]] \
-  west [list 0 [expr {$bank_y(0) - $halo}] $column_right [expr {$bank_top(1) + $halo}]] \
-  channel [list $column_right [expr {$bank_top(0) + $halo}] $core_width [expr {$bank_y(1) - $halo}]] \
-  northwest [list 0 [expr {$bank_top(1) + $halo}] $northwest_right $north_y] \
-  north [list 0 $north_y $core_width $core_height]]
+  south [list [list 0 0 $core_width [expr {$bank_y(0) - $halo}]]] \
+  west [list [list 0 [expr {$bank_y(0) - $halo}] $column_right [expr {$bank_top(1) + $halo}]]] \
+  channel [list [list $column_right [expr {$bank_top(0) + $halo}] $core_width [expr {$bank_y(1) - $halo}]]] \
+  northwest [list [list 0 [expr {$bank_top(1) + $halo}] $northwest_right $north_y]] \
+  north [list [list 0 $north_y $core_width $core_height]]]
 set boxes_file [open $::env(FLOORPLAN_REGIONS) w]
-dict for {region corners} $region_boxes {
-  lassign $corners left bottom right top
-  puts $boxes_file [format "%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.1f" $region [expr {$core_x + $left}] [expr {$core_y + $bottom}] \
-    [expr {$core_x + $right}] [expr {$core_y + $top}] [dict get $planned $region]]
+dict for {region boxes} $region_boxes {
+  foreach corners $boxes {
+    lassign $corners left bottom right top
+    puts $boxes_file [format "%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.1f" $region [expr {$core_x + $left}] [expr {$core_y + $bottom}] \
+      [expr {$core_x + $right}] [expr {$core_y + $top}] [dict get $planned $region]]
+  }
 }
 close $boxes_file
 
+# PLACEMENT GROUPS
+# One region and group for each region of the floorplan. The global placer keeps every cell in no group outside
+# all regions, and the regions cover the whole core, so every cell joins one. Buffers that later stages add join
+# the group of the region where they stand.
+set regions [dict create]
+dict for {region boxes} $region_boxes {
+  set placement_region [odb::dbRegion_create $block $region]
+  $placement_region setRegionType INCLUSIVE
+  foreach corners $boxes {
+    lassign $corners left bottom right top
+    odb::dbBox_create $placement_region [expr {round(($core_x + $left) * $dbu)}] [expr {round(($core_y + $bottom) * $dbu)}] \
+      [expr {round(($core_x + $right) * $dbu)}] [expr {round(($core_y + $top) * $dbu)}]
+  }
+  dict set regions $region [odb::dbGroup_create $placement_region $region]
+}
+set grouped [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || ![dict exists $unit_of $name]} {
+    continue
+  }
+  if {[dict exists $region_of_cell $name]} {
+    set region [dict get $region_of_cell $name]
+    [dict get $regions $region] addInst $inst
+    dict incr grouped $region
+  }
+}
+
+# The remaining cells tie output ports, and join the region beside the port, because the placer keeps no room
+# outside the groups.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set region south
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu - $core_x}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu - $core_y}]
+      dict for {name boxes} $region_boxes {
+        lassign [lindex $boxes 0] left bottom right top
+        if {$x >= $left - 20 && $x <= $right + 20 && $y >= $bottom - 20 && $y <= $top + 20} {
+          set region $name
+        }
+      }
+    }
+  }
+  [dict get $regions $region] addInst $inst
+  dict incr grouped $region
+}
+
 set report [open $::env(REPORTS_DIR)/floorplan_regions.txt w]
-puts $report [format "%-50s %12s %12s %8s" region "area um2" "cells um2" "density"]
+puts $report [format "%-64s %10s %10s %8s %8s" region "area um2" "cells um2" density cells]
 set total_region 0.0
 dict for {region label} $region_names {
-  lassign [dict get $region_boxes $region] left bottom right top
-  set area [expr {($right - $left) * ($top - $bottom)}]
+  set area 0.0
+  foreach corners [dict get $region_boxes $region] {
+    lassign $corners left bottom right top
+    set area [expr {$area + ($right - $left) * ($top - $bottom)}]
+  }
   set cells [dict get $planned $region]
   set total_region [expr {$total_region + $area}]
-  puts $report [format "%-50s %12.0f %12.0f %7.1f%%" $label $area $cells [expr {100.0 * $cells / $area}]]
+  puts $report [format "%-64s %10.0f %10.0f %7.1f%% %8d" $label $area $cells [expr {100.0 * $cells / $area}] \
+    [expr {[dict exists $grouped $region] ? [dict get $grouped $region] : 0}]]
 }
-puts $report [format "%-50s %12s %12.0f" "other: top-level logic and spares" "" [dict get $planned other]]
-puts $report [format "%-50s %12.0f %12.0f %7.1f%%" "placeable core" $placeable $cell_area [expr {100.0 * $cell_area / $placeable}]]
+puts $report [format "%-64s %10s %10.0f" "other: port ties, placed beside their ports" "" [dict get $planned other]]
+puts $report [format "%-64s %10.0f %10.0f %7.1f%%" "placeable core" $placeable $cell_area [expr {100.0 * $cell_area / $placeable}]]
 if {abs($total_region - $placeable) > 0.01 * $placeable} {
   puts $report [format "regions cover %.0f um2 of %.0f um2 placeable" $total_region $placeable]
 }
 puts $report ""
-puts $report [format "%-50s %12s" unit "cells um2"]
+puts $report [format "%-64s %10s" unit "cells um2"]
 foreach unit [lsort [dict keys $unit_area]] {
-  puts $report [format "%-50s %12.0f" $unit [dict get $unit_area $unit]]
+  puts $report [format "%-64s %10.0f" $unit [dict get $unit_area $unit]]
 }
 close $report
 puts [exec cat $::env(REPORTS_DIR)/floorplan_regions.txt]

@@ -8,7 +8,7 @@ export RTL_FILES
 export NUM_THREADS
 
 # DIRECTORIES
-STAGE_DIR = build/mbr
+STAGE_DIR ?= build/mbr
 export REPORTS_DIR = $(STAGE_DIR)/reports
 export WORK_DIR = build/flow
 LOG_DIR = $(STAGE_DIR)/logs
@@ -89,10 +89,13 @@ export HOLD_MARGIN_NS = 0.05
 export HOLD_BUFFER_PCT = 60
 
 # ROUTING
-export ROUTING_ADJUSTMENT = 0.3
+# Capacity held back from global routing on each layer, for pin access. Metal2 and Metal3 reach the cells' pins.
+# Metal4 and Metal5 have few pins, and Metal5 alone crosses the macros, so they keep nearly all their tracks.
+# With 0.3 on every layer the channel overflowed at the via stacks under the TopMetal1 straps.
+export ROUTING_ADJUSTMENT = Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.05
 # Extra rounds of the global router to remove overflow. A route that converges needs few, and one that fails
-# stops within about ten minutes.
-export GLOBAL_ROUTE_ITERATIONS = 30
+# stops within about fifteen minutes.
+export GLOBAL_ROUTE_ITERATIONS = 50
 # Detailed routing starts only when global routing left slack above this in setup and hold.
 export ROUTE_LEAST_SLACK_NS = -0.1
 export DROUTE_END_ITER = 30
@@ -179,20 +182,20 @@ $(HASH_DIR)/pdn: flow/pdn.tcl flow/libraries.tcl $(FLOORPLAN_DB) FORCE
 $(PDN_DB): $(HASH_DIR)/pdn
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(HASH_DIR)/place: flow/place.tcl flow/fanout_tree.tcl flow/scan_stitch.tcl flow/pins.tcl flow/picture.py flow/libraries.tcl $(FUNC_SDC) $(PDN_DB) $(FLOORPLAN_UNITS) $(FLOORPLAN_REGIONS) FORCE
+$(HASH_DIR)/place: flow/place.tcl flow/regions.tcl flow/fanout_tree.tcl flow/scan_stitch.tcl flow/pins.tcl flow/picture.py flow/libraries.tcl $(FUNC_SDC) $(PDN_DB) $(FLOORPLAN_UNITS) $(FLOORPLAN_REGIONS) FORCE
 	$(call hash,SCAN_CHAINS SCAN_CHAINS_PCLK MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY RESIZER_DONT_USE GRANT_FROM GRANT_TO)
 
 $(PLACE_DB): $(HASH_DIR)/place
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 	$(PYTHON_EXE) flow/picture.py $(PLACE_DEF) $(FLOORPLAN_UNITS) $(REPORTS_DIR)/place.png
 
-$(HASH_DIR)/cts: flow/cts.tcl flow/corners.tcl flow/fanout_tree.tcl $(FLOORPLAN_REGIONS) $(FUNC_SDC) $(SHIFT_SDC) $(PLACE_DB) $(STDCELL_FAST_LIB) $(MACRO_FAST_LIBS) FORCE
+$(HASH_DIR)/cts: flow/cts.tcl flow/corners.tcl flow/regions.tcl flow/fanout_tree.tcl $(FLOORPLAN_REGIONS) $(FUNC_SDC) $(SHIFT_SDC) $(PLACE_DB) $(STDCELL_FAST_LIB) $(MACRO_FAST_LIBS) FORCE
 	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER RESIZER_DONT_USE CTS_BUFFER CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM CTS_BUF_DISTANCE_UM CLOCK_WIRE_UM MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD_NS SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT)
 
 $(CTS_DB): $(HASH_DIR)/cts
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 
-$(HASH_DIR)/route: flow/route.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CTS_DB) FORCE
+$(HASH_DIR)/route: flow/route.tcl flow/corners.tcl flow/regions.tcl $(FLOORPLAN_REGIONS) $(FUNC_SDC) $(SHIFT_SDC) $(CTS_DB) FORCE
 	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER RESIZER_DONT_USE SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT ROUTING_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS ROUTE_LEAST_SLACK_NS DROUTE_END_ITER FILL_CELLS)
 
 $(ROUTE_DB): $(HASH_DIR)/route

@@ -7,6 +7,7 @@ import klayout.lay as klay
 
 UNITS = [
     ("desc_queue", 0x1f77b4),
+    ("queue_head", 0x7fb2e0),
     ("write_xbar", 0xd62728),
     ("index_map", 0xff7f0e),
     ("raster_reader", 0x9467bd),
@@ -37,7 +38,7 @@ def section(text, name):
 
 
 def main(def_path, units_path, png_path):
-    unit_of = dict(line.rstrip("\n").split("\t") for line in open(units_path))
+    unit_of = dict(line.rstrip("\n").split("\t")[:2] for line in open(units_path))
     lefs = [os.environ["STDCELL_LEF"]] + os.environ["MACRO_LEFS"].split()
     sizes = master_sizes(lefs)
     text = open(def_path).read()

@@ -4,6 +4,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 read_sdc $::env(FUNC_SDC)
 
 set block [ord::get_db_block]
+source flow/regions.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(RESIZER_DONT_USE)
@@ -12,7 +13,9 @@ set_dont_use $::env(RESIZER_DONT_USE)
 # A first pass without the ports gives the pin placer cell positions to aim at.
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/pins.tcl
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Timing-driven placement stops with the regions in place (RSZ-2008 in its virtual repair), so placement is driven
+# by wire length and repair follows.
+global_placement -density $::env(PLACE_DENSITY)
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl
@@ -29,15 +32,75 @@ foreach name {scan_en test_mode} {
 
 # FANOUT TREES
 # repair_design leaves nets under case analysis alone, so the scan enable would keep its 7,800 loads. Its loads
-# are cut by location into groups of at most eight, each driven by a buffer at its centre, and so on up to the
-# port buffer. The kit's fanout limit of eight then holds on it too.
+# are split by region and then cut by location into groups of at most eight, each driven by a buffer at its
+# centre, and so on up to a buffer at the region's entry. The kit's fanout limit of eight then holds on it too,
+# and no net of the tree crosses a bank row.
 source flow/fanout_tree.tcl
 
 # The port buffer is the only load of its port, under the name that insert_buffer gave it.
 foreach name {scan_en test_mode} {
   set port_buffer [[lindex [[[$block findBTerm $name] getNet] getITerms] 0] getInst]
-  build_fanout_tree [[[$port_buffer findITerm X] getNet] getName] sg13g2_buf_4
+  build_regional_tree [[[$port_buffer findITerm X] getNet] getName] sg13g2_buf_4
 }
+
+# The resets leave their synchronizers in the south band for every region, and get the same trees.
+foreach inst [$block getInsts] {
+  if {![string match u_*reset*.u_bypass [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {[llength [$net getITerms]] > 9} {
+    build_regional_tree [$net getName] sg13g2_buf_4
+  }
+}
+
+# TIE CELLS
+# Synthesis gives a tie cell up to eight loads, which can lie in different regions. The loads in each region get a
+# tie cell of their own at their centre, so that no tie net crosses a bank row.
+set dbu [$block getDbUnitsPerMicron]
+set added 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output $iterm
+    }
+  }
+  if {$output eq "" || [llength [[$output getNet] getBTerms]] > 0} {
+    continue
+  }
+  set net [$output getNet]
+  set loads [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      dict lappend loads [region_of [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] $iterm
+    }
+  }
+  set first 1
+  dict for {region iterms} $loads {
+    lassign [centre_of $iterms] x y
+    if {$first} {
+      $inst setLocation $x $y
+      set first 0
+      continue
+    }
+    set tie [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$region]
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block [$net getName]_$region]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $tie_net
+    }
+    [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+    incr added
+  }
+}
+puts "tie cells: $added added, one for each region of their loads"
 
 # REPAIR
 estimate_parasitics -placement
@@ -47,6 +110,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1
 
 # DETAILED PLACEMENT
+join_region_groups
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -86,10 +150,13 @@ puts [exec cat $::env(REPORTS_DIR)/place_timing.txt]
 
 # Cell area placed in each region of the floorplan, against the area planned for it
 set dbu [$block getDbUnitsPerMicron]
-set regions {}
+set region_area [dict create]
+set planned [dict create]
 set regions_file [open $::env(FLOORPLAN_REGIONS)]
 while {[gets $regions_file line] >= 0} {
-  lappend regions [split $line "\t"]
+  lassign [split $line "\t"] name left bottom right top planned_area
+  dict set region_area $name [expr {([dict exists $region_area $name] ? [dict get $region_area $name] : 0.0) + ($right - $left) * ($top - $bottom)}]
+  dict set planned $name $planned_area
 }
 close $regions_file
 set placed [dict create]
@@ -99,25 +166,17 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  foreach region $regions {
-    lassign $region name left bottom right top
-    if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
-      dict incr placed $name [expr {[$master getWidth] * [$master getHeight]}]
-      break
-    }
-  }
+  dict incr placed [region_of [expr {([$box xMin] + [$box xMax]) / 2 / double($dbu)}] [expr {([$box yMin] + [$box yMax]) / 2 / double($dbu)}]] \
+    [expr {[$master getWidth] * [$master getHeight]}]
 }
 set report [open $::env(REPORTS_DIR)/place_regions.txt w]
 puts $report [format "%-10s %12s %12s %12s %8s" region "area um2" "planned um2" "placed um2" density]
-foreach region $regions {
-  lassign $region name left bottom right top planned_area
-  set area [expr {($right - $left) * ($top - $bottom)}]
+dict for {name area} $region_area {
   set cells [expr {([dict exists $placed $name] ? [dict get $placed $name] : 0) / double($dbu * $dbu)}]
-  puts $report [format "%-10s %12.0f %12.0f %12.0f %7.1f%%" $name $area $planned_area $cells [expr {100.0 * $cells / $area}]]
+  puts $report [format "%-10s %12.0f %12.0f %12.0f %7.1f%%" $name $area [dict get $planned $name] $cells [expr {100.0 * $cells / $area}]]
 }
 close $report
+puts [exec cat $::env(REPORTS_DIR)/place_regions.txt]
 
 sta::redirect_file_begin $::env(REPORTS_DIR)/place_cells.txt
 report_cell_usage -verbose

@@ -3,38 +3,45 @@ read_db $::env(CTS_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+source flow/regions.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(RESIZER_DONT_USE)
 
 # GLOBAL ROUTE
-# Each routing layer keeps 30% of its capacity in reserve for pin access. The route must close without overflow,
-# or the stage stops here with its congestion report and database.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-pin_access
-if {[catch {global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) \
-      -congestion_report_file $::env(REPORTS_DIR)/route_congestion.rpt -verbose} message]} {
-  write_db $::env(GLOBAL_ROUTE_DB)
-  error $message
+# The route must close without overflow, or the stage stops here with its congestion report and database. After
+# each repair the whole design is routed again: the incremental global route spent over 25 minutes in its maze
+# router on the nets that 103 repair buffers had touched.
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
+proc global_route_closed {report} {
+  if {[catch {global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) \
+        -congestion_report_file $::env(REPORTS_DIR)/$report -verbose} message]} {
+    write_db $::env(GLOBAL_ROUTE_DB)
+    error $message
+  }
+}
+pin_access
+global_route_closed route_congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_corners $::env(REPORTS_DIR)/route_global_timing.txt "global route parasitics, before repair"
 repair_design
-global_route -start_incremental
+join_region_groups
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/route_congestion_repair.rpt
+global_route_closed route_congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_NS) -hold_margin $::env(HOLD_MARGIN_NS) \
   -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 read_sdc $::env(SHIFT_SDC)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 read_sdc $::env(FUNC_SDC)
-global_route -start_incremental
+join_region_groups
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/route_congestion_timing.rpt
+global_route_closed route_congestion_timing.rpt
 estimate_parasitics -global_routing
 report_corners $::env(REPORTS_DIR)/route_global_timing.txt "global route parasitics, after repair"
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \

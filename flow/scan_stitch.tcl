@@ -3,25 +3,6 @@ set chain_count $::env(SCAN_CHAINS)
 set register_chain_count $::env(SCAN_CHAINS_PCLK)
 set core_chain_count [expr {$chain_count - $register_chain_count}]
 
-# Position along a Hilbert curve over the core, so that a run of consecutive flops stays in one small area.
-proc hilbert_index {x y} {
-  set size 1024
-  set index 0
-  for {set step [expr {$size / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
-    set right [expr {($x & $step) > 0}]
-    set up [expr {($y & $step) > 0}]
-    incr index [expr {$step * $step * ((3 * $right) ^ $up)}]
-    if {!$up} {
-      if {$right} {
-        set x [expr {$size - 1 - $x}]
-        set y [expr {$size - 1 - $y}]
-      }
-      lassign [list $y $x] x y
-    }
-  }
-  return $index
-}
-
 # The clock port behind a clock pin, through the clock gates and any buffer.
 proc clock_source {iterm} {
   while 1 {
@@ -69,8 +50,8 @@ proc feeds_one_flop {inst} {
 }
 
 # DOMAINS
-set core [$block getCoreArea]
-set scale [expr {1023.0 / max([$core dx], [$core dy])}]
+# Scan flops by clock and by region of the floorplan, with their positions in um.
+set dbu [$block getDbUnitsPerMicron]
 set domains [dict create clk {} pclk {}]
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -80,32 +61,77 @@ foreach inst [$block getInsts] {
   if {![dict exists $domains $clock]} {
     error "scan flop [$inst getName] is clocked from '$clock'"
   }
-  lassign [$inst getLocation] x y
-  set key [hilbert_index [expr {int(($x - [$core xMin]) * $scale)}] [expr {int(($y - [$core yMin]) * $scale)}]]
-  dict lappend domains $clock [list $key $inst]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 / double($dbu)}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 / double($dbu)}]
+  set region [region_of $x $y]
+  dict update domains $clock per_region {
+    dict lappend per_region $region [list $x $y $inst]
+  }
 }
 
 # CHAINS
-# Each clock's flops are cut into equal runs along the curve, one a chain: clk first, then pclk.
-proc cut_runs {entries count clock} {
-  set ordered [lsort -integer -index 0 $entries]
-  set runs {}
-  for {set run 0} {$run < $count} {incr run} {
-    set first [expr {$run * [llength $ordered] / $count}]
-    set last [expr {($run + 1) * [llength $ordered] / $count - 1}]
-    lappend runs [list $clock [lmap entry [lrange $ordered $first $last] {lindex $entry 1}]]
+# No chain leaves its region, so that no chain crosses a bank row. Each clock's chains are shared among its
+# regions so that the longest chain is as short as it can be. A region with no chain of its own joins the largest.
+# Within a region the flops are cut into strips along its long side, one a chain, and a chain runs out along one
+# half of its strip and back along the other. Both its ends then lie at the region's west or south end, from where
+# the west column leads to the scan ports on the south edge.
+proc share_chains {regions count} {
+  set sizes [lsort -integer -decreasing -index 1 [lmap {region flops} $regions {list $region [llength $flops]}]]
+  set pooled [dict create]
+  set index 0
+  foreach entry $sizes {
+    set target [expr {$index < $count ? [lindex $entry 0] : [lindex $sizes 0 0]}]
+    dict lappend pooled $target {*}[dict get $regions [lindex $entry 0]]
+    incr index
   }
-  return $runs
+  set shares [dict map {region flops} $pooled {expr 1}]
+  for {set added [dict size $shares]} {$added < $count} {incr added} {
+    set longest ""
+    dict for {region flops} $pooled {
+      if {$longest eq "" || [llength $flops] / double([dict get $shares $region]) > $longest_length} {
+        set longest $region
+        set longest_length [expr {[llength $flops] / double([dict get $shares $region])}]
+      }
+    }
+    dict incr shares $longest
+  }
+  return [list $pooled $shares]
 }
-set chains [concat [cut_runs [dict get $domains clk] $core_chain_count clk] \
-  [cut_runs [dict get $domains pclk] $register_chain_count pclk]]
+
+proc cut_strips {flops count clock} {
+  set xs [lmap flop $flops {lindex $flop 0}]
+  set ys [lmap flop $flops {lindex $flop 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set along [expr {$wide ? 0 : 1}]
+  set across [expr {1 - $along}]
+  set ordered [lsort -real -index $across $flops]
+  set chains {}
+  for {set strip 0} {$strip < $count} {incr strip} {
+    set first [expr {$strip * [llength $ordered] / $count}]
+    set last [expr {($strip + 1) * [llength $ordered] / $count - 1}]
+    set members [lrange $ordered $first $last]
+    set half [expr {[llength $members] / 2}]
+    set out [lsort -real -increasing -index $along [lrange $members 0 [expr {$half - 1}]]]
+    set back [lsort -real -decreasing -index $along [lrange $members $half end]]
+    lappend chains [list $clock [lmap flop [concat $out $back] {lindex $flop 2}]]
+  }
+  return $chains
+}
+
+set chains {}
+foreach {clock count} [list clk $core_chain_count pclk $register_chain_count] {
+  lassign [share_chains [dict get $domains $clock] $count] pooled shares
+  dict for {region flops} $pooled {
+    lappend chains {*}[cut_strips $flops [dict get $shares $region] $clock]
+  }
+}
 
 # STITCHING
 # A chain never ends on a flop that feeds only one other flop, so that the scan output never loads the first stage
 # of a synchroniser. Such a flop trades places with the nearest one before it.
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report [format "%-6s %-5s %6s %10s  %s" chain clock flops "length um" "last flop"]
-set dbu [$block getDbUnitsPerMicron]
 set index 0
 foreach entry $chains {
   lassign $entry clock flops
@@ -167,3 +193,13 @@ foreach entry $chains {
 }
 close $report
 puts [exec cat $::env(REPORTS_DIR)/scan_chains.txt]
+
+# PORT NAMES
+# A net that carries a port's name but not that port is renamed, since a written netlist would
+# otherwise join the two (the constant outputs shared one net named after scan_out[0]).
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    $net rename "[$net getName]_net"
+  }
+}

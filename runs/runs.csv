@@ -5,3 +5,9 @@ cts_regions,2026-12-25,bbb6960,cts,0.132,0.000,0.033,,,840327,regional trees; sl
 route_first,2026-12-25,a90b52b,route,,,,6803,,,global route failed after 100 rounds; overflow over the banks
 route_fourth,2026-12-25,bbb6960,route,,,,7954,,,global route failed after 30 rounds; about 300 nets cross the bank rows
 place_depth16,2026-12-25,bbb6960,place,0.156,0.000,,,,685889,DESC_QUEUE_DEPTH 16; 24374 cells at synthesis; core 1998.24 x 1428.84 um; 54.01% at floorplan; grant path slack 4.546 ns; early sign-off PARTIAL with lock sdc constrained exceptions passed
+place_regions,2026-12-25,964a396,place,-0.077,-0.216,,89,,750042,placement groups in five rectangular regions; queue 0 in west column; reader north-west; scan/reset/tie trees and chains by region; 120 nets cross a bank row (was 374); overflow from a 10-round judge
+cts_regions2,2026-12-25,964a396,cts,0.115,0.000,0.039,,,848413,region buffers at west column; slow insertion 2.575 ns skew 0.498 ns; fast 1.396/0.366 ns; macro lead 0.147-0.330 ns
+route_regions_a,2026-12-25,964a396,route,,,,168,,,30 rounds with adjustments 0.4/0.3/0.15/0.1 on Metal2-5
+route_regions_b,2026-12-25,964a396,route,-0.837,-16.204,-0.974,0,,,0.4/0.25/0.15/0.05 first global route closed; incremental route after repair_design stopped with GRT-0232 after 28 min
+route_regions_c,2026-12-25,964a396,route,,,,1,,,full reroute after repair_design left 1 gcell after 50 rounds
+route_regions_d,2026-12-25,964a396,route,-3.174,-216.4,,0,,,0.4/0.2/0.15/0.05 closed; setup repair stopped at the read bus into the reader (north-west); detailed route not started
