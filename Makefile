@@ -33,6 +33,12 @@ check-floorplan: build/mbr/place.odb
 # CONTINUOUS INTEGRATION
 ci: function xcheck place early check-floorplan
 
+# FULL SIGN-OFF (outside CI)
+signoff: final
+	python3 checks/clock_tree.py build/mbr/final.odb
+	python3 checks/top_metal2.py build/mbr/final.gds
+	signoff run signoff/mbr.toml -j $(NUM_THREADS)
+
 doc:
 	mkdir -p build/doc
 	for f in doc/*.rst; do python3 -m docutils --halt=warning $$f build/doc/$$(basename $$f .rst).html || exit 1; done
