@@ -78,6 +78,7 @@ repository.
 | `make bench` | testbench on the RTL through `signoff` |
 | `make function` | bench, coverage and mutants through `signoff` |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement into `build/mbr/` |
+| `make signoff` | every stage to GDS, the clock and TopMetal2 checks and the full sign-off run (outside CI); it stops today at the route stage's timing gate |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make doc` | the documents as HTML |
 
