@@ -3,7 +3,7 @@ SHELL := /bin/bash
 NUM_THREADS ?= 8
 export NUM_THREADS
 
-.PHONY: all ci bench function early check-floorplan xcheck model signoff doc clean
+.PHONY: all ci bench function early check-floorplan check-spares xcheck model own-checks signoff doc clean
 
 all: place
 
@@ -30,18 +30,36 @@ early: build/mbr/place.odb
 check-floorplan: build/mbr/place.odb
 	python3 checks/check_floorplan.py build/mbr/place.odb
 
+check-spares: build/mbr/place.odb
+	python3 checks/spares.py build/mbr/place.odb
+
 # CONTINUOUS INTEGRATION
-ci: function xcheck place early check-floorplan
+ci: function xcheck place early check-floorplan check-spares
 
 # FULL SIGN-OFF (outside CI)
-signoff: final
-	python3 checks/clock_tree.py build/mbr/final.odb
-	python3 checks/top_metal2.py build/mbr/final.gds
-	signoff run signoff/mbr.toml -j $(NUM_THREADS)
+# The routed block to GDS and its hand-off views, the project's own checks, then the whole sign-off run, whose
+# figures go to runs/signoff.csv. Every check runs, and the target fails if any of them failed.
+OWN_CHECKS = \
+	"python3 checks/clock_tree.py build/mbr/final.odb" \
+	"python3 checks/top_metal2.py build/mbr/final.gds" \
+	"python3 checks/spares.py build/mbr/final.odb" \
+	"python3 checks/scan_shift.py build/mbr/final.v --report build/mbr/reports/scan_chains.txt" \
+	"python3 checks/check_floorplan.py build/mbr/place.odb" \
+	"bash checks/xcheck.sh"
+
+RUN_OWN_CHECKS = failed=0; for check in $(OWN_CHECKS); do echo "=== $$check"; $$check || { echo "FAILED: $$check"; failed=1; }; done
+
+own-checks: final
+	@$(RUN_OWN_CHECKS); exit $$failed
+
+signoff: final views
+	@$(RUN_OWN_CHECKS); \
+	signoff run signoff/mbr.toml -j $(NUM_THREADS) --record || failed=1; \
+	exit $$failed
 
 doc:
 	mkdir -p build/doc
 	for f in doc/*.rst; do python3 -m docutils --halt=warning $$f build/doc/$$(basename $$f .rst).html || exit 1; done
 
 clean:
-	rm -rf build/mbr build/signoff
+	rm -rf build/mbr build/signoff build/scan_sim

@@ -17,8 +17,8 @@ proc worst_slack_at {corner side} {
   return $worst
 }
 
-proc report_corners {file title} {
-  set timing [open $file w]
+proc report_corners {file title {access w}} {
+  set timing [open $file $access]
   puts $timing $title
   foreach corner {slow fast} {
     puts $timing [format "%-5s setup WNS %7.3f ns hold WNS %7.3f ns" $corner \

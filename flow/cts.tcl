@@ -40,7 +40,8 @@ proc add_buffer {master_name name x y input_net} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  # Instance and net names differ, since Verilog keeps both in one name space.
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm X] connect $output
@@ -103,22 +104,32 @@ global_connect
 # CLOCK TREES
 # The builder takes clock gates for macros and gives them no clusters, so a gate tree's leaves drove up to 16
 # gates. The gates' trees are therefore cut by location, eight loads a buffer. The builder makes the register
-# trees, the trees behind each gate, whose registers can lie a few hundred microns apart, and the pclk tree. It
-# takes the tree buffer at every root too: with sg13g2_buf_16 at the roots, the 600 trees behind the gates had
-# 2,300 of them, 106,000 um2.
+# trees and the pclk tree. A tree behind each gate had cost 66,500 um2 of buffers (run cts_regions2), although
+# no gate drives more than eight registers.
 set tree_nets {}
 foreach net_name $root_nets {
-  if {[string match *_gates $net_name]} {
+  if {[string match *_gates_out $net_name]} {
     build_fanout_tree $net_name $::env(CTS_BUFFER)
   } else {
     lappend tree_nets $net_name
   }
 }
+# A clock gate drives its registers directly as a leaf of the tree when they are no more than a cluster, so that
+# only larger gated nets get a tree of their own.
+set gate_leaves 0
+set gate_trees 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {[llength [$gated_net getITerms]] - 1 > $::env(CTS_CLUSTER_SIZE)} {
+      lappend tree_nets [$gated_net getName]
+      incr gate_trees
+    } else {
+      incr gate_leaves
+    }
   }
 }
+puts "clock gates: $gate_leaves drive their registers directly, $gate_trees get a tree"
 lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis \
   -clk_nets [join $tree_nets] \
@@ -266,7 +277,7 @@ foreach iterm $macro_clocks {
 }
 
 set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
-set branch_root_net [odb::dbNet_create $block macro_clock_root]
+set branch_root_net [odb::dbNet_create $block macro_clock_root_out]
 $branch_root_net setSigType CLOCK
 set root_x 0.0
 set root_y 0.0
@@ -321,57 +332,62 @@ set lead $::env(MACRO_CLOCK_LEAD_NS)
 estimate_parasitics -placement
 set register_mean [mean_arrival $register_clocks]
 
-# Tap: the tree buffer whose output, with the branch's own delay, comes closest to the wanted arrival without
-# being later. Distance from the branch root is weighed at 0.2 ns a millimetre, so that the tap stays near it. The
-# branch's delay is first taken from the port and then from the tap chosen, and the choice is made twice more.
-proc choose_tap {wanted} {
-  set best ""
-  set best_cost 1e9
-  foreach tap $::taps {
-    lassign $tap net inst x y
-    set arrival [get_property [get_pins "[$inst getName]/X"] arrival_max_rise]
-    set distance [expr {(abs($x - $::root_x) + abs($y - $::root_y)) / double($::dbu)}]
-    if {$arrival > $wanted} {
-      continue
-    }
-    set cost [expr {$wanted - $arrival + 0.0002 * $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best [list $net $inst $arrival]
-    }
-  }
-  if {$best eq ""} {
-    set first [lindex $::taps 0]
-    set best [list [lindex $first 0] [lindex $first 1] [get_property [get_pins "[[lindex $first 1] getName]/X"] arrival_max_rise]]
-  }
-  return $best
+# Tap: the branch's own delay is measured once from the first tap. The taps whose arrival, with that delay, comes
+# nearest the wanted lead are then tried in turn, and the one that centres the macros' leads on MACRO_CLOCK_LEAD_NS
+# is kept. Distance from the branch root is weighed at 0.2 ns a millimetre, so that the tap stays near it. A choice
+# from the branch's estimated delay alone had left the macros 0.1 ns late.
+proc macro_leads {} {
+  set register_mean [mean_arrival $::register_clocks]
+  set leads [lmap pin $::macro_pins {expr {$register_mean - [get_property $pin arrival_max_rise]}}]
+  return [list $register_mean [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+}
+proc tap_arrival {tap} {
+  return [get_property [get_pins "[[lindex $tap 1] getName]/X"] arrival_max_rise]
 }
 
-$branch_input connect $clock_net
-set tap_arrival 0.0
-for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
-  set branch_delay [expr {[mean_arrival $macro_pins] - $tap_arrival}]
-  set wanted [expr {[mean_arrival $register_clocks] - $lead - $branch_delay}]
-  lassign [choose_tap $wanted] tap_net tap_inst tap_arrival
-  $branch_input disconnect
-  $branch_input connect $tap_net
-}
-
-# Delay: buffers between the tap and the branch root, one at a time, until the macros lead by no more than wanted.
 set report [open $::env(REPORTS_DIR)/cts_macro_branch.txt w]
+$branch_input connect [lindex [lindex $taps 0] 0]
+estimate_parasitics -placement
+set branch_delay [expr {[mean_arrival $macro_pins] - [tap_arrival [lindex $taps 0]]}]
+set wanted [expr {[mean_arrival $register_clocks] - $lead - $branch_delay}]
+puts $report [format "branch delay %.3f ns, wanted tap arrival %.3f ns" $branch_delay $wanted]
+set ranked {}
+foreach tap $taps {
+  lassign $tap net inst x y
+  set distance [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
+  lappend ranked [list [expr {abs([tap_arrival $tap] - $wanted) + 0.0002 * $distance}] $net $inst]
+}
+set best_miss 1e9
+foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
+  lassign $candidate cost net inst
+  $branch_input disconnect
+  $branch_input connect $net
+  estimate_parasitics -placement
+  lassign [macro_leads] register_mean least_lead most_lead
+  set miss [expr {abs(($least_lead + $most_lead) / 2.0 - $lead)}]
+  puts $report [format "tap %s: macros lead by %.3f to %.3f ns" [$inst getName] $least_lead $most_lead]
+  if {$miss < $best_miss} {
+    set best_miss $miss
+    set tap_net $net
+    set tap_inst $inst
+  }
+}
+$branch_input disconnect
+$branch_input connect $tap_net
+
+# Delay: buffers between the tap and the branch root, one at a time, while the macro that leads most still leads by
+# more than MACRO_CLOCK_LEAD_MAX_NS. Each macro's lead is the register mean less its own clock arrival.
 set stage 0
 while 1 {
   estimate_parasitics -placement
-  set macro_mean [mean_arrival $macro_pins]
-  set register_mean [mean_arrival $register_clocks]
-  puts $report [format "tap %s, %d delay buffers: macros %.3f ns, registers %.3f ns, lead %.3f ns" \
-    [$tap_inst getName] $stage $macro_mean $register_mean [expr {$register_mean - $macro_mean}]]
-  if {$register_mean - $macro_mean <= $lead + 0.05 || $stage >= 10} {
+  lassign [macro_leads] register_mean least_lead most_lead
+  puts $report [format "tap %s, %d delay buffers: registers %.3f ns, macros lead by %.3f to %.3f ns" \
+    [$tap_inst getName] $stage $register_mean $least_lead $most_lead]
+  if {$most_lead <= $::env(MACRO_CLOCK_LEAD_MAX_NS) || $stage >= 10} {
     break
   }
   set input_net [$branch_input getNet]
-  set delayed [add_buffer $::env(MACRO_CLOCK_BUFFER) macro_clock_delay_$stage $root_x $root_y $input_net]
+  set delayed [add_buffer $::env(MACRO_CLOCK_DELAY_BUFFER) macro_clock_delay_$stage $root_x $root_y $input_net]
   $branch_input disconnect
   $branch_input connect $delayed
   incr stage

@@ -125,9 +125,14 @@ set unit_regions {
 # Queue 0 stands at the foot of the west column, beside its ports, with the queue heads, the arbiter and the issue
 # registers above it. The other queues fill the south band. Logic that feeds a head stays with its queue's
 # storage, since its inputs are the whole queue and its output only the head.
+# The reader's read result register closes the read bus, which ORs the eight banks' read registers along the
+# channel. It stands in the channel with the bus, so that the bus never leaves the channel; its outputs go on to
+# the reader in the north-west corner with a full cycle. In the north-west corner, the bus had 1.5 mm of wire up
+# the west column after its last gate, and missed setup by 3.2 ns on global routes.
 set instance_regions {
   {g_queue\[0\].u_queue.*} west west
   g_queue*.u_queue.*head* west south
+  u_reader.result_data* channel channel
 }
 
 # Spare groups stand beside the logic that the A1 change needs, and the core's spares are dealt out in turn to

@@ -8,7 +8,7 @@ export RTL_FILES
 export NUM_THREADS
 
 # DIRECTORIES
-STAGE_DIR ?= build/mbr
+export STAGE_DIR ?= build/mbr
 export REPORTS_DIR = $(STAGE_DIR)/reports
 export WORK_DIR = build/flow
 LOG_DIR = $(STAGE_DIR)/logs
@@ -67,8 +67,13 @@ export SCAN_CHAINS_PCLK = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.65
+# Longest wire without a repeater, and the setup margin of placement's repair (see flow/place.tcl). The resizer
+# puts the best repeater distance at 1,483 um here (RSZ-0065). Repeaters every 400 um added 6,000 buffers, and the
+# global route overflowed in 7,978 gcells at the mouth of the channel (run route_wire400).
+export MAX_WIRE_UM = 1500
+export PLACE_SETUP_MARGIN_NS = 0.6
 # Cells that repair may not choose: flops without scan twins, latches and clock gates
-export RESIZER_DONT_USE = sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1 sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+export RESIZER_DONT_USE = sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
 export GRANT_FROM = g_queue*.u_queue.*head*
 export GRANT_TO = issue_valid*
 
@@ -83,6 +88,10 @@ export CTS_BUF_DISTANCE_UM = 400
 export CLOCK_WIRE_UM = 600
 export MACRO_CLOCK_BUFFER = sg13g2_buf_8
 export MACRO_CLOCK_LEAD_NS = 0.3
+# The plan's window for each macro's lead is 0.2 to 0.4 ns. Delay goes in by steps of the small buffer, about
+# 0.05 ns, until no macro leads by more than the window's top.
+export MACRO_CLOCK_LEAD_MAX_NS = 0.39
+export MACRO_CLOCK_DELAY_BUFFER = sg13g2_buf_1
 export SETUP_MARGIN_NS = 0.1
 export HOLD_MARGIN_NS = 0.05
 # The macros' input hold of up to 1.4 ns at the slow corner takes several buffers on each of their 900 inputs.
@@ -183,20 +192,20 @@ $(PDN_DB): $(HASH_DIR)/pdn
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
 
 $(HASH_DIR)/place: flow/place.tcl flow/regions.tcl flow/fanout_tree.tcl flow/scan_stitch.tcl flow/pins.tcl flow/picture.py flow/libraries.tcl $(FUNC_SDC) $(PDN_DB) $(FLOORPLAN_UNITS) $(FLOORPLAN_REGIONS) FORCE
-	$(call hash,SCAN_CHAINS SCAN_CHAINS_PCLK MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY RESIZER_DONT_USE GRANT_FROM GRANT_TO)
+	$(call hash,SCAN_CHAINS SCAN_CHAINS_PCLK MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY MAX_WIRE_UM PLACE_SETUP_MARGIN_NS RESIZER_DONT_USE GRANT_FROM GRANT_TO)
 
 $(PLACE_DB): $(HASH_DIR)/place
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 	$(PYTHON_EXE) flow/picture.py $(PLACE_DEF) $(FLOORPLAN_UNITS) $(REPORTS_DIR)/place.png
 
 $(HASH_DIR)/cts: flow/cts.tcl flow/corners.tcl flow/regions.tcl flow/fanout_tree.tcl $(FLOORPLAN_REGIONS) $(FUNC_SDC) $(SHIFT_SDC) $(PLACE_DB) $(STDCELL_FAST_LIB) $(MACRO_FAST_LIBS) FORCE
-	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER RESIZER_DONT_USE CTS_BUFFER CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM CTS_BUF_DISTANCE_UM CLOCK_WIRE_UM MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD_NS SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT)
+	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER RESIZER_DONT_USE CTS_BUFFER CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM CTS_BUF_DISTANCE_UM CLOCK_WIRE_UM MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD_NS MACRO_CLOCK_LEAD_MAX_NS MACRO_CLOCK_DELAY_BUFFER SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT)
 
 $(CTS_DB): $(HASH_DIR)/cts
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 
 $(HASH_DIR)/route: flow/route.tcl flow/corners.tcl flow/regions.tcl $(FLOORPLAN_REGIONS) $(FUNC_SDC) $(SHIFT_SDC) $(CTS_DB) FORCE
-	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER RESIZER_DONT_USE SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT ROUTING_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS ROUTE_LEAST_SLACK_NS DROUTE_END_ITER FILL_CELLS)
+	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER RESIZER_DONT_USE MAX_WIRE_UM SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT ROUTING_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS ROUTE_LEAST_SLACK_NS DROUTE_END_ITER FILL_CELLS)
 
 $(ROUTE_DB): $(HASH_DIR)/route
 	$(call run,route,$(OPENROAD) flow/route.tcl)
@@ -212,3 +221,18 @@ $(FINAL_GDS): $(HASH_DIR)/final
 export POWER_SOURCES = signoff/mbr_power.toml
 power_sources: $(PDN_DB) flow/power_sources.py
 	openroad -python -no_splash -exit flow/power_sources.py
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, SPEF, the two modes' SDC as read on the built tree, and Liberty at each corner
+export VIEWS_DIR = $(STAGE_DIR)/views
+.PHONY: views
+views: $(VIEWS_DIR)/$(DESIGN_TOP)_fast.lib
+
+$(HASH_DIR)/views: flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_GDS) FORCE
+	$(call hash,DESIGN_TOP)
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_fast.lib: $(HASH_DIR)/views
+	$(call run,views_abstract,VIEW=abstract $(OPENROAD) flow/views.tcl)
+	$(call run,views_slow,VIEW=slow $(OPENROAD) flow/views.tcl)
+	$(call run,views_fast,VIEW=fast $(OPENROAD) flow/views.tcl)
+	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN_TOP).gds

@@ -17,6 +17,91 @@ source flow/pins.tcl
 # by wire length and repair follows.
 global_placement -density $::env(PLACE_DENSITY)
 
+# SPARE GROUPS
+# The placer sees a spare group only through its tie, clock and chain nets, and spread one group's cells over up
+# to 1.6 mm. Each group now stands together, so that a metal-only patch finds its gates and flops side by side: the
+# groups for the arbiter beside the crossbar, the AXI groups beside the read response port, the register groups
+# beside the register block, and each core group at its own centre.
+set dbu [$block getDbUnitsPerMicron]
+set spare_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(g_spare_[a-z]+)\[(\d+)\]\.} [string map {"\\" ""} [$inst getName]] -> kind index]} {
+    dict lappend spare_cells [list $kind $index] $inst
+  }
+}
+set unit_of [dict create]
+set units_file [open $::env(FLOORPLAN_UNITS)]
+while {[gets $units_file line] >= 0} {
+  lassign [split $line "\t"] name unit
+  dict set unit_of $name $unit
+}
+close $units_file
+proc unit_centre {unit} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {"\\" ""} [$inst getName]]
+    if {[dict exists $::unit_of $name] && [dict get $::unit_of $name] eq $unit} {
+      lassign [$inst getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no cells of unit $unit"
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+set anchors [dict create \
+  g_spare_xbar [unit_centre write_xbar] \
+  g_spare_regs [unit_centre mbr_regs] \
+  g_spare_pclk [unit_centre mbr_regs] \
+  g_spare_axi [[lindex [[$block findBTerm axi_rresp\[0\]] getBPins] 0] getBBox]]
+# Inside the region's box, with room for a group's row of cells.
+proc inside_region {region x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach box $::regions {
+    lassign $box name left bottom right top
+    if {$name eq $region} {
+      set x [expr {max(($left + 10) * $dbu, min($x, ($right - 40) * $dbu))}]
+      set y [expr {max(($bottom + 5) * $dbu, min($y, ($top - 10) * $dbu))}]
+    }
+  }
+  return [list [expr {int($x)}] [expr {int($y)}]]
+}
+set kinds_offset [dict create g_spare_xbar 0 g_spare_axi 0 g_spare_regs 0 g_spare_pclk 60]
+dict for {key insts} $spare_cells {
+  lassign $key kind index
+  if {$kind eq "g_spare_core"} {
+    # A core group gathers at its first flop, which the placer put among its chain's flops.
+    set anchor [lindex $insts 0]
+    foreach inst $insts {
+      if {[string match *u_flop_0 [$inst getName]]} {
+        set anchor $inst
+      }
+    }
+    lassign [$anchor getLocation] x y
+  } elseif {$kind eq "g_spare_axi"} {
+    set box [dict get $anchors $kind]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [$box yMin]
+  } else {
+    lassign [dict get $anchors $kind] x y
+  }
+  # Groups of one kind stand in a row, 20 um apart, and each group's cells side by side.
+  if {$kind ne "g_spare_core"} {
+    set x [expr {$x + (20 * $index + [dict get $kinds_offset $kind]) * $dbu}]
+  }
+  set group [[lindex $insts 0] getGroup]
+  lassign [inside_region [$group getName] $x $y] x y
+  foreach inst $insts {
+    $inst setLocation $x $y
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+}
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
@@ -103,15 +188,21 @@ foreach inst [$block getInsts] {
 puts "tie cells: $added added, one for each region of their loads"
 
 # REPAIR
+# Wires longer than MAX_WIRE_UM get repeaters here, where the placer still has room for them, rather than on global
+# routes, where every buffer moves cells that are already routed.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_UM)
 estimate_parasitics -placement
-# Setup is repaired with 0.1 ns to spare for the difference between placement and routed parasitics.
-repair_timing -setup -setup_margin 0.1
+# Setup read 0.76 ns worse on global routes than on placement parasitics (runs place_regions and route_regions_d),
+# so placement repairs setup with PLACE_SETUP_MARGIN_NS to spare.
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN_NS)
 
 # DETAILED PLACEMENT
 join_region_groups
-detailed_placement
+if {[catch detailed_placement message]} {
+  write_db $::env(STAGE_DIR)/place_failed.odb
+  error $message
+}
 optimize_mirroring
 check_placement -verbose
 global_connect

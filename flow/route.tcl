@@ -23,17 +23,28 @@ proc global_route_closed {report} {
     error $message
   }
 }
+# The route between the two repairs only gives repair_timing its parasitics, so a few gcells of overflow may stand
+# there. The route after the repairs, which detailed routing follows, must close.
+proc global_route_for_repair {report} {
+  global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/$report -verbose
+}
 pin_access
 global_route_closed route_congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_corners $::env(REPORTS_DIR)/route_global_timing.txt "global route parasitics, before repair"
-repair_design
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/route_global_first_paths.txt
+repair_design -max_wire_length $::env(MAX_WIRE_UM)
 join_region_groups
 detailed_placement
-global_route_closed route_congestion_repair.rpt
+global_route_for_repair route_congestion_repair.rpt
 estimate_parasitics -global_routing
+report_corners $::env(REPORTS_DIR)/route_global_timing.txt "global route parasitics, after repair_design" a
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/route_global_design_paths.txt
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_NS) -hold_margin $::env(HOLD_MARGIN_NS) \
   -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 read_sdc $::env(SHIFT_SDC)
@@ -43,7 +54,7 @@ join_region_groups
 detailed_placement
 global_route_closed route_congestion_timing.rpt
 estimate_parasitics -global_routing
-report_corners $::env(REPORTS_DIR)/route_global_timing.txt "global route parasitics, after repair"
+report_corners $::env(REPORTS_DIR)/route_global_timing.txt "global route parasitics, after repair" a
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/route_global_setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \

@@ -11,3 +11,8 @@ route_regions_a,2026-12-25,964a396,route,,,,168,,,30 rounds with adjustments 0.4
 route_regions_b,2026-12-25,964a396,route,-0.837,-16.204,-0.974,0,,,0.4/0.25/0.15/0.05 first global route closed; incremental route after repair_design stopped with GRT-0232 after 28 min
 route_regions_c,2026-12-25,964a396,route,,,,1,,,full reroute after repair_design left 1 gcell after 50 rounds
 route_regions_d,2026-12-25,964a396,route,-3.174,-216.4,,0,,,0.4/0.2/0.15/0.05 closed; setup repair stopped at the read bus into the reader (north-west); detailed route not started
+place_wire400,2026-12-25,dbbf873+,place,0.275,0.000,,,,,read result register in the channel; repeaters every 400 um (6032 buffers in 1769 nets); setup margin 0.6 ns; grant path slack 5.931 ns
+cts_leaves,2026-12-25,dbbf873+,cts,0.190,0.000,0.041,,,,clock gates as leaves (734 gates without a tree; 436 tree buffers); macro branch tap by trial; 4694 hold buffers without the delay cells
+route_wire400,2026-12-25,dbbf873+,route,,,,9279,,,first global route failed after 50 rounds; overflow over banks B0 and B4 and the channel mouth
+route_wire400_delay,2026-12-25,dbbf873+,route,,,,7978,,,delay cells allowed for hold (1201 hold cells at the tree for 1087 endpoints); spare groups gathered; first global route failed after 50 rounds
+route_wire1500,2026-12-25,dbbf873+,route,-1.229,-26.220,-2.026,2,,,repeaters at 1500 um (3697 buffers); first global route closed; setup -1.229 ns from issue_bank to reader_row; route after repair_design left 2 gcells after 50 rounds

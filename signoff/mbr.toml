@@ -98,3 +98,9 @@ reason = "bursts are 16-byte aligned and at most 64 beats long"
 what = "unread_input"
 names = ["axi_rresp", "desc0_data[31]", "desc0_data[58]", "desc0_data[59]", "desc0_data[60]", "desc0_data[61]", "desc0_data[62]", "desc0_data[63]", "desc1_data[31]", "desc1_data[58]", "desc1_data[59]", "desc1_data[60]", "desc1_data[61]", "desc1_data[62]", "desc1_data[63]", "desc2_data[31]", "desc2_data[58]", "desc2_data[59]", "desc2_data[60]", "desc2_data[61]", "desc2_data[62]", "desc2_data[63]", "desc3_data[31]", "desc3_data[58]", "desc3_data[59]", "desc3_data[60]", "desc3_data[61]", "desc3_data[62]", "desc3_data[63]"]
 reason = "reserved descriptor bits are ignored; the response is read only from the A1 stepping on"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "raster_reader"
+text = ["default: begin"]
+reason = "the reader has five states in a three-bit code, and no input leads to the three unused codes; the default item returns them to idle"

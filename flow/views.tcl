@@ -1,0 +1,37 @@
+# Hand-off views of the routed block. The Liberty views are written in one session for each corner, with only that
+# corner's libraries read: with two corners loaded, the fast view takes the slow corner's clock-to-output, which
+# hides hold misses at the top.
+set view $::env(VIEW)
+
+# LIBRARIES
+if {$view eq "fast"} {
+  set libraries [concat [list $::env(STDCELL_FAST_LIB)] $::env(MACRO_FAST_LIBS)]
+} else {
+  set libraries [concat [list $::env(STDCELL_SLOW_LIB)] $::env(MACRO_SLOW_LIBS)]
+}
+foreach lib $libraries {
+  read_liberty $lib
+}
+read_db $::env(FINAL_DB)
+file mkdir $::env(VIEWS_DIR)
+
+# ABSTRACT, PARASITICS AND CONSTRAINTS
+if {$view eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_TOP).lef
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(VIEWS_DIR)/$::env(DESIGN_TOP).spef
+  file copy -force $::env(FINAL_NETLIST) $::env(VIEWS_DIR)/$::env(DESIGN_TOP).v
+  # Each mode's constraints as the timer read them on the built tree, with the port delays' reference pins
+  set ::clock_tree_built 1
+  foreach {mode sdc} [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] {
+    read_sdc $sdc
+    write_sdc -no_timestamp $::env(VIEWS_DIR)/$::env(DESIGN_TOP)_$mode.sdc
+  }
+  exit
+}
+
+# TIMING MODEL
+read_spef $::env(VIEWS_DIR)/$::env(DESIGN_TOP).spef
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+write_timing_model -library_name $::env(DESIGN_TOP)_$view $::env(VIEWS_DIR)/$::env(DESIGN_TOP)_$view.lib
