@@ -66,6 +66,7 @@
       "+test=modes",
       "+test=resets",
       "+test=sweep",
+      "+test=skip_resets",
       "+test=cases"
     ]
   },

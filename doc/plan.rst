@@ -253,6 +253,8 @@ Clocking plan
 - Clock gates are leaves. Each drives at most eight flops directly, about 30 fF with its wires, with about
   0.35 ns of delay at the slow corner, and the tree taps the gate earlier by that much.
 - ``pclk`` enters on the south edge beside the register block and has its own small tree there.
+- Clock nets are routed on Metal4 and Metal5, where the signal demand is light, so that the global router
+  has no reason to take them around the crowded Metal2 and Metal3 in the channel.
 
 .. list-table::
    :header-rows: 1
@@ -512,9 +514,12 @@ Placement
   registers in the north band. Their 20 um gap lies above the gaps between B5 and B6 and between B1 and B2,
   which gives a corridor through the whole macro field for the clock trunk. The gaps lie within the
   macros' halos and carry no cells.
-- The west column, between the core's west edge and the bank rows, holds the heads, the arbiter, the
-  issue registers and the reader at the channel's mouth, and carries the north-south signals between the
-  south band, the channel and the north band.
+- The west column, between the core's west edge and the bank rows, holds queue 0, the heads, the arbiter
+  and the issue registers at the channel's mouth, and carries the north-south signals between the south
+  band, the channel and the north band. The reader stands in the north-west corner above it. Its read
+  result register stands in the channel, so that the OR bus ends there and only the registered result goes
+  up the column. With the register in the north-west corner, the bus missed setup by 3.17 ns on global
+  routes.
 - The descriptor queues take the south band from the west edge over most of its length, engine 0
   westmost. The register block, the ``pclk`` entry and the test ports take its east end. ``clk`` enters
   within the queue region, at the foot of the corridor.
@@ -816,7 +821,7 @@ Grant, channel and OR bus
      - 1.75 + 0.35 setup
      - 7.5
      - a full cycle
-   * - OR bus: read data registers to the reader, about 1.8 mm
+   * - OR bus: read data registers to the reader's result register in the channel, about 1.8 mm
      - 1.95 + 0.35 setup
      - 7.3
      - a full cycle

@@ -60,6 +60,7 @@ export METAL5_OFFSET_UM = 10.0
 # Signals and clocks stay on Metal2 to Metal5. TopMetal1 carries the supply straps and TopMetal2 belongs to the chip.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MIN_CLOCK_ROUTING_LAYER = Metal4
 
 # SCAN
 export SCAN_CHAINS = 16
@@ -106,7 +107,8 @@ export ROUTING_ADJUSTMENT = Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.05
 # stops within about fifteen minutes.
 export GLOBAL_ROUTE_ITERATIONS = 50
 # Detailed routing starts only when global routing left slack above this in setup and hold.
-export ROUTE_LEAST_SLACK_NS = -0.1
+# On global routes, within 0.2 ns: the ECO stage after detailed routing repairs what remains on extracted parasitics.
+export ROUTE_LEAST_SLACK_NS = -0.2
 export DROUTE_END_ITER = 30
 # Plain fill only: the kit's decap cells break M1.b.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -125,6 +127,7 @@ export CTS_TREE_DB = $(STAGE_DIR)/cts_tree.odb
 export CTS_DB = $(STAGE_DIR)/cts.odb
 export GLOBAL_ROUTE_DB = $(STAGE_DIR)/route_global.odb
 export ROUTE_DB = $(STAGE_DIR)/route.odb
+export ECO_DB = $(STAGE_DIR)/eco.odb
 export FINAL_DB = $(STAGE_DIR)/final.odb
 export FINAL_DEF = $(STAGE_DIR)/final.def
 export FINAL_GDS = $(STAGE_DIR)/final.gds
@@ -151,7 +154,7 @@ define run
 	@echo "$(1): $$(cat $(LOG_DIR)/$(1).time)"
 endef
 
-.PHONY: synth scan floorplan pdn place cts route final power_sources FORCE
+.PHONY: synth scan floorplan pdn place cts route_global route eco final power_sources FORCE
 
 synth: $(SYNTH_NETLIST)
 scan: $(SCAN_DB)
@@ -159,7 +162,9 @@ floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
+route_global: $(GLOBAL_ROUTE_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_GDS)
 
 # STAGES
@@ -191,7 +196,7 @@ $(HASH_DIR)/pdn: flow/pdn.tcl flow/libraries.tcl $(FLOORPLAN_DB) FORCE
 $(PDN_DB): $(HASH_DIR)/pdn
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(HASH_DIR)/place: flow/place.tcl flow/regions.tcl flow/fanout_tree.tcl flow/scan_stitch.tcl flow/pins.tcl flow/picture.py flow/libraries.tcl $(FUNC_SDC) $(PDN_DB) $(FLOORPLAN_UNITS) $(FLOORPLAN_REGIONS) FORCE
+$(HASH_DIR)/place: flow/place.tcl flow/grant.tcl flow/regions.tcl flow/fanout_tree.tcl flow/scan_stitch.tcl flow/pins.tcl flow/picture.py flow/libraries.tcl $(FUNC_SDC) $(PDN_DB) $(FLOORPLAN_UNITS) $(FLOORPLAN_REGIONS) FORCE
 	$(call hash,SCAN_CHAINS SCAN_CHAINS_PCLK MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY MAX_WIRE_UM PLACE_SETUP_MARGIN_NS RESIZER_DONT_USE GRANT_FROM GRANT_TO)
 
 $(PLACE_DB): $(HASH_DIR)/place
@@ -204,13 +209,26 @@ $(HASH_DIR)/cts: flow/cts.tcl flow/corners.tcl flow/regions.tcl flow/fanout_tree
 $(CTS_DB): $(HASH_DIR)/cts
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 
-$(HASH_DIR)/route: flow/route.tcl flow/corners.tcl flow/regions.tcl $(FLOORPLAN_REGIONS) $(FUNC_SDC) $(SHIFT_SDC) $(CTS_DB) FORCE
-	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER RESIZER_DONT_USE MAX_WIRE_UM SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT ROUTING_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS ROUTE_LEAST_SLACK_NS DROUTE_END_ITER FILL_CELLS)
+$(HASH_DIR)/route_global: flow/route_global.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CTS_DB) FORCE
+	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE MAX_WIRE_UM SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT ROUTING_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS ROUTE_LEAST_SLACK_NS)
+
+$(GLOBAL_ROUTE_DB): $(HASH_DIR)/route_global
+	$(call run,route_global,$(OPENROAD) flow/route_global.tcl)
+
+$(HASH_DIR)/route: flow/route_detail.tcl flow/corners.tcl $(FUNC_SDC) $(GLOBAL_ROUTE_DB) FORCE
+	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE ROUTING_ADJUSTMENT DROUTE_END_ITER FILL_CELLS)
 
 $(ROUTE_DB): $(HASH_DIR)/route
-	$(call run,route,$(OPENROAD) flow/route.tcl)
+	$(call run,route,$(OPENROAD) flow/route_detail.tcl)
 
-$(HASH_DIR)/final: flow/final.tcl flow/stream.py flow/corners.tcl $(FUNC_SDC) $(ROUTE_DB) $(STDCELL_GDS) $(MACRO_GDS) FORCE
+# The last setup and hold misses are repaired on extracted parasitics, as an ECO on the routed database.
+$(HASH_DIR)/eco: flow/eco.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_DB) FORCE
+	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE ROUTING_ADJUSTMENT SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT DROUTE_END_ITER FILL_CELLS)
+
+$(ECO_DB): $(HASH_DIR)/eco
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+
+$(HASH_DIR)/final: flow/final.tcl flow/grant.tcl flow/stream.py flow/corners.tcl $(FUNC_SDC) $(ECO_DB) $(STDCELL_GDS) $(MACRO_GDS) FORCE
 	$(call hash,TECH_LEF STDCELL_LEF MACRO_LEFS)
 
 $(FINAL_GDS): $(HASH_DIR)/final
@@ -233,6 +251,7 @@ $(HASH_DIR)/views: flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_GDS) FORCE
 
 $(VIEWS_DIR)/$(DESIGN_TOP)_fast.lib: $(HASH_DIR)/views
 	$(call run,views_abstract,VIEW=abstract $(OPENROAD) flow/views.tcl)
+	$(call run,views_shift,VIEW=shift $(OPENROAD) flow/views.tcl)
 	$(call run,views_slow,VIEW=slow $(OPENROAD) flow/views.tcl)
 	$(call run,views_fast,VIEW=fast $(OPENROAD) flow/views.tcl)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN_TOP).gds

@@ -5,6 +5,7 @@ read_sdc $::env(FUNC_SDC)
 
 set block [ord::get_db_block]
 source flow/regions.tcl
+source flow/grant.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(RESIZER_DONT_USE)
@@ -219,24 +220,7 @@ close $timing
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/place_paths.txt
 
-# Grant path: queue head registers, through the arbiter, into the issue registers
-proc pins_of {pattern pin} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [$inst getName]] && [[$inst getMaster] findMTerm $pin] ne "NULL"} {
-      lappend pins [sta::find_pin "[$inst getName]/$pin"]
-    }
-  }
-  return $pins
-}
-set heads [pins_of $::env(GRANT_FROM) CLK]
-set issues [pins_of $::env(GRANT_TO) D]
-report_checks -path_delay max -from $heads -to $issues -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 3 > $::env(REPORTS_DIR)/place_grant.txt
-set grant [lindex [find_timing_paths -path_delay max -from $heads -to $issues] 0]
-set timing [open $::env(REPORTS_DIR)/place_timing.txt a]
-puts $timing [format "grant path slack %.3f ns ([llength $heads] heads, [llength $issues] issue bits)" [get_property $grant slack]]
-close $timing
+report_grant $::env(REPORTS_DIR)/place_grant.txt $::env(REPORTS_DIR)/place_timing.txt
 puts [exec cat $::env(REPORTS_DIR)/place_timing.txt]
 
 # Cell area placed in each region of the floorplan, against the area planned for it

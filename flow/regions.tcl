@@ -44,6 +44,26 @@ proc region_entry {name x y} {
   return [list [expr {max($left, min($x, $column_right, $right))}] [expr {max($bottom, min($y, $top))}]]
 }
 
+# A cell that repair put over a macro moves to the nearest point of its region. Left there, 181 repeaters that
+# repair_design had put on nets across the banks failed legalization (DPL-0036).
+proc move_into_region {inst name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  foreach region $::regions {
+    lassign $region region_name left bottom right top
+    if {$region_name ne $name} {
+      continue
+    }
+    set x [expr {max(round($left * $dbu), min([$box xMin], round($right * $dbu) - $width))}]
+    set y [expr {max(round($bottom * $dbu), min([$box yMin], round($top * $dbu) - $height))}]
+    if {$x != [$box xMin] || $y != [$box yMin]} {
+      $inst setLocation $x $y
+    }
+  }
+}
+
 # Every cell joins the placement group of the region where it stands. Buffers added after global placement have
 # no group, or the group of the cells that they drive, far from where they stand, which legalization cannot meet
 # (DPL-0036).
@@ -56,7 +76,9 @@ proc join_region_groups {} {
       continue
     }
     set box [$inst getBBox]
-    set group [$block findGroup [region_of [expr {([$box xMin] + [$box xMax]) / 2 / double($dbu)}] [expr {([$box yMin] + [$box yMax]) / 2 / double($dbu)}]]]
+    set region [region_of [expr {([$box xMin] + [$box xMax]) / 2 / double($dbu)}] [expr {([$box yMin] + [$box yMax]) / 2 / double($dbu)}]]
+    set group [$block findGroup $region]
+    move_into_region $inst $region
     set current [$inst getGroup]
     if {$current ne $group} {
       if {$current ne "NULL"} {

@@ -21,12 +21,19 @@ if {$view eq "abstract"} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(VIEWS_DIR)/$::env(DESIGN_TOP).spef
   file copy -force $::env(FINAL_NETLIST) $::env(VIEWS_DIR)/$::env(DESIGN_TOP).v
-  # Each mode's constraints as the timer read them on the built tree, with the port delays' reference pins
+  # The functional constraints as the timer read them on the built tree, with the port delays' reference pins
   set ::clock_tree_built 1
-  foreach {mode sdc} [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] {
-    read_sdc $sdc
-    write_sdc -no_timestamp $::env(VIEWS_DIR)/$::env(DESIGN_TOP)_$mode.sdc
-  }
+  read_sdc $::env(FUNC_SDC)
+  write_sdc -no_timestamp $::env(VIEWS_DIR)/$::env(DESIGN_TOP)_func.sdc
+  exit
+}
+
+# SHIFT MODE CONSTRAINTS
+# In a session of their own, since a second read_sdc adds to the first.
+if {$view eq "shift"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SHIFT_SDC)
+  write_sdc -no_timestamp $::env(VIEWS_DIR)/$::env(DESIGN_TOP)_shift.sdc
   exit
 }
 

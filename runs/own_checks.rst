@@ -23,6 +23,18 @@ made in scratch folders under ``build/`` and are not kept.
    * - ``checks/top_metal2.py``
      - a GDS with a box on 134/0, one with a text on 134/25, and a missing file
      - a failure for each, exit 1
+   * - ``checks/spares.py``
+     - a copy of a placed database with the clock pin of ``g_spare_xbar[1].u_spare.u_flop_0`` disconnected;
+       a second copy with a cut scan input, a tied clock, a ``pclk`` spare on ``clk``, a scan enable from a
+       tie cell, a floating gate input, a cell moved out of its region and a deleted cell
+     - ``MISS g_spare_xbar[1].u_spare.u_flop_0 CLK is floating, planned on the clk tree``, exit 1; 16
+       misses on the second copy, exit 1
+   * - ``checks/scan_shift.py``
+     - netlists with one scan input cut, one scan enable tied low, one flop moved to ``pclk``, chains 14
+       and 15 swapped, and a netlist whose clock buffers share their net's name
+     - ``FAIL chain 7 is broken: SCD of u_out.g_entry[0].g_gate[6].stored[50]$_DFF_P_ is unconnected``;
+       ``FAIL chain 3: first mismatch at shift 573``; ``FAIL chain 14 mixes clocks``; ``FAIL chain 14 is
+       broken: starts at port scan_in[15]``; ``FAIL 64 instances share their name with a net``; exit 1 each
    * - ``murphi/run.sh``
      - a copy of the map model with the next-picture rule ignoring the reader position
      - ``next-picture write ahead of the reader``, exit 1

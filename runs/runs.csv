@@ -16,3 +16,9 @@ cts_leaves,2026-12-25,dbbf873+,cts,0.190,0.000,0.041,,,,clock gates as leaves (7
 route_wire400,2026-12-25,dbbf873+,route,,,,9279,,,first global route failed after 50 rounds; overflow over banks B0 and B4 and the channel mouth
 route_wire400_delay,2026-12-25,dbbf873+,route,,,,7978,,,delay cells allowed for hold (1201 hold cells at the tree for 1087 endpoints); spare groups gathered; first global route failed after 50 rounds
 route_wire1500,2026-12-25,dbbf873+,route,-1.229,-26.220,-2.026,2,,,repeaters at 1500 um (3697 buffers); first global route closed; setup -1.229 ns from issue_bank to reader_row; route after repair_design left 2 gcells after 50 rounds
+route_wire1500_b,2026-12-25,2824cf9,route,-0.934,-15.567,-1.248,0,,,committed flow; first global route closed in 1 min; detailed placement after repair_design failed on 181 repeaters standing over the banks (DPL-0036)
+route_clamp,2026-12-25,2824cf9+,route,0.068,,-1.799,0,,,cells outside their region moved into it before legalization; setup repaired from -1.166 ns to +0.068 ns on global routes; hold repair stopped in the resizer's legalization of grouped cells (DPL-0036)
+route_clock_m2,2026-12-25,2824cf9+,route,-1.166,-23.358,-2.347,0,,,groups dissolved for the route stage; clock nets on Metal2 to Metal5 took detours in the channel (0.37 pF on an 840 um net; 1.5 ns on one branch) and hold missed by up to 2.35 ns; stopped during setup repair
+route_clock_m4,2026-12-25,2824cf9+,route,-0.665,-8.140,-1.172,7,,,clock nets on Metal4 and Metal5: first global route closed with setup -0.665 ns and hold -1.172 ns; the full route after repair_design left 7 gcells and put a read bus net on a 3 mm detour (0.63 pF; -5.019 ns); stopped
+route_incremental,2026-12-25,2824cf9+,route,0.111,,-0.621,0,,,routing after repairs by legalization and incremental route: after repair_design setup -0.844 ns hold -0.621 ns; setup repaired to +0.111 ns; hold repair routed each cell's nets as it went and stopped after 40 minutes (GRT-0232)
+route_global_spef,2026-12-25,2824cf9+,route_global,-0.073,-0.098,-0.142,0,,,hold repair on the global routes' parasitics read from a file (18 hold cells) and one incremental route; setup -0.073 ns and hold -0.142 ns on global routes; detailed routing started from this database

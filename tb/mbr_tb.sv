@@ -2623,6 +2623,148 @@ module mbr_tb;
     check_counts("sweep: end");
   endtask
 
+  // TEST: SKIP ACROSS RESETS
+  localparam int RESET_CORE = 0;
+  localparam int RESET_REGISTER = 1;
+  localparam int RESET_BOTH = 2;
+
+  localparam int PHASE_WRITTEN = 0;
+  localparam int PHASE_PENDING = 1;
+  localparam int PHASE_CLEARED = 2;
+
+  // After a reset the reader waits in picture 0 at macroblock 3, which is never sent, with macroblocks 4
+  // and 5 filed behind it. A skip left over from before the reset would have moved it on by then.
+  task automatic skip_after_reset(string what);
+    Picture picture;
+    picture = make_picture(profile_fixed(1, 3, 1));
+    picture.lost[3] = 1'b1;
+    queue_picture(picture);
+    barrier(what);
+    wait_cycles(100);
+    check_status({what, ": before the new skip"}, 1'b0);
+    check_counts({what, ": before the new skip"});
+
+    // The new skip ends picture 0 at macroblock 3, so macroblocks 4 and 5 produce no record, and
+    // macroblock 3 sent late is dropped as stale.
+    skip_stalled(picture, {what, ": new skip"});
+    send_lost_late(picture);
+  endtask
+
+  task automatic skip_reset_pass(int kind, int phase, bit [7:0] base, string what);
+    Picture    picture;
+    int        position;
+    bit [31:0] data;
+    bit        error;
+    bit        idle;
+    bit        stalled;
+    bit        pending;
+    int        reader;
+
+    // reader waiting in picture R
+    stalled_small_picture(picture);
+    barrier(what);
+    position = picture.count - 1;
+    expected_stale += skip_drops(picture, position);
+    trim_expectations(picture.seq, position);
+    $display("%s: skip of picture %0d at cycle %0d", what, picture.seq, cycle);
+
+    // skip, then the reset in its phase
+    apb_write(ADDRESS_SKIP, 32'(picture.seq % 16), 1'b0);
+    if (phase == PHASE_PENDING) begin
+      read_status(idle, stalled, pending, reader);
+      if (!pending) fail({what, ": SKIP_PENDING is not set after the SKIP write"});
+    end
+    if (phase == PHASE_CLEARED) wait_skip_taken(what);
+
+    case (kind)
+      RESET_CORE: begin
+        // The skip is dropped, the registers keep their values and the core initializes again.
+        pulse_core_reset(4.0 * period_ns);
+        read_status(idle, stalled, pending, reader);
+        if (pending || reader != 0) begin
+          fail($sformatf("%s: first STATUS read after the reset shows SKIP_PENDING %0b READER_PICTURE %0d", what,
+                         pending, reader));
+        end
+        // a skip during the initialization has no effect
+        apb_write(ADDRESS_SKIP, 32'd0, 1'b0);
+        wait_skip_taken({what, ": skip during the initialization"});
+        apb_read_expect(ADDRESS_CTRL, 32'd1, {what, ": CTRL"});
+        apb_read_expect(ADDRESS_PIC_SIZE, {17'd0, 7'(session_height), 1'b0, 7'(session_width)}, {what, ": PIC_SIZE"});
+        check_counts(what);
+        wait_init(what);
+      end
+      RESET_REGISTER: begin
+        // The skip completes its handshake and ends the picture, and the core stops at macroblock 0 of
+        // the next one because ENABLE is clear. The same skip written again at once is refused while
+        // the first is pending, and has no effect otherwise.
+        pulse_register_reset(4.0 * pclk_period_ns);
+        apb_access(1'b1, ADDRESS_SKIP, 32'(picture.seq % 16), data, error);
+        $display("%s: SKIP written in the first cycle after the reset %s", what, error ? "refused" : "accepted");
+        check_register_reset_values(what);
+        wait_idle(2000, what);
+        check_stopped_picture(picture.seq + 1, what);
+        wait_skip_taken({what, ": skip after the reset"});
+        check_counts(what);
+        start_session(3, 2, base, RESET_STALL_LIMIT);
+        wait_init(what);
+      end
+      default: begin
+        // The core is idle after both resets, so a skip written at once has no effect.
+        session_enabled = 1'b0;
+        fork
+          pulse_core_reset(4.0 * pclk_period_ns);
+          pulse_register_reset(4.0 * pclk_period_ns);
+        join
+        engines_on = 1'b0;
+        read_status(idle, stalled, pending, reader);
+        if (pending || reader != 0) begin
+          fail($sformatf("%s: first STATUS read after the resets shows SKIP_PENDING %0b READER_PICTURE %0d", what,
+                         pending, reader));
+        end
+        apb_write(ADDRESS_SKIP, 32'd0, 1'b0);
+        wait_skip_taken({what, ": skip while idle"});
+        check_register_reset_values(what);
+        check_counts(what);
+        read_status(idle, stalled, pending, reader);
+        if (!idle) fail({what, ": the core is not idle after both resets"});
+        start_session(3, 2, base, RESET_STALL_LIMIT);
+        wait_init(what);
+      end
+    endcase
+
+    skip_after_reset(what);
+  endtask
+
+  task automatic test_skip_resets();
+    string  reset_names [3];
+    string  phase_names [3];
+    Picture picture;
+    int     pass;
+    reset_names = '{"core", "register", "both"};
+    phase_names = '{"after the SKIP write", "while SKIP_PENDING is set", "after SKIP_PENDING clears"};
+    set_fast_environment();
+    junk_percent = 30;
+    max_cycles = 40_000;
+
+    start_session(3, 2, 8'h80, RESET_STALL_LIMIT);
+    wait_init("skip_resets");
+    pass = 0;
+    for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
+      for (int phase = PHASE_WRITTEN; phase <= PHASE_CLEARED; phase++) begin
+        pass++;
+        skip_reset_pass(kind, phase, 8'(8'h80 + pass),
+                        $sformatf("skip_resets: %s reset %s", reset_names[kind], phase_names[phase]));
+      end
+    end
+
+    picture = make_picture(profile_fixed(1, 3, 1));
+    queue_picture(picture);
+    hold_macroblock(picture, picture.count - 1);
+    barrier("skip_resets: last picture");
+    finish_session("skip_resets: end");
+    check_counts("skip_resets: end");
+  endtask
+
   // MAIN
   initial begin
     int seed_value;
@@ -2634,16 +2776,17 @@ module mbr_tb;
     $display("test %s seed %0d clk %0.3f ns pclk %0.3f ns", test_name, seed_value, period_ns, pclk_period_ns);
     initial_resets();
     case (test_name)
-      "workload":   test_workload();
-      "random":     test_random();
-      "contention": test_contention();
-      "drops":      test_drops();
-      "skip":       test_skip();
-      "modes":      test_modes();
-      "resets":     test_resets();
-      "sweep":      test_sweep();
-      "cases":      test_cases();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":    test_workload();
+      "random":      test_random();
+      "contention":  test_contention();
+      "drops":       test_drops();
+      "skip":        test_skip();
+      "modes":       test_modes();
+      "resets":      test_resets();
+      "sweep":       test_sweep();
+      "skip_resets": test_skip_resets();
+      "cases":       test_cases();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
     $display("test %s: %0d records, %0d beats, %0d cycles", test_name, records_seen, beats_seen, cycle);

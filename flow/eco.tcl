@@ -1,0 +1,83 @@
+source flow/corners.tcl
+read_db $::env(ROUTE_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(RESIZER_DONT_USE)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# PARASITICS
+# The routed nets keep their extracted parasitics, and the nets that repair changes get placement estimates.
+set spef [file join $::env(STAGE_DIR) eco_before.spef]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_corners $::env(REPORTS_DIR)/eco_timing.txt "extracted parasitics, nominal rules, before the ECO"
+
+# REPAIR
+# Instances before the repair, with their places and cells, so that the nets of every cell that repair adds,
+# resizes or moves can be routed again.
+proc instance_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $states
+}
+remove_fillers
+set before [instance_states]
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+read_sdc $::env(SHIFT_SDC)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+read_sdc $::env(FUNC_SDC)
+detailed_placement
+set after [instance_states]
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed_nets] nets routed again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# ROUTE
+detailed_route \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(DROUTE_END_ITER) \
+  -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
+  -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.txt
+write_db $::env(ECO_DB)
+
+# REPORTS
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+report_corners $::env(REPORTS_DIR)/eco_timing.txt "extracted parasitics, nominal rules, after the ECO" a

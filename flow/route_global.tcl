@@ -1,0 +1,101 @@
+source flow/corners.tcl
+read_db $::env(CTS_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+
+# REGIONS
+# The regions held each unit's cells through placement and the clock tree. From here on, repair puts buffers
+# beside cells that already stand in their regions, and the resizer's own legalization on global routes failed
+# on grouped cells (DPL-0036 on 181 repeaters), so the groups and regions are dissolved.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
+# Clock nets run on Metal4 and Metal5, above the crowded Metal2 and Metal3. Allowed on Metal2, the global router
+# took the channel's tree around the crowd: one net of 840 um carried 0.37 pF, and a branch took 1.5 ns, which
+# left hold misses of 1.8 ns into the channel (run route_clock_m2).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(RESIZER_DONT_USE)
+
+# GLOBAL ROUTE
+# The route must close without overflow, or the stage stops here with its congestion report and database.
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+proc global_route_closed {report} {
+  if {[catch {global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) \
+        -congestion_report_file $::env(REPORTS_DIR)/$report -verbose} message]} {
+    write_db $::env(GLOBAL_ROUTE_DB)
+    error $message
+  }
+}
+# After each repair, detailed placement makes room for the new cells, and only the nets that it moved are routed
+# again. The resizer routes the nets that it changes itself. A full route after each repair, tried first, put a
+# few nets on detours of 2 to 3 mm: one read bus net came to 0.63 pF and 8.2 ns (run route_clock_m4).
+proc legalize_and_route {report} {
+  global_route -start_incremental
+  detailed_placement
+  if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report} message]} {
+    write_db $::env(GLOBAL_ROUTE_DB)
+    error $message
+  }
+}
+pin_access
+global_route_closed route_congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_corners $::env(REPORTS_DIR)/route_global_timing.txt "global route parasitics, before repair"
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/route_global_first_paths.txt
+repair_design -max_wire_length $::env(MAX_WIRE_UM)
+legalize_and_route route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners $::env(REPORTS_DIR)/route_global_timing.txt "global route parasitics, after repair_design" a
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/route_global_design_paths.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/route_global_design_hold_paths.txt
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS)
+
+# HOLD
+# Hold repair reads the global routes' parasitics from a file, and the nets that it changes get placement
+# estimates, so that it routes nothing itself. Routing each hold cell's nets as it went took 40 minutes for 400
+# endpoints and then stopped (GRT-0232). The changed nets are routed together once the cells are legalized.
+set global_spef [file join $::env(STAGE_DIR) route_global.spef]
+estimate_parasitics -global_routing -spef_file $global_spef
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $global_spef]_$corner.spef
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+read_sdc $::env(SHIFT_SDC)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+read_sdc $::env(FUNC_SDC)
+detailed_placement
+if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/route_congestion_timing.rpt} message]} {
+  write_db $::env(GLOBAL_ROUTE_DB)
+  error $message
+}
+estimate_parasitics -global_routing
+report_corners $::env(REPORTS_DIR)/route_global_timing.txt "global route parasitics, after repair" a
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/route_global_setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/route_global_hold_paths.txt
+
+# Detailed routing starts only with timing nearly met.
+set setup_wns [expr {min([worst_slack_at slow max], [worst_slack_at fast max])}]
+set hold_wns [expr {min([worst_slack_at slow min], [worst_slack_at fast min])}]
+write_db $::env(GLOBAL_ROUTE_DB)
+if {$setup_wns < $::env(ROUTE_LEAST_SLACK_NS) || $hold_wns < $::env(ROUTE_LEAST_SLACK_NS)} {
+  error [format "setup WNS %.3f ns, hold WNS %.3f ns on global routes: not routed in detail" $setup_wns $hold_wns]
+}
