@@ -110,7 +110,8 @@ Power grid
 Hand-off views
 --------------
 
-Make builds every view from a clean checkout, for both revisions.
+``make views`` builds every view of A0 from a clean checkout into ``build/mbr/views``. The A1 views
+follow with its ECO.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +119,7 @@ Make builds every view from a clean checkout, for both revisions.
    * - View
      - Contents
    * - GDS
-     - Layout of A0 and of A1, with a layer comparison showing that A1 changes only Metal1 and above
+     - Layout of A0 (A1 follows, with a layer comparison showing that it changes only Metal1 and above)
    * - LEF
      - Abstract with pins, Metal1 to Metal5 blockages and the TopMetal1 supply pins
    * - Liberty
@@ -126,7 +127,8 @@ Make builds every view from a clean checkout, for both revisions.
    * - Netlist
      - Verilog gate netlist with the scan chains
    * - SPEF
-     - Parasitics at maximum, nominal and minimum RC
+     - Parasitics at nominal RC from the flow's extraction rules. Sign-off extracts its own corners, about
+       11% above and below nominal; the corner files are not handed off yet.
    * - SDC
      - Constraints for the ``func`` and ``shift`` modes
 

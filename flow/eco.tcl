@@ -12,15 +12,33 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
 set block [ord::get_db_block]
 
 # PARASITICS
-# The routed nets keep their extracted parasitics, and the nets that repair changes get placement estimates.
+# Extracted parasitics at both corners. With placement estimates set up first, for the nets that repair changes,
+# setup repair stopped at once (EST-0104 inconsistent parasitics state, run eco_first).
 set spef [file join $::env(STAGE_DIR) eco_before.spef]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
-estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 report_corners $::env(REPORTS_DIR)/eco_timing.txt "extracted parasitics, nominal rules, before the ECO"
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/eco_before_setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/eco_before_hold_paths.txt
+
+# With no miss in either mode, the routed database passes on as it is.
+set least_slack 1e9
+foreach sdc [list $::env(SHIFT_SDC) $::env(FUNC_SDC)] {
+  read_sdc $sdc
+  foreach corner {slow fast} {
+    set least_slack [expr {min($least_slack, [worst_slack_at $corner max], [worst_slack_at $corner min])}]
+  }
+}
+if {$least_slack >= 0} {
+  puts "eco: no setup or hold miss, nothing to repair"
+  write_db $::env(ECO_DB)
+  exit
+}
 
 # REPAIR
 # Instances before the repair, with their places and cells, so that the nets of every cell that repair adds,
@@ -66,8 +84,6 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 
 # ROUTE
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DROUTE_END_ITER) \
   -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
   -verbose 1

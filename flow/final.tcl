@@ -1,6 +1,6 @@
 source flow/corners.tcl
 source flow/grant.tcl
-read_db $::env(ECO_DB)
+read_db $::env(ROUTE_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)

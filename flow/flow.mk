@@ -21,12 +21,14 @@ export TECH_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export STDCELL_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export STDCELL_SLOW_LIB = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export STDCELL_FAST_LIB = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export STDCELL_TYP_LIB = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export STDCELL_GDS = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export BANK_MACRO = RM_IHPSG13_1P_1024x32_c2_bm_bist
 export BUFFER_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
 export MACRO_LEFS = $(foreach macro,$(BANK_MACRO) $(BUFFER_MACRO),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
 export MACRO_SLOW_LIBS = $(foreach macro,$(BANK_MACRO) $(BUFFER_MACRO),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 export MACRO_FAST_LIBS = $(foreach macro,$(BANK_MACRO) $(BUFFER_MACRO),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+export MACRO_TYP_LIBS = $(foreach macro,$(BANK_MACRO) $(BUFFER_MACRO),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 export MACRO_GDS = $(foreach macro,$(BANK_MACRO) $(BUFFER_MACRO),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
 
 # CONSTRAINTS
@@ -221,14 +223,16 @@ $(HASH_DIR)/route: flow/route_detail.tcl flow/corners.tcl $(FUNC_SDC) $(GLOBAL_R
 $(ROUTE_DB): $(HASH_DIR)/route
 	$(call run,route,$(OPENROAD) flow/route_detail.tcl)
 
-# The last setup and hold misses are repaired on extracted parasitics, as an ECO on the routed database.
+# The last setup and hold misses are to be repaired on extracted parasitics, as an ECO on the routed database.
+# The stage stops in its first repair today (EST-0104, run eco_first), so the final stage reads the routed
+# database.
 $(HASH_DIR)/eco: flow/eco.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_DB) FORCE
 	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE ROUTING_ADJUSTMENT SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT DROUTE_END_ITER FILL_CELLS)
 
 $(ECO_DB): $(HASH_DIR)/eco
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 
-$(HASH_DIR)/final: flow/final.tcl flow/grant.tcl flow/stream.py flow/corners.tcl $(FUNC_SDC) $(ECO_DB) $(STDCELL_GDS) $(MACRO_GDS) FORCE
+$(HASH_DIR)/final: flow/final.tcl flow/grant.tcl flow/stream.py flow/corners.tcl $(FUNC_SDC) $(ROUTE_DB) $(STDCELL_GDS) $(MACRO_GDS) FORCE
 	$(call hash,TECH_LEF STDCELL_LEF MACRO_LEFS)
 
 $(FINAL_GDS): $(HASH_DIR)/final
@@ -241,7 +245,8 @@ power_sources: $(PDN_DB) flow/power_sources.py
 	openroad -python -no_splash -exit flow/power_sources.py
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, netlist, SPEF, the two modes' SDC as read on the built tree, and Liberty at each corner
+# GDS, abstract LEF, netlist, SPEF at nominal RC, the two modes' SDC as read on the built tree, and Liberty at the
+# slow, typical and fast corners
 export VIEWS_DIR = $(STAGE_DIR)/views
 .PHONY: views
 views: $(VIEWS_DIR)/$(DESIGN_TOP)_fast.lib
@@ -250,8 +255,9 @@ $(HASH_DIR)/views: flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_GDS) FORCE
 	$(call hash,DESIGN_TOP)
 
 $(VIEWS_DIR)/$(DESIGN_TOP)_fast.lib: $(HASH_DIR)/views
-	$(call run,views_abstract,VIEW=abstract $(OPENROAD) flow/views.tcl)
-	$(call run,views_shift,VIEW=shift $(OPENROAD) flow/views.tcl)
-	$(call run,views_slow,VIEW=slow $(OPENROAD) flow/views.tcl)
-	$(call run,views_fast,VIEW=fast $(OPENROAD) flow/views.tcl)
+	$(call run,views_abstract,env VIEW=abstract $(OPENROAD) flow/views.tcl)
+	$(call run,views_shift,env VIEW=shift $(OPENROAD) flow/views.tcl)
+	$(call run,views_slow,env VIEW=slow $(OPENROAD) flow/views.tcl)
+	$(call run,views_typ,env VIEW=typ $(OPENROAD) flow/views.tcl)
+	$(call run,views_fast,env VIEW=fast $(OPENROAD) flow/views.tcl)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN_TOP).gds

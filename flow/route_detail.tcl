@@ -22,8 +22,6 @@ check_placement -verbose
 
 # DETAILED ROUTE
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DROUTE_END_ITER) \
   -output_drc $::env(REPORTS_DIR)/route_drc.rpt \
   -verbose 1
@@ -38,8 +36,6 @@ if {$violations > 0} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   detailed_route \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(DROUTE_END_ITER) \
     -output_drc $::env(REPORTS_DIR)/route_drc.rpt \
     -verbose 1

@@ -6,6 +6,8 @@ set view $::env(VIEW)
 # LIBRARIES
 if {$view eq "fast"} {
   set libraries [concat [list $::env(STDCELL_FAST_LIB)] $::env(MACRO_FAST_LIBS)]
+} elseif {$view eq "typ"} {
+  set libraries [concat [list $::env(STDCELL_TYP_LIB)] $::env(MACRO_TYP_LIBS)]
 } else {
   set libraries [concat [list $::env(STDCELL_SLOW_LIB)] $::env(MACRO_SLOW_LIBS)]
 }
