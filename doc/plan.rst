@@ -264,31 +264,44 @@ Clocking plan
      - Estimate
      - ``cts_first``, depth 12
      - ``cts_regions``, depth 16
+     - ``cts_final``
+     - ``route_detail``, routed
    * - ``clk`` insertion delay, slow corner
      - 3.0 ns
      - 2.5 ns
      - 3.000 ns
      - 3.031 ns
+     - 2.627 ns
+     - 3.475 ns
    * - ``clk`` skew, all sinks
      - 0.6 ns
      -
      - 1.209 ns
      - 0.778 ns
+     - 0.642 ns
+     - 1.701 ns
    * - Macro arrival before the register mean
      - 0.2 to 0.4 ns
      -
      - 0.152 to 0.331 ns
      - 0.167 to 0.358 ns
+     - 0.159 to 0.344 ns
+     - -0.694 to -0.158 ns
    * - Largest fanout on a clock net
      - 8
      - 8
      - not reported
      - not reported
+     - not reported
+     - not reported
 
-Both runs were measured with placement parasitics, before routing. The ``cts_first`` run predates the
-depth change (commit a90b52b, ``DESC_QUEUE_DEPTH`` 12). The ``cts_regions`` figures come from its last
-tree, with ``sg13g2_buf_8`` in the trees, built on the depth-16 placement (8,064 sinks). Neither tree meets
-the insertion and skew limits, and no clock tree has been measured on a routed design yet.
+The first three runs were measured with placement parasitics, before routing, and ``route_detail`` with
+extracted parasitics (nominal rules) on the routed database, all by ``checks/clock_tree.py``. The
+``cts_first`` run predates the depth change (commit a90b52b, ``DESC_QUEUE_DEPTH`` 12). ``cts_final`` (commit
+71a9e57) has the clock gates as leaves and no tree behind any gate. On the routed tree, the upper nets of
+the channel's register tree carry 0.45 and 0.52 pF and take 0.39 and 0.61 ns at the fast corner, far more
+than the estimates showed, and the macro branch arrives late. No tree meets the limits yet; the next step
+is repeaters on the channel tree's long nets and a balance on extracted parasitics.
 
 Modes
 -----
@@ -363,6 +376,35 @@ over the placeable regions, with extra groups where A1 needs them:
   ``axi_rresp``, so A1 also needs the response bits captured, from the same groups.
 - Beside the register block, two ``clk`` groups and two ``pclk`` groups for the error bit's synchronizer
   and the read path of ``STATUS[3]``.
+
+Placement gathers each group's cells at one spot after global placement: the arbiter's groups at the centre
+of the crossbar's cells, the AXI groups beside the ``axi_rresp`` pins, and the register block's groups at
+its centre. On the routed A0 of run ``route_detail`` (commit 71a9e57), ``checks/spares.py`` reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design-in for A1
+     - Routed A0
+   * - Grant path slack, slow corner, extracted parasitics (nominal rules)
+     - 5.034 ns, against the 2.0 ns kept for A1
+   * - Spare groups beside the arbiter
+     - ``g_spare_xbar[0..2]``, 6 flops and 24 gates, centres at about (229, 546) to (234, 578) um at the
+       channel's mouth, each group within 60 um
+   * - Spare groups beside the AXI R register
+     - ``g_spare_axi[0..1]``, 4 flops and 16 gates, at about (1974 to 1982, 1420) um beside the read
+       response pins
+   * - Spare groups beside the register block
+     - ``g_spare_regs[0..1]`` on ``clk`` and ``g_spare_pclk[0..1]`` on ``pclk``, at about (517 to 596, 51
+       to 57) um
+   * - Reserved status bit
+     - ``STATUS[3]`` reads 0 in A0 (Interface specification, section Registers)
+   * - All spares
+     - 69 groups, 14,147 um2, 2.06% of the cell area after scan replacement; all 138 spare flops clocked and
+       on the scan chains
+
+Two cells of ``g_spare_xbar[0..1]`` stand within 1 um outside the west column after the route stage's
+legalization, which the check reports as misses.
 
 A1 changes Metal1 and above only, and every layer below Metal1 stays as in A0. Each change is a script on
 the routed A0 database, with the RTL change as a patch that make applies to a copy. The result is proved

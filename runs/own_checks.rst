@@ -39,7 +39,27 @@ made in scratch folders under ``build/`` and are not kept.
      - a copy of the map model with the next-picture rule ignoring the reader position
      - ``next-picture write ahead of the reader``, exit 1
 
-On the current design, ``checks/check_floorplan.py`` reports 0 misses on ``build/mbr/place.odb``,
-``checks/xcheck.sh`` passes, ``checks/clock_tree.py`` fails on ``build/mbr/cts.odb`` (3.031 ns insertion,
-0.778 ns skew at the slow corner) and ``checks/top_metal2.py`` passed on a GDS streamed from the clock
-tree database. There is no scan shift simulation yet.
+On the routed design of run ``route_detail`` (commit 71a9e57), run through ``make own-checks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``checks/check_floorplan.py build/mbr/place.odb``
+     - 0 misses: 54.01% at floorplan, 58.99% placed, 16 chains, signals up to Metal5
+   * - ``checks/spares.py build/mbr/final.odb``
+     - 4 misses: one cell each of ``g_spare_core[24]``, ``g_spare_core[54]``, ``g_spare_xbar[0]`` and
+       ``g_spare_xbar[1]`` stands up to 1 um outside its planned region
+   * - ``checks/scan_shift.py build/mbr/final.v``
+     - PASS: 16 chains, 8,064 of 8,064 flops, 138 spare flops, 0 mismatches, 53 s
+   * - ``checks/clock_tree.py build/mbr/final.odb``
+     - FAIL: slow insertion 3.475 ns, skew 1.701 ns, macros -0.694 to -0.158 ns ahead of the register mean;
+       fast skew 1.111 ns; the same in both modes
+   * - ``checks/top_metal2.py build/mbr/final.gds``
+     - PASS
+   * - ``checks/xcheck.sh``
+     - PASS
+
+The SDC sets no slew limit on the clock paths, so no clock slew script is needed; sign-off's electrical
+check holds the clock pins to the Liberty limits.

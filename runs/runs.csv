@@ -22,3 +22,7 @@ route_clock_m2,2026-12-25,2824cf9+,route,-1.166,-23.358,-2.347,0,,,groups dissol
 route_clock_m4,2026-12-25,2824cf9+,route,-0.665,-8.140,-1.172,7,,,clock nets on Metal4 and Metal5: first global route closed with setup -0.665 ns and hold -1.172 ns; the full route after repair_design left 7 gcells and put a read bus net on a 3 mm detour (0.63 pF; -5.019 ns); stopped
 route_incremental,2026-12-25,2824cf9+,route,0.111,,-0.621,0,,,routing after repairs by legalization and incremental route: after repair_design setup -0.844 ns hold -0.621 ns; setup repaired to +0.111 ns; hold repair routed each cell's nets as it went and stopped after 40 minutes (GRT-0232)
 route_global_spef,2026-12-25,2824cf9+,route_global,-0.073,-0.098,-0.142,0,,,hold repair on the global routes' parasitics read from a file (18 hold cells) and one incremental route; setup -0.073 ns and hold -0.142 ns on global routes; detailed routing started from this database
+place_wire1500,2026-12-25,71a9e57,place,0.494,0.000,,,,749153,repeaters at 1500 um; spare groups gathered; cells outside a region moved into it before legalization; grant path slack 5.889 ns; 58.99% placed
+cts_final,2026-12-25,71a9e57,cts,0.114,0.000,0.029,,,,734 gates as leaves; on the tree's estimates slow insertion 2.627 ns skew 0.642 ns macro lead 0.159-0.344 ns; fast 1.387/0.404 ns
+route_detail,2026-12-25,71a9e57,route,-0.595,-6.756,-0.422,0,0,803458,detailed routing 57 min with 0 violations; 11 antenna nets after two repairs; extracted nominal: routed clock insertion 3.475 ns skew 1.701 ns macros 0.158-0.694 ns late; grant path slack 5.034 ns; 33135 cells without fill
+eco_first,2026-12-25,71a9e57,eco,-0.595,-6.756,-0.429,,,,ECO on the routed database stopped in setup repair: EST-0104 with placement estimates under the extracted parasitics; RSZ-0074 (no global routes) without them
