@@ -124,8 +124,10 @@ Findings
        1.75 ns of slew at the slow corner, and a fanout of 64 against a limit of 8.
      - medium
      - Eight gates on one enable for each entry (384 at depth 12), counted in the area and cells.
-     - Eight gates for each entry in the RTL (480 at depth 16); clock gate fanout in the clock tree runs
-     - RTL done; tree limits open
+     - Eight gates for each entry in the RTL (480 at depth 16); clock gate fanout and clock pin slew in
+       the sign-off run on the routed database of commit 71a9e57
+     - RTL done. Fanout holds, but with each gate driving its eight flops directly, clock pin slew is up to
+       332 ps at the typical corner against 150 ps, so each gate needs a buffer behind it; open
    * - DR-12
      - Software disables the core while descriptors of the following picture sit in the queues. After
        the next enable they are classified against picture 0 of the new run, where they do not belong,

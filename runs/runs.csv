@@ -26,3 +26,5 @@ place_wire1500,2026-12-25,71a9e57,place,0.494,0.000,,,,749153,repeaters at 1500 
 cts_final,2026-12-25,71a9e57,cts,0.114,0.000,0.029,,,,734 gates as leaves; on the tree's estimates slow insertion 2.627 ns skew 0.642 ns macro lead 0.159-0.344 ns; fast 1.387/0.404 ns
 route_detail,2026-12-25,71a9e57,route,-0.595,-6.756,-0.422,0,0,803458,detailed routing 57 min with 0 violations; 11 antenna nets after two repairs; extracted nominal: routed clock insertion 3.475 ns skew 1.701 ns macros 0.158-0.694 ns late; grant path slack 5.034 ns; 33135 cells without fill
 eco_first,2026-12-25,71a9e57,eco,-0.595,-6.756,-0.429,,,,ECO on the routed database stopped in setup repair: EST-0104 with placement estimates under the extracted parasitics; RSZ-0074 (no global routes) without them
+cts_gate_buffers,2026-12-25,521ba76+,cts,0.137,0.000,0.043,,,,trial: one sg13g2_buf_4 behind each of the 734 clock gates and clock repeaters every 300 um; on the tree's estimates slow insertion 3.388 ns and skew 0.872 ns (worse than cts_final); not routed and not kept
+signoff_a0,2026-12-25,71a9e57,signoff,-1.015,,-0.325,0,0,803458,make signoff on the routed A0: SIGNOFF OPEN with 24 checks passed (drc 0 and lvs clean; ir 0.110%; power 45.8 mW); open antenna parasitics slack clocks electrical

@@ -1,0 +1,62 @@
+Sign-off of the routed A0
+=========================
+
+``make signoff`` on the routed database, netlist and GDS of commit 71a9e57 (runs ``route_global_spef`` and
+``route_detail``), with ``signoff run signoff/mbr.toml -j 8 --record``. The first run failed on the pending
+rows of checks that now pass; after they were removed, the second run gave::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  placement    3 of 3 items passed, 12 s
+    OPEN  antenna      0 of 1 items passed, 43 s
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  crossings    8 of 8 items passed, 96 s
+    PASS  grid         7 of 7 items passed, 109 s
+    PASS  equiv        6 of 6 items passed, 144 s
+    PASS  bench        16 of 16 items passed, 203 s
+    OPEN  parasitics   0 of 3 items passed, 277 s
+    OPEN  electrical   1 of 19 items passed, 278 s
+    PASS  corners      12 of 12 items passed, 279 s
+    OPEN  slack        30 of 39 items passed, 301 s
+    PASS  coverage     4 of 4 items passed, 310 s
+    PASS  routing      6 of 6 items passed, 313 s
+    PASS  power        4 of 4 items passed, 347 s
+    PASS  macros       11 of 11 items passed, 367 s
+    OPEN  clocks       11 of 16 items passed, 390 s
+    PASS  constrained  19 of 19 items passed, 390 s
+    PASS  exceptions   3 of 3 items passed, 390 s
+    PASS  sdc          21 of 21 items passed, 390 s
+    PASS  ir           2 of 2 items passed, 533 s
+    PASS  lvs          11 of 11 items passed, 552 s
+    PASS  gatesim      24 of 24 items passed, 553 s
+    PASS  rtl          7 of 7 items passed, 607 s
+    PASS  mutants      2 of 2 items passed, 618 s
+    PASS  drc          3 of 3 items passed, 1510 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN mbr (not signed off): 24 passed; open: antenna, parasitics, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures are in ``runs/signoff.csv``. What stays open, from the run's report:
+
+- antenna: 11 nets break a rule, worst ``issue_data[122]`` on Metal3 at a ratio of 333.20 against 200.
+- parasitics: the tie net ``scan_out[0]_985_northwest`` of spare group ``g_spare_core[23]`` reads as
+  having partial parasitics at every corner.
+- electrical, slow corner: 223 pins over their slew limit (worst ``_24195_/B2`` at 4.961 ns against
+  2.507 ns), 119 over their capacitance limit (``issue_data[101]$_DFF_P_/Q`` at 740.4 fF against 300 fF),
+  and ``clkbuf_0_pclk`` with 16 loads against 8.
+- slack: setup -1.0154 ns at the slow corner from ``g_queue[3].u_queue.read_pointer[0]`` to
+  ``head_request_next`` (44 endpoints); hold -0.32491 ns at the fast corner from ``reader_bank[5]`` to
+  ``u_map.g_bank[5].select`` (106 endpoints).
+- clocks: port register skew up to 1.1995 ns against 0.5 ns at the slow corner; clock pin slew up to
+  332.07 ps against 150 ps at the typical corner on 4,804 of 8,064 pins, behind the clock gates.
+
+Passed with figures: drc 0 markers with the kit's decks (density not checked, SRAMs as the kit's black
+boxes), lvs clean, static IR drop 0.110% on VDD and 0.073% on VSS from the 600 and 560 points of
+``power.sources``, power 45.8 mW on the bench workload, coverage 100% of lines and branches, 30 of 30 and
+19 of 20 mutants, 12 bench runs, and equivalence of the final netlist to the RTL with ``scan_en`` and
+``test_mode`` at 0.

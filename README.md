@@ -14,17 +14,19 @@ the eight index map banks and, above them, the two reassembly buffer macros).
 
 ## Status
 
-The design is **not signed off**. The flow now runs from the RTL to a routed database and GDS with no
+The design is **not signed off**. The flow runs from the RTL to a routed database and GDS with no
 routing violation, DRC and LVS clean, and `make signoff` runs the full sign-off and the project's own
-checks on it. The routed block misses its clock tree targets and some timing: on the routed clock tree the channel's register tree
-has long nets whose delay the tree builder's estimates did not show, so insertion delay is 3.475 ns, skew
-1.701 ns and the macros arrive after the register mean instead of before it. Setup misses by 0.595 ns and
-hold by 0.422 ns on the flow's extraction (sign-off: -1.015 and -0.325 ns). The clock gates now drive
-their eight registers directly, as the plan asks, but their weak output leaves clock pin slew at 332 ps
-against 150 ps at the typical corner, so each gate needs a buffer behind it again. Eleven nets break an
-antenna rule after two rounds of repair, and some long nets break their slew and capacitance limits.
-The ECO stage meant to repair the last setup and hold misses stops in its first repair. Every open item
-is in `signoff/pending` with its figure.
+checks on it. The sign-off verdict is OPEN: everything that fails stands in `signoff/pending`.
+
+The routed block misses its clock tree targets and some timing. On the routed clock tree the channel's
+register tree has long nets whose delay the tree builder's estimates did not show, so insertion delay is
+3.475 ns, skew 1.701 ns and the macros arrive after the register mean instead of before it. Setup misses
+by 0.595 ns and hold by 0.422 ns on the flow's extraction (sign-off: -1.015 and -0.325 ns). The clock gates
+drive their eight registers directly, as the plan asks, but their weak output leaves clock pin slew at
+332 ps against 150 ps at the typical corner, so each gate needs a buffer behind it, tapped earlier in the
+tree. Eleven nets break an antenna rule after two rounds of repair, and some long nets break their slew
+and capacitance limits. The ECO stage meant to repair the last setup and hold misses stops in its first
+repair. Every open item is in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit bbb6960: the RTL has not changed since, and from here an RTL change
 needs a reason from a report, a review or a failing test. The A1 respin is not started.
@@ -56,7 +58,7 @@ of commit bbb6960, unless a row names another run. Sign-off figures come from th
 | DRC and LVS | clean | DRC 0 violations with the kit's decks; LVS clean (the SRAMs as the kit's black boxes) | `signoff`, drc and lvs |
 | Static IR drop | 3% | 0.110% on VDD, 0.073% on VSS, fed at the assumed TopMetal2 crossings | `signoff`, ir |
 | Power | | 45.8 mW on the bench workload (slow corner) | `signoff`, power |
-| Sign-off (`signoff run`) | SIGNOFF PASS | not signed off: lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, goals, sdc, constrained and exceptions pass; antenna, parasitics, slack, clocks and electrical fail and stand in `signoff/pending` | `make signoff`, `runs/signoff.csv` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | not signed off: lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, goals, sdc, constrained and exceptions pass; antenna, parasitics, slack, clocks and electrical fail and stand in `signoff/pending` | `make signoff`, `runs/signoff_a0.rst` |
 
 The queue depth is 16, the legal value nearest the planned size (20,506 cells at 12 and 22,792 at 16
 in one quick synthesis); the design stays below the planned cell count, and nothing was added to reach
@@ -64,7 +66,7 @@ it. The design is flat, so the flat timing run is the block's own timing run, in
 corners.
 
 What was run and what was not is listed in `runs/` and in `signoff/pending`. `runs/route_closure.rst`
-records how the route stage was brought to a routed database.
+records how the route stage was brought to a routed database, and `runs/signoff_a0.rst` the sign-off run.
 
 ## Layout of the repository
 
@@ -93,7 +95,7 @@ repository.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, coverage and mutants, four-state simulation, flow through placement, early sign-off, floorplan and spare checks (about 8 minutes) |
+| `bash .ci/run` | the test command: bench, coverage and mutants, four-state simulation, flow through placement, early sign-off, floorplan and spare checks (about 6 minutes on a clean clone) |
 | `make bench` | testbench on the RTL through `signoff` |
 | `make function` | bench, coverage and mutants through `signoff` |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement into `build/mbr/` |
@@ -113,8 +115,10 @@ repository.
   Repeaters on the channel tree's long nets and a balance on extracted parasitics come next.
 - The clock gates drive their registers directly (734 gates, none with a tree behind it), which saved
   about 50,000 um2 of clock buffers, but `sg13g2_slgcp_1` is the kit's only clock gate and its output
-  leaves 4,804 clock pins above the 150 ps slew limit at the typical corner. One buffer behind each gate is
-  the fix.
+  leaves 4,804 clock pins above the 150 ps slew limit at the typical corner. One buffer behind each gate
+  fixes the slew, but in a trial (run cts_gate_buffers) the gated branches then set the whole tree's
+  latency: insertion 3.388 ns and skew 0.872 ns on estimates. The gates must be tapped earlier in the tree
+  than the registers, by their own and their buffer's delay.
 - Setup misses by 0.595 ns in queue 3's head request logic and hold by 0.422 ns into the channel's bank
   registers, both after the clock tree's errors. The ECO stage (`flow/eco.tcl`) stops in its first repair.
 - 223 pins break their slew limit and 119 their capacitance limit at the slow corner, most on the issue
