@@ -12,33 +12,18 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
 set block [ord::get_db_block]
 
 # PARASITICS
-# Extracted parasitics at both corners. With placement estimates set up first, for the nets that repair changes,
-# setup repair stopped at once (EST-0104 inconsistent parasitics state, run eco_first).
-set spef [file join $::env(STAGE_DIR) eco_before.spef]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
+# The global router starts tracking changes before anything changes. The routed nets take the parasitics that
+# flow/extract.tcl wrote at both corners, and the resizer estimates the nets that it adds.
+remove_fillers
+global_route -start_incremental
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 report_corners $::env(REPORTS_DIR)/eco_timing.txt "extracted parasitics, nominal rules, before the ECO"
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/eco_before_setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/eco_before_hold_paths.txt
-
-# With no miss in either mode, the routed database passes on as it is.
-set least_slack 1e9
-foreach sdc [list $::env(SHIFT_SDC) $::env(FUNC_SDC)] {
-  read_sdc $sdc
-  foreach corner {slow fast} {
-    set least_slack [expr {min($least_slack, [worst_slack_at $corner max], [worst_slack_at $corner min])}]
-  }
-}
-if {$least_slack >= 0} {
-  puts "eco: no setup or hold miss, nothing to repair"
-  write_db $::env(ECO_DB)
-  exit
-}
 
 # REPAIR
 # Instances before the repair, with their places and cells, so that the nets of every cell that repair adds,
@@ -50,14 +35,14 @@ proc instance_states {} {
   }
   return $states
 }
-remove_fillers
 set before [instance_states]
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 read_sdc $::env(SHIFT_SDC)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 read_sdc $::env(FUNC_SDC)
+# Setup by sizing alone: moves that buffer or split a net build their trees from global routes, which a
+# routed database read from disk does not hold (RSZ-0074, run eco_first).
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -sequence sizeup
 detailed_placement
 set after [instance_states]
 set changed_nets [dict create]
@@ -92,8 +77,3 @@ global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.txt
 write_db $::env(ECO_DB)
 
-# REPORTS
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
-report_corners $::env(REPORTS_DIR)/eco_timing.txt "extracted parasitics, nominal rules, after the ECO" a

@@ -223,13 +223,13 @@ $(HASH_DIR)/route: flow/route_detail.tcl flow/corners.tcl $(FUNC_SDC) $(GLOBAL_R
 $(ROUTE_DB): $(HASH_DIR)/route
 	$(call run,route,$(OPENROAD) flow/route_detail.tcl)
 
-# The last setup and hold misses are to be repaired on extracted parasitics, as an ECO on the routed database.
-# The stage stops in its first repair today (EST-0104, run eco_first), so the final stage reads the routed
-# database.
-$(HASH_DIR)/eco: flow/eco.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_DB) FORCE
+# The last setup and hold misses are repaired on extracted parasitics, as an ECO on the routed database.
+export ECO_SPEF = $(STAGE_DIR)/eco.spef
+$(HASH_DIR)/eco: flow/extract.tcl flow/eco.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_DB) FORCE
 	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE ROUTING_ADJUSTMENT SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT DROUTE_END_ITER FILL_CELLS)
 
 $(ECO_DB): $(HASH_DIR)/eco
+	$(call run,extract,$(OPENROAD) flow/extract.tcl)
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 
 $(HASH_DIR)/final: flow/final.tcl flow/grant.tcl flow/stream.py flow/corners.tcl $(FUNC_SDC) $(ROUTE_DB) $(STDCELL_GDS) $(MACRO_GDS) FORCE

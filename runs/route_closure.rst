@@ -119,3 +119,13 @@ The ECO stage, which repairs setup and hold on the routed database, stopped in i
 ``EST-0104 inconsistent parasitics state`` when placement estimates were set up under the extracted
 parasitics, and with ``RSZ-0074 Failed to build tree from global routes`` without them (run ``eco_first``).
 The final stage therefore reads the routed database.
+
+A second trial (run ``eco_second``) on a copy of the routed database started the incremental global route
+before any change, read the extracted parasitics at both corners, repaired hold in both modes (416 cells)
+and setup by sizing alone (60 cells, to +0.104 ns), since moves that buffer build their trees from global
+routes that a database read from disk does not hold. Its detailed route stopped at once::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(26.4, 0.42) end=(25.44, 13.44), layer Metal3 on net scan_out[7]
+
+on 27 nets. Extraction in the same session drops the router's patches and had left those wires. Extraction
+now runs in a session of its own (``flow/extract.tcl``) ahead of the ECO.

@@ -25,8 +25,8 @@ by 0.595 ns and hold by 0.422 ns on the flow's extraction (sign-off: -1.015 and 
 drive their eight registers directly, as the plan asks, but their weak output leaves clock pin slew at
 332 ps against 150 ps at the typical corner, so each gate needs a buffer behind it, tapped earlier in the
 tree. Eleven nets break an antenna rule after two rounds of repair, and some long nets break their slew
-and capacitance limits. The ECO stage meant to repair the last setup and hold misses stops in its first
-repair. Every open item is in `signoff/pending` with its figure.
+and capacitance limits. The ECO stage that repairs the last setup and hold misses is not yet in the
+stage chain. Every open item is in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit bbb6960: the RTL has not changed since, and from here an RTL change
 needs a reason from a report, a review or a failing test. The A1 respin is not started.
@@ -120,7 +120,9 @@ repository.
   latency: insertion 3.388 ns and skew 0.872 ns on estimates. The gates must be tapped earlier in the tree
   than the registers, by their own and their buffer's delay.
 - Setup misses by 0.595 ns in queue 3's head request logic and hold by 0.422 ns into the channel's bank
-  registers, both after the clock tree's errors. The ECO stage (`flow/eco.tcl`) stops in its first repair.
+  registers, both after the clock tree's errors. The ECO stage (`flow/eco.tcl`) repairs both on extracted
+  parasitics (run eco_second: 416 hold cells, setup +0.104 ns by sizing), but has not yet been routed to the
+  end, so the final stage still reads the routed database.
 - 223 pins break their slew limit and 119 their capacitance limit at the slow corner, most on the issue
   registers' long nets along the channel, which repair on global routes left as they were.
 - Eleven nets break an antenna rule after two rounds of repair. The kit's SRAM abstracts carry no antenna
