@@ -29,3 +29,4 @@ eco_first,2026-12-25,71a9e57,eco,-0.595,-6.756,-0.429,,,,ECO on the routed datab
 cts_gate_buffers,2026-12-25,521ba76+,cts,0.137,0.000,0.043,,,,trial: one sg13g2_buf_4 behind each of the 734 clock gates and clock repeaters every 300 um; on the tree's estimates slow insertion 3.388 ns and skew 0.872 ns (worse than cts_final); not routed and not kept
 signoff_a0,2026-12-25,71a9e57,signoff,-1.015,,-0.325,0,0,803458,make signoff on the routed A0: SIGNOFF OPEN with 24 checks passed (drc 0 and lvs clean; ir 0.110%; power 45.8 mW); open antenna parasitics slack clocks electrical
 eco_second,2026-12-25,d8cf500+,eco,0.104,,0.050,,,,ECO trial on a copy of the routed database: hold repaired with 416 cells and setup to +0.104 ns by sizing alone on extracted parasitics; detailed routing of the 3630 changed nets stopped at once on 27 non-orthogonal wires left by the incremental global route (DRT-1010)
+eco_third,2026-12-25,a3ec778,eco,0.104,,0.050,,2732,,ECO trial with extraction in a session of its own: 417 cells added and 3619 nets routed again; detailed routing went from 24866 violations to 2732 after 7 passes in 60 minutes and was stopped as not converging in this session

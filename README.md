@@ -121,8 +121,9 @@ repository.
   than the registers, by their own and their buffer's delay.
 - Setup misses by 0.595 ns in queue 3's head request logic and hold by 0.422 ns into the channel's bank
   registers, both after the clock tree's errors. The ECO stage (`flow/eco.tcl`) repairs both on extracted
-  parasitics (run eco_second: 416 hold cells, setup +0.104 ns by sizing), but has not yet been routed to the
-  end, so the final stage still reads the routed database.
+  parasitics (417 hold cells, setup +0.104 ns by sizing), but its detailed route of the 3,619 changed nets
+  had 2,732 violations left after 60 minutes and was stopped (run eco_third), so the final stage still
+  reads the routed database. The hold cells land in the crowded channel.
 - 223 pins break their slew limit and 119 their capacitance limit at the slow corner, most on the issue
   registers' long nets along the channel, which repair on global routes left as they were.
 - Eleven nets break an antenna rule after two rounds of repair. The kit's SRAM abstracts carry no antenna
