@@ -7,6 +7,7 @@
     "rtl/bank_sram.sv",
     "rtl/buffer_sram.sv",
     "rtl/spare_group.sv",
+    "rtl/spare_logic_group.sv",
     "rtl/desc_queue.sv",
     "rtl/write_xbar.sv",
     "rtl/index_map.sv",

@@ -15,7 +15,7 @@ from check_floorplan import flow_settings, scan_loads, single_path, utilization
 
 # PLAN
 SPARE_SHARE_PCT = 2.0
-GROUPS = {"g_spare_core": 60, "g_spare_xbar": 3, "g_spare_axi": 2, "g_spare_regs": 2, "g_spare_pclk": 2}
+GROUPS = {"g_spare_core": 54, "g_spare_xbar": 9, "g_spare_axi": 2, "g_spare_regs": 2, "g_spare_pclk": 2}
 GROUP_CLOCKS = {"g_spare_pclk": "pclk"}
 # Regions of the arbiter, the AXI R register and the register block
 NEIGHBOUR_REGIONS = {"g_spare_xbar": "west", "g_spare_axi": "north", "g_spare_regs": "south", "g_spare_pclk": "south"}
@@ -32,7 +32,13 @@ GROUP_CELLS = {
     "u_inv": "sg13g2_inv_",
     "u_buf": "sg13g2_buf_",
 }
-FLOPS = ("u_flop_0", "u_flop_1")
+# The arbiter's groups hold the mix of the A1 grant rule mapped onto spare functions (doc/plan.rst, Spares)
+LOGIC_GROUP_CELLS = {"u_flop_0": "sg13g2_sdfrbp"}
+for cell, count, master in (("u_nand2", 6, "sg13g2_nand2_"), ("u_nor2", 5, "sg13g2_nor2_"), ("u_aoi21", 2, "sg13g2_a21oi_"),
+                            ("u_oai21", 1, "sg13g2_o21ai_"), ("u_xor2", 4, "sg13g2_xor2_"), ("u_inv", 3, "sg13g2_inv_")):
+    for index in range(count):
+        LOGIC_GROUP_CELLS["%s_%d" % (cell, index)] = master
+KIND_CELLS = {"g_spare_xbar": LOGIC_GROUP_CELLS}
 SCAN_PINS = ("CLK", "SCD", "SCE")
 TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
 SPARE_NAME = re.compile(r"^(g_spare_[a-z]+)\[(\d+)\]\.u_spare\.(u_\w+)$")
@@ -167,15 +173,16 @@ def chained_flops(block):
 def check_inventory(cells):
     found = collections.defaultdict(dict)
     for name, (group, index, cell, inst) in cells.items():
-        if group not in GROUPS or index >= GROUPS[group] or cell not in GROUP_CELLS:
+        planned = KIND_CELLS.get(group, GROUP_CELLS)
+        if group not in GROUPS or index >= GROUPS[group] or cell not in planned:
             miss("%s is not a planned spare cell" % name)
             continue
         found[(group, index)][cell] = inst
-        if not inst.getMaster().getName().startswith(GROUP_CELLS[cell]):
-            miss("%s is %s, planned %s*" % (name, inst.getMaster().getName(), GROUP_CELLS[cell]))
+        if not inst.getMaster().getName().startswith(planned[cell]):
+            miss("%s is %s, planned %s*" % (name, inst.getMaster().getName(), planned[cell]))
     for group, count in GROUPS.items():
         for index in range(count):
-            for cell in GROUP_CELLS:
+            for cell in KIND_CELLS.get(group, GROUP_CELLS):
                 if cell not in found[(group, index)]:
                     miss("%s[%d].u_spare.%s is missing" % (group, index, cell))
 
@@ -187,7 +194,7 @@ def check_flops(block, cells):
     chained = 0
     total = 0
     for name, (group, index, cell, inst) in sorted(cells.items()):
-        if cell not in FLOPS:
+        if not cell.startswith("u_flop_"):
             continue
         total += 1
         planned = GROUP_CLOCKS.get(group, "clk")
@@ -240,16 +247,16 @@ def check_inputs(cells):
     for name, (group, index, cell, inst) in sorted(cells.items()):
         good = True
         for iterm in inst.getITerms():
-            if not iterm.isInputSignal() or (cell in FLOPS and iterm.getMTerm().getName() in SCAN_PINS):
+            if not iterm.isInputSignal() or (cell.startswith("u_flop_") and iterm.getMTerm().getName() in SCAN_PINS):
                 continue
             pin = iterm.getMTerm().getName()
             if floating(iterm):
                 miss("%s input %s is floating" % (name, pin))
                 good = False
-            elif cell not in FLOPS and not is_tie(source(iterm)):
+            elif not cell.startswith("u_flop_") and not is_tie(source(iterm)):
                 miss("%s input %s comes from %s, not a tie cell" % (name, pin, describe(source(iterm))))
                 good = False
-        if cell not in FLOPS:
+        if not cell.startswith("u_flop_"):
             gates += 1
             tied += good
     return gates, tied
@@ -317,7 +324,7 @@ def report(cells, groups, standing, block):
             for region in plans:
                 core_regions[region] += 1
             continue
-        flops = sum(1 for inst, region in members if SPARE_NAME.match(plain(inst.getName())).group(3) in FLOPS)
+        flops = sum(1 for inst, region in members if SPARE_NAME.match(plain(inst.getName())).group(3).startswith("u_flop_"))
         x = sum(inst.getBBox().xMin() + inst.getBBox().xMax() for inst, region in members) / 2 / len(members) / dbu
         y = sum(inst.getBBox().yMin() + inst.getBBox().yMax() for inst, region in members) / 2 / len(members) / dbu
         spread = max(math.hypot((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 / dbu - x,

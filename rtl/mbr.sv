@@ -61,8 +61,8 @@ module mbr #(
   output logic [15:0]  scan_out
 );
 
-  localparam int CORE_SPARES = 60;
-  localparam int XBAR_SPARES = 3;
+  localparam int CORE_SPARES = 54;
+  localparam int XBAR_SPARES = 9;
   localparam int AXI_SPARES = 2;
   localparam int REGS_SPARES = 2;
   localparam int PCLK_SPARES = 2;
@@ -476,7 +476,7 @@ module mbr #(
   end
 
   for (genvar group = 0; group < XBAR_SPARES; group++) begin : g_spare_xbar
-    spare_group u_spare (
+    spare_logic_group u_spare (
       .clk   (clk),
       .rst_n (core_rst_n)
     );
