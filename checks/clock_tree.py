@@ -16,11 +16,22 @@ CORNERS = {
 }
 
 
+PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+
+
 def libraries(corner):
     stdcell, macro_corner = CORNERS[corner]
-    files = [os.path.join(KIT, "sg13g2_stdcell", "lib", stdcell)]
+    files = [os.path.join(PLATFORM, "lib", stdcell)]
     files += [os.path.join(KIT, "sg13g2_sram", "lib", f"{macro}_{macro_corner}.lib") for macro in MACROS]
     return files
+
+
+def coupling_scale():
+    with open("flow/flow.mk") as settings:
+        found = re.search(r"^export COUPLING_SCALE = (\S+)", settings.read(), re.MULTILINE)
+    if not found:
+        raise SystemExit("FAIL COUPLING_SCALE not found in flow/flow.mk")
+    return found.group(1)
 
 
 def measure(database, mode, corner, work):
@@ -32,7 +43,8 @@ def measure(database, mode, corner, work):
         "CHECK_MODE": mode,
         "CHECK_CORNER": corner,
         "CHECK_DIR": work,
-        "PLATFORM_DIR": os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2"),
+        "PLATFORM_DIR": PLATFORM,
+        "COUPLING_SCALE": coupling_scale(),
     })
     log = os.path.join(work, f"{mode}_{corner}.log")
     with open(log, "w") as output:
@@ -62,7 +74,7 @@ def main():
     if not os.path.isfile(database):
         print(f"FAIL no database {database}")
         return 1
-    work = os.path.join("build", "mbr", "checks", "clock_tree")
+    work = os.path.join(os.path.dirname(os.path.abspath(database)), "checks", "clock_tree")
     os.makedirs(work, exist_ok=True)
     failures = 0
     print(f"{'mode':6} {'corner':6} {'insertion':>10} {'skew':>6} {'mean':>6} {'macro lead':>12}")

@@ -5,8 +5,8 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
 # PARASITICS
-# A routed database is extracted, a placed one estimated from placement.
-source $::env(PLATFORM_DIR)/setRC.tcl
+# A routed database is extracted as sign-off extracts it, a placed one estimated from placement.
+source flow/parasitics.tcl
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -15,12 +15,12 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set spef [file join $::env(CHECK_DIR) $::env(CHECK_MODE)_$::env(CHECK_CORNER).spef]
-  write_spef $spef
-  read_spef $spef
+  set spef [file join $::env(CHECK_DIR) $::env(CHECK_MODE).spef]
+  extract_corners $spef
+  read_spef [file rootname $spef]_$::env(CHECK_CORNER).spef
   puts "parasitics extracted"
 } else {
+  set_estimate_rc $::env(CHECK_CORNER)
   estimate_parasitics -placement
   puts "parasitics estimated from placement"
 }

@@ -1,6 +1,7 @@
 source flow/corners.tcl
+source flow/parasitics.tcl
 read_db $::env(PLACE_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_estimate_rc
 read_sdc $::env(FUNC_SDC)
 
 set block [ord::get_db_block]
@@ -58,6 +59,30 @@ proc centroid {iterms} {
   }
   return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
+
+# GATE BUFFERS
+# A clock gate's own drive left 332 ps of slew on its eight registers at the typical corner, against 150 ps. Each
+# gate drives one buffer beside it, and the buffer drives the registers.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [centroid $loads] x y
+  lassign [$inst getLocation] gate_x gate_y
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set buffered [add_buffer $::env(CLOCK_GATE_BUFFER) [$inst getName]_buffer \
+    [expr {($x + $gate_x) / 2}] [expr {($y + $gate_y) / 2}] $gated_net]
+  foreach iterm $loads {
+    $iterm connect $buffered
+  }
+  incr gate_buffers
+}
+puts "clock gates: $gate_buffers buffered"
 
 set groups [dict create]
 foreach iterm [$clock_net getITerms] {
@@ -120,7 +145,8 @@ set gate_leaves 0
 set gate_trees 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    set gated_net [[$inst findITerm GCLK] getNet]
+    set gate_buffer [[lindex [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+    set gated_net [[$gate_buffer findITerm X] getNet]
     if {[llength [$gated_net getITerms]] - 1 > $::env(CTS_CLUSTER_SIZE)} {
       lappend tree_nets [$gated_net getName]
       incr gate_trees
@@ -129,7 +155,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "clock gates: $gate_leaves drive their registers directly, $gate_trees get a tree"
+puts "clock gates: $gate_leaves drive their registers through their buffer alone, $gate_trees get a tree"
 lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis \
   -clk_nets [join $tree_nets] \
@@ -145,6 +171,17 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_UM)
+
+# The builder's top level can fan out to 16 (the pclk root did), over the Liberty limit of eight.
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] - 1 > 8} {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      puts "clock net [$net getName]: [expr {[llength [$net getITerms]] - 1}] loads split"
+      build_fanout_tree [$net getName] $::env(CTS_BUFFER)
+    }
+  }
+}
 
 # ARRIVALS IN LINE
 # The registers behind each root, through its tree and the clock gates.
@@ -259,11 +296,13 @@ proc iterm_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# MACRO BRANCH
+# MACRO BRANCHES
 # The banks of one column face each other across the channel, and one buffer in the channel between their clock
-# pins drives both. The two buffers share one buffer in the north band between their pins. A branch root in the
-# channel drives these group buffers, and it taps the register tree where the macros then lead the register mean
-# by MACRO_CLOCK_LEAD_NS at the slow corner.
+# pins drives both. The two buffer macros share one buffer in the north band between their pins. Each group buffer
+# taps the register tree near itself, where the macros then lead the register mean by MACRO_CLOCK_LEAD_NS at the
+# slow corner. One branch root for all groups, tried first, drove 0.76 pF across the macro field and into the north
+# band, and its tap 1 mm away another 0.52 pF, which made the macros 0.5 ns late on the routed tree (run
+# route_detail).
 set groups [dict create]
 foreach iterm $macro_clocks {
   set inst [$iterm getInst]
@@ -276,35 +315,7 @@ foreach iterm $macro_clocks {
   dict lappend groups $key [list $iterm $x $y]
 }
 
-set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
-set branch_root_net [odb::dbNet_create $block macro_clock_root_out]
-$branch_root_net setSigType CLOCK
-set root_x 0.0
-set root_y 0.0
-set bank_groups 0
-dict for {key members} $groups {
-  set x [expr {([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]]) / double([llength $members])}]
-  set y [expr {([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]]) / double([llength $members])}]
-  set net [add_buffer $::env(MACRO_CLOCK_BUFFER) macro_clock_$key $x $y $branch_root_net]
-  foreach member $members {
-    [lindex $member 0] connect $net
-  }
-  if {[string match bank_* $key]} {
-    set root_x [expr {$root_x + $x}]
-    set root_y [expr {$root_y + $y}]
-    incr bank_groups
-  }
-}
-set root_x [expr {$root_x / $bank_groups}]
-set root_y [expr {$root_y / $bank_groups}]
-set branch_root [odb::dbInst_create $block $buffer_master macro_clock_root]
-$branch_root setLocation [expr {int($root_x)}] [expr {int($root_y)}]
-$branch_root setPlacementStatus PLACED
-[$branch_root findITerm X] connect $branch_root_net
-set branch_input [$branch_root findITerm A]
-global_connect
-
-# Tree buffers of clk above the clock gates, with room for one more load, as taps for the branch.
+# Tree buffers of clk above the clock gates with room for one more load, as taps.
 set taps {}
 set pending [list $clock_net]
 while {[llength $pending] > 0} {
@@ -316,11 +327,11 @@ while {[llength $pending] > 0} {
       continue
     }
     set output [[$inst findITerm X] getNet]
-    if {$output eq "NULL" || $output eq $branch_root_net} {
+    if {$output eq "NULL"} {
       continue
     }
     lappend pending $output
-    if {[llength [$output getITerms]] <= 8} {
+    if {[llength [$output getITerms]] < 8} {
       lassign [$inst getLocation] x y
       lappend taps [list $output $inst $x $y]
     }
@@ -329,72 +340,124 @@ while {[llength $pending] > 0} {
 
 set macro_pins [lmap iterm $macro_clocks {iterm_pin $iterm}]
 set lead $::env(MACRO_CLOCK_LEAD_NS)
-estimate_parasitics -placement
-set register_mean [mean_arrival $register_clocks]
-
-# Tap: the branch's own delay is measured once from the first tap. The taps whose arrival, with that delay, comes
-# nearest the wanted lead are then tried in turn, and the one that centres the macros' leads on MACRO_CLOCK_LEAD_NS
-# is kept. Distance from the branch root is weighed at 0.2 ns a millimetre, so that the tap stays near it. A choice
-# from the branch's estimated delay alone had left the macros 0.1 ns late.
-proc macro_leads {} {
+proc group_leads {key} {
   set register_mean [mean_arrival $::register_clocks]
-  set leads [lmap pin $::macro_pins {expr {$register_mean - [get_property $pin arrival_max_rise]}}]
-  return [list $register_mean [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+  set leads {}
+  foreach member [dict get $::groups $key] {
+    lappend leads [expr {$register_mean - [get_property [iterm_pin [lindex $member 0]] arrival_max_rise]}]
+  }
+  return [list [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }
 proc tap_arrival {tap} {
   return [get_property [get_pins "[[lindex $tap 1] getName]/X"] arrival_max_rise]
 }
 
+# Tap: among the taps near the group buffer and in its region, so that no branch crosses a bank row, the one
+# whose arrival plus the branch's delay comes nearest the wanted lead without being late. The search starts within
+# MACRO_TAP_RADIUS_UM and doubles its radius until a tap is early enough: at the channel's east end every tap within
+# 300 um came too late (run cts_trial). Delay buffers beside the group buffer then take the lead down to
+# MACRO_CLOCK_LEAD_MAX_NS.
+proc taps_within {radius x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set region [region_of [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set near {}
+  foreach tap $::taps {
+    lassign $tap net inst tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance <= $radius && [region_of [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]] eq $region} {
+      lappend near [list $distance $tap]
+    }
+  }
+  return [lmap entry [lsort -real -index 0 $near] {lindex $entry 1}]
+}
 set report [open $::env(REPORTS_DIR)/cts_macro_branch.txt w]
-$branch_input connect [lindex [lindex $taps 0] 0]
+dict for {key members} $groups {
+  set buffer_x [expr {round(([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]]) / double([llength $members]))}]
+  set buffer_y [expr {round(([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]]) / double([llength $members]))}]
+  set radius [expr {$::env(MACRO_TAP_RADIUS_UM) * $dbu}]
+  set near [taps_within $radius $buffer_x $buffer_y]
+  if {[llength $near] == 0} {
+    error "no clock tree buffer within $::env(MACRO_TAP_RADIUS_UM) um of the $key macros' clock pins"
+  }
+  set first [lindex $near 0]
+  set net [add_buffer $::env(MACRO_CLOCK_BUFFER) macro_clock_$key $buffer_x $buffer_y [lindex $first 0]]
+  foreach member $members {
+    [lindex $member 0] connect $net
+  }
+  set input [[$block findInst macro_clock_$key] findITerm A]
+  estimate_parasitics -placement
+  set macro_arrival [get_property [iterm_pin [lindex [lindex [dict get $groups $key] 0] 0]] arrival_max_rise]
+  set branch_delay [expr {$macro_arrival - [tap_arrival $first]}]
+  set wanted [expr {[mean_arrival $register_clocks] - $lead - $branch_delay}]
+  set best ""
+  while {$best eq "" && $radius <= 4 * $::env(MACRO_TAP_RADIUS_UM) * $dbu} {
+    set best_miss 1e9
+    foreach tap $near {
+      set miss [expr {$wanted - [tap_arrival $tap]}]
+      if {$miss >= 0 && $miss < $best_miss} {
+        set best_miss $miss
+        set best $tap
+      }
+    }
+    set radius [expr {2 * $radius}]
+    set near [taps_within $radius $buffer_x $buffer_y]
+  }
+  if {$best eq ""} {
+    set best $first
+  }
+  $input disconnect
+  $input connect [lindex $best 0]
+  if {[llength [[lindex $best 0] getITerms]] >= 9} {
+    set taps [lsearch -all -inline -not -exact $taps $best]
+  }
+  puts $report [format "%s: branch delay %.3f ns, wanted tap arrival %.3f ns, tap %s at %.3f ns" $key $branch_delay \
+    $wanted [[lindex $best 1] getName] [tap_arrival $best]]
+  set stage 0
+  while 1 {
+    estimate_parasitics -placement
+    lassign [group_leads $key] least_lead most_lead
+    puts $report [format "%s: %d delay buffers, macros lead by %.3f to %.3f ns" $key $stage $least_lead $most_lead]
+    if {$most_lead <= $::env(MACRO_CLOCK_LEAD_MAX_NS) || $stage >= 16} {
+      break
+    }
+    set delayed [add_buffer $::env(MACRO_CLOCK_DELAY_BUFFER) macro_clock_delay_${key}_$stage $buffer_x $buffer_y [$input getNet]]
+    $input disconnect
+    $input connect $delayed
+    incr stage
+  }
+}
 estimate_parasitics -placement
-set branch_delay [expr {[mean_arrival $macro_pins] - [tap_arrival [lindex $taps 0]]}]
-set wanted [expr {[mean_arrival $register_clocks] - $lead - $branch_delay}]
-puts $report [format "branch delay %.3f ns, wanted tap arrival %.3f ns" $branch_delay $wanted]
-set ranked {}
-foreach tap $taps {
-  lassign $tap net inst x y
-  set distance [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
-  lappend ranked [list [expr {abs([tap_arrival $tap] - $wanted) + 0.0002 * $distance}] $net $inst]
-}
-set best_miss 1e9
-foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
-  lassign $candidate cost net inst
-  $branch_input disconnect
-  $branch_input connect $net
-  estimate_parasitics -placement
-  lassign [macro_leads] register_mean least_lead most_lead
-  set miss [expr {abs(($least_lead + $most_lead) / 2.0 - $lead)}]
-  puts $report [format "tap %s: macros lead by %.3f to %.3f ns" [$inst getName] $least_lead $most_lead]
-  if {$miss < $best_miss} {
-    set best_miss $miss
-    set tap_net $net
-    set tap_inst $inst
-  }
-}
-$branch_input disconnect
-$branch_input connect $tap_net
-
-# Delay: buffers between the tap and the branch root, one at a time, while the macro that leads most still leads by
-# more than MACRO_CLOCK_LEAD_MAX_NS. Each macro's lead is the register mean less its own clock arrival.
-set stage 0
-while 1 {
-  estimate_parasitics -placement
-  lassign [macro_leads] register_mean least_lead most_lead
-  puts $report [format "tap %s, %d delay buffers: registers %.3f ns, macros lead by %.3f to %.3f ns" \
-    [$tap_inst getName] $stage $register_mean $least_lead $most_lead]
-  if {$most_lead <= $::env(MACRO_CLOCK_LEAD_MAX_NS) || $stage >= 10} {
-    break
-  }
-  set input_net [$branch_input getNet]
-  set delayed [add_buffer $::env(MACRO_CLOCK_DELAY_BUFFER) macro_clock_delay_$stage $root_x $root_y $input_net]
-  $branch_input disconnect
-  $branch_input connect $delayed
-  incr stage
-}
+set register_mean [mean_arrival $register_clocks]
+set leads [lmap pin $macro_pins {expr {$register_mean - [get_property $pin arrival_max_rise]}}]
+puts $report [format "all macros lead the register mean (%.3f ns) by %.3f to %.3f ns" $register_mean \
+  [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 close $report
 puts [exec cat $::env(REPORTS_DIR)/cts_macro_branch.txt]
 global_connect
+
+# NON-DEFAULT RULE
+# Clock nets above the leaves take double width and spacing. In the channel, coupling to the parallel buses made up
+# two thirds of a trunk net's capacitance (0.29 of 0.44 pF, run route_detail).
+create_ndr -name clock_double -spacing *2 -width *2
+set rule [$block findNonDefaultRule clock_double]
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf} {
+    $net setNonDefaultRule $rule
+    incr ruled
+  }
+}
+puts "clock nets with the double rule: $ruled"
 
 # LEGALIZE
 join_region_groups
@@ -414,7 +477,7 @@ read_sdc $::env(FUNC_SDC)
 # Setup and hold in functional mode at both corners, then hold in shift mode, whose port delays differ. The
 # functional constraints are read last, for the reports.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(DESIGN_MARGIN_PCT) -cap_margin $::env(DESIGN_MARGIN_PCT)
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_NS) -hold_margin $::env(HOLD_MARGIN_NS) \
   -max_buffer_percent $::env(HOLD_BUFFER_PCT)

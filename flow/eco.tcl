@@ -1,6 +1,7 @@
 source flow/corners.tcl
+source flow/parasitics.tcl
 read_db $::env(ROUTE_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_estimate_rc
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -16,10 +17,8 @@ set block [ord::get_db_block]
 # flow/extract.tcl wrote at both corners, and the resizer estimates the nets that it adds.
 remove_fillers
 global_route -start_incremental
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-report_corners $::env(REPORTS_DIR)/eco_timing.txt "extracted parasitics, nominal rules, before the ECO"
+read_corner_parasitics $::env(ECO_SPEF)
+report_corners $::env(REPORTS_DIR)/eco_timing.txt "extracted parasitics as sign-off reads them, before the ECO"
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/eco_before_setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \

@@ -1,7 +1,8 @@
 source flow/corners.tcl
+source flow/parasitics.tcl
+source flow/clock_arrivals.tcl
 source flow/grant.tcl
 read_db $::env(ROUTE_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
@@ -19,11 +20,11 @@ write_verilog $::env(FINAL_NETLIST)
 write_verilog -include_pwr_gnd $::env(FINAL_POWER_NETLIST)
 
 # TIMING WITH EXTRACTED PARASITICS
-# The flow's nominal extraction rules, at both corners. Sign-off extracts again with its own corner rules.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(ROUTE_SPEF)
-read_spef $::env(ROUTE_SPEF)
-report_corners $::env(REPORTS_DIR)/final_timing.txt "func constraints, extracted parasitics, nominal rules"
+# Extracted as sign-off extracts, at both corners.
+extract_corners $::env(ROUTE_SPEF)
+read_corner_parasitics $::env(ROUTE_SPEF)
+report_corners $::env(REPORTS_DIR)/final_timing.txt "func constraints, extracted parasitics as sign-off reads them"
+report_clock_arrivals $::env(REPORTS_DIR)/final_clock.txt "clk at the slow corner, extracted parasitics"
 report_grant $::env(REPORTS_DIR)/final_grant.txt $::env(REPORTS_DIR)/final_timing.txt -scenes slow
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/final_setup_paths.txt

@@ -36,7 +36,7 @@ set buffer_width [expr {[$buffer_master getWidth] / double($dbu)}]
 set buffer_height [expr {[$buffer_master getHeight] / double($dbu)}]
 
 # CORE SIZE
-# Utilization is the standard-cell area over the core less each macro grown by its halo.
+# The outline is fixed. Utilization is the standard-cell area over the core less each macro grown by its halo.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -47,19 +47,16 @@ foreach inst [$block getInsts] {
 set grown_bank [expr {($bank_width + 2 * $halo) * ($bank_height + 2 * $halo)}]
 set grown_buffer [expr {($buffer_width + 2 * $halo) * ($buffer_height + 2 * $halo)}]
 set grown_area [expr {8 * $grown_bank + 2 * $grown_buffer}]
-set utilization [expr {$::env(UTILIZATION_PCT) / 100.0}]
-set aspect $::env(ASPECT_RATIO)
-set target_core [expr {$cell_area / $utilization + $grown_area}]
-set core_height [expr {round(sqrt($target_core / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($target_core / $core_height / $site_width) * $site_width}]
+set core_width $::env(CORE_WIDTH_UM)
+set core_height $::env(CORE_HEIGHT_UM)
 set core_area [expr {$core_width * $core_height}]
 set placeable [expr {$core_area - $grown_area}]
 set sizing [list \
   [format "cell area after scan replacement: %.1f um2" $cell_area] \
   [format "macros grown by %g um: 8 x %.1f + 2 x %.1f = %.1f um2" $halo $grown_bank $grown_buffer $grown_area] \
-  [format "core for %g%%: %.1f / %.2f + %.1f = %.1f um2" $::env(UTILIZATION_PCT) $cell_area $utilization $grown_area $target_core] \
-  [format "core on whole rows and sites: %.2f x %.2f um (%.3f:1), %.1f um2" $core_width $core_height [expr {$core_width / $core_height}] $core_area] \
-  [format "utilization: %.1f / (%.1f - %.1f) = %.2f%%" $cell_area $core_area $grown_area [expr {100.0 * $cell_area / $placeable}]]]
+  [format "core: %.2f x %.2f um (%.3f:1), %.1f um2" $core_width $core_height [expr {$core_width / $core_height}] $core_area] \
+  [format "utilization: %.1f / (%.1f - %.1f) = %.2f%%, planned %g%%" $cell_area $core_area $grown_area \
+    [expr {100.0 * $cell_area / $placeable}] $::env(UTILIZATION_PCT)]]
 
 # OUTLINE
 # The margin between die and core is whole sites and rows, so that the routing tracks from the die origin fall on

@@ -19,9 +19,11 @@ KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 export TECH_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export STDCELL_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-export STDCELL_SLOW_LIB = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-export STDCELL_FAST_LIB = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-export STDCELL_TYP_LIB = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# Sign-off times the cells with the platform's Liberty, whose tables differ from the kit's release: on one routed
+# database the kit's read setup 0.205 ns worse (run correlation).
+export STDCELL_SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export STDCELL_FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export STDCELL_TYP_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export STDCELL_GDS = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export BANK_MACRO = RM_IHPSG13_1P_1024x32_c2_bm_bist
 export BUFFER_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -43,10 +45,16 @@ export ABC_LOAD_FF = 6
 export DONT_USE_CELLS = sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
 
 # FLOORPLAN
+# The outline is fixed at the RTL freeze: core 1998.24 x 1428.84 um, 54% utilization on the frozen netlist.
+export CORE_WIDTH_UM = 1998.24
+export CORE_HEIGHT_UM = 1428.84
 export ASPECT_RATIO = 1.4
 export UTILIZATION_PCT = 54
 export MACRO_HALO_UM = 10
-export CHANNEL_UM = 120
+# At 120 um the channel had about 420 horizontal tracks on Metal3 and Metal5 where 507 global-route segments
+# crossed it, and 92 nets took detours of 0.3 to 1.3 mm around the banks (run cts_trial). At 150 um, 20 did and
+# global routes met setup and hold after repair (run channel150); at 170 um, 11 did with less slack.
+export CHANNEL_UM = 150
 export TRACK_PITCH_X_UM = 0.48
 export TRACK_PITCH_Y_UM = 0.42
 
@@ -67,6 +75,14 @@ export MIN_CLOCK_ROUTING_LAYER = Metal4
 # SCAN
 export SCAN_CHAINS = 16
 export SCAN_CHAINS_PCLK = 1
+
+# PARASITIC ESTIMATES
+# Capacitance of the estimates over the platform's layer figures, for coupling; see flow/parasitics.tcl. At 1.2 the
+# placement estimates of the routed database of run route_detail read setup -0.947 ns against sign-off's -1.015.
+export COUPLING_SCALE = 1.2
+# Slew and capacitance margin of every repair_design before routing. Nets of over 0.1 pF extract up to 53% above
+# their estimates (90th percentile), and the issue registers' nets in the channel up to 2.5 times their limit.
+export DESIGN_MARGIN_PCT = 25
 
 # PLACEMENT
 export PLACE_DENSITY = 0.65
@@ -90,6 +106,10 @@ export CTS_BUF_DISTANCE_UM = 400
 # Longest clock wire without a repeater, on the trunk from the port to each region
 export CLOCK_WIRE_UM = 600
 export MACRO_CLOCK_BUFFER = sg13g2_buf_8
+# Each macro group's buffer taps the register tree within this distance.
+export MACRO_TAP_RADIUS_UM = 300
+# Behind each clock gate, for the clock pin slew of its registers
+export CLOCK_GATE_BUFFER = sg13g2_buf_4
 export MACRO_CLOCK_LEAD_NS = 0.3
 # The plan's window for each macro's lead is 0.2 to 0.4 ns. Delay goes in by steps of the small buffer, about
 # 0.05 ns, until no macro leads by more than the window's top.
@@ -112,6 +132,9 @@ export GLOBAL_ROUTE_ITERATIONS = 50
 # On global routes, within 0.2 ns: the ECO stage after detailed routing repairs what remains on extracted parasitics.
 export ROUTE_LEAST_SLACK_NS = -0.2
 export DROUTE_END_ITER = 30
+# Diode repair treats nets within this share of the antenna limit as breaking it, and repeats after routing.
+export ANTENNA_MARGIN_PCT = 30
+export ANTENNA_ROUNDS = 3
 # Plain fill only: the kit's decap cells break M1.b.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
@@ -185,7 +208,7 @@ $(SCAN_DB): $(HASH_DIR)/scan
 	$(call run,scan,$(OPENROAD) flow/scan.tcl)
 
 $(HASH_DIR)/floorplan: flow/floorplan.tcl flow/pins.tcl flow/libraries.tcl $(SCAN_DB) $(SYNTH_UNITS) FORCE
-	$(call hash,BANK_MACRO BUFFER_MACRO ASPECT_RATIO UTILIZATION_PCT MACRO_HALO_UM CHANNEL_UM TRACK_PITCH_X_UM TRACK_PITCH_Y_UM)
+	$(call hash,BANK_MACRO BUFFER_MACRO CORE_WIDTH_UM CORE_HEIGHT_UM ASPECT_RATIO UTILIZATION_PCT MACRO_HALO_UM CHANNEL_UM TRACK_PITCH_X_UM TRACK_PITCH_Y_UM)
 
 $(FLOORPLAN_DB): $(HASH_DIR)/floorplan
 	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
@@ -198,41 +221,41 @@ $(HASH_DIR)/pdn: flow/pdn.tcl flow/libraries.tcl $(FLOORPLAN_DB) FORCE
 $(PDN_DB): $(HASH_DIR)/pdn
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(HASH_DIR)/place: flow/place.tcl flow/grant.tcl flow/regions.tcl flow/fanout_tree.tcl flow/scan_stitch.tcl flow/pins.tcl flow/picture.py flow/libraries.tcl $(FUNC_SDC) $(PDN_DB) $(FLOORPLAN_UNITS) $(FLOORPLAN_REGIONS) FORCE
-	$(call hash,SCAN_CHAINS SCAN_CHAINS_PCLK MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY MAX_WIRE_UM PLACE_SETUP_MARGIN_NS RESIZER_DONT_USE GRANT_FROM GRANT_TO)
+$(HASH_DIR)/place: flow/place.tcl flow/parasitics.tcl flow/grant.tcl flow/regions.tcl flow/fanout_tree.tcl flow/scan_stitch.tcl flow/pins.tcl flow/picture.py flow/libraries.tcl $(FUNC_SDC) $(PDN_DB) $(FLOORPLAN_UNITS) $(FLOORPLAN_REGIONS) FORCE
+	$(call hash,SCAN_CHAINS SCAN_CHAINS_PCLK MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY COUPLING_SCALE DESIGN_MARGIN_PCT MAX_WIRE_UM PLACE_SETUP_MARGIN_NS RESIZER_DONT_USE GRANT_FROM GRANT_TO)
 
 $(PLACE_DB): $(HASH_DIR)/place
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 	$(PYTHON_EXE) flow/picture.py $(PLACE_DEF) $(FLOORPLAN_UNITS) $(REPORTS_DIR)/place.png
 
-$(HASH_DIR)/cts: flow/cts.tcl flow/corners.tcl flow/regions.tcl flow/fanout_tree.tcl $(FLOORPLAN_REGIONS) $(FUNC_SDC) $(SHIFT_SDC) $(PLACE_DB) $(STDCELL_FAST_LIB) $(MACRO_FAST_LIBS) FORCE
-	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER RESIZER_DONT_USE CTS_BUFFER CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM CTS_BUF_DISTANCE_UM CLOCK_WIRE_UM MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD_NS MACRO_CLOCK_LEAD_MAX_NS MACRO_CLOCK_DELAY_BUFFER SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT)
+$(HASH_DIR)/cts: flow/cts.tcl flow/corners.tcl flow/parasitics.tcl flow/regions.tcl flow/fanout_tree.tcl $(FLOORPLAN_REGIONS) $(FUNC_SDC) $(SHIFT_SDC) $(PLACE_DB) $(STDCELL_FAST_LIB) $(MACRO_FAST_LIBS) FORCE
+	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER RESIZER_DONT_USE CTS_BUFFER CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM CTS_BUF_DISTANCE_UM CLOCK_WIRE_UM COUPLING_SCALE DESIGN_MARGIN_PCT MACRO_TAP_RADIUS_UM CLOCK_GATE_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD_NS MACRO_CLOCK_LEAD_MAX_NS MACRO_CLOCK_DELAY_BUFFER SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT)
 
 $(CTS_DB): $(HASH_DIR)/cts
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 
-$(HASH_DIR)/route_global: flow/route_global.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CTS_DB) FORCE
-	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE MAX_WIRE_UM SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT ROUTING_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS ROUTE_LEAST_SLACK_NS)
+$(HASH_DIR)/route_global: flow/route_global.tcl flow/corners.tcl flow/parasitics.tcl flow/clock_arrivals.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CTS_DB) FORCE
+	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE COUPLING_SCALE DESIGN_MARGIN_PCT MAX_WIRE_UM SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT ROUTING_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS ROUTE_LEAST_SLACK_NS)
 
 $(GLOBAL_ROUTE_DB): $(HASH_DIR)/route_global
 	$(call run,route_global,$(OPENROAD) flow/route_global.tcl)
 
 $(HASH_DIR)/route: flow/route_detail.tcl flow/corners.tcl $(FUNC_SDC) $(GLOBAL_ROUTE_DB) FORCE
-	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE ROUTING_ADJUSTMENT DROUTE_END_ITER FILL_CELLS)
+	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE ROUTING_ADJUSTMENT DROUTE_END_ITER ANTENNA_MARGIN_PCT ANTENNA_ROUNDS FILL_CELLS)
 
 $(ROUTE_DB): $(HASH_DIR)/route
 	$(call run,route,$(OPENROAD) flow/route_detail.tcl)
 
 # The last setup and hold misses are repaired on extracted parasitics, as an ECO on the routed database.
 export ECO_SPEF = $(STAGE_DIR)/eco.spef
-$(HASH_DIR)/eco: flow/extract.tcl flow/eco.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_DB) FORCE
+$(HASH_DIR)/eco: flow/extract.tcl flow/eco.tcl flow/corners.tcl flow/parasitics.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_DB) FORCE
 	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE ROUTING_ADJUSTMENT SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT DROUTE_END_ITER FILL_CELLS)
 
 $(ECO_DB): $(HASH_DIR)/eco
 	$(call run,extract,$(OPENROAD) flow/extract.tcl)
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 
-$(HASH_DIR)/final: flow/final.tcl flow/grant.tcl flow/stream.py flow/corners.tcl $(FUNC_SDC) $(ROUTE_DB) $(STDCELL_GDS) $(MACRO_GDS) FORCE
+$(HASH_DIR)/final: flow/final.tcl flow/grant.tcl flow/stream.py flow/corners.tcl flow/parasitics.tcl flow/clock_arrivals.tcl $(FUNC_SDC) $(ROUTE_DB) $(STDCELL_GDS) $(MACRO_GDS) FORCE
 	$(call hash,TECH_LEF STDCELL_LEF MACRO_LEFS)
 
 $(FINAL_GDS): $(HASH_DIR)/final

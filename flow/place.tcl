@@ -1,6 +1,7 @@
 source flow/libraries.tcl
 read_db $::env(PDN_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/parasitics.tcl
+set_estimate_rc slow
 read_sdc $::env(FUNC_SDC)
 
 set block [ord::get_db_block]
@@ -177,7 +178,9 @@ foreach inst [$block getInsts] {
     set tie [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$region]
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED
-    set tie_net [odb::dbNet_create $block [$net getName]_$region]
+    # Named after the new tie cell: a name built on the old net's, such as scan_out[0]_985_northwest, read back from
+    # the SPEF as a bus bit with partial parasitics.
+    set tie_net [odb::dbNet_create $block [$tie getName]_out]
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $tie_net
@@ -192,7 +195,7 @@ puts "tie cells: $added added, one for each region of their loads"
 # Wires longer than MAX_WIRE_UM get repeaters here, where the placer still has room for them, rather than on global
 # routes, where every buffer moves cells that are already routed.
 estimate_parasitics -placement
-repair_design -max_wire_length $::env(MAX_WIRE_UM)
+repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(DESIGN_MARGIN_PCT) -cap_margin $::env(DESIGN_MARGIN_PCT)
 estimate_parasitics -placement
 # Setup read 0.76 ns worse on global routes than on placement parasitics (runs place_regions and route_regions_d),
 # so placement repairs setup with PLACE_SETUP_MARGIN_NS to spare.

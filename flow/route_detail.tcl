@@ -1,6 +1,7 @@
 source flow/corners.tcl
+source flow/parasitics.tcl
 read_db $::env(GLOBAL_ROUTE_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_estimate_rc
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -11,7 +12,7 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
 }
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN_PCT)
 check_antennas -report_file $::env(REPORTS_DIR)/route_global_antennas.txt
 
 # FILL
@@ -27,12 +28,14 @@ detailed_route \
   -verbose 1
 
 # ANTENNAS AFTER ROUTING
-# Diodes added here go into the fill's place, so the fill is taken out and put back around the repair.
+# Diodes added here go into the fill's place, so the fill is taken out and put back around each repair. Each round
+# routes the repaired nets again, which can leave new long runs: one round left 11 nets over the limit (run
+# route_detail), so rounds repeat while any net breaks the rule.
 check_antennas -report_file $::env(REPORTS_DIR)/route_antennas.txt
-set violations [ant::antenna_violation_count]
-if {$violations > 0} {
+for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [ant::antenna_violation_count] > 0} {incr round} {
+  puts "antenna round $round: [ant::antenna_violation_count] violations"
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN_PCT)
   filler_placement $::env(FILL_CELLS)
   global_connect
   detailed_route \
@@ -41,5 +44,6 @@ if {$violations > 0} {
     -verbose 1
   check_antennas -report_file $::env(REPORTS_DIR)/route_antennas.txt
 }
+puts "antenna violations after routing: [ant::antenna_violation_count]"
 
 write_db $::env(ROUTE_DB)

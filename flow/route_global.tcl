@@ -1,6 +1,8 @@
 source flow/corners.tcl
+source flow/parasitics.tcl
+source flow/clock_arrivals.tcl
 read_db $::env(CTS_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_estimate_rc
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
@@ -16,6 +18,16 @@ foreach group [$block getGroups] {
     odb::dbRegion_destroy $region
   }
 }
+# Spare cells keep their places from here on. Legalization without the regions had moved four of them up to 1 um
+# out of their regions (run route_detail).
+set locked 0
+foreach inst [$block getInsts] {
+  if {[string match g_spare_* [string map {"\\" ""} [$inst getName]]]} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
+puts "spare cells locked: $locked"
 
 # Clock nets run on Metal4 and Metal5, above the crowded Metal2 and Metal3. Allowed on Metal2, the global router
 # took the channel's tree around the crowd: one net of 840 um carried 0.37 pF, and a branch took 1.5 ns, which
@@ -53,9 +65,10 @@ global_route_closed route_congestion.rpt
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_corners $::env(REPORTS_DIR)/route_global_timing.txt "global route parasitics, before repair"
+report_clock_arrivals $::env(REPORTS_DIR)/route_global_clock.txt "clk at the slow corner, global route parasitics"
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/route_global_first_paths.txt
-repair_design -max_wire_length $::env(MAX_WIRE_UM)
+repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(DESIGN_MARGIN_PCT) -cap_margin $::env(DESIGN_MARGIN_PCT)
 legalize_and_route route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_corners $::env(REPORTS_DIR)/route_global_timing.txt "global route parasitics, after repair_design" a
@@ -91,6 +104,58 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_c
   -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/route_global_setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/route_global_hold_paths.txt
+
+# DETOURS
+# Nets whose global route reaches more than 300 um beyond the box of their pins, in a report. They show where
+# the routing paths are short of tracks.
+proc extent {boxes} {
+  lassign [lindex $boxes 0] left bottom right top
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set left [expr {min($left, $x0)}]
+    set bottom [expr {min($bottom, $y0)}]
+    set right [expr {max($right, $x1)}]
+    set top [expr {max($top, $y1)}]
+  }
+  return [expr {$right - $left + $top - $bottom}]
+}
+proc report_detours {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set detours {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] < 2} {
+      continue
+    }
+    set guides [lmap guide [$net getGuides] {
+      set box [$guide getBox]
+      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    if {[llength $guides] == 0} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend pins [list $x $y $x $y]
+      }
+    }
+    set excess [expr {([extent $guides] - [extent $pins]) / double($dbu)}]
+    if {$excess > 300} {
+      lappend detours [list $excess [$net getName]]
+    }
+  }
+  set detours [lsort -real -decreasing -index 0 $detours]
+  set channel [open $file w]
+  puts $channel "[llength $detours] nets reach more than 300 um beyond their pins"
+  foreach detour [lrange $detours 0 19] {
+    puts $channel [format "%6.0f um %s" {*}$detour]
+  }
+  close $channel
+  puts [exec head -1 $file]
+}
+report_detours $::env(REPORTS_DIR)/route_global_detours.txt
 
 # Detailed routing starts only with timing nearly met.
 set setup_wns [expr {min([worst_slack_at slow max], [worst_slack_at fast max])}]

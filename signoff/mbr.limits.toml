@@ -70,3 +70,9 @@ max = 25
 [[goal]]
 figure = "macro_area_um2"
 min = 1421600
+
+# OUTLINE
+# fixed at RTL freeze: core 1998.24 x 1428.84 um (1.4:1, 54% utilization), die 2013.60 x 1443.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 2908000
