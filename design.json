@@ -65,7 +65,7 @@
       "+test=drops",
       "+test=skip",
       "+test=modes",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
       "+test=sweep",
       "+test=skip_resets",
       "+test=cases"

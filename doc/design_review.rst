@@ -11,7 +11,8 @@ Before any design work the plan was reviewed against the requirements by reviewe
 and saw only the requirements and the plan. They worked concrete cases through it: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Findings DR-1 to DR-11 came from that review. A second reading of the plan and
-the requirements, with nothing run, gave the cases DR-12 to DR-17, each then tested on the design.
+the requirements, with nothing run, gave the cases DR-12 to DR-17, each then tested on the design. The
+dry run of the A1 changes on the A0 netlist gave DR-18.
 
 A finding is high when its case gives wrong output, a hang or a missed target, and medium when it loses
 performance or breaks a limit with a local fix. Every fix is now in the Design plan or the Interface
@@ -38,8 +39,11 @@ Findings
      - A 4-bit picture number in the descriptor. A head files only for the reader's picture, or for the
        next one behind the reader's position. The map keeps one bit, and the engines stay fewer than
        eight pictures ahead.
-     - ``make model`` (``map_protocol``, which fails with a one-bit picture number), and ``mbr_tb +test=random`` with several pictures in flight. The model's exact P, P + 2 trace is not yet a bench case.
-     - model passes, bench case open
+     - ``make model`` (``map_protocol``, which fails with a one-bit picture number), ``mbr_tb +test=random``
+       with several pictures in flight, and ``mbr_tb +test=cases`` (``test_picture_ahead``), which replays
+       the model's two P, P + 2 traces with a one-bit picture number cycle by cycle: the overwrite of an
+       unread entry and the drop of the P + 2 head as a repeat.
+     - passes
    * - DR-2
      - Four slices of 2,040 macroblocks, one for each engine, end together. If every next-picture head
        waited for the whole current picture, it would wait for 6,120 reads (at least 153,000 cycles),
@@ -181,6 +185,19 @@ Findings
      - None in the unit, which cannot observe the engines' writes. The Integration notes state the rule,
        and the testbench's engine models keep it.
      - rule
+   * - DR-18
+     - A dry run of both A1 changes on the A0 netlist (``eco/a1_count.sh``) needs, beside the arbiter,
+       107 gates and 6 flops once mapped onto the spare cells' functions (36 NAND2, 25 NOR2, 9 AOI21,
+       2 OAI21, 19 XOR2 and 16 inverters). The three groups planned there held 6 flops and 24 gates, so
+       A1 could not be made in metal only.
+     - high
+     - RTL change after the freeze. Nine ``spare_logic_group`` instances beside the arbiter, each one
+       flop, six NAND2, five NOR2, two AOI21, one OAI21, four XOR2 and three inverters, which is at least
+       1.5 times the need for every function. The core spares fall from 60 to 54 groups, so that spares
+       stay at 2% of the cell area. The AXI and register-block groups already hold 1.5 times their need.
+     - ``checks/spares.py`` (inventory by group), and the A1 ECO scripts, which take every A1 cell from
+       these groups
+     - A0 sized; A1 ECO open
 
 Found sound
 -----------

@@ -816,6 +816,41 @@ module mbr_tb;
     if (data != expected) fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
   endtask
 
+  // Back-to-back reads of one register, a read every two pclk cycles, with the core cycle of each.
+  task automatic apb_read_stream(input bit [7:0] address, input int count, output bit [31:0] values[$],
+                                 output longint cycles[$]);
+    int waits;
+    values.delete();
+    cycles.delete();
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_pwrite = 1'b0;
+    apb_paddr = address;
+    for (int k = 0; k < count; k++) begin
+      apb_penable = 1'b0;
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      waits = 0;
+      #(period_ns * 0.1);
+      while (!apb_pready) begin
+        @(negedge pclk);
+        #(period_ns * 0.1);
+        waits++;
+        if (waits > 64) begin
+          fail($sformatf("APB access to %h never completed", address));
+          break;
+        end
+      end
+      if (apb_pslverr) fail($sformatf("APB read of %h returned pslverr", address));
+      values.push_back(apb_prdata);
+      cycles.push_back(cycle);
+      @(negedge pclk);
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_paddr = 8'(drive_rng.next());
+  endtask
+
   task automatic read_status(output bit idle, output bit stalled, output bit skip_pending, output int picture);
     bit [31:0] data;
     apb_read(ADDRESS_STATUS, data);
@@ -1583,6 +1618,88 @@ module mbr_tb;
     end
   endtask
 
+  // TEST: PICTURE P + 2 WHILE P IS READ
+  // Two traces of the map protocol model with a one-bit picture number, in pictures of three
+  // macroblocks. In the first, engine 0 files macroblock 0 of picture P and in the next cycle offers
+  // macroblock 0 of P + 2, while engine 1 holds the second slice of P and then P + 1. With one picture
+  // bit that head overwrites the entry of P that the reader has yet to read. In the second, the reader
+  // has taken macroblock 0 of P when the head of P + 2 arrives, which one picture bit drops as a
+  // repeat. With four bits the head waits in both, and nothing is dropped.
+  function automatic Picture three_macroblocks(int slice_of [3], int engine_of [3]);
+    Picture picture;
+    picture = new(next_seq, 3, 1);
+    next_seq++;
+    for (int mb = 0; mb < 3; mb++) begin
+      picture.slice_of[mb] = slice_of[mb];
+      picture.filter_of[mb] = 1'b1;
+      picture.engine_of[mb] = engine_of[mb];
+      picture.length_of[mb] = rng.range(0, 3);
+      picture.offset_of[mb] = next_offset;
+      next_offset = (next_offset + picture.length_of[mb] + 1) % WINDOW_UNITS;
+    end
+    queue_records(picture);
+    return picture;
+  endfunction
+
+  function automatic void send_macroblock(Picture picture, int mb);
+    push_item(picture.engine_of[mb], picture.descriptor(mb), picture.seq, mb, KIND_NORMAL);
+  endfunction
+
+  task automatic test_picture_ahead();
+    Picture current;
+    Picture next;
+    Picture ahead;
+    Picture last;
+    if (session_enabled) wait_idle(20_000, "picture ahead");
+    pulse_core_reset(4.0 * period_ns);
+    wait_cycles(4);
+    start_session(3, 1, 8'hD1, RESET_STALL_LIMIT);
+    wait_init("picture ahead");
+    wait_cycles(20);
+
+    // entry of P not yet read
+    current = three_macroblocks('{0, 1, 1}, '{0, 1, 1});
+    next = three_macroblocks('{0, 0, 0}, '{1, 1, 1});
+    ahead = three_macroblocks('{0, 1, 1}, '{0, 2, 2});
+    send_macroblock(current, 1);
+    send_macroblock(current, 2);
+    wait_cycles(1);
+    send_macroblock(current, 0);
+    send_macroblock(ahead, 0);
+    wait_cycles(8);
+    for (int mb = 0; mb < 3; mb++) send_macroblock(next, mb);
+    send_macroblock(ahead, 1);
+    send_macroblock(ahead, 2);
+    wait_stream_empty(5000, "picture ahead: unread entry of P");
+    wait_quiet(40, 2000, "picture ahead: unread entry of P");
+    check_counts("picture ahead: unread entry of P");
+    check_status("picture ahead: unread entry of P", 1'b0);
+
+    // entry of P already taken, the reader waiting at macroblock 2
+    current = three_macroblocks('{0, 0, 1}, '{1, 1, 3});
+    next = three_macroblocks('{0, 0, 0}, '{0, 0, 0});
+    ahead = three_macroblocks('{0, 1, 1}, '{1, 2, 2});
+    send_macroblock(current, 0);
+    send_macroblock(current, 1);
+    send_macroblock(ahead, 0);
+    for (int mb = 0; mb < 3; mb++) send_macroblock(next, mb);
+    wait_cycles(60);
+    check_counts("picture ahead: taken entry of P");
+    send_macroblock(current, 2);
+    send_macroblock(ahead, 1);
+    send_macroblock(ahead, 2);
+    wait_stream_empty(5000, "picture ahead: taken entry of P");
+    wait_quiet(40, 2000, "picture ahead: taken entry of P");
+    check_counts("picture ahead: taken entry of P");
+    check_status("picture ahead: taken entry of P", 1'b0);
+
+    last = three_macroblocks('{0, 0, 0}, '{3, 3, 3});
+    queue_items(last);
+    hold_macroblock(last, 2);
+    barrier("picture ahead: last picture");
+    finish_session("picture ahead");
+  endtask
+
   task automatic test_cases();
     set_fast_environment();
     axi_interleave = 1'b1;
@@ -1593,7 +1710,7 @@ module mbr_tb;
     max_cycles = 60_000;
     run_case("tests/cases/slices.hex");
     run_case("tests/cases/rules.hex");
-    if (session_enabled) wait_idle(20_000, "cases");
+    test_picture_ahead();
   endtask
 
   // TEST: SUSTAINED WORKLOAD
@@ -1982,12 +2099,52 @@ module mbr_tb;
     wait_skip_taken("skip while idle");
   endtask
 
+  // Keeps every engine offering drops of one kind until the given number has been handed over.
+  task automatic feed_drops(kind_t kind, int count);
+    int left;
+    left = count;
+    while (left > 0) begin
+      for (int e = 0; e < ENGINES && left > 0; e++) begin
+        while (engine_list[e].size() < 24 && left > 0) begin
+          if (kind == KIND_RANGE) send_range_drops(e, 1);
+          else send_old_picture_drops(e, 1, 0);
+          left--;
+        end
+      end
+      @(cycle_event);
+    end
+    wait_engines_empty(200, "drops: feed");
+    wait_quiet(40, 2000, "drops: feed");
+  endtask
+
+  // A count passes 65,535 and reads on from 0.
+  task automatic wrap_count(kind_t kind);
+    bit [7:0]  address;
+    string     name;
+    int        total;
+    address = kind == KIND_RANGE ? ADDRESS_DROP_RANGE : ADDRESS_DROP_STALE;
+    name = kind == KIND_RANGE ? "DROP_RANGE" : "DROP_STALE";
+    total = kind == KIND_RANGE ? expected_range : expected_stale;
+    start_polling();
+    feed_drops(kind, 65535 - total);
+    stop_polling();
+    wait_pclk(6);
+    apb_read_expect(address, 32'h0000_FFFF, {"drops: ", name, " at 65,535"});
+    feed_drops(kind, 1);
+    wait_pclk(6);
+    apb_read_expect(address, 32'h0000_0000, {"drops: ", name, " after the 65,536th drop"});
+    feed_drops(kind, 2);
+    wait_pclk(6);
+    apb_read_expect(address, 32'h0000_0002, {"drops: ", name, " after 65,538 drops"});
+    check_counts({"drops: ", name, " wrap"});
+  endtask
+
   task automatic test_drops();
     Picture picture;
     longint start;
     int     total;
     set_fast_environment();
-    max_cycles = 40_000;
+    max_cycles = 180_000;
     register_map_checks();
 
     start_session(16, 8, 8'hC3, RESET_STALL_LIMIT);
@@ -2025,6 +2182,10 @@ module mbr_tb;
     wait_quiet(40, 5000, "drops: stale");
     stop_polling();
     check_counts("drops: stale");
+
+    // Both counts wrap at 65,536.
+    wrap_count(KIND_RANGE);
+    wrap_count(KIND_STALE);
 
     // A picture with drops among its descriptors, then repeats of macroblocks already read.
     picture = make_picture(profile_fixed(5, 30, 3));
@@ -2213,6 +2374,95 @@ module mbr_tb;
     check_counts("skip: end");
   endtask
 
+  // READER_PICTURE AFTER AN ENABLE
+  // The core stops in picture N, and READER_PICTURE is read back to back from the enable write to past
+  // the end of the initialization. Every value read must lie on one path of single steps from N to 0,
+  // either down or up through 15, in order, no faster than one step a core cycle, and be 0 once the
+  // initialization has ended. Returns the number of values read strictly between N and 0.
+  task automatic reader_picture_steps(int stop_picture, output int between);
+    Picture    picture;
+    bit [31:0] values[$];
+    longint    cycles[$];
+    int        down[$];
+    int        up[$];
+    bit        down_fits;
+    bit        up_fits;
+    int        position;
+    string     seen;
+    string     what;
+    what = $sformatf("modes: READER_PICTURE from %0d", stop_picture);
+
+    start_session(1, 1, 8'h4B, RESET_STALL_LIMIT);
+    wait_init(what);
+    for (int k = 0; k <= stop_picture; k++) begin
+      picture = make_picture(profile_fixed(1, 1, 0));
+      queue_picture(picture);
+    end
+    hold_macroblock(picture, 0);
+    barrier(what);
+    finish_session(what);
+
+    configure(1, 1, 8'h4C, RESET_STALL_LIMIT);
+    enable_core();
+    apb_read_stream(ADDRESS_STATUS, (INIT_CYCLES + 160) / 4, values, cycles);
+    if (ready_rise_cycle < 0) fail({what, ": desc_ready did not rise during the reads"});
+
+    // both paths of single steps from N to 0
+    for (int value = stop_picture; value != 0; value = (value + 15) % 16) down.push_back(value);
+    for (int value = stop_picture; value != 0; value = (value + 1) % 16) up.push_back(value);
+    down.push_back(0);
+    up.push_back(0);
+
+    for (int direction = 0; direction < 2; direction++) begin
+      int     path[$];
+      int     last;
+      longint last_cycle;
+      bit     fits;
+      path = direction == 0 ? down : up;
+      fits = 1'b1;
+      last = 0;
+      last_cycle = cycles[0];
+      foreach (values[k]) begin
+        position = -1;
+        foreach (path[i]) if (path[i] == int'(values[k][7:4])) position = i;
+        if (position < last || position - last > int'(cycles[k] - last_cycle) + 8) fits = 1'b0;
+        if (position >= 0) begin
+          last = position;
+          last_cycle = cycles[k];
+        end
+      end
+      if (direction == 0) down_fits = fits;
+      else up_fits = fits;
+    end
+
+    between = 0;
+    foreach (values[k]) begin
+      int value;
+      value = int'(values[k][7:4]);
+      if (value != stop_picture && value != 0) between++;
+      if (ready_rise_cycle >= 0 && cycles[k] > ready_rise_cycle + 8 && value != 0) begin
+        fail($sformatf("%s: READER_PICTURE %0d at cycle %0d, after the initialization ended at %0d", what, value,
+                       cycles[k], ready_rise_cycle));
+      end
+    end
+    // value@cycle after the enable write, at each change
+    seen = "";
+    foreach (values[k]) begin
+      if (k == 0 || values[k][7:4] != values[k - 1][7:4]) begin
+        seen = {seen, $sformatf(" %0d@%0d", values[k][7:4], cycles[k] - enable_cycle)};
+      end
+    end
+    if (!down_fits && !up_fits) fail($sformatf("%s: the values read are not single steps to 0:%s", what, seen));
+    $display("%s: %0d reads, %0d between, initialization ended at %0d:%s", what, values.size(), between,
+             ready_rise_cycle - enable_cycle, seen);
+
+    picture = make_picture(profile_fixed(1, 1, 0));
+    queue_picture(picture);
+    hold_macroblock(picture, 0);
+    barrier(what);
+    finish_session(what);
+  endtask
+
   // TEST: ENABLE, DISABLE AND CONFIGURATION
   task automatic test_modes();
     Picture first;
@@ -2224,9 +2474,11 @@ module mbr_tb;
     bit     stalled;
     bit     pending;
     int     reader;
+    int     between;
+    int     long_path;
     set_fast_environment();
     junk_percent = 50;
-    max_cycles = 40_000;
+    max_cycles = 60_000;
 
     // ENABLE cleared during the initialization: back to idle, the captured values discarded.
     configure(5, 7, 8'h44, RESET_STALL_LIMIT);
@@ -2347,6 +2599,15 @@ module mbr_tb;
     wait_init("modes: after idle skip");
     barrier("modes: after idle skip");
     finish_session("modes: after idle skip");
+
+    // READER_PICTURE steps back to 0 during the initialization. From 8 both paths have seven values
+    // between, which the reads cannot all miss. From 15 and from 1 one of the paths is long.
+    reader_picture_steps(8, between);
+    if (between == 0) fail("modes: no READER_PICTURE value between 8 and 0 was read during the initialization");
+    reader_picture_steps(15, between);
+    long_path = between;
+    reader_picture_steps(1, between);
+    if (long_path + between == 0) fail("modes: no READER_PICTURE value between 15 or 1 and 0 was read");
     check_counts("modes: end");
   endtask
 
@@ -2372,6 +2633,131 @@ module mbr_tb;
     wait_cycles(rng.range(0, 20));
   endtask
 
+  // Core reset at each core cycle of the ENABLE crossing and of the fall of IDLE that follows. ENABLE
+  // stays set, so the core initializes again after the reset and runs a picture.
+  task automatic enable_core_resets();
+    Picture picture;
+    for (int k = 0; k < 16; k++) begin
+      string what;
+      what = $sformatf("resets: enable and core reset at %0d", k);
+      configure(1, 1, 8'(8'h90 + k), RESET_STALL_LIMIT);
+      enable_core();
+      wait_cycles(k);
+      pulse_core_reset(4.0 * period_ns);
+      wait_init(what);
+      picture = make_picture(profile_fixed(1, 1, 2));
+      queue_picture(picture);
+      wait_stream_empty(2000, what);
+      check_status(what, 1'b0);
+      apb_write(ADDRESS_CTRL, 32'd0, 1'b0);
+      wait_idle(2000, what);
+      check_stopped_picture(1, what);
+      clear_scoreboard();
+    end
+  endtask
+
+  // The reader waits at macroblock 0 of picture 1, with both counts above 0, when ENABLE is cleared.
+  task automatic stop_at_picture_one(bit [7:0] base, string what);
+    Picture picture;
+    start_session(1, 1, base, RESET_STALL_LIMIT);
+    wait_init(what);
+    picture = make_picture(profile_fixed(1, 1, 1));
+    queue_picture(picture);
+    send_range_drops(rng.range(0, ENGINES - 1), 2);
+    wait_stream_empty(2000, what);
+    send_old_picture_drops(rng.range(0, ENGINES - 1), 3, 1);
+    wait_quiet(40, 2000, what);
+    check_counts(what);
+    apb_write(ADDRESS_CTRL, 32'd0, 1'b0);
+  endtask
+
+  // Core reset at each core cycle of the rise of IDLE after the disable: the core stays idle, and
+  // READER_PICTURE and the counts read 0 from the first read after the reset on.
+  task automatic idle_core_resets();
+    bit idle;
+    bit stalled;
+    bit pending;
+    int reader;
+    for (int k = 0; k < 20; k++) begin
+      string what;
+      what = $sformatf("resets: idle and core reset at %0d", k);
+      stop_at_picture_one(8'(8'hA0 + k), what);
+      wait_cycles(k);
+      session_enabled = 1'b0;
+      pulse_core_reset(4.0 * period_ns);
+      engines_on = 1'b0;
+      read_status(idle, stalled, pending, reader);
+      if (!idle || stalled || pending || reader != 0) begin
+        fail($sformatf("%s: first STATUS read shows IDLE %0b STALLED %0b SKIP_PENDING %0b READER_PICTURE %0d", what,
+                       idle, stalled, pending, reader));
+      end
+      apb_read_expect(ADDRESS_DROP_RANGE, 32'd0, {what, ": DROP_RANGE"});
+      apb_read_expect(ADDRESS_DROP_STALE, 32'd0, {what, ": DROP_STALE"});
+      wait_cycles(40);
+      read_status(idle, stalled, pending, reader);
+      if (!idle || reader != 0) fail($sformatf("%s: IDLE %0b READER_PICTURE %0d later", what, idle, reader));
+    end
+  endtask
+
+  // Register reset at each register cycle of the rise of IDLE: the core goes idle in picture 1, which
+  // READER_PICTURE keeps, and the counts keep their values.
+  task automatic idle_register_resets();
+    bit idle;
+    bit stalled;
+    bit pending;
+    int reader;
+    for (int k = 0; k < 10; k++) begin
+      string what;
+      what = $sformatf("resets: idle and register reset at %0d", k);
+      stop_at_picture_one(8'(8'hC0 + k), what);
+      wait_pclk(k);
+      pulse_register_reset(4.0 * pclk_period_ns);
+      read_status(idle, stalled, pending, reader);
+      if (stalled || pending || reader != 1) begin
+        fail($sformatf("%s: first STATUS read shows STALLED %0b SKIP_PENDING %0b READER_PICTURE %0d", what, stalled,
+                       pending, reader));
+      end
+      wait_idle(400, what);
+      check_stopped_picture(1, what);
+      check_counts(what);
+      check_register_reset_values(what);
+      clear_scoreboard();
+    end
+  endtask
+
+  // Each reset alone, at its minimum length, at a random moment of traffic.
+  task automatic random_moment_resets();
+    for (int n = 0; n < 6; n++) begin
+      string what;
+      string kind;
+      if (n % 2 == 0) kind = "core";
+      else kind = "register";
+      what = $sformatf("resets: %s reset at a random moment, pass %0d", kind, n);
+      start_session(rng.range(2, 6), rng.range(1, 3), 8'(rng.next()), RESET_STALL_LIMIT);
+      wait_init(what);
+      // Drops go first, so that none is still queued when the core stops.
+      send_range_drops(rng.range(0, ENGINES - 1), rng.range(0, 6));
+      start_traffic(3);
+      wait_cycles(rng.range(0, 800));
+      if (n % 2 == 0) begin
+        pulse_core_reset(4.0 * period_ns);
+        send_range_drops(rng.range(0, ENGINES - 1), rng.range(0, 6));
+        start_traffic(2);
+        wait_init(what);
+        barrier(what);
+        check_counts(what);
+        check_status(what, 1'b0);
+        finish_session(what);
+      end else begin
+        pulse_register_reset(4.0 * pclk_period_ns);
+        release_holds();
+        wait_idle_at_boundary(60_000, what);
+        check_register_reset_values(what);
+        check_counts(what);
+      end
+    end
+  endtask
+
   task automatic test_resets();
     bit [31:0] data;
     bit        error;
@@ -2385,7 +2771,7 @@ module mbr_tb;
     junk_percent = 0;
     axi_interleave = 1'b1;
     axi_latency_max = 30;
-    max_cycles = 80_000;
+    max_cycles = 200_000;
 
     // The run began with both resets at their minimum lengths.
     start_session(5, 3, 8'h61, RESET_STALL_LIMIT);
@@ -2498,6 +2884,12 @@ module mbr_tb;
     barrier("resets: after enable sweep");
     finish_session("resets: end");
     check_counts("resets: end");
+
+    // Resets across the ENABLE and IDLE crossings, and at random moments
+    enable_core_resets();
+    idle_core_resets();
+    idle_register_resets();
+    random_moment_resets();
   endtask
 
   // TEST: RESETS ACROSS THE CLOCK-CROSSING HANDSHAKES
@@ -2525,7 +2917,7 @@ module mbr_tb;
     int        reader;
     set_fast_environment();
     junk_percent = 30;
-    max_cycles = 120_000;
+    max_cycles = 200_000;
 
     // Core reset at each core cycle of the skip handshake: a skip in flight is dropped.
     start_session(2, 2, 8'h71, RESET_STALL_LIMIT);
@@ -2621,6 +3013,230 @@ module mbr_tb;
     barrier("sweep: last picture");
     finish_session("sweep: end");
     check_counts("sweep: end");
+
+    // Resets across the READER_PICTURE and STALLED crossings
+    picture_core_resets();
+    picture_register_resets();
+    stalled_core_resets();
+    stalled_register_resets();
+  endtask
+
+  // TEST: RESETS ACROSS THE STATUS CROSSINGS
+  // A picture whose macroblock 1 is held, so that the reader waits there in mid-picture.
+  task automatic held_picture(output Picture picture);
+    picture = make_picture(profile_fixed(1, 3, 1));
+    queue_picture(picture);
+    hold_macroblock(picture, 1);
+  endtask
+
+  task automatic release_and_wait(Picture picture, int mb, string what);
+    longint start;
+    release_macroblock(picture, mb);
+    start = cycle;
+    while (!picture.sent[mb]) begin
+      @(cycle_event);
+      if (cycle - start > 200) begin
+        fail($sformatf("%s: macroblock %0d of picture %0d was not taken", what, mb, picture.seq));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ar(int picture_seq, int mb, string what);
+    longint start;
+    start = cycle;
+    while (!(last_ar_picture == picture_seq && last_ar_mb == mb)) begin
+      @(cycle_event);
+      if (cycle - start > 400) begin
+        fail($sformatf("%s: no read for macroblock %0d of picture %0d", what, mb, picture_seq));
+        return;
+      end
+    end
+  endtask
+
+  // Core reset at each core cycle of a READER_PICTURE crossing, from picture 1 to 2: the picture reads
+  // 0 from the first read after the reset on.
+  task automatic picture_core_resets();
+    Picture    picture;
+    bit [31:0] values[$];
+    longint    cycles[$];
+    longint    accepted;
+    bit        idle;
+    bit        stalled;
+    bit        pending;
+    int        reader;
+    start_session(3, 1, 8'h74, RESET_STALL_LIMIT);
+    wait_init("sweep: picture and core reset");
+
+    // The crossing must end inside the sweep.
+    picture = make_picture(profile_fixed(1, 3, 1));
+    queue_picture(picture);
+    held_picture(picture);
+    barrier("sweep: picture crossing");
+    release_and_wait(picture, 1, "sweep: picture crossing");
+    accepted = cycle;
+    apb_read_stream(ADDRESS_STATUS, 16, values, cycles);
+    foreach (values[k]) begin
+      if (values[k][7:4] == 4'd2) begin
+        $display("sweep: READER_PICTURE reads 2 from %0d cycles after the last descriptor of picture 1",
+                 cycles[k] - accepted);
+        if (cycles[k] - accepted > 24) fail("sweep: the READER_PICTURE crossing ends after the core reset sweep");
+        break;
+      end
+      if (k == values.size() - 1) fail("sweep: READER_PICTURE did not reach 2");
+    end
+    wait_stream_empty(2000, "sweep: picture crossing");
+    pulse_core_reset(4.0 * period_ns);
+    wait_init("sweep: picture and core reset");
+
+    for (int k = 0; k < 24; k++) begin
+      string what;
+      what = $sformatf("sweep: picture and core reset at %0d", k);
+      picture = make_picture(profile_fixed(1, 3, 1));
+      queue_picture(picture);
+      held_picture(picture);
+      barrier(what);
+      check_status(what, 1'b0);
+      release_and_wait(picture, 1, what);
+      wait_cycles(k);
+      pulse_core_reset(4.0 * period_ns);
+      read_status(idle, stalled, pending, reader);
+      if (reader != 0 || pending || stalled) begin
+        fail($sformatf("%s: first STATUS read shows READER_PICTURE %0d SKIP_PENDING %0b STALLED %0b", what,
+                       reader, pending, stalled));
+      end
+      wait_pclk(6);
+      read_status(idle, stalled, pending, reader);
+      if (reader != 0) fail($sformatf("%s: READER_PICTURE %0d after the reset", what, reader));
+      wait_init(what);
+    end
+    picture = make_picture(profile_fixed(1, 3, 1));
+    queue_picture(picture);
+    hold_macroblock(picture, picture.count - 1);
+    barrier("sweep: picture and core reset");
+    finish_session("sweep: picture and core reset");
+  endtask
+
+  // Register reset at each register cycle of the same crossing: the reads show 1 or 2, the core
+  // finishes picture 1 and stops at picture 2 since ENABLE is clear.
+  task automatic picture_register_resets();
+    Picture picture;
+    bit     idle;
+    bit     stalled;
+    bit     pending;
+    int     reader;
+    for (int k = 0; k < 12; k++) begin
+      string what;
+      what = $sformatf("sweep: picture and register reset at %0d", k);
+      start_session(3, 1, 8'(8'h75 + k), RESET_STALL_LIMIT);
+      wait_init(what);
+      picture = make_picture(profile_fixed(1, 3, 1));
+      queue_picture(picture);
+      held_picture(picture);
+      barrier(what);
+      release_and_wait(picture, 1, what);
+      wait_pclk(k);
+      pulse_register_reset(4.0 * pclk_period_ns);
+      read_status(idle, stalled, pending, reader);
+      if (reader != 1 && reader != 2) fail($sformatf("%s: first read shows READER_PICTURE %0d", what, reader));
+      wait_stream_empty(2000, what);
+      wait_idle(2000, what);
+      check_stopped_picture(2, what);
+      check_register_reset_values(what);
+      clear_scoreboard();
+    end
+  endtask
+
+  // Core reset at each core cycle around the rise of STALLED, the reader waiting for macroblock 0 from
+  // the end of the initialization: STALLED reads 0 after the reset. The sweep runs from 4 cycles before
+  // STALL_LIMIT to 15 after it.
+  task automatic stalled_core_resets();
+    localparam int LIMIT = 40;
+    bit [31:0] values[$];
+    longint    cycles[$];
+    bit        idle;
+    bit        stalled;
+    bit        pending;
+    int        reader;
+    start_session(2, 1, 8'h80, LIMIT);
+    wait_init("sweep: stalled and core reset");
+    for (int k = 0; k < 20; k++) begin
+      string what;
+      what = $sformatf("sweep: stalled and core reset at %0d", k);
+      wait_until_cycle(ready_rise_cycle + LIMIT - 4 + k);
+      pulse_core_reset(4.0 * period_ns);
+      wait_pclk(4);
+      read_status(idle, stalled, pending, reader);
+      if (stalled || pending || reader != 0) begin
+        fail($sformatf("%s: STALLED %0b SKIP_PENDING %0b READER_PICTURE %0d after the reset", what, stalled, pending,
+                       reader));
+      end
+      wait_init(what);
+    end
+    // The rise of STALLED and its crossing must lie inside the sweep.
+    wait_until_cycle(ready_rise_cycle + LIMIT - 12);
+    apb_read_stream(ADDRESS_STATUS, 12, values, cycles);
+    foreach (values[k]) begin
+      if (values[k][1]) begin
+        $display("sweep: STALLED reads 1 from %0d cycles after desc_ready rose, STALL_LIMIT %0d",
+                 cycles[k] - ready_rise_cycle, LIMIT);
+        if (cycles[k] - ready_rise_cycle > LIMIT + 15) fail("sweep: the STALLED crossing ends after the core reset sweep");
+        break;
+      end
+      if (k == values.size() - 1) fail("sweep: STALLED did not rise");
+    end
+    apb_write(ADDRESS_CTRL, 32'd0, 1'b0);
+    wait_idle(2000, "sweep: stalled and core reset");
+    clear_scoreboard();
+  endtask
+
+  // Register reset at each register cycle of the fall of STALLED, when the reader moves on, and of its
+  // rise at the next macroblock, STALL_LIMIT cycles later. Every macroblock from 1 on is held and released one at a time, so that
+  // the reader stays in mid-picture, where a cleared ENABLE does not stop it. ENABLE is set again at
+  // once, and STALLED keeps following the core.
+  task automatic stalled_register_resets();
+    localparam int LIMIT = 200;
+    Picture picture;
+    bit     idle;
+    bit     stalled;
+    bit     pending;
+    int     reader;
+    start_session(28, 1, 8'h81, LIMIT);
+    wait_init("sweep: stalled and register reset");
+    picture = make_picture(profile_fixed(1, 4, 1));
+    queue_picture(picture);
+    for (int mb = 1; mb < picture.count; mb++) hold_macroblock(picture, mb);
+    for (int k = 0; k < 24; k++) begin
+      string what;
+      string edge_name;
+      bit    rising;
+      rising = k >= 12;
+      if (rising) edge_name = "rise";
+      else edge_name = "fall";
+      what = $sformatf("sweep: STALLED %s and register reset at %0d", edge_name, k % 12);
+      wait_cycles(LIMIT + 40);
+      check_stalled_now(1'b1, what);
+      release_and_wait(picture, k + 1, what);
+      if (rising) begin
+        wait_ar(picture.seq, k + 1, what);
+        wait_cycles(LIMIT - 8);
+      end
+      wait_pclk(k % 12);
+      pulse_register_reset(4.0 * pclk_period_ns);
+      apb_write(ADDRESS_CTRL, 32'd1, 1'b0);
+      wait_pclk(4);
+      read_status(idle, stalled, pending, reader);
+      if (idle || stalled != rising || reader != picture.seq % 16) begin
+        fail($sformatf("%s: IDLE %0b STALLED %0b READER_PICTURE %0d, expected 0 %0b %0d", what, idle, stalled,
+                       reader, rising, picture.seq % 16));
+      end
+    end
+    release_holds();
+    picture = make_picture(profile_fixed(1, 4, 1));
+    queue_picture(picture);
+    hold_macroblock(picture, picture.count - 1);
+    barrier("sweep: stalled and register reset");
+    finish_session("sweep: stalled and register reset");
   endtask
 
   // TEST: SKIP ACROSS RESETS
