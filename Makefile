@@ -8,6 +8,7 @@ export NUM_THREADS
 all: place
 
 include flow/flow.mk
+include eco/a1.mk
 
 # FUNCTION
 bench:
@@ -37,8 +38,8 @@ check-spares: build/mbr/place.odb
 ci: function xcheck place early check-floorplan check-spares
 
 # FULL SIGN-OFF (outside CI)
-# The routed block to GDS and its hand-off views, the project's own checks, then the whole sign-off run, whose
-# figures go to runs/signoff.csv. Every check runs, and the target fails if any of them failed.
+# The routed block to GDS and its hand-off views, the A1 ECO on it with the layer comparison, the project's own
+# checks, then the whole sign-off run of both revisions, whose figures go to runs/signoff.csv. Every check runs, and the target fails if any of them failed.
 OWN_CHECKS = \
 	"python3 checks/clock_tree.py build/mbr/final.odb" \
 	"python3 checks/top_metal2.py build/mbr/final.gds" \
@@ -52,9 +53,10 @@ RUN_OWN_CHECKS = failed=0; for check in $(OWN_CHECKS); do echo "=== $$check"; $$
 own-checks: final
 	@$(RUN_OWN_CHECKS); exit $$failed
 
-signoff: final views
+signoff: final views a1-final a1-compare a1-synth
 	@$(RUN_OWN_CHECKS); \
 	signoff run signoff/mbr.toml -j $(NUM_THREADS) --record || failed=1; \
+	signoff run signoff/mbr_a1.toml -j $(NUM_THREADS) --record || failed=1; \
 	exit $$failed
 
 doc:
@@ -62,4 +64,4 @@ doc:
 	for f in doc/*.rst; do python3 -m docutils --halt=warning $$f build/doc/$$(basename $$f .rst).html || exit 1; done
 
 clean:
-	rm -rf build/mbr build/signoff build/scan_sim
+	rm -rf build/mbr build/signoff build/scan_sim build/mbr_a1 build/a1_rtl build/a1_count

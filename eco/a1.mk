@@ -1,0 +1,85 @@
+# A1 STEPPING
+# A metal-only ECO on the routed A0 database. The A1 RTL is rtl/ with the patches in eco/ applied to a copy.
+A1_DIR ?= build/mbr_a1
+# The signed-off A0 database
+A1_START_DB ?= $(FINAL_DB)
+A1_BASE_GDS ?= $(FINAL_GDS)
+A1_RTL_DIR = build/a1_rtl
+A1_DESIGN_JSON = design_a1.json
+# Each change with its tests and its reference model, applied in order
+A1_CHANGE_PATCHES = eco/a1_grant.patch eco/a1_status.patch
+A1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(A1_DESIGN_JSON)"))["files"]))' 2>/dev/null)
+A1_LOG_DIR = $(A1_DIR)/logs
+
+export A1_ROUTE_DB = $(A1_DIR)/route.odb
+export A1_REPORTS_DIR = $(A1_DIR)/reports
+export A1_SPARE_MAP = eco/spare_map
+export A1_PATCHES = eco_grant eco_axi_error eco_error_core eco_status_read
+# Groups placed beside each patch's logic, tried before any other group
+export A1_SPARE_GROUPS = eco_grant g_spare_xbar eco_axi_error g_spare_axi eco_error_core g_spare_regs \
+  eco_status_read {g_spare_pclk g_spare_regs}
+export A1_MAX_FANOUT = 8
+export A1_CUT_DEAD_LOADS = 1
+export A1_REGISTER_NAMES = 1
+# Jumper-only antenna repair, each round followed by a detailed route
+export A1_ANTENNA_ROUNDS = 3
+
+.PHONY: a1-rtl a1-synth a1-eco a1-final a1-compare a1-spare-map a1-signoff
+
+a1-rtl: $(A1_RTL_DIR)/patched
+a1-synth: $(A1_DIR)/synth.v
+a1-eco: $(A1_ROUTE_DB)
+a1-final: $(A1_DIR)/final.gds
+a1-compare: $(A1_REPORTS_DIR)/layer_compare.txt
+
+define a1_run
+	@mkdir -p $(A1_LOG_DIR) $(A1_REPORTS_DIR) $(A1_DIR)/flow
+	@echo "$(1): log in $(A1_LOG_DIR)/$(1).log"
+	@$(TIME) -o $(A1_LOG_DIR)/$(1).time $(2) > $(A1_LOG_DIR)/$(1).log 2>&1 || { tail -20 $(A1_LOG_DIR)/$(1).log; exit 1; }
+	@echo "$(1): $$(cat $(A1_LOG_DIR)/$(1).time)"
+endef
+
+# PATCHED RTL
+$(A1_RTL_DIR)/patched: $(wildcard rtl/*.sv tb/*.sv model/*.py) $(A1_CHANGE_PATCHES)
+	rm -rf $(A1_RTL_DIR)
+	mkdir -p $(A1_RTL_DIR)
+	cp -r rtl tb model $(A1_RTL_DIR)/
+	for patch in $(A1_CHANGE_PATCHES); do patch -d $(A1_RTL_DIR) -p1 -s < $$patch || exit 1; done
+	touch $@
+
+# SYNTHESIS OF A1
+# The netlist that equivalence compares the ECO result with
+$(A1_DIR)/synth.v: $(A1_RTL_DIR)/patched flow/synth.tcl $(A1_DESIGN_JSON)
+	$(call a1_run,synth,env RTL_FILES="$(A1_RTL_FILES)" SYNTH_NETLIST=$@ SYNTH_UNITS=$(A1_DIR)/synth_units.tsv \
+	  REPORTS_DIR=$(A1_REPORTS_DIR) WORK_DIR=$(A1_DIR)/flow yosys -c flow/synth.tcl)
+
+# ECO
+$(FINAL_DB): $(FINAL_GDS) ;
+
+$(A1_ROUTE_DB): eco/a1_eco.tcl $(wildcard $(A1_SPARE_MAP)/*.v) $(A1_SPARE_MAP)/ports.json $(A1_START_DB)
+	$(call a1_run,eco,env A1_START_DB=$(A1_START_DB) $(OPENROAD) eco/a1_eco.tcl)
+
+# DATABASE, NETLIST, DEF AND GDS
+# The A0 final and stream steps, pointed at the A1 folder
+A1_FINAL_ENV = ROUTE_DB=$(A1_ROUTE_DB) ECO_DB=$(A1_ROUTE_DB) REPORTS_DIR=$(A1_REPORTS_DIR) FINAL_DB=$(A1_DIR)/final.odb \
+  FINAL_DEF=$(A1_DIR)/final.def FINAL_GDS=$(A1_DIR)/final.gds FINAL_NETLIST=$(A1_DIR)/final.v \
+  FINAL_POWER_NETLIST=$(A1_DIR)/final_power.v ROUTE_SPEF=$(A1_DIR)/route.spef
+
+$(A1_DIR)/final.gds: $(A1_ROUTE_DB) flow/final.tcl flow/stream.py
+	$(call a1_run,final,env $(A1_FINAL_ENV) $(OPENROAD) flow/final.tcl)
+	$(call a1_run,stream,env $(A1_FINAL_ENV) $(PYTHON_EXE) flow/stream.py)
+
+# LAYER COMPARISON
+# Every layer below Metal1 equals A0's.
+$(A1_REPORTS_DIR)/layer_compare.txt: $(A1_DIR)/final.gds $(A1_BASE_GDS) checks/layer_compare.py
+	$(PYTHON_EXE) checks/layer_compare.py $(A1_BASE_GDS) $(A1_DIR)/final.gds --threads $(NUM_THREADS) --report $@
+
+# SPARE-MAPPED PATCHES
+# Regenerates eco/spare_map from the RTL patches and a fresh A0 and A1 synthesis.
+a1-spare-map:
+	bash eco/a1_count.sh build/a1_count
+	cp build/a1_count/spare/eco_*.v build/a1_count/check/ports.md $(A1_SPARE_MAP)/
+	python3 -c 'import json; json.dump(json.load(open("build/a1_count/check/eco_check.json"))["ports"], open("$(A1_SPARE_MAP)/ports.json", "w"), indent=1)'
+
+a1-signoff: a1-final a1-compare a1-synth
+	signoff run signoff/mbr_a1.toml -j $(NUM_THREADS)

@@ -1,0 +1,1058 @@
+package require json
+
+read_db $::env(A1_START_DB)
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set reports $::env(A1_REPORTS_DIR)
+file mkdir $reports
+set errors {}
+set warnings {}
+
+# NAME LOOKUP
+# The database keeps escaped brackets, the patch netlists and ports.json do not.
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+# New names are escaped as the database escapes flattened names, so that each stays one scalar in the netlist.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+set inst_by_name [dict create]
+foreach inst [$block getInsts] {
+  dict set inst_by_name [plain [$inst getName]] $inst
+}
+set net_by_name [dict create]
+foreach net [$block getNets] {
+  dict set net_by_name [plain [$net getName]] $net
+}
+
+proc find_inst {name} {
+  if {![dict exists $::inst_by_name $name]} {
+    error "no instance $name in the database"
+  }
+  return [dict get $::inst_by_name $name]
+}
+
+proc find_iterm {name pin} {
+  set iterm [[find_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "no pin $pin on $name"
+  }
+  return $iterm
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc microns {point} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [format "(%.2f, %.2f)" [expr {double([lindex $point 0]) / $dbu}] [expr {double([lindex $point 1]) / $dbu}]]
+}
+
+proc pin_name {iterm} {
+  return "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+proc signal_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc load_count {net} {
+  set loads 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      incr loads
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc is_buffer {inst} {
+  return [string match "sg13g2_buf_*" [[$inst getMaster] getName]]
+}
+
+# Net at the root of a buffer tree, followed upwards from a net
+proc tree_root {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# Nets of a buffer tree, from its root downwards
+proc tree_nets {root} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer $inst]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# INSTANCES BEFORE THE CHANGE
+proc instance_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus]]
+  }
+  return $states
+}
+set instances_before [instance_states]
+
+# PATCH NETLISTS
+# Yosys writes one pin a line, so a line-based reader is enough. Each cell becomes
+# {module name master {pin net ...}}, with nets named as in the module.
+proc read_patch {path} {
+  set cells {}
+  set module ""
+  set cell ""
+  set channel [open $path r]
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {[regexp {^module\s+(\S+)\s*\(} $line -> name]} {
+      set module $name
+    } elseif {[regexp {^(sg13g2_\w+)\s+(\S+)\s*\($} $line -> master name]} {
+      set cell [list $module [string trimleft $name \\] $master {}]
+    } elseif {$cell ne "" && [regexp {^\.(\w+)\((.*)\),?$} $line -> pin net]} {
+      set net [string trimleft [string trim $net] \\]
+      if {$net eq "" || [regexp {^\d+'} $net]} {
+        error "$path: [lindex $cell 1]/$pin is not on a named net ($net)"
+      }
+      lset cell 3 [concat [lindex $cell 3] [list $pin $net]]
+    } elseif {$cell ne "" && $line eq ");"} {
+      lappend cells $cell
+      set cell ""
+    } elseif {[regexp {^assign\s} $line]} {
+      error "$path: assignments are not supported ($line)"
+    }
+  }
+  close $channel
+  return $cells
+}
+
+set patch_cells {}
+foreach module $::env(A1_PATCHES) {
+  set patch_cells [concat $patch_cells [read_patch [file join $::env(A1_SPARE_MAP) $module.v]]]
+}
+
+# PORT BINDINGS
+set channel [open [file join $::env(A1_SPARE_MAP) ports.json] r]
+set bindings [dict create]
+foreach entry [json::json2dict [read $channel]] {
+  if {[lsearch -exact $::env(A1_PATCHES) [dict get $entry module]] >= 0} {
+    dict set bindings "[dict get $entry module]:[dict get $entry port]" $entry
+  }
+}
+close $channel
+
+# Patch masters are the spare functions. Scan replacement gave the flops their scan twin.
+proc spare_master {master} {
+  return [list $master [regsub {^sg13g2_} $master sg13g2_s]]
+}
+
+# The A0 pin behind a port, from the driver that ports.json names. Repair buffers can stand between that driver
+# and the net's old loads, so the net is taken at the driver. Synthesis names its gates by number, so a binding
+# made for another A0 netlist could name a cell that exists with another function: the driver's function and
+# net name must both agree with ports.json.
+proc bound_net {entry} {
+  set driven_by [dict get $entry driven_by]
+  if {[regexp {^port (\S+)$} $driven_by -> port]} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "no port $port"
+    }
+    return [$bterm getNet]
+  }
+  if {[regexp {^(.*)/(\w+) \((\S+)\)$} $driven_by -> name pin master]} {
+    set iterm [find_iterm $name $pin]
+    set net [$iterm getNet]
+    set family [regsub {_\d+$} [[[$iterm getInst] getMaster] getName] ""]
+    set families [spare_master [regsub {_\d+$} $master ""]]
+    if {[lsearch -exact $families $family] < 0 || $net eq "NULL" || [plain [$net getName]] ne [dict get $entry a0_net]} {
+      error "ports.json does not fit this database at $name/$pin ([[[$iterm getInst] getMaster] getName] on\
+        [expr {$net eq "NULL" ? "no net" : [plain [$net getName]]}], expected $master on [dict get $entry a0_net]):\
+        regenerate eco/spare_map for this A0 netlist"
+    }
+    return $net
+  }
+  error "cannot read the driver of [dict get $entry module].[dict get $entry port]: $driven_by"
+}
+
+# Patch nets: each module net maps to one key. Ports bound to A0 nets map to the A0 net, and ports that join two
+# modules share the name that ports.json gives them.
+set net_keys [dict create]
+set a0_nets [dict create]
+set takeovers [dict create]
+set moved_pins [dict create]
+foreach cell $patch_cells {
+  lassign $cell module name master pins
+  foreach {pin local} $pins {
+    set id "$module:$local"
+    if {[dict exists $net_keys $id]} {
+      continue
+    }
+    if {![dict exists $bindings "$module:$local"]} {
+      dict set net_keys $id "$module.$local"
+      continue
+    }
+    set entry [dict get $bindings "$module:$local"]
+    set kind [dict get $entry bound_by]
+    switch -- $kind {
+      net - function - pin_net - port {
+        set net [bound_net $entry]
+        dict set net_keys $id "a0:[plain [$net getName]]"
+        dict set a0_nets "a0:[plain [$net getName]]" $net
+      }
+      drive_net {
+        set net_name [dict get $entry a0_net]
+        if {![dict exists $net_by_name $net_name]} {
+          error "no net $net_name to take over for $module.$local"
+        }
+        if {![regexp {from (\S+)/(\w+),} [dict get $entry driven_by] -> old_driver old_pin]} {
+          error "cannot read the old driver of $net_name: [dict get $entry driven_by]"
+        }
+        dict set net_keys $id "a0:$net_name"
+        dict set a0_nets "a0:$net_name" [dict get $net_by_name $net_name]
+        dict set takeovers "a0:$net_name" [list $old_driver $old_pin]
+      }
+      drive_pin {
+        if {![regexp {^(.*)/(\w+) moves from net (\S+) } [dict get $entry driven_by] -> target_inst target_pin old_net]} {
+          error "cannot read the moved pin of $module.$local: [dict get $entry driven_by]"
+        }
+        dict set net_keys $id "$module.$local"
+        dict set moved_pins "$module.$local" [list $target_inst $target_pin $old_net]
+      }
+      patch {
+        if {[dict get $entry direction] eq "output"} {
+          dict set net_keys $id "a1_patch.${module}_$local"
+        } else {
+          dict set net_keys $id [dict get $entry a0_net]
+        }
+      }
+      default {
+        error "unknown binding $kind for $module.$local"
+      }
+    }
+  }
+}
+
+# Clock and reset pins of patch flops keep or move within their trees, and place no cell.
+set tree_pins {CLK RESET_B}
+
+# SPARE CELLS
+# A spare is any cell of a spare group whose inputs are tied and whose output drives nothing but the scan chain.
+set spare_name {^(g_spare_[a-z]+)\[(\d+)\]\.u_spare\.u_\w+$}
+set scan_pins {SCD SCE}
+
+proc tie_net {net} {
+  set driver [driver_of $net]
+  return [expr {$driver ne "NULL" && [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]}]
+}
+
+proc spare_free {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [lsearch -exact [concat $::scan_pins $::tree_pins] $pin] >= 0} {
+      continue
+    }
+    if {[$iterm isInputSignal] && ![tie_net $net]} {
+      return 0
+    }
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"} {
+          return 0
+        }
+      }
+      foreach port [$net getBTerms] {
+        if {![string match "scan_out*" [$port getName]]} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+set spares {}
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp $spare_name [plain [$inst getName]] -> group index] && [spare_free $inst]} {
+    set clock ""
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      set clock [plain [[tree_root [$clock_pin getNet]] getName]]
+    }
+    lappend spares $inst
+    dict set spare_groups $inst [list $group [[$inst getMaster] getName] $clock [center $inst]]
+  }
+}
+puts "a1: [llength $spares] free spare cells"
+
+# ANCHORS
+# Each patch cell is drawn to the A0 pins that it connects to: the driver of a net that it reads, the loads of a
+# net that it takes over, and the pin that moves onto its output. Cells inside the patch take the mean of their
+# neighbours, relaxed over the patch nets.
+proc net_anchor {key} {
+  if {[dict exists $::takeovers $key]} {
+    set points {}
+    foreach iterm [[dict get $::a0_nets $key] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend points [center [$iterm getInst]]
+      }
+    }
+    foreach bterm [[dict get $::a0_nets $key] getBTerms] {
+      set box [$bterm getBBox]
+      lappend points [list [$box xMin] [$box yMin]]
+    }
+    return [mean $points]
+  }
+  if {[dict exists $::a0_nets $key]} {
+    set net [dict get $::a0_nets $key]
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+      return [center [$driver getInst]]
+    }
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  if {[dict exists $::moved_pins $key]} {
+    return [center [find_inst [lindex [dict get $::moved_pins $key] 0]]]
+  }
+  return {}
+}
+
+proc mean {points} {
+  if {[llength $points] == 0} {
+    return {}
+  }
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]]
+}
+
+set cell_keys [dict create]
+set cells_on_key [dict create]
+foreach cell $patch_cells {
+  lassign $cell module name master pins
+  set id "$module/$name"
+  set keys {}
+  foreach {pin local} $pins {
+    if {[lsearch -exact $tree_pins $pin] >= 0} {
+      continue
+    }
+    set key [dict get $net_keys "$module:$local"]
+    lappend keys $key
+    dict lappend cells_on_key $key $id
+  }
+  dict set cell_keys $id $keys
+}
+
+set fixed [dict create]
+set all_anchors {}
+dict for {id keys} $cell_keys {
+  set points {}
+  foreach key $keys {
+    set point [net_anchor $key]
+    if {$point ne ""} {
+      lappend points $point
+      lappend all_anchors $point
+    }
+  }
+  dict set fixed $id $points
+}
+set start [mean $all_anchors]
+
+proc relax {positions rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set next [dict create]
+    dict for {id keys} $::cell_keys {
+      if {[dict exists $::placed $id]} {
+        dict set next $id [dict get $::placed $id]
+        continue
+      }
+      set points [dict get $::fixed $id]
+      foreach key $keys {
+        set others {}
+        foreach other [dict get $::cells_on_key $key] {
+          if {$other ne $id} {
+            lappend others [dict get $positions $other]
+          }
+        }
+        if {[llength $others] > 0} {
+          lappend points [mean $others]
+        }
+      }
+      dict set next $id [expr {[llength $points] > 0 ? [mean $points] : [dict get $positions $id]}]
+    }
+    set positions $next
+  }
+  return $positions
+}
+
+set placed [dict create]
+set positions [dict create]
+dict for {id keys} $cell_keys {
+  dict set positions $id $start
+}
+set positions [relax $positions 30]
+
+# ORDER
+# Cells beside the A0 pins are matched first, then their neighbours, so that the cells next to the A0 nets, and
+# the request path among them, take the nearest spares.
+set order {}
+set level [dict create]
+dict for {id points} $fixed {
+  if {[llength $points] > 0} {
+    dict set level $id 0
+    lappend order $id
+  }
+}
+for {set index 0} {$index < [llength $order]} {incr index} {
+  set id [lindex $order $index]
+  foreach key [dict get $cell_keys $id] {
+    foreach other [dict get $cells_on_key $key] {
+      if {![dict exists $level $other]} {
+        dict set level $other [expr {[dict get $level $id] + 1}]
+        lappend order $other
+      }
+    }
+  }
+}
+dict for {id keys} $cell_keys {
+  if {![dict exists $level $id]} {
+    lappend order $id
+  }
+}
+
+# SPARE CHOICE
+# Nearest free spare of the same function, and for a flop of the same clock, first among the groups planned
+# beside the patch's logic, then anywhere.
+set masters [dict create]
+set clocks [dict create]
+foreach cell $patch_cells {
+  lassign $cell module name master pins
+  dict set masters "$module/$name" $master
+  set clock ""
+  if {[dict exists $pins CLK]} {
+    set clock [dict get $net_keys "$module:[dict get $pins CLK]"]
+    set clock [string range $clock 3 end]
+  }
+  dict set clocks "$module/$name" $clock
+}
+
+set used [dict create]
+set choice [dict create]
+set anchors [dict create]
+foreach id $order {
+  set module [lindex [split $id /] 0]
+  set master [dict get $masters $id]
+  set clock [dict get $clocks $id]
+  set positions [relax $positions 10]
+  set anchor [dict get $positions $id]
+  dict set anchors $id $anchor
+  set preferred {}
+  if {[dict exists $::env(A1_SPARE_GROUPS) $module]} {
+    set preferred [dict get $::env(A1_SPARE_GROUPS) $module]
+  }
+  set best ""
+  foreach pass {preferred any} {
+    set best_distance ""
+    foreach inst $spares {
+      lassign [dict get $spare_groups $inst] group spare_master spare_clock location
+      if {[dict exists $used $inst] || [lsearch -exact [spare_master $master] $spare_master] < 0} {
+        continue
+      }
+      if {$clock ne "" && $spare_clock ne $clock} {
+        continue
+      }
+      if {$pass eq "preferred" && [lsearch -exact $preferred $group] < 0} {
+        continue
+      }
+      set gap [distance $anchor $location]
+      if {$best_distance eq "" || $gap < $best_distance} {
+        set best $inst
+        set best_distance $gap
+      }
+    }
+    if {$best ne ""} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    lappend errors "no free spare $master[expr {$clock ne {} ? " on $clock" : {}}] for $id near [microns $anchor]"
+    continue
+  }
+  dict set used $best $id
+  dict set choice $id $best
+  dict set placed $id [lindex [dict get $spare_groups $best] 3]
+  if {$pass eq "any" && [llength $preferred] > 0} {
+    lappend warnings "$id ($master) taken outside [join $preferred {, }], from [plain [$best getName]]"
+  }
+}
+if {[llength $errors] > 0} {
+  foreach message $errors {
+    puts "ERROR a1: $message"
+  }
+  error "a1: [llength $errors] patch cells have no free spare"
+}
+
+set channel [open [file join $reports a1_spares.txt] w]
+puts $channel [format "%-48s %-16s %-40s %-20s %s" "Patch cell" Master Spare "Location (um)" "From anchor (um)"]
+foreach id $order {
+  set inst [dict get $choice $id]
+  set location [lindex [dict get $spare_groups $inst] 3]
+  puts $channel [format "%-48s %-16s %-40s %-20s %.1f" $id [dict get $masters $id] [plain [$inst getName]] \
+    [microns $location] [expr {double([distance $location [dict get $anchors $id]]) / [$block getDefUnits]}]]
+}
+close $channel
+puts "a1: [dict size $choice] spare cells chosen, see [file join $reports a1_spares.txt]"
+
+# EDITS
+# The global router follows every change from here on, and routes the changed nets at -end_incremental.
+global_route -start_incremental
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched $net $net
+  }
+}
+
+# Moves a pin to a net, or leaves it open for an empty net, and keeps the instance for rerouting.
+set rewired [dict create]
+proc rewire {iterm net} {
+  touch [$iterm getNet]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  if {$net ne ""} {
+    $iterm connect $net
+    touch $net
+  }
+  dict set ::rewired [$iterm getInst] 1
+}
+
+# Old drivers of the nets that the patch takes over keep their place, with their outputs left open.
+set patch_nets $a0_nets
+dict for {key old} $takeovers {
+  lassign $old name pin
+  set iterm [find_iterm $name $pin]
+  if {[$iterm getNet] ne [dict get $a0_nets $key]} {
+    error "$name/$pin does not drive [string range $key 3 end]"
+  }
+  rewire $iterm ""
+}
+
+# Tie-offs of the chosen spares. The scan pins stay on their chain, and clock and reset pins are judged below.
+set freed_ties [dict create]
+dict for {id inst} $choice {
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [lsearch -exact [concat $scan_pins $tree_pins] $pin] >= 0} {
+      continue
+    }
+    dict set freed_ties [$net getName] $net
+    rewire $iterm ""
+  }
+}
+
+# A flop's output already drives the scan chain, and that net becomes the patch net.
+foreach cell $patch_cells {
+  lassign $cell module name master pins
+  set inst [dict get $choice "$module/$name"]
+  foreach {pin local} $pins {
+    set key [dict get $net_keys "$module:$local"]
+    set iterm [$inst findITerm $pin]
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[dict exists $patch_nets $key]} {
+      error "$module/$name/$pin drives the scan chain and cannot also drive [string range $key 3 end]"
+    }
+    set net [$iterm getNet]
+    $net rename [db_name $key]
+    dict set patch_nets $key $net
+    touch $net
+  }
+}
+
+foreach cell $patch_cells {
+  lassign $cell module name master pins
+  set inst [dict get $choice "$module/$name"]
+  foreach {pin local} $pins {
+    if {[lsearch -exact $tree_pins $pin] >= 0} {
+      continue
+    }
+    set key [dict get $net_keys "$module:$local"]
+    if {![dict exists $patch_nets $key]} {
+      if {[$block findNet [db_name $key]] ne "NULL"} {
+        error "net $key exists in the database"
+      }
+      dict set patch_nets $key [odb::dbNet_create $block [db_name $key]]
+    }
+    set net [dict get $patch_nets $key]
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne $net} {
+      rewire $iterm $net
+    }
+    touch $net
+  }
+}
+
+# Pins that move onto a patch output
+dict for {key move} $moved_pins {
+  lassign $move name pin old_net
+  set iterm [find_iterm $name $pin]
+  if {[$iterm getNet] eq "NULL" || [plain [[$iterm getNet] getName]] ne $old_net} {
+    error "$name/$pin is not on net $old_net"
+  }
+  rewire $iterm [dict get $patch_nets $key]
+}
+
+# Clock and reset of the patch flops. A spare flop already on the right tree keeps its pin. Otherwise the pin
+# moves to the nearest net of that tree with room under the fanout limit.
+set max_fanout $::env(A1_MAX_FANOUT)
+proc nearest_tree_net {root point} {
+  set best ""
+  set best_distance ""
+  foreach net [tree_nets $root] {
+    if {[load_count $net] >= $::max_fanout} {
+      continue
+    }
+    foreach iterm [signal_pins $net] {
+      set gap [distance $point [center [$iterm getInst]]]
+      if {$best_distance eq "" || $gap < $best_distance} {
+        set best $net
+        set best_distance $gap
+      }
+    }
+  }
+  return $best
+}
+
+set tree_moves {}
+foreach cell $patch_cells {
+  lassign $cell module name master pins
+  set inst [dict get $choice "$module/$name"]
+  foreach {pin local} $pins {
+    if {[lsearch -exact $tree_pins $pin] < 0} {
+      continue
+    }
+    set root [dict get $patch_nets [dict get $net_keys "$module:$local"]]
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [tree_root $net] eq $root} {
+      continue
+    }
+    if {$pin eq "CLK"} {
+      error "[plain [$inst getName]] is not clocked by [plain [$root getName]]"
+    }
+    set target [nearest_tree_net $root [center $inst]]
+    if {$target eq ""} {
+      lappend errors "no net of the [plain [$root getName]] tree has room for [plain [$inst getName]]/$pin"
+      continue
+    }
+    rewire $iterm $target
+    lappend tree_moves "[pin_name $iterm]: [plain [$net getName]] -> [plain [$target getName]]"
+  }
+}
+
+# DEAD LOADS
+# The old drivers' cones now drive nothing. Their inputs are moved onto tie-low nets, so that the nets they
+# loaded, the grant request nets among them, keep only live loads. Antenna diodes on a dead net stay.
+proc keeps_live {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match "sg13g2_tie*" [$master getName]]} {
+    return 1
+  }
+  foreach pin {CLK GATE GATE_N} {
+    if {[$master findMTerm $pin] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc dead_output {inst dead} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      set master [[[$load getInst] getMaster] getName]
+      if {[$load isInputSignal] && ![dict exists $dead [$load getInst]] && $master ne "sg13g2_antennanp"} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set dead [dict create]
+set cut_pins {}
+if {$::env(A1_CUT_DEAD_LOADS)} {
+  set queue {}
+  dict for {key old} $takeovers {
+    lappend queue [find_inst [lindex $old 0]]
+  }
+  while {[llength $queue] > 0} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $dead $inst] || [keeps_live $inst] || [dict exists $used $inst] || ![dead_output $inst $dead]} {
+      continue
+    }
+    dict set dead $inst 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set driver [driver_of [$iterm getNet]]
+        if {$driver ne "NULL"} {
+          lappend queue [$driver getInst]
+        }
+      }
+    }
+  }
+
+  set tie_nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_tielo"} {
+      set net [[$inst findITerm L_LO] getNet]
+      if {$net ne "NULL"} {
+        lappend tie_nets [list $net [center $inst]]
+      }
+    }
+  }
+  dict for {inst flag} $dead {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [driver_of [$iterm getNet]]
+      if {$driver ne "NULL" && [dict exists $dead [$driver getInst]]} {
+        continue
+      }
+      set best ""
+      set best_distance ""
+      foreach tie $tie_nets {
+        lassign $tie net location
+        if {[load_count $net] >= $max_fanout} {
+          continue
+        }
+        set gap [distance $location [center $inst]]
+        if {$best_distance eq "" || $gap < $best_distance} {
+          set best $net
+          set best_distance $gap
+        }
+      }
+      if {$best eq ""} {
+        lappend errors "no tie-low net has room for [pin_name $iterm]"
+        continue
+      }
+      lappend cut_pins "[pin_name $iterm]: [plain [[$iterm getNet] getName]] -> [plain [$best getName]]"
+      rewire $iterm $best
+    }
+  }
+}
+puts "a1: [dict size $dead] A0 cells left without loads, [llength $cut_pins] of their inputs tied low"
+
+# Tie nets that lost every load. The tie cell stays in place with its output open.
+set emptied 0
+dict for {name net} $freed_ties {
+  if {[load_count $net] == 0} {
+    dict unset touched $net
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+
+if {[llength $errors] > 0} {
+  foreach message $errors {
+    puts "ERROR a1: $message"
+  }
+  error "a1: [llength $errors] errors in the edits"
+}
+
+# REGISTER NAMES
+# Each spare flop that the patch uses takes the name of its A1 register, and its output net the register's net
+# name, as the A1 synthesis has them. Equivalence pairs registers by name, and the crossing list names them.
+set renamed {}
+set renamed_to [dict create]
+if {$::env(A1_REGISTER_NAMES)} {
+  set channel [open [file join $::env(A1_SPARE_MAP) ports.md] r]
+  foreach line [split [read $channel] "\n"] {
+    set fields [lmap field [split [string trim $line |] |] {string trim $field}]
+    if {[llength $fields] != 5 || ![dict exists $choice "[lindex $fields 0]/[lindex $fields 1]"]} {
+      continue
+    }
+    lassign $fields module flop register
+    set inst [dict get $choice "$module/$flop"]
+    set net_name [regsub {\$.*$} $register ""]
+    if {[$block findInst [db_name $register]] ne "NULL" || [$block findNet [db_name $net_name]] ne "NULL"} {
+      error "$register or its net exists in the database"
+    }
+    lappend renamed "[plain [$inst getName]] -> $register"
+    dict set renamed_to [$inst getName] [db_name $register]
+    $inst rename [db_name $register]
+    [[$inst findITerm Q] getNet] rename [db_name $net_name]
+  }
+  close $channel
+  set flops [llength [lsearch -all [dict values $masters] *dfrbpq*]]
+  if {[llength $renamed] != $flops} {
+    error "ports.md names [llength $renamed] of the $flops patch flops"
+  }
+}
+
+# CONNECTIVITY
+# Every patch pin is on its net, and every touched net has exactly one driver.
+foreach cell $patch_cells {
+  lassign $cell module name master pins
+  set inst [dict get $choice "$module/$name"]
+  foreach {pin local} $pins {
+    set net [[$inst findITerm $pin] getNet]
+    set key [dict get $net_keys "$module:$local"]
+    if {[lsearch -exact $tree_pins $pin] >= 0} {
+      set ok [expr {$net ne "NULL" && [tree_root $net] eq [dict get $patch_nets $key]}]
+    } else {
+      set ok [expr {$net eq [dict get $patch_nets $key]}]
+    }
+    if {!$ok} {
+      lappend errors "[plain [$inst getName]]/$pin is not on $key"
+    }
+  }
+}
+set fanout_over {}
+dict for {key net} $touched {
+  set name [$net getName]
+  set drivers [llength [lsearch -all -inline [lmap bterm [$net getBTerms] {$bterm getIoType}] INPUT]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    }
+  }
+  if {$drivers != 1} {
+    lappend errors "net [plain $name] has $drivers drivers"
+  }
+  if {[load_count $net] > $max_fanout} {
+    lappend fanout_over "[plain $name] ([load_count $net] loads)"
+  }
+}
+if {[llength $errors] > 0} {
+  foreach message $errors {
+    puts "ERROR a1: $message"
+  }
+  error "a1: [llength $errors] connectivity errors"
+}
+
+set channel [open [file join $reports a1_edits.txt] w]
+puts $channel "Nets taken over: [join [lmap key [dict keys $takeovers] {string range $key 3 end}] {, }]"
+dict for {key move} $moved_pins {
+  puts $channel "Pin moved: [lindex $move 0]/[lindex $move 1] from [lindex $move 2] to $key"
+}
+foreach line $tree_moves {
+  puts $channel "Tree pin moved: $line"
+}
+foreach line $renamed {
+  puts $channel "Renamed: $line"
+}
+puts $channel "Dead A0 cells: [llength [dict keys $dead]]"
+foreach line $cut_pins {
+  puts $channel "Tied low: $line"
+}
+puts $channel "Tie nets emptied: $emptied (tie cells kept, outputs open)"
+foreach line $warnings {
+  puts $channel "Warning: $line"
+}
+foreach line $fanout_over {
+  puts $channel "Over the fanout limit: $line"
+}
+puts $channel "Touched nets: [dict size $touched]"
+foreach name [lsort [lmap net [dict values $touched] {plain [$net getName]}]] {
+  puts $channel "  $name"
+}
+close $channel
+foreach line [concat $warnings $fanout_over] {
+  puts "WARNING a1: $line"
+}
+puts "a1: [dict size $touched] nets touched, see [file join $reports a1_edits.txt]"
+
+# ROUTE
+# A cell with some pins routed and others not can be left without a pin access pattern (DRT-1231), so every
+# net of a rewired cell is routed again. Clock nets keep their wires.
+set rerouted_neighbours {}
+dict for {inst flag} $rewired {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && ![dict exists $touched $net]} {
+      touch $net
+      lappend rerouted_neighbours $net
+    }
+  }
+}
+puts "a1: [llength $rerouted_neighbours] more nets of rewired cells routed again, [dict size $touched] in all"
+set touched_names [lsort [lmap net [dict values $touched] {plain [$net getName]}]]
+set channel [open [file join $reports a1_rerouted.txt] w]
+foreach name $touched_names {
+  puts $channel $name
+}
+close $channel
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file [file join $reports a1_congestion.rpt]
+
+# ANTENNAS
+# Metal only, so repair may insert jumpers but no diode. On a routed database the repair reads the detailed
+# wires, so it runs after each detailed route. Nets that broke the rule in A0 are reported apart.
+proc antenna_nets {report} {
+  check_antennas -report_file $report
+  set nets {}
+  if {[file exists $report]} {
+    set channel [open $report r]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^\s*Net:?\s+(\S+)} $line -> name]} {
+        lappend nets [plain $name]
+      }
+    }
+    close $channel
+  }
+  return [lsort -unique $nets]
+}
+
+detailed_route \
+  -droute_end_iter $::env(DROUTE_END_ITER) \
+  -output_drc [file join $reports a1_drc.rpt] \
+  -verbose 1
+
+proc new_violations {nets} {
+  set found {}
+  foreach name $nets {
+    if {[lsearch -exact $::touched_names $name] >= 0} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+set violations [antenna_nets [file join $reports a1_antennas.txt]]
+# The repair inserts jumpers into global routes only. Once it adds none, another detailed route changes nothing.
+proc jumper_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net hasJumpers]} {
+      incr count
+    }
+  }
+  return $count
+}
+for {set round 0} {$round < $::env(A1_ANTENNA_ROUNDS) && [llength [new_violations $violations]] > 0} {incr round} {
+  puts "a1: antenna round $round, touched nets over the limit: [join [new_violations $violations] {, }]"
+  set jumpers [jumper_nets]
+  repair_antennas -jumper_only -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN_PCT)
+  if {[jumper_nets] == $jumpers} {
+    puts "a1: antenna repair inserted no jumper"
+    break
+  }
+  detailed_route \
+    -droute_end_iter $::env(DROUTE_END_ITER) \
+    -output_drc [file join $reports a1_drc.rpt] \
+    -verbose 1
+  set violations [antenna_nets [file join $reports a1_antennas.txt]]
+}
+puts "a1: antenna violations on touched nets: [llength [new_violations $violations]] ([join [new_violations $violations] {, }])"
+puts "a1: antenna violations on other nets: [expr {[llength $violations] - [llength [new_violations $violations]]}]"
+set markers 0
+if {[file exists [file join $reports a1_drc.rpt]]} {
+  set channel [open [file join $reports a1_drc.rpt] r]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $channel
+}
+puts "a1: $markers routing violations after detailed routing"
+
+# INSTANCES AFTER THE CHANGE
+# Metal only: every instance keeps its master, place, orientation and status, and none is added. Renamed
+# flops are compared under their old names.
+set instances_after [instance_states]
+set differ {}
+set renamed_from [dict create]
+dict for {name state} $instances_before {
+  set after_name [expr {[dict exists $renamed_to $name] ? [dict get $renamed_to $name] : $name}]
+  dict set renamed_from $after_name $name
+  if {![dict exists $instances_after $after_name]} {
+    lappend differ "[plain $name] removed"
+  } elseif {[dict get $instances_after $after_name] ne $state} {
+    lappend differ "[plain $name] changed from {$state} to {[dict get $instances_after $after_name]}"
+  }
+}
+dict for {name state} $instances_after {
+  if {![dict exists $renamed_from $name]} {
+    lappend differ "[plain $name] added ([lindex $state 0])"
+  }
+}
+if {[llength $differ] > 0} {
+  foreach line [lrange $differ 0 49] {
+    puts "ERROR a1: $line"
+  }
+  error "a1: [llength $differ] instances differ from the start database"
+}
+puts "a1: all [dict size $instances_after] instances unchanged, [dict size $renamed_to] of them renamed"
+
+write_db $::env(A1_ROUTE_DB)
