@@ -35,6 +35,7 @@ proc instance_states {} {
   return $states
 }
 set before [instance_states]
+repair_design -slew_margin 0 -cap_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 read_sdc $::env(SHIFT_SDC)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
@@ -42,7 +43,21 @@ read_sdc $::env(FUNC_SDC)
 # Setup by sizing alone: moves that buffer or split a net build their trees from global routes, which a
 # routed database read from disk does not hold (RSZ-0074, run eco_first).
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -sequence sizeup
+
+# Only new and resized cells move in legalization: the others are locked around it. In run eco_third every cell
+# was free to move, and 417 hold cells in the channel left 3,619 nets to route again.
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    dict set statuses $name [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
 set after [instance_states]
 set changed_nets [dict create]
 foreach inst [$block getInsts] {
@@ -57,22 +72,39 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+puts "eco: $added cells added, [dict size $changed_nets] nets to route again"
+set report [open $::env(REPORTS_DIR)/eco_changes.txt w]
+puts $report "$added cells added, [dict size $changed_nets] nets routed again"
+close $report
+
+# ROUTE
+# Only the changed nets lose their wires. The router runs even with nothing changed, because the antenna rounds
+# of the route stage can leave a few violations (8 and 16 after the first two rounds of run route_a0), which
+# its first passes clear.
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed_nets] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-# ROUTE
 detailed_route \
   -droute_end_iter $::env(DROUTE_END_ITER) \
   -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
   -verbose 1
+
+# ANTENNAS
+# Rerouted nets can break the rule again.
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.txt
+if {[ant::antenna_violation_count] > 0} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN_PCT)
+  detailed_route \
+    -droute_end_iter $::env(DROUTE_END_ITER) \
+    -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
+    -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.txt
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.txt
 write_db $::env(ECO_DB)
-

@@ -2,7 +2,7 @@ source flow/corners.tcl
 source flow/parasitics.tcl
 source flow/clock_arrivals.tcl
 source flow/grant.tcl
-read_db $::env(ROUTE_DB)
+read_db $::env(ECO_DB)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 

@@ -246,16 +246,17 @@ $(HASH_DIR)/route: flow/route_detail.tcl flow/corners.tcl $(FUNC_SDC) $(GLOBAL_R
 $(ROUTE_DB): $(HASH_DIR)/route
 	$(call run,route,$(OPENROAD) flow/route_detail.tcl)
 
-# The last setup and hold misses are repaired on extracted parasitics, as an ECO on the routed database.
+# The last setup, hold, slew and capacitance misses are repaired on extracted parasitics, as an ECO on the routed
+# database, and the final stage reads its result.
 export ECO_SPEF = $(STAGE_DIR)/eco.spef
 $(HASH_DIR)/eco: flow/extract.tcl flow/eco.tcl flow/corners.tcl flow/parasitics.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_DB) FORCE
-	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE ROUTING_ADJUSTMENT SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT DROUTE_END_ITER FILL_CELLS)
+	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE ROUTING_ADJUSTMENT SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT DROUTE_END_ITER ANTENNA_MARGIN_PCT FILL_CELLS)
 
 $(ECO_DB): $(HASH_DIR)/eco
 	$(call run,extract,$(OPENROAD) flow/extract.tcl)
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 
-$(HASH_DIR)/final: flow/final.tcl flow/grant.tcl flow/stream.py flow/corners.tcl flow/parasitics.tcl flow/clock_arrivals.tcl $(FUNC_SDC) $(ROUTE_DB) $(STDCELL_GDS) $(MACRO_GDS) FORCE
+$(HASH_DIR)/final: flow/final.tcl flow/grant.tcl flow/stream.py flow/corners.tcl flow/parasitics.tcl flow/clock_arrivals.tcl $(FUNC_SDC) $(ECO_DB) $(STDCELL_GDS) $(MACRO_GDS) FORCE
 	$(call hash,TECH_LEF STDCELL_LEF MACRO_LEFS)
 
 $(FINAL_GDS): $(HASH_DIR)/final
@@ -268,13 +269,13 @@ power_sources: $(PDN_DB) flow/power_sources.py
 	openroad -python -no_splash -exit flow/power_sources.py
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, netlist, SPEF at nominal RC, the two modes' SDC as read on the built tree, and Liberty at the
-# slow, typical and fast corners
+# GDS, abstract LEF, netlist, SPEF at the slow, typical and fast corners as sign-off extracts them, the two modes'
+# SDC as read on the built tree, and Liberty at the three corners
 export VIEWS_DIR = $(STAGE_DIR)/views
 .PHONY: views
 views: $(VIEWS_DIR)/$(DESIGN_TOP)_fast.lib
 
-$(HASH_DIR)/views: flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_GDS) FORCE
+$(HASH_DIR)/views: flow/views.tcl flow/parasitics.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_GDS) FORCE
 	$(call hash,DESIGN_TOP)
 
 $(VIEWS_DIR)/$(DESIGN_TOP)_fast.lib: $(HASH_DIR)/views
