@@ -53,7 +53,7 @@ RUN_OWN_CHECKS = failed=0; for check in $(OWN_CHECKS); do echo "=== $$check"; $$
 own-checks: final
 	@$(RUN_OWN_CHECKS); exit $$failed
 
-signoff: final views a1-final a1-compare a1-synth
+signoff: final views a1-final a1-views a1-compare a1-synth
 	@$(RUN_OWN_CHECKS); \
 	signoff run signoff/mbr.toml -j $(NUM_THREADS) --record || failed=1; \
 	signoff run signoff/mbr_a1.toml -j $(NUM_THREADS) --record || failed=1; \

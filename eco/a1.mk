@@ -83,3 +83,17 @@ a1-spare-map:
 
 a1-signoff: a1-final a1-compare a1-synth
 	signoff run signoff/mbr_a1.toml -j $(NUM_THREADS)
+
+# HAND-OFF VIEWS OF A1
+# The A0 views step, pointed at the A1 database
+A1_VIEWS_ENV = FINAL_DB=$(A1_DIR)/final.odb FINAL_NETLIST=$(A1_DIR)/final.v VIEWS_DIR=$(A1_DIR)/views
+.PHONY: a1-views
+a1-views: $(A1_DIR)/views/$(DESIGN_TOP)_fast.lib
+
+$(A1_DIR)/views/$(DESIGN_TOP)_fast.lib: $(A1_DIR)/final.gds flow/views.tcl flow/parasitics.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	$(call a1_run,views_abstract,env VIEW=abstract $(A1_VIEWS_ENV) $(OPENROAD) flow/views.tcl)
+	$(call a1_run,views_shift,env VIEW=shift $(A1_VIEWS_ENV) $(OPENROAD) flow/views.tcl)
+	$(call a1_run,views_slow,env VIEW=slow $(A1_VIEWS_ENV) $(OPENROAD) flow/views.tcl)
+	$(call a1_run,views_typ,env VIEW=typ $(A1_VIEWS_ENV) $(OPENROAD) flow/views.tcl)
+	$(call a1_run,views_fast,env VIEW=fast $(A1_VIEWS_ENV) $(OPENROAD) flow/views.tcl)
+	cp $(A1_DIR)/final.gds $(A1_DIR)/views/$(DESIGN_TOP).gds

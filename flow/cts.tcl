@@ -435,29 +435,9 @@ close $report
 puts [exec cat $::env(REPORTS_DIR)/cts_macro_branch.txt]
 global_connect
 
-# NON-DEFAULT RULE
-# Clock nets above the leaves take double width and spacing. In the channel, coupling to the parallel buses made up
-# two thirds of a trunk net's capacitance (0.29 of 0.44 pF, run route_detail).
-create_ndr -name clock_double -spacing *2 -width *2
-set rule [$block findNonDefaultRule clock_double]
-set ruled 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-      set leaf 1
-      break
-    }
-  }
-  if {!$leaf} {
-    $net setNonDefaultRule $rule
-    incr ruled
-  }
-}
-puts "clock nets with the double rule: $ruled"
+# Clock nets keep the default rule. With double width and spacing on the 268 nets above the leaves, 108 of them
+# came out of detailed routing in two pieces, which sign-off's lvs reads as opens and its extraction as partial
+# parasitics (run route_a0).
 
 # LEGALIZE
 join_region_groups

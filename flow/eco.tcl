@@ -35,7 +35,9 @@ proc instance_states {} {
   return $states
 }
 set before [instance_states]
-repair_design -slew_margin 0 -cap_margin 0
+# No repair_design here. On extracted parasitics it found no slew or capacitance miss, only 23 nets over the
+# fanout limit because the route stage's antenna diodes count as loads to the resizer (sign-off leaves diodes
+# out), and it split them with sg13g2_buf_1 cells on 0.2 pF that cost 0.75 ns of setup (run route_a0).
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 read_sdc $::env(SHIFT_SDC)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)

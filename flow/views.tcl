@@ -2,6 +2,7 @@
 # corner's libraries read: with two corners loaded, the fast view takes the slow corner's clock-to-output, which
 # hides hold misses at the top.
 set view $::env(VIEW)
+source flow/parasitics.tcl
 
 # LIBRARIES
 if {$view eq "fast"} {
@@ -20,8 +21,11 @@ file mkdir $::env(VIEWS_DIR)
 # ABSTRACT, PARASITICS AND CONSTRAINTS
 if {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_TOP).lef
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(VIEWS_DIR)/$::env(DESIGN_TOP).spef
+  # Parasitics as sign-off extracts them: the typical corner's, and a copy for the slow and the fast corner.
+  extract_corners $::env(VIEWS_DIR)/$::env(DESIGN_TOP)_typ.spef
+  foreach corner {slow fast} {
+    file rename -force $::env(VIEWS_DIR)/$::env(DESIGN_TOP)_typ_$corner.spef $::env(VIEWS_DIR)/$::env(DESIGN_TOP)_$corner.spef
+  }
   file copy -force $::env(FINAL_NETLIST) $::env(VIEWS_DIR)/$::env(DESIGN_TOP).v
   # The functional constraints as the timer read them on the built tree, with the port delays' reference pins
   set ::clock_tree_built 1
@@ -40,7 +44,7 @@ if {$view eq "shift"} {
 }
 
 # TIMING MODEL
-read_spef $::env(VIEWS_DIR)/$::env(DESIGN_TOP).spef
+read_spef $::env(VIEWS_DIR)/$::env(DESIGN_TOP)_$view.spef
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 write_timing_model -library_name $::env(DESIGN_TOP)_$view $::env(VIEWS_DIR)/$::env(DESIGN_TOP)_$view.lib
