@@ -110,8 +110,8 @@ Power grid
 Hand-off views
 --------------
 
-``make views`` builds every view of A0 from a clean checkout into ``build/mbr/views``. The A1 views
-follow with its ECO.
+``make views`` builds every view of A0 from a clean checkout into ``build/mbr/views``, and ``make a1-views``
+the same views of A1 into ``build/mbr_a1/views``.
 
 .. list-table::
    :header-rows: 1
@@ -119,18 +119,24 @@ follow with its ECO.
    * - View
      - Contents
    * - GDS
-     - Layout of A0 (A1 follows, with a layer comparison showing that it changes only Metal1 and above)
+     - Layout (A1 differs from A0 on Metal1 to Metal5 and their vias only, as ``checks/layer_compare.py``
+       shows)
    * - LEF
      - Abstract with pins, Metal1 to Metal5 blockages and the TopMetal1 supply pins
    * - Liberty
-     - Timing model at the slow, typical and fast corners, each written in a session of its own
+     - Timing model in ``func`` mode at the slow, typical and fast corners, each written in a session of
+       its own
    * - Netlist
      - Verilog gate netlist with the scan chains
    * - SPEF
-     - Parasitics at nominal RC from the flow's extraction rules. Sign-off extracts its own corners, about
-       11% above and below nominal; the corner files are not handed off yet.
+     - Parasitics at the slow, typical and fast corners, extracted as sign-off extracts them (the kit's
+       rules, 20 ohm cuts, capacitance scaled by 1.12 and 0.88 at the slow and fast corners)
    * - SDC
      - Constraints for the ``func`` and ``shift`` modes
+
+Revision A1 has the same outline, pins, cells, clock tree and power grid as A0. Its differences are the
+grant rule and ``STATUS.AXI_ERROR`` (Interface specification, section Revision A1), built from spare cells
+that already stand in A0.
 
 Test
 ----

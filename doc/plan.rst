@@ -250,11 +250,24 @@ Clocking plan
 - With the macros up to 0.4 ns early and 0.6 ns of skew over all sinks, the registers must arrive within
   about 0.2 ns of their mean.
 - Leaves are clusters of at most eight sinks, because the fanout limit of eight holds on clock nets too.
-- Clock gates are leaves. Each drives at most eight flops directly, about 30 fF with its wires, with about
-  0.35 ns of delay at the slow corner, and the tree taps the gate earlier by that much.
+  The builder's own top level can fan out to 16 (the ``pclk`` root did), so any clock net over eight
+  loads is split by location after the tree is built.
+- Clock gates are leaves of their region's gate tree. Each gate drives one ``sg13g2_buf_4`` beside it,
+  and the buffer drives the gate's registers (at most eight). A gate driving its registers directly left
+  332 ps of clock pin slew at the typical corner against 150 ps. The gate trees and the register trees of
+  each region are lined up by delay buffers ahead of the earlier roots, the gate's and buffer's delay
+  included, so the gated branches are in effect tapped earlier by that much.
+- Each macro group (one buffer between two facing banks, one for the two buffer macros) taps the tree
+  in its own region near itself, at the tap whose arrival gives the lead, with ``sg13g2_buf_1`` delay
+  steps beside the group buffer. One branch root for all ten macros had driven 0.76 pF across the macro
+  field, and its tap another 0.52 pF, which made the macros late on the routed tree.
+- In the channel, coupling to the parallel buses made up two thirds of a trunk net's capacitance. A rule
+  of double width and spacing on the clock nets above the leaves was tried against it, and left 108 of
+  them open after detailed routing (run ``route_a0``), so clock nets keep the default rule.
 - ``pclk`` enters on the south edge beside the register block and has its own small tree there.
 - Clock nets are routed on Metal4 and Metal5, where the signal demand is light, so that the global router
-  has no reason to take them around the crowded Metal2 and Metal3 in the channel.
+  has no reason to take them around the crowded Metal2 and Metal3 in the channel. The tree's estimates
+  use those layers' resistance and capacitance at sign-off's corner scale.
 
 .. list-table::
    :header-rows: 1
@@ -262,46 +275,33 @@ Clocking plan
    * - Figure
      - Limit
      - Estimate
-     - ``cts_first``, depth 12
-     - ``cts_regions``, depth 16
-     - ``cts_final``
-     - ``route_detail``, routed
+     - ``route_detail``, routed (before)
+     - ``channel150``, global routes
    * - ``clk`` insertion delay, slow corner
      - 3.0 ns
      - 2.5 ns
-     - 3.000 ns
-     - 3.031 ns
-     - 2.627 ns
      - 3.475 ns
-   * - ``clk`` skew, all sinks
+     - 2.296 ns
+   * - ``clk`` skew, registers
      - 0.6 ns
      -
-     - 1.209 ns
-     - 0.778 ns
-     - 0.642 ns
      - 1.701 ns
+     - 0.389 ns
    * - Macro arrival before the register mean
      - 0.2 to 0.4 ns
      -
-     - 0.152 to 0.331 ns
-     - 0.167 to 0.358 ns
-     - 0.159 to 0.344 ns
      - -0.694 to -0.158 ns
+     - 0.213 to 0.335 ns
    * - Largest fanout on a clock net
      - 8
      - 8
-     - not reported
-     - not reported
-     - not reported
-     - not reported
+     - 16 (``clkbuf_0_pclk``)
+     - 8
 
-The first three runs were measured with placement parasitics, before routing, and ``route_detail`` with
-extracted parasitics (nominal rules) on the routed database, all by ``checks/clock_tree.py``. The
-``cts_first`` run predates the depth change (commit a90b52b, ``DESC_QUEUE_DEPTH`` 12). ``cts_final`` (commit
-71a9e57) has the clock gates as leaves and no tree behind any gate. On the routed tree, the upper nets of
-the channel's register tree carry 0.45 and 0.52 pF and take 0.39 and 0.61 ns at the fast corner, far more
-than the estimates showed, and the macro branch arrives late. No tree meets the limits yet; the next step
-is repeaters on the channel tree's long nets and a balance on extracted parasitics.
+``route_detail`` (commit 71a9e57) was measured by ``checks/clock_tree.py`` with extracted parasitics on the
+routed database, and ``channel150`` by the route stage's report of clock arrivals on global routes
+(``build/mbr/reports/route_global_clock.txt``). The figures of the routed tree of this flow are in the
+README and ``runs/closure_a0.rst``.
 
 Modes
 -----
@@ -361,21 +361,39 @@ chains hold 526 or 527 flops each.
 Spares and the A1 change
 ------------------------
 
-Spare groups take 2% of the standard-cell area. They are RTL instances of ``spare_group``, each of two
+Spare groups take 2% of the standard-cell area. Most are RTL instances of ``spare_group``, each of two
 flops with reset on the local clock (scan flops after scan replacement, so they are on the chains), one
 each of NAND2, NOR2, AOI21, OAI21, MUX2 and XOR2, an inverter and a buffer, with the inputs tied. A group
-is 176 um2 from the Liberty areas and 205 um2 after scan replacement. The top level has 69 groups, or
-14,147 um2, which is 2.1% of the 685,889 um2 of cells after scan replacement at depth 16. They are spread
-over the placeable regions, with extra groups where A1 needs them:
+is 205 um2 after scan replacement. The groups beside the arbiter are ``spare_logic_group``, one flop and 21
+gates sized for the A1 grant rule. There are 54 core groups spread over the placeable regions and 15
+groups where A1 needs them, 14,506 um2 in all, 2.11% of the 686,662 um2 of cells after scan replacement.
 
-- Beside the arbiter, three groups (6 flops, 24 gates). The A1 grant rule of the Interface specification,
-  section Revision A1, needs four refused-last-cycle flops, a free-running modulo-4 counter of two flops
-  and the priority terms, about 50 gates. The flops are there, and the remaining gates must come from the
-  core groups nearest the arbiter, so this is a known shortfall to settle before A1.
-- Beside the AXI R register, two groups for the sticky error flop and its gates. A0 does not read
-  ``axi_rresp``, so A1 also needs the response bits captured, from the same groups.
-- Beside the register block, two ``clk`` groups and two ``pclk`` groups for the error bit's synchronizer
-  and the read path of ``STATUS[3]``.
+The count comes from a dry run of both A1 changes (``eco/a1_count.sh``): the patched RTL is synthesized
+with the A0 flow, the changed cones are found against A0, and each is mapped onto the spare cells'
+functions alone. Each location holds at least 1.5 times the count of every function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Location
+     - A1 logic on spare functions
+     - Spares placed there
+   * - Beside the arbiter (grant rule)
+     - 36 NAND2, 25 NOR2, 9 AOI21, 2 OAI21, 19 XOR2, 16 inverters, 6 ``clk`` flops
+     - nine ``g_spare_xbar`` groups: 54 NAND2, 45 NOR2, 18 AOI21, 9 OAI21, 36 XOR2, 27 inverters, 9 flops
+   * - Beside the AXI R register (sticky error)
+     - 1 NOR2, 1 OAI21, 1 inverter, 1 ``clk`` flop
+     - two ``g_spare_axi`` groups: 2 of each gate, 4 flops
+   * - Register block, ``clk`` (error bit registered again)
+     - 1 ``clk`` flop
+     - two ``g_spare_regs`` groups: 4 flops
+   * - Register block, ``pclk`` (synchronizer and ``STATUS[3]``)
+     - 1 NAND2, 1 OAI21, 1 inverter, 2 ``pclk`` flops
+     - two ``g_spare_pclk`` groups: 2 of each gate, 4 flops
+
+In the A1 netlist itself, before mapping, the grant rule's cone is 68 cells (17 XNOR2, 11 NOR2 and 40
+others) and six flops. The plan had first counted about 50 gates, and the three groups of the first
+floorplan held 24 (design review, DR-18).
 
 Placement gathers each group's cells at one spot after global placement: the arbiter's groups at the centre
 of the crossbar's cells, the AXI groups beside the ``axi_rresp`` pins, and the register block's groups at
@@ -549,7 +567,7 @@ Placement
     +------------------------------------------------------------+-----------+
       west: desc*    south: clk at the corridor (::), apb_*, pclk, test
 
-- The banks stand in two rows of four, 20 um apart, pins facing one east-west channel 120 um wide. The
+- The banks stand in two rows of four, 20 um apart, pins facing one east-west channel 150 um wide. The
   lower row is mirrored (MX) so that its pins face up. Metal1 to Metal4 are blocked over every macro, so
   signals cross a macro only east-west on Metal5.
 - The buffers stand in one row above the upper bank row, mirrored so that their pins face the AXI
@@ -697,8 +715,17 @@ Channel and column
 The channel carries the four issue words (4 x 50 bits), the 32-bit OR bus and the reader's row, bank
 selects and sweep controls, about 250 nets. They run east-west on Metal3 and Metal5 at a pitch of 0.42
 um. With half the tracks left for the bank registers' own wiring and the macro pin access, 250 nets need
-250 tracks on each layer, 105 um. We make the channel 120 um, which gives 571 tracks on the two layers and
-leaves 100 um of rows between the halos for the bank registers.
+250 tracks on each layer, 105 um. We first made the channel 120 um, which gives 571 tracks on the two layers
+and leaves 100 um of rows between the halos for the bank registers.
+
+The routed design needs more. Repair buffers split the issue words into fanout trees whose branches run
+side by side, so that 376 distinct nets crossed the channel's middle on global routes, in 507 segments on
+Metal3 and Metal5, where about 420 tracks were free. The global router then took 92 nets 0.3 to 1.3 mm
+round the banks, and those detours gave the issue registers 0.74 pF against 0.3 pF, the antenna faults on
+Metal3 and a read bus net of 0.5 pF on a 291 um run (run ``cts_trial``). The channel is now 150 um, which
+leaves 130 um of rows between the halos and about 620 tracks. The bands give up 15 um each and stand at
+about 70% after placement. With it 20 nets keep a detour over 300 um (run ``channel150``), and at 170 um 11
+did, with less slack in the denser bands (run ``channel170``).
 
 The west column carries, north-south on Metal2 and Metal4 at a pitch of 0.48 um:
 

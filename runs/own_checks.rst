@@ -63,3 +63,11 @@ On the routed design of run ``route_detail`` (commit 71a9e57), run through ``mak
 
 The SDC sets no slew limit on the clock paths, so no clock slew script is needed; sign-off's electrical
 check holds the clock pins to the Liberty limits.
+
+Layer comparison
+----------------
+
+``checks/layer_compare.py`` XORs every layer and datatype of two GDS files and fails when a layer below
+Metal1 differs. On a copy of the A0 GDS with one NAND2 moved by 0.48 um it failed with Activ, GatPoly,
+Cont and pSD differing at (1006.9, 635.6) um and exit code 1. On the A1 ECO of the earlier A0 (commit
+71a9e57) it passed, with changes on Metal1 to Metal5 and their vias only, in 136 to 156 s.

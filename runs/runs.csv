@@ -30,3 +30,10 @@ cts_gate_buffers,2026-12-25,521ba76+,cts,0.137,0.000,0.043,,,,trial: one sg13g2_
 signoff_a0,2026-12-25,71a9e57,signoff,-1.015,,-0.325,0,0,803458,make signoff on the routed A0: SIGNOFF OPEN with 24 checks passed (drc 0 and lvs clean; ir 0.110%; power 45.8 mW); open antenna parasitics slack clocks electrical
 eco_second,2026-12-25,d8cf500+,eco,0.104,,0.050,,,,ECO trial on a copy of the routed database: hold repaired with 416 cells and setup to +0.104 ns by sizing alone on extracted parasitics; detailed routing of the 3630 changed nets stopped at once on 27 non-orthogonal wires left by the incremental global route (DRT-1010)
 eco_third,2026-12-25,a3ec778,eco,0.104,,0.050,,2732,,ECO trial with extraction in a session of its own: 417 cells added and 3619 nets routed again; detailed routing went from 24866 violations to 2732 after 7 passes in 60 minutes and was stopped as not converging in this session
+correlation,2026-12-25,5830614,final,-1.015,-18.368,-0.325,,,,routed database of route_detail timed by the flow with sign-off's extraction (kit rules; 20 ohm cuts; C x1.12 slow and x0.88 fast) and the platform's Liberty: equal to sign-off's setup -1.015 and hold -0.325 ns; placement estimates at COUPLING_SCALE 1.2 read -0.947 ns
+cts_trial,2026-12-25,5830614+,route_global,-1.362,-1.362,0.055,0,,,channel 120 um with the new clock tree (gate buffers; macro groups tapped near themselves; double rule on upper clock nets) and estimates at sign-off's scale; global routes: 92 nets with detours over 300 um; read_data[17] 0.505 pF on a 291 um net; clk 1.916-2.638 ns; macros lead 0.072-0.294 ns
+channel150,2026-12-25,5830614+,route_global,0.098,0.000,0.055,0,,,channel 150 um: 20 detours; clk at global routes 1.907-2.296 ns (mean 2.122); macros lead 0.213-0.335 ns; placed WNS +0.450 ns; kept
+channel170,2026-12-25,5830614+,route_global,0.033,0.000,0.046,0,,,channel 170 um: 11 detours; clk 1.864-2.366 ns; macros lead 0.193-0.428 ns; bands denser; not kept
+route_a0,2026-12-25,f8f3978,route,0.255,0.000,0.018,0,24,,channel 150 um to detailed routing in 2 h 29 min; antenna rounds 78 -> 13 -> 3 -> 1 violations left 24 shorts; timing extracted as sign-off extracts before the ECO stage
+route_a0_eco,2026-12-25,f8f3978,eco,-0.492,-3.964,-0.029,,10,808952,ECO stage: 47 cells (36 fanout buffers on diode loads; 11 hold) and 81 nets; 62 min; 10 routing violations and 2 antenna nets left; clk 1.514-2.021 ns with 108 clock nets open (double rule)
+a1_route_a0,2026-12-25,54dfb74,eco,,,,,,,A1 ECO on the routed A0 of route_a0: 123 spares chosen and 324 nets to route; openroad stopped on signal 11 in grt::GlobalRouter::updateDirtyRoutes at global_route -end_incremental, also with the clock rule removed and every cell unlocked

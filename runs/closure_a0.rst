@@ -1,0 +1,174 @@
+Closing A0
+==========
+
+The routed A0 of run ``route_detail`` (commit 71a9e57) stood at SIGNOFF OPEN with the clock tree, slack,
+electrical, antenna and parasitics checks failing. These runs took the flow from its timing correlation
+(``runs/correlation.rst``) through a new clock tree and a wider channel to a routed database.
+
+Clock tree
+----------
+
+On the routed tree of ``route_detail``, extracted as sign-off extracts, a handful of clock nets held most
+of the excess insertion delay::
+
+    macro_clock_root_out                  sg13g2_buf_8   5 loads  764.9 fF  0.539 ns
+    clknet_0_clock_channel_registers_out  sg13g2_buf_8   4 loads  577.3 fF  0.511 ns
+    clock_delay_west_gates_0_out          sg13g2_buf_8   2 loads  516.7 fF  0.482 ns
+    net4394                               sg13g2_buf_16  1 load   496.9 fF  0.307 ns
+
+The macro branch's root stood in the channel and drove the four bank groups across 1.3 mm and the
+buffer macros' group in the north band, round the bank row. Its tap was a delay buffer of the west gate
+tree, 1 mm away. ``net4394``, a channel trunk of 400 um, extracted at 0.14 pF to ground and 0.29 pF of
+coupling to the buses beside it. The clock gates drove their eight registers themselves, with 332 ps of
+slew at the typical corner.
+
+The tree now has a buffer behind each gate, a tap for each macro group in its own region and within
+300 um where one is early enough, a rule of double width and spacing on every clock net above the
+leaves, and a split of any clock net over eight loads (``flow/cts.tcl``). Its estimates use Metal4 and
+Metal5 at sign-off's corner scale.
+
+Channel
+-------
+
+With the new tree and estimates at channel 120 um (run ``cts_trial``), global routes after repair missed
+setup by 1.362 ns on one net: the read bus's last gate, ``sg13g2_nand4_1``, drove the reader's result
+register 291 um away over a route that went down between the banks into the south band and back, 0.505 pF.
+That was one of 92 nets whose route reached more than 300 um beyond their pins. The issue registers' nets,
+which had extracted at up to 0.74 pF in ``route_detail``, were among them, with detours of up to 1.2 mm.
+
+Counting the global route's segments across the channel at x = 800 to 1000 um gave 507 on Metal3 and
+Metal5, 376 distinct nets, against about 420 free tracks in its 101 um. The plan had counted 250 nets,
+but repair buffers split the issue words into fanout trees whose branches run side by side. The channel
+went to 150 um, taken from the two bands, and a report of detours now follows each global route
+(``route_global_detours.txt``).
+
+.. list-table:: Global routes after repair, slow corner for setup, fast for hold
+   :header-rows: 1
+
+   * - Run
+     - Channel
+     - Detours over 300 um
+     - Setup WNS
+     - Hold WNS
+     - ``clk`` registers (mean)
+     - Macro lead
+   * - ``cts_trial``
+     - 120 um
+     - 92
+     - -1.362 ns
+     - +0.055 ns
+     - 1.916 to 2.638 ns (2.170)
+     - 0.072 to 0.294 ns
+   * - ``channel150``
+     - 150 um
+     - 20
+     - +0.098 ns
+     - +0.055 ns
+     - 1.907 to 2.296 ns (2.122)
+     - 0.213 to 0.335 ns
+   * - ``channel170``
+     - 170 um
+     - 11
+     - +0.033 ns
+     - +0.046 ns
+     - 1.864 to 2.366 ns (2.115)
+     - 0.193 to 0.428 ns
+
+At 150 um the bands stand at about 70% after placement and the global route has no overflow. 170 um
+removed nine more detours but gave less slack and a wider clock spread, so 150 um was kept.
+
+Routed A0 (run route_a0)
+------------------------
+
+The flow of commit f8f3978 (ECO stage of that commit) with the channel at 150 um took the design through detailed routing in
+2 h 29 min on eight threads. The first detailed route ended with no violation, and the antenna rounds then
+ran as follows::
+
+    antenna round 0: 78 violations      detailed route after it: 8 violations
+    antenna round 1: 13 violations      detailed route after it: 16 violations
+    antenna round 2: 3 violations       detailed route after it: 24 violations (shorts)
+    antenna violations after routing: 1
+
+Each round's reroute started from about 10,000 violations and took 30 to 45 minutes, and its last passes
+stalled on a few shorts on Metal4, so the route stage left 24 shorts. Timing on the routed database,
+extracted as sign-off extracts it, before the ECO stage::
+
+    slow  setup WNS   0.255 ns hold WNS   0.097 ns
+    fast  setup WNS   3.249 ns hold WNS   0.018 ns
+
+ECO stage
+---------
+
+The ECO stage (``flow/eco.tcl``) is now in the chain and the final stage reads its database. Cells that
+it neither adds nor resizes are locked around legalization. It added 47 cells and routed 81 nets again,
+and its detailed route cleared the route stage's shorts down to 6. Its antenna check then found 13 nets,
+and one more repair and route left 10 violations and 2 antenna nets, in 62 minutes in all.
+
+Of the 47 cells, 36 came from ``repair_design``, which found no slew or capacitance miss on the extracted
+parasitics but 23 nets over the fanout limit of eight. The loads over the limit are the route stage's
+antenna diodes, which the resizer counts and sign-off does not. It split those nets with
+``sg13g2_buf_1`` cells on estimated wires, and one, ``fanout6154``, came to 0.217 pF and 1.2 ns on the
+worst path (``issue_valid[0]`` to ``reader_row[7]``). Setup fell from +0.255 to -0.492 ns::
+
+    func constraints, extracted parasitics as sign-off reads them
+    slow  setup WNS  -0.492 ns hold WNS  -0.024 ns
+    fast  setup WNS   3.158 ns hold WNS  -0.029 ns
+
+``repair_design`` is now out of the ECO stage (commit after this run); the routed database of this run
+was not rebuilt with that change.
+
+Clock tree on the routed database (``build/mbr/reports/final_clock.txt``), with the caveat of the next
+section: 108 clock nets were open and only partly extracted::
+
+    registers 7883: earliest 1.514 ns, mean 1.740 ns, latest 2.021 ns
+    macros 10: lead the register mean by 0.137 to 0.335 ns
+
+.. list-table:: Before and after, slow corner unless noted, extracted as sign-off extracts
+   :header-rows: 1
+
+   * - Figure
+     - ``route_detail`` (71a9e57)
+     - ``route_a0``, before ECO
+     - ``route_a0``, final
+   * - Setup WNS
+     - -1.015 ns
+     - +0.255 ns
+     - -0.492 ns
+   * - Hold WNS, fast
+     - -0.325 ns
+     - +0.018 ns
+     - -0.029 ns
+   * - ``clk`` registers, earliest to latest
+     - skew 1.701 ns, insertion 3.475 ns (nominal extraction)
+     - 
+     - 1.514 to 2.021 ns
+   * - Macro lead
+     - -0.694 to -0.158 ns
+     - 
+     - 0.137 to 0.335 ns
+   * - Detailed route violations
+     - 0
+     - 24
+     - 10
+   * - Antenna nets (flow's check)
+     - 11
+     - 1
+     - 2
+
+Sign-off of run route_a0
+------------------------
+
+``signoff run signoff/mbr.toml -j 8 --record`` on this database (``runs/signoff_a0.rst``) passed the clock
+checks that had failed, the spares and the tie net, and brought electrical to 5 pins and antennas to 2 nets.
+It also found what the flow had not::
+
+    FAIL  lvs  9 of 11 items passed
+        fail opens: 108 opens: clock_west_gates_out_tree_0_12 is in 2 pieces, ...
+        fail shorts: 1 shorts: VSS [_13502_/VSS (261.84, 1060.29)] with issue_bank[15] ...
+    OPEN  parasitics  108 of 33389 loaded nets have no or partial parasitics: pclk, clock_trunk_out, ...
+
+The 108 nets are clock nets that carry the rule of double width and spacing: the detailed router left each
+in two pieces. The flow's own extraction and ``checks/clock_tree.py`` timed them on what was extracted, so
+the routed clock figures above rest on incomplete trunk parasitics and are not a measurement of the tree.
+The rule is now out of ``flow/cts.tcl``. The short is at one of the ten routing violations that the ECO
+stage left.

@@ -9,56 +9,74 @@ corner (1.08 V, 125 C), with ten SRAM macros. The A1 stepping is a metal-only re
 
 ![Routed layout](runs/final.png)
 
-Routed layout of run route_detail at commit 71a9e57 (cells coloured by unit, fill in grey; the dark blocks are
-the eight index map banks and, above them, the two reassembly buffer macros).
+Routed layout of run route_a0, made by the flow of commit f8f3978 (cells coloured by unit, fill in grey; the dark
+blocks are the eight index map banks, in two rows either side of the 150 um channel, and above them the two
+reassembly buffer macros).
 
 ## Status
 
-The design is **not signed off**. The flow runs from the RTL to a routed database and GDS with no
-routing violation, DRC and LVS clean, and `make signoff` runs the full sign-off and the project's own
-checks on it. The sign-off verdict is OPEN: everything that fails stands in `signoff/pending`.
+The design is **not signed off**. The flow runs from the RTL to a routed database and GDS, and `make
+signoff` runs the full sign-off of A0 and A1 and the project's own checks. Everything that fails stands in
+`signoff/pending` with its figure.
 
-The routed block misses its clock tree targets and some timing. On the routed clock tree the channel's
-register tree has long nets whose delay the tree builder's estimates did not show, so insertion delay is
-3.475 ns, skew 1.701 ns and the macros arrive after the register mean instead of before it. Setup misses
-by 0.595 ns and hold by 0.422 ns on the flow's extraction (sign-off: -1.015 and -0.325 ns). The clock gates
-drive their eight registers directly, as the plan asks, but their weak output leaves clock pin slew at
-332 ps against 150 ps at the typical corner, so each gate needs a buffer behind it, tapped earlier in the
-tree. Eleven nets break an antenna rule after two rounds of repair, and some long nets break their slew
-and capacitance limits. The ECO stage that repairs the last setup and hold misses is not yet in the
-stage chain. Every open item is in `signoff/pending` with its figure.
+Closed since the last landing, each at its cause (`runs/correlation.rst`, `runs/closure_a0.rst`):
 
-**RTL freeze** is declared at commit bbb6960: the RTL has not changed since, and from here an RTL change
-needs a reason from a report, a review or a failing test. The A1 respin is not started.
+- The flow now times the design exactly as sign-off does (same extraction rules, cut resistance and
+  corner scale, same Liberty), and its estimates carry sign-off's scale with a coupling allowance.
+- The clock tree passes every sign-off clock check (clock pin slew at the typical corner, port registers
+  within the window of the mean, no clock net over eight loads) and reads 2.021 ns of insertion against
+  3.0 ns. Each clock gate drives its registers through a buffer, and each macro group taps the tree near
+  itself. But the rule of double width and spacing given to the upper clock nets left 108 of them open in
+  two pieces after detailed routing, so the routed clock figures rest on partly extracted trunks and are
+  not yet a measurement. The rule is out of the flow now; the database was not rebuilt.
+- The channel is 150 um instead of 120 um: 92 nets had taken detours of up to 1.3 mm round the banks,
+  which caused the issue registers' 0.74 pF loads, the slew misses and most antenna faults. 20 detours
+  remain.
+- Slew and capacitance fell from 223 and 119 pins to 2 and 3, antenna nets from 11 to 2, and setup from
+  -1.015 ns to -0.492 ns (it was +0.255 ns before the ECO stage, see below).
+- The ECO stage is in the chain, spares stay in their regions, the tie net with partial parasitics is
+  gone, and the A1 spares are sized from a dry run of both changes (design review, DR-18).
 
-Figures below come from commit 71a9e57 (runs place_wire1500 to route_detail in `runs/runs.csv`) on the RTL
-of commit bbb6960, unless a row names another run. Sign-off figures come from the run recorded in
-`runs/signoff.csv`.
+Open on A0 (run route_a0): 108 open clock nets and one short at sign-off's LVS; setup -0.492 ns on 17 endpoints and hold -0.029 ns on 30 endpoints into one
+bank's macro pins; 2 antenna nets; 2 slew and 3 capacitance pins; 108 clock nets with the double rule read
+as partially extracted by sign-off; clock skew 0.616 ns against 0.6 ns and the macros leading by 0.137 ns at
+the least against 0.2 ns; the ECO stage's route left 10 routing violations. The setup and electrical misses
+come from fanout buffers that the ECO stage's `repair_design` put on nets whose extra loads were antenna
+diodes. That repair is out of the ECO stage now, but the database was not rebuilt with the change.
+
+A1 (`make a1-final`) is built by `eco/a1_eco.tcl` from spare cells on the routed A0, and its bench passes
+(16 of 16, worst grant wait 4 cycles, 24 cycles a macroblock). It is not signed off: see Known weaknesses.
+
+**RTL freeze** is declared at commit bbb6960. Since then one RTL change was made, with its reason in the
+design review (DR-18): the spare groups beside the arbiter.
+
+Figures below come from run route_a0, made by the flow and RTL of commit f8f3978, and the sign-off run recorded in
+`runs/signoff.csv` on it, unless a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner | met | placed +0.494 ns; global routes -0.073 ns; flow's extraction -0.595 ns; sign-off -1.015 ns, 44 endpoints (open) | `flow/place.tcl`, `flow/route_global.tcl`, `flow/final.tcl`, `signoff` |
-| Hold, fast corner | met | global routes -0.142 ns; flow's extraction -0.422 ns; sign-off -0.325 ns, 106 endpoints (open) | same |
-| Grant path slack (A1 reserve) | at least 2.0 ns | 5.889 ns placed, 5.034 ns routed | `build/mbr/reports/final_grant.txt` |
-| Throughput, 12-beat records | at most 25 cycles | 24 cycles | `mbr_tb +test=workload` (`FIGURE mb_cycles`) |
-| Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 12 of 12 runs; 30 of 30 and 19 of 20; 100% lines and branches with one exclusion | `make function` |
-| Utilization at floorplan | 54% | 54.01% (58.99% placed) | `checks/check_floorplan.py` |
-| Outline | 1.4:1 | core 1998.24 x 1428.84 um (1.399:1) | same |
-| Cells | planned 31,000; lock at most 62,000 | 24,374 at synthesis; 33,135 routed without fill (803,458 um2) | `make synth`, final database |
-| Clock insertion, slow | at most 3.0 ns | 2.627 ns on the tree's estimates; 3.475 ns routed (open) | `checks/clock_tree.py` |
-| Clock skew, slow | within 0.6 ns | 0.642 ns on the tree's estimates; 1.701 ns routed (open) | same |
-| Macro clock lead | 0.2 to 0.4 ns (plan) | 0.159 to 0.344 ns on the tree's estimates; -0.694 to -0.158 ns routed (open) | same |
-| Clock gates | leaves of at most eight flops (DR-11) | 734 gates, none with a tree behind it; 609 clock tree cells, 14,620 um2 | `flow/cts.tcl` |
-| Global routing | no overflow | 0 gcells | run route_global_spef |
-| Detailed routing | no violation | 0 violations | run route_detail |
-| Antennas | none | 11 nets, ratio up to 333 against 200 (open) | `signoff`, antenna |
+| Setup, slow corner | met | placed +0.450 ns; global routes +0.098 ns; extracted before the ECO stage +0.255 ns; sign-off -0.492 ns, 17 endpoints (open) | `flow/place.tcl`, `flow/route_global.tcl`, `flow/eco.tcl`, `signoff` |
+| Hold, fast corner | met | global routes +0.055 ns; before the ECO stage +0.018 ns; sign-off -0.029 ns, 30 endpoints (open) | same |
+| Grant path slack (A1 reserve) | at least 2.0 ns | 5.356 ns routed | `build/mbr/reports/final_grant.txt` |
+| Throughput, 12-beat records | at most 25 cycles | 24 cycles (A0 and A1) | `mbr_tb +test=workload` (`FIGURE mb_cycles`) |
+| Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 12 of 12 runs (16 items); coverage 624/624 lines and 237/237 branches with one exclusion; mutants as in `runs/signoff.csv` | `make function` |
+| A1 grant wait | at most 4 cycles | 4 cycles | A1 bench, `FIGURE grant_wait_max` |
+| Outline | die at most 2,908,000 um2 | die 2013.60 x 1443.96 um (2,907,578 um2), core 1998.24 x 1428.84 um | `flow/floorplan.tcl`, `signoff` goals |
+| Utilization at floorplan | 54% | 54.07% | `checks/check_floorplan.py` |
+| Cells | planned 31,000; lock at most 62,000 | 24,374 at synthesis before the spare change | `make synth` |
+| Clock insertion, slow | at most 3.0 ns | 2.021 ns routed, with 108 clock nets open and partly extracted (open) | `checks/clock_tree.py` |
+| Clock skew, slow | within 0.6 ns | 0.616 ns routed (open); 0.235 ns fast | same |
+| Macro clock lead | 0.2 to 0.4 ns (plan) | 0.137 to 0.335 ns routed (open) | same |
+| Clock pin slew, typical | at most 150 ps | met | `signoff`, clocks |
+| Clock fanout | at most 8 | met | `signoff`, electrical |
+| Global routing | no overflow | 0 gcells; 20 nets with detours over 300 um | run channel150 |
+| Detailed routing | no violation | 10 violations after the ECO stage (open) | `build/mbr/reports/eco_drc.rpt` |
+| LVS | clean | 108 opens (clock nets with the double rule) and 1 short (open) | `signoff`, lvs |
+| Antennas | none | 2 nets (open) | `signoff`, antenna |
 | Signals on TopMetal2 | none | none | `checks/top_metal2.py` |
-| Scan | 16 chains, every flop, spares included | 16 chains, 8,064 of 8,064 flops, 138 spare flops; every chain flushed | `checks/scan_shift.py` |
-| Spares | 2% of cell area, clocked, on chains, beside their logic | 2.06%, 138 flops clocked and on chains; 4 cells stand just outside their region (open) | `checks/spares.py` |
-| DRC and LVS | clean | DRC 0 violations with the kit's decks; LVS clean (the SRAMs as the kit's black boxes) | `signoff`, drc and lvs |
-| Static IR drop | 3% | 0.110% on VDD, 0.073% on VSS, fed at the assumed TopMetal2 crossings | `signoff`, ir |
-| Power | | 45.8 mW on the bench workload (slow corner) | `signoff`, power |
-| Sign-off (`signoff run`) | SIGNOFF PASS | not signed off: lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, goals, sdc, constrained and exceptions pass; antenna, parasitics, slack, clocks and electrical fail and stand in `signoff/pending` | `make signoff`, `runs/signoff_a0.rst` |
+| Scan | 16 chains, every flop, spares included | 16 chains, 8,055 of 8,055 flops, 129 spare flops; every chain flushed | `checks/scan_shift.py` |
+| Spares | 2% of cell area, clocked, on chains, beside their logic | 2.11%, 129 flops clocked and on chains, every cell in its region | `checks/spares.py` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | not signed off; see `runs/signoff_a0.rst` | `make signoff` |
 
 The queue depth is 16, the legal value nearest the planned size (20,506 cells at 12 and 22,792 at 16
 in one quick synthesis); the design stays below the planned cell count, and nothing was added to reach
@@ -79,7 +97,8 @@ records how the route stage was brought to a routed database, and `runs/signoff_
 | `tests/cases/` | test inputs written by the project |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
-| `checks/` | the project's own checks (floorplan, spares, clock tree, scan shift, TopMetal2, four-state simulation) |
+| `checks/` | the project's own checks (floorplan, spares, clock tree, scan shift, TopMetal2, four-state simulation, A0 and A1 layer comparison) |
+| `eco/` | the A1 stepping: RTL and test patches, spare-mapped logic and the ECO script |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | plan, interface specification, integration notes, design review, protocol models |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -99,8 +118,11 @@ repository.
 | `make bench` | testbench on the RTL through `signoff` |
 | `make function` | bench, coverage and mutants through `signoff` |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement into `build/mbr/` |
-| `make signoff` | every stage to GDS, the hand-off views, every own check and the full sign-off run with `--record` (outside CI, about two hours) |
-| `make views` | hand-off views into `build/mbr/views/`: GDS, LEF, netlist, SPEF, SDC of both modes, Liberty at three corners |
+| `make signoff` | every stage to GDS, the hand-off views, the A1 ECO with its views and layer comparison, every own check and the sign-off runs of `mbr` and `mbr_a1` with `--record` (outside CI, about five hours) |
+| `make a1-final` | the A1 ECO on the routed A0 into `build/mbr_a1/`, with its netlist and GDS |
+| `make a1-compare` | the layer-by-layer comparison of the A0 and A1 GDS (`checks/layer_compare.py`) |
+| `make a1-spare-map` | regenerates `eco/spare_map/` from the patches in `eco/` after any new A0 synthesis |
+| `make views` | hand-off views into `build/mbr/views/`: GDS, LEF, netlist, SPEF and Liberty at three corners, SDC of both modes (`make a1-views` for A1) |
 | `make own-checks` | the project's own checks on the final database: clock tree, TopMetal2, spares, scan shift, floorplan, four-state simulation |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make doc` | the documents as HTML |
@@ -109,31 +131,32 @@ repository.
 
 ## Known weaknesses
 
-- The routed clock tree misses its targets. In the channel the register tree's upper nets are long
-  (0.45 and 0.52 pF at the fast corner, 0.39 and 0.61 ns each), and the macro branch arrives late. The tree
-  was built and balanced on estimated wire parasitics, which put it within 0.05 ns of its skew limit.
-  Repeaters on the channel tree's long nets and a balance on extracted parasitics come next.
-- The clock gates drive their registers directly (734 gates, none with a tree behind it), which saved
-  about 50,000 um2 of clock buffers, but `sg13g2_slgcp_1` is the kit's only clock gate and its output
-  leaves 4,804 clock pins above the 150 ps slew limit at the typical corner. One buffer behind each gate
-  fixes the slew, but in a trial (run cts_gate_buffers) the gated branches then set the whole tree's
-  latency: insertion 3.388 ns and skew 0.872 ns on estimates. The gates must be tapped earlier in the tree
-  than the registers, by their own and their buffer's delay.
-- Setup misses by 0.595 ns in queue 3's head request logic and hold by 0.422 ns into the channel's bank
-  registers, both after the clock tree's errors. The ECO stage (`flow/eco.tcl`) repairs both on extracted
-  parasitics (417 hold cells, setup +0.104 ns by sizing), but its detailed route of the 3,619 changed nets
-  had 2,732 violations left after 60 minutes and was stopped (run eco_third), so the final stage still
-  reads the routed database. The hold cells land in the crowded channel.
-- 223 pins break their slew limit and 119 their capacitance limit at the slow corner, most on the issue
-  registers' long nets along the channel, which repair on global routes left as they were.
-- Eleven nets break an antenna rule after two rounds of repair. The kit's SRAM abstracts carry no antenna
-  values, so nets into the macros are not judged at all; the stricter antenna deck was not run.
-- Four spare cells stand up to 1 um outside their planned region after the route stage's legalization.
-- The A1 grant rule needs about 50 gates and six flops, more than the three spare groups beside the
-  arbiter hold (24 gates, six flops).
+- A0 misses setup by 0.492 ns and hold by 0.029 ns at sign-off, and 5 pins break their slew or
+  capacitance limit. Before the ECO stage the routed database met setup (+0.255 ns) and hold (+0.018 ns)
+  on sign-off's own extraction; the ECO stage's `repair_design` then split 23 nets that only the antenna
+  diodes put over the fanout limit, with weak buffers on long wires. That repair is now out of the ECO
+  stage, and the database has not been rebuilt since.
+- The 108 clock nets that carried the double-width rule came out of detailed routing in two pieces:
+  sign-off's LVS reads them as opens and its extraction as partial parasitics, and the flow's own checks
+  did not catch it. The rule is removed from `flow/cts.tcl`; the tree without it has not been routed, so
+  the coupling on the channel trunks that the rule was meant to cut is back.
+- The route stage takes 2.5 hours: each of its three antenna rounds starts the detailed router again
+  from about 10,000 violations, and the last rounds left 24 shorts on Metal4, which the ECO stage brought
+  to 10. Two antenna nets remain. The kit's SRAM abstracts carry no antenna values, and the stricter
+  antenna deck was not run.
+- Clock skew is 0.616 ns against 0.6 ns, and the macros lead the register mean by 0.137 ns at the least
+  against the plan's 0.2 ns. The tree is balanced on placement estimates; no balance on extracted arrivals
+  was built.
+- A1 is not signed off. On the routed A0 of run route_a0 the ECO script stopped in the incremental global
+  route (signal 11 in `updateDirtyRoutes`), which the clock rule is the likely cause of; the script now
+  takes the rule off the clock nets first, and that run had not finished at this landing. On the earlier
+  A0 it routed with no violation but left 9 rerouted nets over the antenna limit, since no metal-only
+  antenna repair was found (jumper-only repair inserted nothing); the router also rerouted nets that the
+  ECO did not touch; and the AXI error net from the R port to the register block (0.48 pF on a drive-1
+  flop) breaks its slew and capacitance limits and needs a spare buffer as a repeater in the patch.
+- The grant path report still names the A0 start points only; the A1 rank flops are not in it.
 - One mutant survives in control logic: the skip acknowledge without a reset. The bench run
   `skip_resets` resets each domain at each phase of the SKIP handshake, and no port shows a difference.
-- The bench does not reach the count wrap at 65,536, the stepping of `READER_PICTURE` during the
-  initialization, A1 behaviour or scan capture. The scan shift simulation has no delays.
+- The bench does not do scan capture. The scan shift simulation has no delays.
 - The Murphi map model leaves out range drops, the registers, resets, availability and queue depths
   above one (`doc/protocol_models.rst`).
