@@ -60,3 +60,49 @@ boxes), lvs clean, static IR drop 0.110% on VDD and 0.073% on VSS from the 600 a
 ``power.sources``, power 45.8 mW on the bench workload, coverage 100% of lines and branches, 30 of 30 and
 19 of 20 mutants, 12 bench runs, and equivalence of the final netlist to the RTL with ``scan_en`` and
 ``test_mode`` at 0.
+
+Sign-off of run route_a0
+------------------------
+
+``signoff run signoff/mbr.toml -j 8 --record`` on the routed database of run ``route_a0`` (flow of commit
+f8f3978), started with the pending list of the earlier run::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  structure    7 of 7 items passed, 16 s
+    PASS  placement    3 of 3 items passed, 16 s
+    OPEN  antenna      0 of 1 items passed, 51 s
+    PASS  grid         7 of 7 items passed, 61 s
+    PASS  crossings    8 of 8 items passed, 81 s
+    OPEN  parasitics   0 of 3 items passed, 88 s
+    OPEN  electrical   13 of 19 items passed, 89 s
+    PASS  corners      12 of 12 items passed, 89 s
+    OPEN  slack        32 of 39 items passed, 90 s
+    PASS  bench        16 of 16 items passed, 277 s
+    PASS  constrained  19 of 19 items passed, 345 s
+    FAIL  clocks       16 of 17 items passed, 346 s
+    PASS  exceptions   3 of 3 items passed, 346 s
+    PASS  sdc          21 of 21 items passed, 346 s
+    PASS  equiv        6 of 6 items passed, 546 s
+    PASS  macros       11 of 11 items passed, 552 s
+    FAIL  routing      3 of 12 items passed, 564 s
+    PASS  coverage     4 of 4 items passed, 589 s
+    PASS  power        4 of 4 items passed, 621 s
+    PASS  gatesim      24 of 24 items passed, 682 s
+    PASS  ir           2 of 2 items passed, 732 s
+    PASS  rtl          7 of 7 items passed, 738 s
+    FAIL  lvs          9 of 11 items passed, 749 s
+    PASS  mutants      2 of 2 items passed, 815 s
+    SIGNOFF FAIL mbr (not signed off): 21 passed; failed: routing, drc, lvs, clocks; open: antenna,
+    parasitics, slack, electrical
+
+``clocks`` failed only on its pending row, under which nothing failed any more: the clock pin slew at the
+typical corner, the port registers' window and the clock fanout all pass. ``routing``, ``drc`` and ``lvs``
+fail on the clock nets that carried the rule of double width and spacing (108 open in two pieces, 296
+minimum-area faults on their short wide segments) and on the shorts and spacing faults at the ten routing
+violations that the ECO stage left. The figures went to ``runs/signoff.csv`` (setup -0.492 ns, hold
+-0.029 ns, power 44.1 mW, 24,484 cells at synthesis). The pending list now holds a row for each of these,
+and the clock rule is out of the flow (``runs/closure_a0.rst``).

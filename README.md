@@ -76,7 +76,9 @@ Figures below come from run route_a0, made by the flow and RTL of commit f8f3978
 | Signals on TopMetal2 | none | none | `checks/top_metal2.py` |
 | Scan | 16 chains, every flop, spares included | 16 chains, 8,055 of 8,055 flops, 129 spare flops; every chain flushed | `checks/scan_shift.py` |
 | Spares | 2% of cell area, clocked, on chains, beside their logic | 2.11%, 129 flops clocked and on chains, every cell in its region | `checks/spares.py` |
-| Sign-off (`signoff run`) | SIGNOFF PASS | not signed off; see `runs/signoff_a0.rst` | `make signoff` |
+| DRC | clean | 296 minimum-area faults on the double-rule clock nets and 2 spacing faults (open) | `signoff`, drc |
+| Static IR drop, power | 3% | IR passes; 44.1 mW on the bench workload (slow corner) | `signoff`, ir and power |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, drc and lvs fail on the double-rule clock nets and the ECO stage's left-over violations, clocks only on its stale pending row; antenna, parasitics, slack and electrical open | `make signoff`, `runs/signoff_a0.rst` |
 
 The queue depth is 16, the legal value nearest the planned size (20,506 cells at 12 and 22,792 at 16
 in one quick synthesis); the design stays below the planned cell count, and nothing was added to reach
