@@ -172,3 +172,11 @@ in two pieces. The flow's own extraction and ``checks/clock_tree.py`` timed them
 the routed clock figures above rest on incomplete trunk parasitics and are not a measurement of the tree.
 The rule is now out of ``flow/cts.tcl``. The short is at one of the ten routing violations that the ECO
 stage left.
+
+Next run (run route_next)
+-------------------------
+
+The flow of commit a0a00ee, with clock nets on the default rule, went through global routing before the
+session ended. After repair on global routes setup is -0.157 ns on two endpoints and hold +0.054 ns at the
+fast corner, the registers' clock arrives between 1.929 and 2.422 ns (mean 2.217 ns) and the macros lead
+the mean by 0.205 to 0.307 ns. It was not routed in detail.
