@@ -19,6 +19,8 @@ export A1_PATCHES = eco_grant eco_axi_error eco_error_core eco_status_read
 export A1_SPARE_GROUPS = eco_grant g_spare_xbar eco_axi_error g_spare_axi eco_error_core g_spare_regs \
   eco_status_read {g_spare_pclk g_spare_regs}
 export A1_MAX_FANOUT = 8
+# Patch nets whose pins span more than this are split by spare buffers
+export A1_REPEATER_UM = 800
 export A1_CUT_DEAD_LOADS = 1
 export A1_REGISTER_NAMES = 1
 # Jumper-only antenna repair, each round followed by a detailed route

@@ -808,15 +808,142 @@ if {$::env(A1_CUT_DEAD_LOADS)} {
 }
 puts "a1: [dict size $dead] A0 cells left without loads, [llength $cut_pins] of their inputs tied low"
 
-# Tie nets that lost every load. The tie cell stays in place with its output open.
-set emptied 0
+# REPEATERS
+# A net that a patch cell drives, with loads more than A1_REPEATER_UM from its driver (Manhattan distance between
+# cell centres), is split by free spare buffers, each at most about that far from the last, on the way to those
+# loads. The AXI error bit runs from the R port at the north-east corner to the register block at the south-west,
+# about 2.8 mm: unsplit, on the A0 of commit 71a9e57, it loaded its drive-1 flop with 0.48 pF.
+set repeated_from [dict create]
+set repeater_lines {}
+set dbu [$block getDefUnits]
+set repeater_step [expr {$::env(A1_REPEATER_UM) * $dbu}]
+proc pin_point {pin} {
+  if {[string match "*dbBTerm*" $pin]} {
+    set box [$pin getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return [center [$pin getInst]]
+}
+set patch_drivers [dict create]
+dict for {id inst} $choice {
+  dict set patch_drivers $inst 1
+}
+foreach key [lsort [dict keys $patch_nets]] {
+  set net [dict get $patch_nets $key]
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![dict exists $patch_drivers [$driver getInst]] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend loads $bterm
+  }
+  # Loads within one step of the driver stay on the patch net (the sticky bit's own feedback among them); the
+  # others move to the end of the chain.
+  set start [center [$driver getInst]]
+  set far {}
+  set points {}
+  foreach pin $loads {
+    if {[distance $start [pin_point $pin]] > $repeater_step} {
+      lappend far $pin
+      lappend points [pin_point $pin]
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set span [tcl::mathfunc::max {*}[lmap point $points {distance $start $point}]]
+  set loads $far
+  # Each repeater is the free spare buffer within one step of the last that leaves the least way to the loads;
+  # where none is within a step (the macros stand between the bands), the nearest that leaves less way.
+  set end [mean $points]
+  set chain {}
+  set current $start
+  while {[distance $current $end] > $repeater_step} {
+    set remaining [distance $current $end]
+    set best ""
+    set best_left ""
+    set fallback ""
+    set fallback_gap ""
+    foreach inst $spares {
+      if {[dict exists $used $inst] || [lindex [dict get $spare_groups $inst] 1] ne "sg13g2_buf_1"} {
+        continue
+      }
+      set location [lindex [dict get $spare_groups $inst] 3]
+      set left [distance $location $end]
+      if {$left >= $remaining} {
+        continue
+      }
+      set gap [distance $current $location]
+      if {$gap <= $repeater_step} {
+        if {$best_left eq "" || $left < $best_left} {
+          set best $inst
+          set best_left $left
+        }
+      } elseif {$fallback_gap eq "" || $gap < $fallback_gap} {
+        set fallback $inst
+        set fallback_gap $gap
+      }
+    }
+    if {$best eq ""} {
+      set best $fallback
+    }
+    if {$best eq ""} {
+      lappend errors "no free spare buffer to repeat [plain [$net getName]] from [microns $current]"
+      break
+    }
+    dict set used $best "repeater of $key"
+    lappend chain $best
+    set current [lindex [dict get $spare_groups $best] 3]
+  }
+  set previous $net
+  set index 0
+  foreach inst $chain {
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {[$input getNet] ne "NULL"} {
+      dict set freed_ties [[$input getNet] getName] [$input getNet]
+    }
+    if {[$output getNet] ne "NULL"} {
+      error "spare buffer [plain [$inst getName]] drives [plain [[$output getNet] getName]]"
+    }
+    rewire $input $previous
+    set repeated [odb::dbNet_create $block [db_name "[plain [$net getName]]_repeated_$index"]]
+    rewire $output $repeated
+    dict set repeated_from $repeated $net
+    set previous $repeated
+    incr index
+  }
+  foreach pin $loads {
+    if {[string match "*dbBTerm*" $pin]} {
+      $pin disconnect
+      $pin connect $previous
+      touch $net
+      touch $previous
+    } else {
+      rewire $pin $previous
+    }
+  }
+  lappend repeater_lines "[plain [$net getName]]: farthest load [format %.0f [expr {double($span) / $dbu}]] um away,\
+    [llength $chain] repeaters: [join [lmap inst $chain {plain [$inst getName]}] {, }]"
+}
+puts "a1: [llength $repeater_lines] patch nets split by repeaters"
+
+# Tie nets that lost every load. The tie cell stays in place with its output open. The nets are removed only
+# after the incremental global route: destroyed while the global router holds them as changed nets, they stopped
+# it with signal 11 at -end_incremental (run a1_route_a0). Their wires go with the other touched nets' wires.
+set emptied_nets {}
 dict for {name net} $freed_ties {
   if {[load_count $net] == 0} {
-    dict unset touched $net
-    odb::dbNet_destroy $net
-    incr emptied
+    lappend emptied_nets $net
   }
 }
+set emptied [llength $emptied_nets]
 
 if {[llength $errors] > 0} {
   foreach message $errors {
@@ -866,6 +993,9 @@ foreach cell $patch_cells {
     if {[lsearch -exact $tree_pins $pin] >= 0} {
       set ok [expr {$net ne "NULL" && [tree_root $net] eq [dict get $patch_nets $key]}]
     } else {
+      if {[dict exists $repeated_from $net]} {
+        set net [dict get $repeated_from $net]
+      }
       set ok [expr {$net eq [dict get $patch_nets $key]}]
     }
     if {!$ok} {
@@ -906,6 +1036,9 @@ foreach line $tree_moves {
 }
 foreach line $renamed {
   puts $channel "Renamed: $line"
+}
+foreach line $repeater_lines {
+  puts $channel "Repeated: $line"
 }
 puts $channel "Dead A0 cells: [llength [dict keys $dead]]"
 foreach line $cut_pins {
@@ -955,6 +1088,10 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file [file join $reports a1_congestion.rpt]
+foreach net $emptied_nets {
+  dict unset touched $net
+  odb::dbNet_destroy $net
+}
 
 # ANTENNAS
 # Metal only, so repair may insert jumpers but no diode. On a routed database the repair reads the detailed

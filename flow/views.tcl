@@ -44,7 +44,18 @@ if {$view eq "shift"} {
 }
 
 # TIMING MODEL
+# The functional constraints without set_driving_cell: the timing model counts the clock port's driving cell into
+# every arc, so the chip would read the block's hold about 25 ps better than flat timing does. The chip's own
+# drivers come on top of the model's arcs.
 read_spef $::env(VIEWS_DIR)/$::env(DESIGN_TOP)_$view.spef
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+set channel [open $::env(FUNC_SDC) r]
+set lines [lsearch -all -inline -not -regexp [split [read $channel] "\n"] {^\s*set_driving_cell\s}]
+close $channel
+set model_sdc [file join $::env(VIEWS_DIR) model_$view.sdc]
+set channel [open $model_sdc w]
+puts $channel [join $lines "\n"]
+close $channel
+read_sdc $model_sdc
+file delete $model_sdc
 write_timing_model -library_name $::env(DESIGN_TOP)_$view $::env(VIEWS_DIR)/$::env(DESIGN_TOP)_$view.lib

@@ -38,3 +38,4 @@ route_a0,2026-12-25,f8f3978,route,0.255,0.000,0.018,0,24,,channel 150 um to deta
 route_a0_eco,2026-12-25,f8f3978,eco,-0.492,-3.964,-0.029,,10,808952,ECO stage: 47 cells (36 fanout buffers on diode loads; 11 hold) and 81 nets; 62 min; 10 routing violations and 2 antenna nets left; clk 1.514-2.021 ns with 108 clock nets open (double rule)
 a1_route_a0,2026-12-25,54dfb74,eco,,,,,,,A1 ECO on the routed A0 of route_a0: 123 spares chosen and 324 nets to route; openroad stopped on signal 11 in grt::GlobalRouter::updateDirtyRoutes at global_route -end_incremental, also with the clock rule removed and every cell unlocked
 route_next,2026-12-25,a0a00ee,route_global,-0.157,-0.293,0.054,0,,,flow without the clock double rule and without repair_design in the ECO stage: global routes after repair; clk 1.929-2.422 ns (mean 2.217); macros lead 0.205-0.307 ns; 7 detours over 300 um; not routed in detail in this session
+a1_try_route_a0,2026-12-25,2f404c6,eco,,,,,,,A1 ECO on route_a0 with the emptied tie nets removed after -end_incremental instead of before: no signal 11; 123 spares and 327 nets; detailed routing ran 4 passes (14671 to 5357 violations) and then stopped with DRT-0206 on the 108 clock nets that route_a0 left open (the double rule)

@@ -144,18 +144,20 @@ repository.
   the coupling on the channel trunks that the rule was meant to cut is back.
 - The route stage takes 2.5 hours: each of its three antenna rounds starts the detailed router again
   from about 10,000 violations, and the last rounds left 24 shorts on Metal4, which the ECO stage brought
-  to 10. Two antenna nets remain. The kit's SRAM abstracts carry no antenna values, and the stricter
-  antenna deck was not run.
+  to 10. Two antenna nets remain. The kit's SRAM abstracts carry antenna gate areas on their pins,
+  so the flow's antenna check covers the nets into the macros; the stricter antenna deck was not run.
 - Clock skew is 0.616 ns against 0.6 ns, and the macros lead the register mean by 0.137 ns at the least
   against the plan's 0.2 ns. The tree is balanced on placement estimates; no balance on extracted arrivals
   was built.
 - A1 is not signed off. On the routed A0 of run route_a0 the ECO script stopped in the incremental global
-  route (signal 11 in `updateDirtyRoutes`), which the clock rule is the likely cause of; the script now
-  takes the rule off the clock nets first, and that run had not finished at this landing. On the earlier
-  A0 it routed with no violation but left 9 rerouted nets over the antenna limit, since no metal-only
-  antenna repair was found (jumper-only repair inserted nothing); the router also rerouted nets that the
-  ECO did not touch; and the AXI error net from the R port to the register block (0.48 pF on a drive-1
-  flop) breaks its slew and capacitance limits and needs a spare buffer as a repeater in the patch.
+  route (signal 11 in `updateDirtyRoutes`): it destroyed the tie nets that lost every load while the global
+  router still held them as changed nets. They are now removed after the global route (run a1_try_route_a0,
+  which then routed until the detailed router's connectivity check stopped on the 108 clock nets that A0
+  itself left open). On the earlier A0 it routed with no violation but left 9 rerouted nets over the antenna
+  limit, since no metal-only antenna repair was found (jumper-only repair inserted nothing), and the router
+  also rerouted nets that the ECO did not touch. The AXI error net from the R port to the register block
+  (2.8 mm, 0.48 pF on a drive-1 flop on the earlier A0) is now split by five spare buffers (a dry run on
+  route_a0); not yet routed.
 - The grant path report still names the A0 start points only; the A1 rank flops are not in it.
 - One mutant survives in control logic: the skip acknowledge without a reset. The bench run
   `skip_resets` resets each domain at each phase of the SKIP handshake, and no port shows a difference.
