@@ -125,7 +125,8 @@ the same views of A1 into ``build/mbr_a1/views``.
      - Abstract with pins, Metal1 to Metal5 blockages and the TopMetal1 supply pins
    * - Liberty
      - Timing model in ``func`` mode at the slow, typical and fast corners, each written in a session of
-       its own
+       its own, from the ``func`` constraints without their ``set_driving_cell``: the arcs hold no driver of
+       the chip's, so the chip's own drivers on the clock and data inputs add to them
    * - Netlist
      - Verilog gate netlist with the scan chains
    * - SPEF
