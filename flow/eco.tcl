@@ -16,6 +16,34 @@ set block [ord::get_db_block]
 # The global router starts tracking changes before anything changes. The routed nets take the parasitics that
 # flow/extract.tcl wrote at both corners, and the resizer estimates the nets that it adds.
 remove_fillers
+
+# MACRO EDGES
+# The route stage's last violations are Metal4 shorts with the banks' VSS! and VDD! pins, 0.2 to 0.6 um inside a
+# bank's pin edge, on nets that do not connect to the bank (run route_next: 4 shorts at bank 0; run route_a0: 24
+# after the antenna rounds). The detailed router drops from Metal5 onto Metal4 inside the macro outline there.
+# Metal4 is held off every macro's outline while the ECO routes, and the nets of the route stage's violations
+# lose their wires and route again. The blockages are taken out before the database is written.
+set macro_blockages {}
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend macro_blockages [odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set violation_nets [dict create]
+set channel [open $::env(REPORTS_DIR)/route_drc.rpt r]
+foreach line [split [read $channel] "\n"] {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set violation_nets $name $net
+    }
+  }
+}
+close $channel
+puts "eco: [llength $macro_blockages] macros held off Metal4, [dict size $violation_nets] nets of the route stage's violations routed again"
+
 global_route -start_incremental
 read_corner_parasitics $::env(ECO_SPEF)
 report_corners $::env(REPORTS_DIR)/eco_timing.txt "extracted parasitics as sign-off reads them, before the ECO"
@@ -84,6 +112,9 @@ close $report
 # Only the changed nets lose their wires. The router runs even with nothing changed, because the antenna rounds
 # of the route stage can leave a few violations (8 and 16 after the first two rounds of run route_a0), which
 # its first passes clear.
+dict for {name net} $violation_nets {
+  dict set changed_nets $name $net
+}
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -106,6 +137,9 @@ if {[ant::antenna_violation_count] > 0} {
     -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
     -verbose 1
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.txt
+}
+foreach blockage $macro_blockages {
+  odb::dbObstruction_destroy $blockage
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
