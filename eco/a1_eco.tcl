@@ -557,6 +557,18 @@ foreach id $order {
 close $channel
 puts "a1: [dict size $choice] spare cells chosen, see [file join $reports a1_spares.txt]"
 
+# MACRO EDGES
+# As in the A0 ECO stage: Metal4 is held off the macro outlines while the router works, since it otherwise drops
+# from Metal5 onto Metal4 inside a bank's pin edge, onto the bank's VSS! and VDD! pins. Taken out before writing.
+set macro_blockages {}
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend macro_blockages [odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 # EDITS
 # The global router follows every change from here on, and routes the changed nets at -end_incremental.
 global_route -start_incremental
@@ -1192,4 +1204,7 @@ if {[llength $differ] > 0} {
 }
 puts "a1: all [dict size $instances_after] instances unchanged, [dict size $renamed_to] of them renamed"
 
+foreach blockage $macro_blockages {
+  odb::dbObstruction_destroy $blockage
+}
 write_db $::env(A1_ROUTE_DB)
