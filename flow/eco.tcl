@@ -46,6 +46,27 @@ puts "eco: [llength $macro_blockages] macros held off Metal4, [dict size $violat
 
 global_route -start_incremental
 read_corner_parasitics $::env(ECO_SPEF)
+
+# Nets whose extracted network leaves a pin unjoined route again. On run route_next the tie net of one spare
+# group extracted in two parts, the tie cell's pin apart from its eight loads, although the layout joins them;
+# sign-off read it as partially extracted at every corner.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set partial 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {partially unannotated} $line]} {
+    set partial 1
+  } elseif {[regexp {^Found } $line]} {
+    set partial 0
+  } elseif {$partial && [regexp {^ (\S+)$} $line -> pin_name]} {
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    if {$net ne "NULL"} {
+      dict set violation_nets [$net getName] $net
+      puts "eco: [$net getName] is partially extracted and routes again"
+    }
+  }
+}
 report_corners $::env(REPORTS_DIR)/eco_timing.txt "extracted parasitics as sign-off reads them, before the ECO"
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/eco_before_setup_paths.txt
@@ -63,6 +84,68 @@ proc instance_states {} {
   return $states
 }
 set before [instance_states]
+
+# CLOCK BALANCE
+# Skew over every clk sink, the macros included, is at most 0.6 ns at the slow corner, and the macros lead the
+# registers on purpose, so the latest registers set the skew. On run route_next they were a few gated branches
+# of queue 3, whose sg13g2_buf_4 behind the clock gate drives seven registers: 2.475 ns against the earliest
+# macro's 1.865 ns (0.610 ns). A gate buffer whose registers arrive more than CLOCK_SKEW_TARGET_NS after the
+# earliest sink is sized up, one size a round, on the extracted parasitics; its nets route again below.
+proc clock_sinks {} {
+  set sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set pin [get_pins "[$inst getName]/A_CLK"]
+    } elseif {[string match sg13g2_sdf* [$master getName]]} {
+      set pin [get_pins "[$inst getName]/CLK"]
+    } else {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "clk"} {
+      lappend sinks [list $inst [get_property $pin arrival_max_rise]]
+    }
+  }
+  return $sinks
+}
+set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set balance_report [open $::env(REPORTS_DIR)/eco_clock_balance.txt w]
+for {set round 0} {$round < 3} {incr round} {
+  set sinks [clock_sinks]
+  set arrivals [lmap sink $sinks {lindex $sink 1}]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  puts $balance_report [format "round %d: earliest %.3f ns, latest %.3f ns, skew %.3f ns" $round $earliest $latest \
+    [expr {$latest - $earliest}]]
+  set late [dict create]
+  foreach sink $sinks {
+    lassign $sink inst arrival
+    if {$arrival <= $earliest + $::env(CLOCK_SKEW_TARGET_NS)} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match "*u_gate_buffer" [[$iterm getInst] getName]]} {
+        dict set late [$iterm getInst] 1
+      }
+    }
+  }
+  set resized 0
+  dict for {buffer flag} $late {
+    set index [lsearch -exact $sizes [[$buffer getMaster] getName]]
+    if {$index >= 0 && $index < [llength $sizes] - 1} {
+      replace_cell [$buffer getName] [lindex $sizes [expr {$index + 1}]]
+      puts $balance_report "  [$buffer getName] -> [lindex $sizes [expr {$index + 1}]]"
+      incr resized
+    }
+  }
+  if {$resized == 0} {
+    break
+  }
+}
+close $balance_report
+puts [exec cat $::env(REPORTS_DIR)/eco_clock_balance.txt]
 # No repair_design here. On extracted parasitics it found no slew or capacitance miss, only 23 nets over the
 # fanout limit because the route stage's antenna diodes count as loads to the resizer (sign-off leaves diodes
 # out), and it split them with sg13g2_buf_1 cells on 0.2 pF that cost 0.75 ns of setup (run route_a0).

@@ -110,6 +110,9 @@ export MACRO_CLOCK_BUFFER = sg13g2_buf_8
 export MACRO_TAP_RADIUS_UM = 300
 # Behind each clock gate, for the clock pin slew of its registers
 export CLOCK_GATE_BUFFER = sg13g2_buf_4
+# The ECO stage sizes up a clock gate's buffer whose registers arrive more than this after the earliest clk sink
+# (the limit is 0.6 ns, the rest left for the rerouted nets).
+export CLOCK_SKEW_TARGET_NS = 0.56
 export MACRO_CLOCK_LEAD_NS = 0.3
 # The plan's window for each macro's lead is 0.2 to 0.4 ns. Delay goes in by steps of the small buffer, about
 # 0.05 ns, until no macro leads by more than the window's top.
@@ -250,7 +253,7 @@ $(ROUTE_DB): $(HASH_DIR)/route
 # database, and the final stage reads its result.
 export ECO_SPEF = $(STAGE_DIR)/eco.spef
 $(HASH_DIR)/eco: flow/extract.tcl flow/eco.tcl flow/corners.tcl flow/parasitics.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_DB) FORCE
-	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE ROUTING_ADJUSTMENT SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT DROUTE_END_ITER ANTENNA_MARGIN_PCT FILL_CELLS)
+	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE ROUTING_ADJUSTMENT SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT DROUTE_END_ITER ANTENNA_MARGIN_PCT FILL_CELLS CLOCK_SKEW_TARGET_NS)
 
 $(ECO_DB): $(HASH_DIR)/eco
 	$(call run,extract,$(OPENROAD) flow/extract.tcl)
