@@ -111,13 +111,29 @@ proc clock_sinks {} {
 }
 set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set balance_report [open $::env(REPORTS_DIR)/eco_clock_balance.txt w]
-for {set round 0} {$round < 3} {incr round} {
+# A round is kept only if the latest sink arrives earlier after it: on run route_next a second size (sg13g2_buf_16)
+# loaded the clock gate so much that its branch came back to where it started.
+set last_latest ""
+set last_changes {}
+for {set round 0} {$round <= 3} {incr round} {
   set sinks [clock_sinks]
   set arrivals [lmap sink $sinks {lindex $sink 1}]
   set earliest [tcl::mathfunc::min {*}$arrivals]
   set latest [tcl::mathfunc::max {*}$arrivals]
   puts $balance_report [format "round %d: earliest %.3f ns, latest %.3f ns, skew %.3f ns" $round $earliest $latest \
     [expr {$latest - $earliest}]]
+  if {$last_latest ne "" && $latest >= $last_latest - 0.001} {
+    foreach {name master} $last_changes {
+      replace_cell $name $master
+      puts $balance_report "  $name back to $master: no gain"
+    }
+    break
+  }
+  set last_latest $latest
+  set last_changes {}
+  if {$round == 3} {
+    break
+  }
   set late [dict create]
   foreach sink $sinks {
     lassign $sink inst arrival
@@ -131,16 +147,16 @@ for {set round 0} {$round < 3} {incr round} {
       }
     }
   }
-  set resized 0
   dict for {buffer flag} $late {
-    set index [lsearch -exact $sizes [[$buffer getMaster] getName]]
+    set master [[$buffer getMaster] getName]
+    set index [lsearch -exact $sizes $master]
     if {$index >= 0 && $index < [llength $sizes] - 1} {
       replace_cell [$buffer getName] [lindex $sizes [expr {$index + 1}]]
       puts $balance_report "  [$buffer getName] -> [lindex $sizes [expr {$index + 1}]]"
-      incr resized
+      lappend last_changes [$buffer getName] $master
     }
   }
-  if {$resized == 0} {
+  if {[llength $last_changes] == 0} {
     break
   }
 }
