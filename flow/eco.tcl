@@ -228,9 +228,12 @@ detailed_route \
 
 # ANTENNAS
 # Rerouted nets can break the rule again.
+# Rounds repeat while a net breaks the rule, as in the route stage: one round left the net of _23326_/A1 on Metal3
+# at a ratio of 269.8 against 200 (run route_next, second ECO).
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.txt
-if {[ant::antenna_violation_count] > 0} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN_PCT)
+for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [ant::antenna_violation_count] > 0} {incr round} {
+  puts "eco: antenna round $round, [ant::antenna_violation_count] violations"
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN_PCT)
   detailed_route \
     -droute_end_iter $::env(DROUTE_END_ITER) \
     -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
