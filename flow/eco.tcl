@@ -50,6 +50,11 @@ read_corner_parasitics $::env(ECO_SPEF)
 # Nets whose extracted network leaves a pin unjoined route again. On run route_next the tie net of one spare
 # group extracted in two parts, the tie cell's pin apart from its eight loads, although the layout joins them;
 # sign-off read it as partially extracted at every corner.
+# Routed again in place, that tie net came back with the same wires and the same split (second ECO of run
+# route_next), although the layout joins it: the extraction splits the tie's path where it meets the loads' path
+# end to end at a load pin. A tie cell that drives such a net moves to the next row, so that the router joins it
+# another way.
+set moved_ties [dict create]
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -60,10 +65,14 @@ foreach line [split $annotation "\n"] {
   } elseif {[regexp {^Found } $line]} {
     set partial 0
   } elseif {$partial && [regexp {^ (\S+)$} $line -> pin_name]} {
-    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set net [$iterm getNet]
     if {$net ne "NULL"} {
       dict set violation_nets [$net getName] $net
       puts "eco: [$net getName] is partially extracted and routes again"
+      if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        dict set moved_ties [$iterm getInst] 1
+      }
     }
   }
 }
@@ -176,9 +185,25 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -sequence sizeup
 # Only new and resized cells move in legalization: the others are locked around it. In run eco_third every cell
 # was free to move, and 417 hold cells in the channel left 3,619 nets to route again.
 set statuses [dict create]
+dict for {tie flag} $moved_ties {
+  set location [$tie getLocation]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set y [expr {[lindex $location 1] + $row_height}]
+  if {$y + $row_height > [[$block getCoreArea] yMax]} {
+    set y [expr {[lindex $location 1] - $row_height}]
+  }
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      $tie setOrient [$row getOrient]
+    }
+  }
+  $tie setLocation [lindex $location 0] $y
+  puts "eco: tie cell [$tie getName] moved by one row"
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] &&
+      ![dict exists $moved_ties $inst]} {
     dict set statuses $name [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
