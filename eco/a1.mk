@@ -25,6 +25,8 @@ export A1_CUT_DEAD_LOADS = 1
 export A1_REGISTER_NAMES = 1
 # Jumper-only antenna repair, each round followed by a detailed route
 export A1_ANTENNA_ROUNDS = 3
+# Antenna loading takes spare inputs until the worst ratio would fall to this share of its limit
+export A1_ANTENNA_LOAD_SHARE = 0.6
 
 .PHONY: a1-rtl a1-synth a1-eco a1-final a1-compare a1-spare-map a1-signoff
 

@@ -1162,6 +1162,118 @@ for {set round 0} {$round < $::env(A1_ANTENNA_ROUNDS) && [llength [new_violation
     -verbose 1
   set violations [antenna_nets [file join $reports a1_antennas.txt]]
 }
+# GATE LOADING
+# Metal only, so no diode can be added. A net over the limit takes free inputs of combinational spare cells beside
+# its loads instead: the ratio is the net's metal area over the gate area on it, so each input added lowers it.
+# The spare cells' outputs stay open, so no function changes, and no flop input is used, since that would change
+# a register's next state. Enough inputs are taken for the worst ratio to fall to A1_ANTENNA_LOAD_SHARE of its
+# limit, counting each input as one gate of the loads' size. On the routed A0 of route_a0 (scratch run) the AXI
+# error net's second repeated piece ran 570 um on Metal4 to a spare buffer, at a ratio of 420.9 against 200, and
+# jumper-only repair inserted nothing.
+proc antenna_factors {report} {
+  set factors [dict create]
+  set net ""
+  set last 0.0
+  set channel [open $report r]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*Net:?\s+(\S+)} $line -> name]} {
+      set net [plain $name]
+    } elseif {[regexp {Required ratio:\s+([0-9.]+).*VIOLATED} $line -> limit]} {
+      if {$limit > 0 && (![dict exists $factors $net] || $last / $limit > [dict get $factors $net])} {
+        dict set factors $net [expr {$last / $limit}]
+      }
+    } elseif {[regexp {ratio:\s+([0-9.]+)} $line -> value] && ![regexp {Required} $line]} {
+      set last $value
+    }
+  }
+  close $channel
+  return $factors
+}
+
+set loaded_lines {}
+for {set round 0} {$round < $::env(A1_ANTENNA_ROUNDS) && [llength $violations] > 0} {incr round} {
+  set factors [antenna_factors [file join $reports a1_antennas.txt]]
+  global_route -start_incremental
+  set wave [dict create]
+  set wave_ties [dict create]
+  dict for {name factor} $factors {
+    if {![dict exists $net_by_name $name] && [$block findNet [db_name $name]] eq "NULL"} {
+      lappend errors "antenna net $name not found"
+      continue
+    }
+    set net [$block findNet [db_name $name]]
+    if {$net eq "NULL"} {
+      set net [dict get $net_by_name $name]
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lappend loads [center [$iterm getInst]]
+      }
+    }
+    set needed [expr {int(ceil([llength $loads] * ($factor / $::env(A1_ANTENNA_LOAD_SHARE) - 1)))}]
+    set target [mean $loads]
+    set candidates {}
+    foreach inst $spares {
+      if {[dict exists $used $inst] || [string match "*dfrbpq*" [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [tie_net [$iterm getNet]]} {
+          lappend candidates [list [distance $target [center $inst]] $iterm]
+        }
+      }
+    }
+    set chosen [lrange [lsort -integer -index 0 $candidates] 0 [expr {$needed - 1}]]
+    if {[llength $chosen] < $needed} {
+      lappend errors "only [llength $chosen] free spare inputs for $name, $needed needed"
+      continue
+    }
+    foreach candidate $chosen {
+      set iterm [lindex $candidate 1]
+      dict set used [$iterm getInst] "antenna load of $name"
+      dict set wave_ties [[$iterm getNet] getName] [$iterm getNet]
+      dict set wave [[$iterm getNet] getName] [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    dict set wave [$net getName] $net
+    lappend loaded_lines [format "%s: ratio %.2f of its limit, %d inputs added, the farthest %.1f um from its loads" \
+      $name $factor $needed [expr {double([lindex $chosen end 0]) / $dbu}]]
+  }
+  dict for {name net} $wave {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    if {[lsearch -exact $touched_names [plain $name]] < 0} {
+      lappend touched_names [plain $name]
+    }
+  }
+  global_route -end_incremental
+  dict for {name net} $wave_ties {
+    if {[load_count $net] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  if {[llength $errors] > 0} {
+    foreach message $errors {
+      puts "ERROR a1: $message"
+    }
+    error "a1: [llength $errors] errors in antenna loading"
+  }
+  puts "a1: antenna loading round $round: [dict size $factors] nets, [dict size $wave] nets routed again"
+  detailed_route \
+    -droute_end_iter $::env(DROUTE_END_ITER) \
+    -output_drc [file join $reports a1_drc.rpt] \
+    -verbose 1
+  set violations [antenna_nets [file join $reports a1_antennas.txt]]
+}
+set channel [open [file join $reports a1_antenna_loading.txt] w]
+foreach line $loaded_lines {
+  puts $channel $line
+}
+close $channel
 puts "a1: antenna violations on touched nets: [llength [new_violations $violations]] ([join [new_violations $violations] {, }])"
 puts "a1: antenna violations on other nets: [expr {[llength $violations] - [llength [new_violations $violations]]}]"
 set markers 0

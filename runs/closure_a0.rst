@@ -173,10 +173,60 @@ the routed clock figures above rest on incomplete trunk parasitics and are not a
 The rule is now out of ``flow/cts.tcl``. The short is at one of the ten routing violations that the ECO
 stage left.
 
-Next run (run route_next)
--------------------------
+Run route_next
+--------------
 
-The flow of commit a0a00ee, with clock nets on the default rule, went through global routing before the
-session ended. After repair on global routes setup is -0.157 ns on two endpoints and hold +0.054 ns at the
-fast corner, the registers' clock arrives between 1.929 and 2.422 ns (mean 2.217 ns) and the macros lead
-the mean by 0.205 to 0.307 ns. It was not routed in detail.
+The flow of commit a0a00ee, with clock nets on the default rule and no ``repair_design`` in the ECO stage,
+routed in detail from commit 2f404c6 and went through the ECO stage of commit 9567865.
+
+After repair on global routes setup was -0.157 ns on two endpoints and hold +0.054 ns at the fast corner;
+the registers' clock arrived between 1.929 and 2.422 ns (mean 2.217 ns) and the macros led the mean by
+0.205 to 0.307 ns.
+
+The route stage took 2 h 36 min (``build/mbr/logs/route.time``). Its first detailed route took 1 h 57 min:
+the count fell to 130 violations by the 16th pass and then moved by single passes of 5 to 19 minutes, each
+on one thread, and ended at 4 after 30 passes. The three antenna rounds took 20, 5 and 6 minutes (53, 9
+and 2 nets), and the last left 2 antenna nets and 8 shorts (16 markers)::
+
+    Short  net:VSS net:net3642  (426.1400, 555.0950) - (426.3400, 555.7000) on Layer Metal4
+    Short  net:VSS net:net3820  (381.0200, 555.5150) - (381.2200, 555.7000) on Layer Metal4
+
+Every short lies within 0.6 um of bank 0's pin edge (y = 555.7 um), on Metal4, with the bank's own
+``VSS!`` pins, which run upright on Metal4 from that edge into the macro, on nets that do not connect to the
+bank. Route_a0 left 24 markers of the same kind after its antenna rounds. The router drops onto Metal4
+inside the macro outline there. The ECO stage now holds Metal4 off every macro outline while it routes,
+and gives the nets of the route stage's violations new wires.
+
+ECO stage (13 minutes): extracted as sign-off extracts, setup was +0.413 ns and hold -0.003 ns before the
+stage; it added 24 hold buffers and rerouted 50 nets, its detailed route went from 139 violations to none
+in six passes, and one antenna round took the two antenna nets to none.
+
+Sign-off of that database (``signoff run signoff/mbr.toml -j 8 --record``, 23 minutes) passed antenna,
+routing, LVS, DRC, electrical and slack (setup +0.414 ns, hold +0.042 ns) and failed them only on the
+pending rows that said they fail. One check stayed open::
+
+    OPEN  parasitics   0 of 3 items passed
+        fail slow_1p08V_125C: 1 of 33441 loaded nets have no or partial parasitics (unrouted or open?): scan_out[0]_1063
+
+and ``checks/clock_tree.py`` read 0.610 ns of skew against 0.6 ns: the latest registers (2.475 ns) were
+three gated branches of queue 3 and the earliest sink a bank macro (1.865 ns), which leads on purpose.
+
+- Skew. The ECO stage now sizes up, on the extracted parasitics, the buffer behind each clock gate whose
+  registers arrive more than 0.56 ns after the earliest sink, and keeps a round only if the latest sink
+  comes earlier: sg13g2_buf_8 took the three branches from 2.472 to 2.435 ns, and a second size
+  (sg13g2_buf_16) brought the worst back to 2.472 ns, so it was taken back. Routed, the skew was 0.581 ns.
+- Parasitics. The tie net of spare group ``g_spare_core[53]`` extracts in two parts, the tie cell's pin on
+  one and its eight loads on the other, while LVS finds it joined: the tie's Metal2 path ends where the
+  loads' path starts, on a load pin's via, and the extraction does not join them there. The same split
+  came back when the ECO stage routed the net again in place, and when the design was read back from its
+  DEF. The ECO stage now finds such nets with ``report_parasitic_annotation`` and moves their tie cell one
+  row, so that the router joins it another way.
+- Antennas. The second ECO run's single antenna round left one net on Metal3 at a ratio of 269.8 against
+  200; the rounds now repeat while a net breaks the rule.
+
+An experiment from the same global routes, with Metal4 held off the macros in the route stage as well
+(4 threads, stopped at the 11th pass with 413 violations), had its violations at the west mouth of the
+channel, where it meets the west column beside bank 0's north-west corner (x 200 to 400 um, y 400 to
+600 um): the pass counts followed route_next's, so the blockage alone does not shorten the first detailed
+route. That corner is where the channel's nets turn into the west column.
+
