@@ -264,6 +264,11 @@ Clocking plan
 - In the channel, coupling to the parallel buses made up two thirds of a trunk net's capacitance. A rule
   of double width and spacing on the clock nets above the leaves was tried against it, and left 108 of
   them open after detailed routing (run ``route_a0``), so clock nets keep the default rule.
+- The ECO stage balances the routed tree on extracted arrivals: the buffer behind a clock gate whose
+  registers arrive more than 0.56 ns after the earliest sink is sized up, one size a round, and a round
+  that does not bring the latest sink earlier is taken back. On run route_next three gated branches of
+  queue 3 went to ``sg13g2_buf_8`` (2.472 to 2.435 ns before routing them again, skew 0.610 to 0.581 ns
+  routed); ``sg13g2_buf_16`` loaded its gate so much that the branch came back to 2.472 ns.
 - ``pclk`` enters on the south edge beside the register block and has its own small tree there.
 - Clock nets are routed on Metal4 and Metal5, where the signal demand is light, so that the global router
   has no reason to take them around the crowded Metal2 and Metal3 in the channel. The tree's estimates
@@ -277,25 +282,30 @@ Clocking plan
      - Estimate
      - ``route_detail``, routed (before)
      - ``channel150``, global routes
+     - ``route_next``, routed
    * - ``clk`` insertion delay, slow corner
      - 3.0 ns
      - 2.5 ns
      - 3.475 ns
      - 2.296 ns
+     - 2.447 ns
    * - ``clk`` skew, registers
      - 0.6 ns
      -
      - 1.701 ns
      - 0.389 ns
+     - 0.581 ns (all sinks)
    * - Macro arrival before the register mean
      - 0.2 to 0.4 ns
      -
      - -0.694 to -0.158 ns
      - 0.213 to 0.335 ns
+     - 0.286 to 0.321 ns
    * - Largest fanout on a clock net
      - 8
      - 8
      - 16 (``clkbuf_0_pclk``)
+     - 8
      - 8
 
 ``route_detail`` (commit 71a9e57) was measured by ``checks/clock_tree.py`` with extracted parasitics on the

@@ -39,3 +39,9 @@ route_a0_eco,2026-12-25,f8f3978,eco,-0.492,-3.964,-0.029,,10,808952,ECO stage: 4
 a1_route_a0,2026-12-25,54dfb74,eco,,,,,,,A1 ECO on the routed A0 of route_a0: 123 spares chosen and 324 nets to route; openroad stopped on signal 11 in grt::GlobalRouter::updateDirtyRoutes at global_route -end_incremental, also with the clock rule removed and every cell unlocked
 route_next,2026-12-25,a0a00ee,route_global,-0.157,-0.293,0.054,0,,,flow without the clock double rule and without repair_design in the ECO stage: global routes after repair; clk 1.929-2.422 ns (mean 2.217); macros lead 0.205-0.307 ns; 7 detours over 300 um; not routed in detail in this session
 a1_try_route_a0,2026-12-25,2f404c6,eco,,,,,,,A1 ECO on route_a0 with the emptied tie nets removed after -end_incremental instead of before: no signal 11; 123 spares and 327 nets; detailed routing ran 4 passes (14671 to 5357 violations) and then stopped with DRT-0206 on the 108 clock nets that route_a0 left open (the double rule)
+route_next_detail,2026-12-26,2f404c6,route,,,,,16,,route stage from route_next's global routes: first detailed route 1 h 57 min (130 violations by pass 16; 4 after 30 passes); antenna rounds 53/9/2 nets in 20/5/6 min; left 2 antenna nets and 8 Metal4 shorts with bank 0's VSS! pins 0.6 um inside its pin edge; 2 h 36 min in all
+route_next_eco1,2026-12-26,9567865,eco,0.414,0.000,0.042,,0,811600,ECO stage with Metal4 held off the macros: 24 hold buffers; 50 nets; detailed route 139 -> 0 in 6 passes; antennas 2 -> 0; 13 min; sign-off passed antenna/routing/lvs/drc/electrical/slack; parasitics open on tie net scan_out[0]_1063; clock skew 0.610 ns (own check)
+route_next_eco2,2026-12-26,db1476e,eco,0.413,,0.042,,0,,ECO stage with clock balance (3 gate buffers to sg13g2_buf_8; a buf_16 round taken back) and the split tie net routed again: skew 0.581 ns; tie net still split; one antenna net left after a single round (ratio 269.8 on Metal3)
+route_next_eco3,2026-12-26,cec116d,eco,0.413,0.000,0.042,,0,,ECO stage with antenna rounds repeated (2 -> 0) and the split tie net's tie cell moved one row: 0 routing and 0 antenna violations; 22 min; tie net still split by the extractor (same wires at the loads' joint); own checks all pass (skew 0.581 ns)
+exp_m4_block,2026-12-26,9567865,route,,,,,413,,experiment (not kept): route stage's first detailed route with Metal4 held off the macros, 4 threads, stopped at pass 11 with 413 violations; pass counts as route_next; violations at the channel's west mouth beside bank 0's north-west corner
+a1_try2_route_a0,2026-12-26,0e61096,eco,,,,,2,,scratch A1 ECO on route_a0 with its double-rule clock nets routed again: 5 repeaters on the AXI error net; 2 routing violations; one repeated piece at antenna ratio 420.9 on Metal4 (jumper-only repair inserted nothing); 13 other nets over the antenna limit

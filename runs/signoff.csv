@@ -1,15 +1,15 @@
 name,figure,value
 mbr,bench_mb_cycles,24
-mbr,cell_area_um2,810955
+mbr,cell_area_um2,811632
 mbr,core_area_um2,2.85517e+06
 mbr,die_area_um2,2.90756e+06
-mbr,excepted_endpoints,2548
+mbr,excepted_endpoints,2540
 mbr,exceptions,16
-mbr,hold_slack_ns,-0.028697
+mbr,hold_slack_ns,0.041821
 mbr,max_delays_ns,10
 mbr,period_ns,10
-mbr,power_mw,44.1248
-mbr,setup_slack_ns,-0.49234
+mbr,power_mw,45.0772
+mbr,setup_slack_ns,0.413158
 mbr,synth_cells,24484
-mbr,timed_endpoints,36961
-mbr,wire_length_um,3.34903e+06
+mbr,timed_endpoints,36957
+mbr,wire_length_um,3.32006e+06

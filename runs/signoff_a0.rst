@@ -1,6 +1,63 @@
 Sign-off of the routed A0
 =========================
 
+Run route_next
+--------------
+
+``signoff run signoff/mbr.toml -j 8 --record`` on the database, netlist and GDS of run route_next (route
+stage of commit 2f404c6, ECO and final stages of commit cec116d), with the pending rows of commit 6b8cab4::
+
+    signoff 1.6d: mbr (block, ihp-sg13g2); logs in /var/cache/salinas-mbr/build/signoff/mbr
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  placement    3 of 3 items passed, 10 s
+    PASS  structure    7 of 7 items passed, 16 s
+    PASS  antenna      1 of 1 items passed, 37 s
+    PASS  grid         7 of 7 items passed, 48 s
+    PASS  crossings    8 of 8 items passed, 74 s
+    OPEN  parasitics   0 of 3 items passed, 80 s
+    PASS  corners      12 of 12 items passed, 82 s
+    PASS  electrical   19 of 19 items passed, 82 s
+    PASS  slack        39 of 39 items passed, 85 s
+    PASS  equiv        6 of 6 items passed, 205 s
+    PASS  bench        16 of 16 items passed, 285 s
+    PASS  routing      6 of 6 items passed, 293 s
+    PASS  constrained  19 of 19 items passed, 319 s
+    PASS  clocks       16 of 16 items passed, 319 s
+    PASS  exceptions   3 of 3 items passed, 319 s
+    PASS  sdc          21 of 21 items passed, 319 s
+    PASS  coverage     4 of 4 items passed, 469 s
+    PASS  lvs          11 of 11 items passed, 532 s
+    PASS  macros       11 of 11 items passed, 548 s
+    PASS  power        4 of 4 items passed, 550 s
+    PASS  rtl          7 of 7 items passed, 679 s
+    PASS  gatesim      24 of 24 items passed, 708 s
+    PASS  ir           2 of 2 items passed, 710 s
+    PASS  mutants      2 of 2 items passed, 803 s
+    PASS  drc          3 of 3 items passed, 1483 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_mb_cycles=24 synth_cells=24484 die_area_um2=2.9076e+06 core_area_um2=2.8552e+06 cell_area_um2=8.1163e+05 wire_length_um=3.3201e+06 power_mw=45.077 period_ns=10 setup_slack_ns=0.41316 hold_slack_ns=0.041821 timed_endpoints=36957 exceptions=16 excepted_endpoints=2540 max_delays_ns=10
+    SIGNOFF OPEN mbr (not signed off): 28 passed; open: parasitics; not applicable: frozen, rebuilt, levels, faults, record
+    signoff A0 done Sat Dec 26 03:31:39 UTC 2026
+
+Figures (``runs/signoff.csv``): setup +0.413 ns at the slow corner, hold +0.042 ns at the fast corner,
+45.08 mW on the bench workload, 811,630 um2 of cells, 3.32 m of wire. The one open check is the tool row
+on the tie net ``scan_out[0]_1063`` (README, Status): the extraction reads it in two parts at every corner,
+LVS finds it joined, and ``checks/net_joined.py`` finds its wires in one piece.
+
+The sign-off of the same run's first ECO database (commit 9567865) had passed antenna, routing, LVS, DRC,
+electrical and slack as well, with the same parasitics finding, and failed only on pending rows that no
+longer applied; ``checks/clock_tree.py`` then read 0.610 ns of skew, now 0.581 ns.
+
+Run route_a0 and earlier
+------------------------
+
 ``make signoff`` on the routed database, netlist and GDS of commit 71a9e57 (runs ``route_global_spef`` and
 ``route_detail``), with ``signoff run signoff/mbr.toml -j 8 --record``. The first run failed on the pending
 rows of checks that now pass; after they were removed, the second run gave::

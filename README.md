@@ -9,76 +9,72 @@ corner (1.08 V, 125 C), with ten SRAM macros. The A1 stepping is a metal-only re
 
 ![Routed layout](runs/final.png)
 
-Routed layout of run route_a0, made by the flow of commit f8f3978 (cells coloured by unit, fill in grey; the dark
-blocks are the eight index map banks, in two rows either side of the 150 um channel, and above them the two
-reassembly buffer macros).
+Routed layout of run route_next, made by the flow of commit cec116d (cells coloured by unit, fill in grey;
+the dark blocks are the eight index map banks, in two rows either side of the 150 um channel, and above
+them the two reassembly buffer macros). `flow/picture.py` drew it from `build/mbr/final.def`.
 
 ## Status
 
-The design is **not signed off**. The flow runs from the RTL to a routed database and GDS, and `make
-signoff` runs the full sign-off of A0 and A1 and the project's own checks. Everything that fails stands in
-`signoff/pending` with its figure.
+The design is **not signed off**. A0 passes every sign-off check but one, and every own check; the one
+left is a tool row (below). A1 is open.
 
-Closed since the last landing, each at its cause (`runs/correlation.rst`, `runs/closure_a0.rst`):
+A0, run route_next (route stage of commit 2f404c6, ECO and final stages of commit cec116d), sign-off
+recorded in `runs/signoff.csv` and `runs/signoff_a0.rst`: **SIGNOFF OPEN**, 28 checks pass and one is open: parasitics, on the tool row.
 
-- The flow now times the design exactly as sign-off does (same extraction rules, cut resistance and
-  corner scale, same Liberty), and its estimates carry sign-off's scale with a coupling allowance.
-- The clock tree passes every sign-off clock check (clock pin slew at the typical corner, port registers
-  within the window of the mean, no clock net over eight loads) and reads 2.021 ns of insertion against
-  3.0 ns. Each clock gate drives its registers through a buffer, and each macro group taps the tree near
-  itself. But the rule of double width and spacing given to the upper clock nets left 108 of them open in
-  two pieces after detailed routing, so the routed clock figures rest on partly extracted trunks and are
-  not yet a measurement. The rule is out of the flow now; the database was not rebuilt.
-- The channel is 150 um instead of 120 um: 92 nets had taken detours of up to 1.3 mm round the banks,
-  which caused the issue registers' 0.74 pF loads, the slew misses and most antenna faults. 20 detours
-  remain.
-- Slew and capacitance fell from 223 and 119 pins to 2 and 3, antenna nets from 11 to 2, and setup from
-  -1.015 ns to -0.492 ns (it was +0.255 ns before the ECO stage, see below).
-- The ECO stage is in the chain, spares stay in their regions, the tie net with partial parasitics is
-  gone, and the A1 spares are sized from a dry run of both changes (design review, DR-18).
+- Closed since the last landing, each at its cause (`runs/closure_a0.rst`): the clock nets route on the
+  default rule (the double rule had left 108 of them open); the ECO stage no longer buffers nets that only
+  antenna diodes put over the fanout limit; it holds Metal4 off the macro outlines while it routes (the
+  route stage's last shorts were Metal4 wires dropped onto a bank's supply pins inside its pin edge); it
+  repeats antenna rounds while a net breaks the rule; and it balances the clock on extracted arrivals by
+  sizing up the buffer behind the latest clock gates (skew 0.610 -> 0.581 ns). The ECO stage now takes
+  13 to 23 minutes and leaves no routing or antenna violation.
+- Open, as a tool row in `signoff/pending`: sign-off's extraction reads the tie net `scan_out[0]_1063`
+  of a spare group as partially extracted, while its LVS finds the net joined. The extractor makes no
+  node where the tie's Metal2 path meets the loads' path end to end on a load pin's via; routing the net
+  again, moving its tie cell one row and reading the layout back from DEF each gave the same split. The
+  own check `checks/net_joined.py` stands in: the net's wires form one piece. This is a fault of the
+  extraction, not of the layout, as far as the project can tell; the design is not signed off while it
+  stands.
 
-Open on A0 (run route_a0): 108 open clock nets and one short at sign-off's LVS; setup -0.492 ns on 17 endpoints and hold -0.029 ns on 30 endpoints into one
-bank's macro pins; 2 antenna nets; 2 slew and 3 capacitance pins; 108 clock nets with the double rule read
-as partially extracted by sign-off; clock skew 0.616 ns against 0.6 ns and the macros leading by 0.137 ns at
-the least against 0.2 ns; the ECO stage's route left 10 routing violations. The setup and electrical misses
-come from fanout buffers that the ECO stage's `repair_design` put on nets whose extra loads were antenna
-diodes. That repair is out of the ECO stage now, but the database was not rebuilt with the change.
-
-A1 (`make a1-final`) is built by `eco/a1_eco.tcl` from spare cells on the routed A0, and its bench passes
-(16 of 16, worst grant wait 4 cycles, 24 cycles a macroblock). It is not signed off: see Known weaknesses.
+A1: the ECO script (`make a1-final`) is running on this A0 at this landing and has no result yet. Since the
+last landing it no longer stops in the incremental global route, splits the 2.8 mm AXI error net with
+five spare buffers, holds Metal4 off the macros, and repairs antennas by loading a net with free inputs of
+combinational spare cells, since a metal-only change cannot add diodes. A scratch run on route_a0 had left
+one repeated piece at an antenna ratio of 420.9 against 200 before that repair existed.
 
 **RTL freeze** is declared at commit bbb6960. Since then one RTL change was made, with its reason in the
 design review (DR-18): the spare groups beside the arbiter.
 
-Figures below come from run route_a0, made by the flow and RTL of commit f8f3978, and the sign-off run recorded in
-`runs/signoff.csv` on it, unless a row names another run.
+Figures below come from run route_next (commit cec116d for the ECO and final stages) and the sign-off
+run recorded on it in `runs/signoff.csv`, unless a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner | met | placed +0.450 ns; global routes +0.098 ns; extracted before the ECO stage +0.255 ns; sign-off -0.492 ns, 17 endpoints (open) | `flow/place.tcl`, `flow/route_global.tcl`, `flow/eco.tcl`, `signoff` |
-| Hold, fast corner | met | global routes +0.055 ns; before the ECO stage +0.018 ns; sign-off -0.029 ns, 30 endpoints (open) | same |
-| Grant path slack (A1 reserve) | at least 2.0 ns | 5.356 ns routed | `build/mbr/reports/final_grant.txt` |
+| Setup, slow corner | met | placed +0.450 ns; global routes -0.157 ns; extracted before the ECO stage +0.413 ns; sign-off +0.413 ns | `flow/place.tcl`, `flow/route_global.tcl`, `flow/eco.tcl`, `signoff` |
+| Hold, fast corner | met | global routes +0.054 ns; before the ECO stage -0.003 ns; sign-off +0.042 ns | same |
+| Grant path slack (A1 reserve) | at least 2.0 ns | 5.348 ns routed | `build/mbr/reports/final_grant.txt` |
 | Throughput, 12-beat records | at most 25 cycles | 24 cycles (A0 and A1) | `mbr_tb +test=workload` (`FIGURE mb_cycles`) |
 | Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 12 of 12 runs (16 items); coverage 624/624 lines and 237/237 branches with one exclusion; mutants as in `runs/signoff.csv` | `make function` |
 | A1 grant wait | at most 4 cycles | 4 cycles | A1 bench, `FIGURE grant_wait_max` |
 | Outline | die at most 2,908,000 um2 | die 2013.60 x 1443.96 um (2,907,578 um2), core 1998.24 x 1428.84 um | `flow/floorplan.tcl`, `signoff` goals |
-| Utilization at floorplan | 54% | 54.07% | `checks/check_floorplan.py` |
-| Cells | planned 31,000; lock at most 62,000 | 24,374 at synthesis before the spare change | `make synth` |
-| Clock insertion, slow | at most 3.0 ns | 2.021 ns routed, with 108 clock nets open and partly extracted (open) | `checks/clock_tree.py` |
-| Clock skew, slow | within 0.6 ns | 0.616 ns routed (open); 0.235 ns fast | same |
-| Macro clock lead | 0.2 to 0.4 ns (plan) | 0.137 to 0.335 ns routed (open) | same |
+| Utilization at floorplan | 54% | 54.07% (60.54% placed) | `checks/check_floorplan.py` |
+| Cells | planned 31,000; lock at most 62,000 | 24,484 at synthesis | `signoff` figures |
+| Clock insertion, slow | at most 3.0 ns | 2.447 ns routed (fast 1.061 ns) | `checks/clock_tree.py` |
+| Clock skew over all clk sinks, slow | within 0.6 ns | 0.581 ns routed (fast 0.258 ns) | same |
+| Macro clock lead | 0.2 to 0.4 ns (plan) | 0.286 to 0.321 ns routed | same |
 | Clock pin slew, typical | at most 150 ps | met | `signoff`, clocks |
 | Clock fanout | at most 8 | met | `signoff`, electrical |
-| Global routing | no overflow | 0 gcells; 20 nets with detours over 300 um | run channel150 |
-| Detailed routing | no violation | 10 violations after the ECO stage (open) | `build/mbr/reports/eco_drc.rpt` |
-| LVS | clean | 108 opens (clock nets with the double rule) and 1 short (open) | `signoff`, lvs |
-| Antennas | none | 2 nets (open) | `signoff`, antenna |
+| Global routing | no overflow | 0 gcells; 7 nets with detours over 300 um | run route_next |
+| Detailed routing | no violation | none after the ECO stage (8 shorts after the route stage) | `build/mbr/reports/eco_drc.rpt`, `signoff` routing |
+| LVS | clean | clean | `signoff`, lvs |
+| Antennas | none | none (2 nets after the route stage) | `signoff`, antenna |
+| Parasitics | every net fully extracted | one tie net split by the extractor (tool row); `checks/net_joined.py` passes | `signoff`, parasitics |
 | Signals on TopMetal2 | none | none | `checks/top_metal2.py` |
-| Scan | 16 chains, every flop, spares included | 16 chains, 8,055 of 8,055 flops, 129 spare flops; every chain flushed | `checks/scan_shift.py` |
+| Scan | 16 chains, every flop, spares included | 16 chains, every flop, 129 spare flops; every chain flushed | `checks/scan_shift.py` |
 | Spares | 2% of cell area, clocked, on chains, beside their logic | 2.11%, 129 flops clocked and on chains, every cell in its region | `checks/spares.py` |
-| DRC | clean | 296 minimum-area faults on the double-rule clock nets and 2 spacing faults (open) | `signoff`, drc |
-| Static IR drop, power | 3% | IR passes; 44.1 mW on the bench workload (slow corner) | `signoff`, ir and power |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, drc and lvs fail on the double-rule clock nets and the ECO stage's left-over violations, clocks only on its stale pending row; antenna, parasitics, slack and electrical open | `make signoff`, `runs/signoff_a0.rst` |
+| DRC | clean | clean (the kit's deck; density not checked by sign-off) | `signoff`, drc |
+| Static IR drop, power | 3% | IR passes; 45.1 mW on the bench workload (slow corner) | `signoff`, ir and power |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; parasitics open on the tool row for one tie net | `make signoff`, `runs/signoff_a0.rst` |
 
 The queue depth is 16, the legal value nearest the planned size (20,506 cells at 12 and 22,792 at 16
 in one quick synthesis); the design stays below the planned cell count, and nothing was added to reach
@@ -133,31 +129,23 @@ repository.
 
 ## Known weaknesses
 
-- A0 misses setup by 0.492 ns and hold by 0.029 ns at sign-off, and 5 pins break their slew or
-  capacitance limit. Before the ECO stage the routed database met setup (+0.255 ns) and hold (+0.018 ns)
-  on sign-off's own extraction; the ECO stage's `repair_design` then split 23 nets that only the antenna
-  diodes put over the fanout limit, with weak buffers on long wires. That repair is now out of the ECO
-  stage, and the database has not been rebuilt since.
-- The 108 clock nets that carried the double-width rule came out of detailed routing in two pieces:
-  sign-off's LVS reads them as opens and its extraction as partial parasitics, and the flow's own checks
-  did not catch it. The rule is removed from `flow/cts.tcl`; the tree without it has not been routed, so
-  the coupling on the channel trunks that the rule was meant to cut is back.
-- The route stage takes 2.5 hours: each of its three antenna rounds starts the detailed router again
-  from about 10,000 violations, and the last rounds left 24 shorts on Metal4, which the ECO stage brought
-  to 10. Two antenna nets remain. The kit's SRAM abstracts carry antenna gate areas on their pins,
-  so the flow's antenna check covers the nets into the macros; the stricter antenna deck was not run.
-- Clock skew is 0.616 ns against 0.6 ns, and the macros lead the register mean by 0.137 ns at the least
-  against the plan's 0.2 ns. The tree is balanced on placement estimates; no balance on extracted arrivals
-  was built.
-- A1 is not signed off. On the routed A0 of run route_a0 the ECO script stopped in the incremental global
-  route (signal 11 in `updateDirtyRoutes`): it destroyed the tie nets that lost every load while the global
-  router still held them as changed nets. They are now removed after the global route (run a1_try_route_a0,
-  which then routed until the detailed router's connectivity check stopped on the 108 clock nets that A0
-  itself left open). On the earlier A0 it routed with no violation but left 9 rerouted nets over the antenna
-  limit, since no metal-only antenna repair was found (jumper-only repair inserted nothing), and the router
-  also rerouted nets that the ECO did not touch. The AXI error net from the R port to the register block
-  (2.8 mm, 0.48 pF on a drive-1 flop on the earlier A0) is now split by five spare buffers (a dry run on
-  route_a0); not yet routed.
+- Sign-off's extraction splits one tie net of a spare group (`scan_out[0]_1063`) that its LVS finds
+  joined, so the parasitics check stays open on a tool row (see Status). Three fixes were tried on the
+  layout side (routing it again, moving the tie cell, reading back from DEF), and none changed the wires
+  at the joint that the extractor misses.
+- The route stage takes 2 h 36 min, 1 h 57 min of it in the first detailed route, whose last passes run
+  on one thread for 5 to 19 minutes each at the channel's west mouth beside bank 0's north-west corner,
+  where the channel's nets turn into the west column. Holding Metal4 off the macros did not shorten it
+  (experiment exp_m4_block); the floorplan at that corner was not changed.
+- The route stage leaves 8 Metal4 shorts with bank 0's supply pins and 2 antenna nets, which the ECO stage
+  clears; the route stage itself does not yet hold Metal4 off the macros.
+- The ECO stage's clock balance only sizes the buffers behind clock gates; skew is 0.581 ns against 0.6 ns
+  over all sinks, with the macros leading on purpose, so the registers themselves spread over 0.49 ns.
+- The kit's SRAM abstracts carry antenna gate areas on their pins, so the flow's antenna check covers the
+  nets into the macros; the stricter antenna deck was not run.
+- A1 is not signed off, and its antenna repair by spare inputs has not yet run to the end on a routed A0.
+  The ECO's detailed route reroutes far more than the touched nets (15,000 violations in its first pass
+  for 336 nets), so it takes about an hour.
 - The grant path report still names the A0 start points only; the A1 rank flops are not in it.
 - One mutant survives in control logic: the skip acknowledge without a reset. The bench run
   `skip_resets` resets each domain at each phase of the SKIP handshake, and no port shows a difference.
