@@ -25,7 +25,10 @@ Clocks and resets
      - The APB bridge's reset, asserted asynchronously
 
 - The insertion delay from ``clk`` to the block's registers is at most 3.0 ns at the slow corner, to
-  match the engines and reconstruction. The Liberty view gives the block's own figure.
+  match the engines and reconstruction. The Liberty view gives the block's own figure. On the routed A0
+  of run route_next, with sign-off's extraction: latest register 2.447 ns and register mean 2.187 ns at
+  the slow corner, latest 1.061 ns and mean 0.952 ns at the fast corner; the ten macros' clock arrives
+  0.286 to 0.321 ns before the register mean at the slow corner, on purpose.
 - The port budgets count from the mean clock arrival at the block's registers, so the chip balances its
   neighbours' registers to that mean.
 - ``rst_n`` must reset the four entropy engines and the interconnect with the core. AXI allows no reset of
