@@ -36,11 +36,14 @@ recorded in `runs/signoff.csv` and `runs/signoff_a0.rst`: **SIGNOFF OPEN**, 28 c
   extraction, not of the layout, as far as the project can tell; the design is not signed off while it
   stands.
 
-A1: the ECO script (`make a1-final`) is running on this A0 at this landing and has no result yet. Since the
-last landing it no longer stops in the incremental global route, splits the 2.8 mm AXI error net with
-five spare buffers, holds Metal4 off the macros, and repairs antennas by loading a net with free inputs of
-combinational spare cells, since a metal-only change cannot add diodes. A scratch run on route_a0 had left
-one repeated piece at an antenna ratio of 420.9 against 200 before that repair existed.
+A1: not signed off. The ECO script (`make a1-final`) was started on this A0 (commit c3fca94) and was still
+in its detailed route at this landing: 123 spare cells and 5 repeaters, 336 nets to route, and the router's
+count went from 15,196 to 952 violations in ten passes over 75 minutes (run a1_route_next, 6 threads). The
+arbiter's spare groups sit in the west column beside the channel's west mouth, the most crowded corner of
+the block, and the router reroutes far more than the touched nets there. Since the last landing the script
+no longer stops in the incremental global route, splits the 2.8 mm AXI error net with five spare buffers,
+holds Metal4 off the macros, and repairs antennas by loading a net with free inputs of combinational spare
+cells, since a metal-only change cannot add diodes; that repair has not yet run on a routed A1.
 
 **RTL freeze** is declared at commit bbb6960. Since then one RTL change was made, with its reason in the
 design review (DR-18): the spare groups beside the arbiter.
@@ -143,9 +146,12 @@ repository.
   over all sinks, with the macros leading on purpose, so the registers themselves spread over 0.49 ns.
 - The kit's SRAM abstracts carry antenna gate areas on their pins, so the flow's antenna check covers the
   nets into the macros; the stricter antenna deck was not run.
-- A1 is not signed off, and its antenna repair by spare inputs has not yet run to the end on a routed A0.
-  The ECO's detailed route reroutes far more than the touched nets (15,000 violations in its first pass
-  for 336 nets), so it takes about an hour.
+- A1 is not signed off, and its antenna repair by spare inputs has not yet run on a routed A1. The ECO's
+  detailed route reroutes far more than the touched nets (15,196 violations in its first pass for 336
+  nets, 952 after ten passes), since the arbiter's spares lie in the crowded west column; holding the
+  untouched nets as special wires while the ECO routes, as a metal-only change should, is not built.
+- A1's layer comparison, sign-off and hand-off views have not been made on this A0; `make a1-views` and
+  `make a1-compare` exist. A0's views were built (`make views`).
 - The grant path report still names the A0 start points only; the A1 rank flops are not in it.
 - One mutant survives in control logic: the skip acknowledge without a reset. The bench run
   `skip_resets` resets each domain at each phase of the SKIP handshake, and no port shows a difference.
