@@ -45,4 +45,4 @@ route_next_eco2,2026-12-26,db1476e,eco,0.413,,0.042,,0,,ECO stage with clock bal
 route_next_eco3,2026-12-26,cec116d,eco,0.413,0.000,0.042,,0,,ECO stage with antenna rounds repeated (2 -> 0) and the split tie net's tie cell moved one row: 0 routing and 0 antenna violations; 22 min; tie net still split by the extractor (same wires at the loads' joint); own checks all pass (skew 0.581 ns)
 exp_m4_block,2026-12-26,9567865,route,,,,,413,,experiment (not kept): route stage's first detailed route with Metal4 held off the macros, 4 threads, stopped at pass 11 with 413 violations; pass counts as route_next; violations at the channel's west mouth beside bank 0's north-west corner
 a1_try2_route_a0,2026-12-26,0e61096,eco,,,,,2,,scratch A1 ECO on route_a0 with its double-rule clock nets routed again: 5 repeaters on the AXI error net; 2 routing violations; one repeated piece at antenna ratio 420.9 on Metal4 (jumper-only repair inserted nothing); 13 other nets over the antenna limit
-a1_route_next,2026-12-26,c3fca94,eco,,,,,952,,A1 ECO on route_next's final (6 threads): 123 spares and 5 repeaters; 336 nets; detailed route 15196 -> 952 violations in 10 passes over 75 min; still running at this landing
+a1_route_next,2026-12-26,c3fca94,eco,,,,,275,,A1 ECO on route_next's final (6 threads): 123 spares and 5 repeaters; 336 nets; detailed route 15196 -> 275 violations in 14 passes over 2 h; the 15th pass ran 30 min on one thread at the west column and the run was stopped; no A1 database

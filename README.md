@@ -37,8 +37,9 @@ recorded in `runs/signoff.csv` and `runs/signoff_a0.rst`: **SIGNOFF OPEN**, 28 c
   stands.
 
 A1: not signed off. The ECO script (`make a1-final`) was started on this A0 (commit c3fca94) and was still
-in its detailed route at this landing: 123 spare cells and 5 repeaters, 336 nets to route, and the router's
-count went from 15,196 to 952 violations in ten passes over 75 minutes (run a1_route_next, 6 threads). The
+stopped in its detailed route: 123 spare cells and 5 repeaters, 336 nets to route, and the router's count
+went from 15,196 to 275 violations in 14 passes over two hours, after which one pass ran 30 minutes on a
+single thread and the run was stopped (run a1_route_next, 6 threads). The
 arbiter's spare groups sit in the west column beside the channel's west mouth, the most crowded corner of
 the block, and the router reroutes far more than the touched nets there. Since the last landing the script
 no longer stops in the incremental global route, splits the 2.8 mm AXI error net with five spare buffers,
@@ -148,7 +149,8 @@ repository.
   nets into the macros; the stricter antenna deck was not run.
 - A1 is not signed off, and its antenna repair by spare inputs has not yet run on a routed A1. The ECO's
   detailed route reroutes far more than the touched nets (15,196 violations in its first pass for 336
-  nets, 952 after ten passes), since the arbiter's spares lie in the crowded west column; holding the
+  nets, 275 after 14 passes and two hours, when it was stopped), since the arbiter's spares lie in the
+  crowded west column; holding the
   untouched nets as special wires while the ECO routes, as a metal-only change should, is not built.
 - A1's layer comparison, sign-off and hand-off views have not been made on this A0; `make a1-views` and
   `make a1-compare` exist. A0's views were built (`make views`).
