@@ -36,7 +36,7 @@ recorded in `runs/signoff.csv` and `runs/signoff_a0.rst`: **SIGNOFF OPEN**, 28 c
   extraction, not of the layout, as far as the project can tell; the design is not signed off while it
   stands.
 
-A1: not signed off. The ECO script (`make a1-final`) was started on this A0 (commit c3fca94) and was still
+A1: not signed off. The ECO script (`make a1-final`) was started on this A0 (commit c3fca94) and was
 stopped in its detailed route: 123 spare cells and 5 repeaters, 336 nets to route, and the router's count
 went from 15,196 to 275 violations in 14 passes over two hours, after which one pass ran 30 minutes on a
 single thread and the run was stopped (run a1_route_next, 6 threads). The
