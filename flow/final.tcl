@@ -2,7 +2,8 @@ source flow/corners.tcl
 source flow/parasitics.tcl
 source flow/clock_arrivals.tcl
 source flow/grant.tcl
-read_db $::env(ECO_DB)
+# The ECO stage's database with its wires ordered (flow/wire_order.py)
+read_db $::env(ORDERED_DB)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 

@@ -259,10 +259,14 @@ $(ECO_DB): $(HASH_DIR)/eco
 	$(call run,extract,$(OPENROAD) flow/extract.tcl)
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 
-$(HASH_DIR)/final: flow/final.tcl flow/grant.tcl flow/stream.py flow/corners.tcl flow/parasitics.tcl flow/clock_arrivals.tcl $(FUNC_SDC) $(ECO_DB) $(STDCELL_GDS) $(MACRO_GDS) FORCE
+# The wires are first ordered into one tree a net, as the extractor orders them (flow/wire_order.py).
+export ORDERED_DB = $(STAGE_DIR)/ordered.odb
+$(HASH_DIR)/final: flow/wire_order.py flow/final.tcl flow/grant.tcl flow/stream.py flow/corners.tcl flow/parasitics.tcl flow/clock_arrivals.tcl $(FUNC_SDC) $(ECO_DB) $(STDCELL_GDS) $(MACRO_GDS) FORCE
 	$(call hash,TECH_LEF STDCELL_LEF MACRO_LEFS)
 
 $(FINAL_GDS): $(HASH_DIR)/final
+	$(call run,wire_order,env WIRE_ORDER_IN=$(ECO_DB) WIRE_ORDER_OUT=$(ORDERED_DB) \
+	  WIRE_ORDER_REPORT=$(REPORTS_DIR)/wire_order.txt $(OPENROAD) -python flow/wire_order.py)
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 	$(call run,stream,$(PYTHON_EXE) flow/stream.py)
 
