@@ -2,13 +2,16 @@
 # Runs inside OpenROAD (openroad -python) between the ECO and final stages. The detailed router writes each net's
 # wire as loose paths, and the extractor first orders them into trees that start at the driver. Where one path
 # begins on the very point where another ends, the ordering can leave two trees: the extractor then finds the
-# net in two parts (partial parasitics) while LVS, reading the layout, finds it joined. This step orders every
-# wire as the extractor does, finds the nets left with more than one tree, joins their trees at the points that
-# they share (same place, same layer) and writes each such net again as one tree from its driver. No shape is
-# added, moved or removed: the same segments, vias and patches are encoded in another order.
+# net in two parts (partial parasitics) while LVS, reading the layout, finds it joined. This step orders a copy of
+# the database as the extractor does, finds the nets left with more than one tree, and writes each such net of
+# the database again as one tree from its driver, joined at the points that its paths share (same place, same
+# layer). No shape is added, moved or removed: the net's own segments, vias and patches are encoded in another
+# order. Every other net keeps its wire as the router wrote it, since the ordering drops the router's patches
+# (a first version that kept the ordered copy left 9,789 minimum-area markers at sign-off's routing check).
 #
 # Environment: WIRE_ORDER_IN (database in), WIRE_ORDER_OUT (database out), WIRE_ORDER_REPORT (text report).
 import os
+import re
 import sys
 from collections import defaultdict
 
@@ -92,10 +95,35 @@ def decode(wire):
         elif op == D.BTERM:
             pins[node].append(("bterm", decoder.getBTerm()))
         elif op == D.RECT:
-            patches[node].append(decoder.getRect())
+            # The decoder's rectangle is not readable from Python: the place is kept here, the rectangle is read
+            # from the DEF (def_patches).
+            patches[node].append(None)
         else:
             raise Unsupported(f"opcode {op}")
-    return layers, edges, pins, patches, trees
+    return layers, split_segments(edges, pins, patches), pins, patches, trees
+
+
+def split_segments(edges, pins, patches):
+    """Segments cut at every node of the same layer that lies inside them, so that a path ending on the middle
+    of another's segment shares a node with it. The union of the shapes stays the same."""
+    nodes = set(pins) | set(patches)
+    for _, a, b, _ in edges:
+        nodes.update((a, b))
+    by_layer = defaultdict(list)
+    for node in nodes:
+        by_layer[node[2]].append(node)
+    result = []
+    for kind, a, b, data in edges:
+        if kind != "segment":
+            result.append((kind, a, b, data))
+            continue
+        low, high = min(a, b), max(a, b)
+        inside = [node for node in by_layer[a[2]]
+                  if low[0] <= node[0] <= high[0] and low[1] <= node[1] <= high[1] and node not in (low, high)
+                  and (node[0] == low[0] == high[0] or node[1] == low[1] == high[1])]
+        points = [low] + sorted(inside) + [high]
+        result.extend(("segment", points[i], points[i + 1], data) for i in range(len(points) - 1))
+    return result
 
 
 def driver_node(net, pins):
@@ -202,46 +230,82 @@ def encode(wire, layers, edges, pins, patches, root):
     return 0
 
 
+def def_patches(path, name):
+    """Patches of one net in a DEF, as {node: [rect, ...]}, from the router's form 'NEW LAYER ( x y ) RECT ( ... )'."""
+    escaped = re.escape(name)
+    with open(path) as channel:
+        text = channel.read()
+    start = re.search(r"^\s*- " + escaped + r"\s", text, re.M)
+    if not start:
+        raise Unsupported("net not in the DEF")
+    end = text.index(";", start.end())
+    entry = text[start.end():end]
+    found = re.findall(r"(?:NEW|ROUTED)\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+"
+                       r"\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", entry)
+    if len(found) != entry.count("RECT"):
+        raise Unsupported("a patch in another form than the router's")
+    patches = defaultdict(list)
+    for layer, x, y, *rect in found:
+        patches[(int(x), int(y), layer)].append(tuple(int(value) for value in rect))
+    return patches
+
+
 def main():
     env = os.environ
     tech = Tech()
     design = Design(tech)
     design.readDb(env["WIRE_ORDER_IN"])
     block = design.getBlock()
-    # The extractor's own ordering, on every wire
-    odb.orderWires(design.getLogger(), block)
+    # The extractor's own ordering, on a copy of every wire
+    copy = odb.dbDatabase.create()
+    odb.read_db(copy, env["WIRE_ORDER_IN"])
+    ordered = copy.getChip().getBlock()
+    odb.orderWires(design.getLogger(), ordered)
     lines = []
     failed = []
     joined = 0
-    for net in block.getNets():
-        wire = net.getWire()
-        if net.isSpecial() or wire is None:
+    def_path = env["WIRE_ORDER_OUT"] + ".def"
+    for ordered_net in ordered.getNets():
+        ordered_wire = ordered_net.getWire()
+        if ordered_net.isSpecial() or ordered_wire is None or tree_count(ordered_wire) <= 1:
             continue
-        if tree_count(wire) <= 1:
-            continue
+        name = ordered_net.getName()
+        net = block.findNet(name)
         try:
-            layers, edges, pins, patches, trees = decode(wire)
+            # Pins as the ordering found them on the wire; segments, vias and patches from the router's wire
+            trees, pins = decode(ordered_wire)[4], decode(ordered_wire)[2]
+            layers, edges, _, patch_places, _ = decode(net.getWire())
+            patches = {}
+            if patch_places:
+                if not os.path.exists(def_path):
+                    odb.write_def(block, def_path)
+                patches = def_patches(def_path, name)
+                if sorted((node, len(rects)) for node, rects in patches.items()) != \
+                        sorted((node, len(rects)) for node, rects in patch_places.items()):
+                    raise Unsupported("the DEF's patches are not where the wire has them")
         except Unsupported as reason:
-            failed.append(f"{net.getName()}: not read ({reason})")
-            continue
-        if trees <= 1:
+            failed.append(f"{name}: not read ({reason})")
             continue
         root = driver_node(net, pins)
         if root is None:
-            failed.append(f"{net.getName()}: {trees} trees and no driver pin on the wire")
+            failed.append(f"{name}: {trees} trees and no driver pin on the wire")
             continue
-        apart = encode(wire, layers, edges, pins, patches, root)
+        before = shape_summary(edges, patches)
+        apart = encode(net.getWire(), layers, edges, pins, patches, root)
         if apart:
-            failed.append(f"{net.getName()}: {trees} trees, {apart} points still apart after joining shared points")
+            failed.append(f"{name}: {trees} trees, {apart} points still apart after joining shared points")
             continue
         net.setWireOrdered(True)
-        after = decode(wire)[4]
+        layers, edges, _, patch_places, after = decode(net.getWire())
         if after != 1:
-            failed.append(f"{net.getName()}: {after} trees after writing it again")
+            failed.append(f"{name}: {after} trees after writing it again")
+            continue
+        if shape_summary(edges, patch_places) != before:
+            failed.append(f"{name}: its segments, vias or patches changed in writing it again")
             continue
         joined += 1
-        lines.append(f"{net.getName()}: {trees} trees joined into one at shared points, "
-                     f"{len(edges)} segments and vias")
+        lines.append(f"{name}: {trees} trees after ordering, written again as one tree from its driver with "
+                     f"the same {len(before[0])} segments and vias and {len(before[1])} patches")
     with open(env["WIRE_ORDER_REPORT"], "w") as channel:
         channel.write(f"Nets whose ordered wire had more than one tree: {joined + len(failed)}\n")
         channel.writelines(f"joined: {line}\n" for line in lines)
@@ -252,6 +316,17 @@ def main():
     if failed:
         sys.exit(1)
     design.writeDb(env["WIRE_ORDER_OUT"])
+    if os.path.exists(def_path):
+        os.remove(def_path)
+
+
+def shape_summary(edges, patches):
+    """The set of segments and vias (either direction) and the number of patches at each node."""
+    shapes = set()
+    for kind, a, b, data in edges:
+        shapes.add((kind, min(a, b), max(a, b), data.getName()))
+    placed = sorted((node, len(rects)) for node, rects in patches.items() if rects)
+    return sorted(shapes), placed
 
 
 main()
