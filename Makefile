@@ -40,12 +40,8 @@ ci: function xcheck place early check-floorplan check-spares
 # FULL SIGN-OFF (outside CI)
 # The routed block to GDS and its hand-off views, the A1 ECO on it with the layer comparison, the project's own
 # checks, then the whole sign-off run of both revisions, whose figures go to runs/signoff.csv. Every check runs, and the target fails if any of them failed.
-# Nets that sign-off's extraction reads as partially extracted while its LVS finds them joined (the tool row in
-# signoff/pending): their wires must form one piece.
-PARTIAL_NETS = scan_out[0]_1063
 OWN_CHECKS = \
 	"python3 checks/clock_tree.py build/mbr/final.odb" \
-	"python3 checks/net_joined.py build/mbr/final.def $(TECH_LEF) $(PARTIAL_NETS)" \
 	"python3 checks/top_metal2.py build/mbr/final.gds" \
 	"python3 checks/spares.py build/mbr/final.odb" \
 	"python3 checks/scan_shift.py build/mbr/final.v --report build/mbr/reports/scan_chains.txt" \

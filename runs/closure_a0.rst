@@ -230,3 +230,36 @@ channel, where it meets the west column beside bank 0's north-west corner (x 200
 600 um): the pass counts followed route_next's, so the blockage alone does not shorten the first detailed
 route. That corner is where the channel's nets turn into the west column.
 
+
+Sign-off with the wires ordered (run route_next, final stage of commit 2346284)
+-------------------------------------------------------------------------------
+
+The parasitics check's tool row was tried again with sign-off 1.6d on the database of run route_next and
+failed as before (``signoff run signoff/mbr.toml --only parasitics``, 63 s)::
+
+    OPEN  parasitics   0 of 3 items passed, 63 s
+            fail slow_1p08V_125C: 1 of 33441 loaded nets have no or partial parasitics (unrouted or open?):
+            scan_out[0]_1063 [open: tool: ...]
+
+Diagnosis. The detailed router writes a net's wire as loose paths, and the extraction orders them into
+trees from the driver before it builds the RC network. ``odb.orderWires`` on a copy of the database (the
+same ordering) gives that net two trees: one from the tie pin down Metal2 to (228.000, 1113.000) um, the
+other from a load pin at (230.400, 1113.000) um, which passes through that same point on Metal2 and carries
+the other seven loads. The ordering does not join two paths that meet end to end on one point, so the
+extraction sees two parts, while LVS, which reads the shapes, sees one net. The cause is in the wire's
+encoding, not in the extractor's rules: the earlier fixes (routing the net again, moving the tie cell,
+reading back from DEF) each gave the router another chance to write the same kind of joint.
+
+Fix. ``flow/wire_order.py`` runs at the head of the final stage: it orders a copy, and every net that the
+copy leaves in parts is written again in the database as one tree from its driver, joined at the points
+that its paths share, with the router's own segments, vias and patches. A first version kept the ordered
+copy for every net; the ordering drops the router's patches, and sign-off's routing check then read 7,650
+minimum-area markers on Metal2, 1,602 on Metal3 and 537 on Metal4, so only the nets left in parts are
+rewritten now. On route_next that is the one tie net (``reports/wire_order.txt``)::
+
+    joined: scan_out[0]_1063: 2 trees after ordering, written again as one tree from its driver with the
+    same 25 segments and vias and 5 patches
+
+A DEF of the result differs from the ECO stage's DEF in that net's routing statement only, and an
+extraction with sign-off's rules and via resistances gives it one RC tree from the tie pin to its eight
+loads.

@@ -20,10 +20,12 @@ made in scratch folders under ``build/`` and are not kept.
    * - ``checks/clock_tree.py``
      - every tree built so far, and a missing database
      - a miss on insertion, skew or macro lead, exit 1
-   * - ``checks/net_joined.py``
+   * - ``checks/net_joined.py`` (retired)
      - an excerpt of the final DEF of run route_next with net ``scan_out[0]_1063``, its first Metal2 path
        made to start 1 um further from the point where it met the others
-     - ``scan_out[0]_1063: 46 rectangles, 15 vias, FAIL in 2 pieces``, ``net joined: FAIL``, exit 1
+     - ``scan_out[0]_1063: 46 rectangles, 15 vias, FAIL in 2 pieces``, ``net joined: FAIL``, exit 1. The
+       check stood in for the parasitics tool row and was taken out with it, once the final stage wrote
+       that net as one tree and sign-off's parasitics check passed (``runs/signoff_a0.rst``).
    * - ``checks/top_metal2.py``
      - a GDS with a box on 134/0, one with a text on 134/25, and a missing file
      - a failure for each, exit 1

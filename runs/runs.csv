@@ -46,3 +46,5 @@ route_next_eco3,2026-12-26,cec116d,eco,0.413,0.000,0.042,,0,,ECO stage with ante
 exp_m4_block,2026-12-26,9567865,route,,,,,413,,experiment (not kept): route stage's first detailed route with Metal4 held off the macros, 4 threads, stopped at pass 11 with 413 violations; pass counts as route_next; violations at the channel's west mouth beside bank 0's north-west corner
 a1_try2_route_a0,2026-12-26,0e61096,eco,,,,,2,,scratch A1 ECO on route_a0 with its double-rule clock nets routed again: 5 repeaters on the AXI error net; 2 routing violations; one repeated piece at antenna ratio 420.9 on Metal4 (jumper-only repair inserted nothing); 13 other nets over the antenna limit
 a1_route_next,2026-12-26,c3fca94,eco,,,,,275,,A1 ECO on route_next's final (6 threads): 123 spares and 5 repeaters; 336 nets; detailed route 15196 -> 275 violations in 14 passes over 2 h; the 15th pass ran 30 min on one thread at the west column and the run was stopped; no A1 database
+final_wire_order1,2026-12-26,44d82aa,final,0.413,0.000,0.042,,,,final stage of route_next with every wire ordered as the extraction orders it: parasitics pass; sign-off's routing check read 7650 Metal2 1602 Metal3 537 Metal4 minimum-area markers (the ordering drops the router's patches); sign-off stopped at drc
+signoff_route_next,2026-12-26,2346284,signoff,0.413,0.000,0.042,,0,811630,final stage of route_next with only the net left in parts (scan_out[0]_1063) written again as one tree: SIGNOFF PASS with 29 checks (30 min; runs/signoff_a0.rst)

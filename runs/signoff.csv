@@ -9,7 +9,7 @@ mbr,hold_slack_ns,0.041821
 mbr,max_delays_ns,10
 mbr,period_ns,10
 mbr,power_mw,45.0772
-mbr,setup_slack_ns,0.413158
+mbr,setup_slack_ns,0.413157
 mbr,synth_cells,24484
 mbr,timed_endpoints,36957
 mbr,wire_length_um,3.32006e+06

@@ -1,8 +1,63 @@
 Sign-off of the routed A0
 =========================
 
-Run route_next
---------------
+Run route_next, final stage of commit 2346284 (signed off)
+----------------------------------------------------------
+
+``signoff run signoff/mbr.toml -j 6 --record`` (30 minutes) on run route_next: route stage of commit 2f404c6,
+ECO stage of commit cec116d, and the final stage of commit 2346284, which writes the one net that the
+extraction's ordering had left in two parts as one tree (``flow/wire_order.py``, ``runs/closure_a0.rst``).
+The pending list still held the parasitics tool row; the row was taken out after this run::
+
+    signoff 1.6d: mbr (block, ihp-sg13g2); logs in build/signoff/mbr_s5
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  placement    3 of 3 items passed, 20 s
+    PASS  structure    7 of 7 items passed, 21 s
+    PASS  antenna      1 of 1 items passed, 37 s
+    PASS  grid         7 of 7 items passed, 66 s
+    PASS  crossings    8 of 8 items passed, 68 s
+    PASS  equiv        6 of 6 items passed, 288 s
+    PASS  parasitics   3 of 3 items passed, 324 s
+    PASS  corners      12 of 12 items passed, 325 s
+    PASS  electrical   19 of 19 items passed, 325 s
+    PASS  slack        39 of 39 items passed, 326 s
+    PASS  routing      6 of 6 items passed, 379 s
+    PASS  bench        16 of 16 items passed, 655 s
+    PASS  clocks       16 of 16 items passed, 812 s
+    PASS  constrained  19 of 19 items passed, 812 s
+    PASS  exceptions   3 of 3 items passed, 813 s
+    PASS  sdc          21 of 21 items passed, 813 s
+    PASS  macros       11 of 11 items passed, 848 s
+    PASS  lvs          11 of 11 items passed, 961 s
+    PASS  coverage     4 of 4 items passed, 1025 s
+    PASS  power        4 of 4 items passed, 1085 s
+    PASS  gatesim      24 of 24 items passed, 1205 s
+    PASS  ir           2 of 2 items passed, 1225 s
+    PASS  rtl          7 of 7 items passed, 1226 s
+    PASS  mutants      2 of 2 items passed, 1314 s
+    PASS  drc          3 of 3 items passed, 1800 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_mb_cycles=24 synth_cells=24484 die_area_um2=2.9076e+06 core_area_um2=2.8552e+06 cell_area_um2=8.1163e+05 wire_length_um=3.3201e+06 power_mw=45.077 period_ns=10 setup_slack_ns=0.41316 hold_slack_ns=0.041821 timed_endpoints=36957 exceptions=16 excepted_endpoints=2540 max_delays_ns=10
+    SIGNOFF PASS mbr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passes. Figures (``runs/signoff.csv``): setup +0.413 ns at the slow corner, hold +0.042 ns at
+the fast corner, 45.08 mW on the bench workload, 811,630 um2 of cells, 3.32 m of wire; the same as the
+run below, since only the tie net's encoding changed. The notes that sign-off printed under the checks
+(left out above) are in ``build/signoff/mbr_s5/report.json`` of the run; among them: the rtl check's
+comparison rests on 20,000 random cycles for 64 of 26,026 compare points (not a full proof), power leaves
+out glitch power, IR is static with ideal supplies at the grid's source points, one mutant survives
+(``skip_ack`` without a reset, README), and the parasitics check said that nothing failed under the
+pending row, which asked for the row to be removed.
+
+Run route_next, final stage of commit cec116d
+---------------------------------------------
 
 ``signoff run signoff/mbr.toml -j 8 --record`` on the database, netlist and GDS of run route_next (route
 stage of commit 2f404c6, ECO and final stages of commit cec116d), with the pending rows of commit 6b8cab4::

@@ -9,48 +9,48 @@ corner (1.08 V, 125 C), with ten SRAM macros. The A1 stepping is a metal-only re
 
 ![Routed layout](runs/final.png)
 
-Routed layout of run route_next, made by the flow of commit cec116d (cells coloured by unit, fill in grey;
+Routed layout of run route_next, made by the flow of commit cec116d (the final stage of commit 2346284
+changed one net's encoding, not its shapes) (cells coloured by unit, fill in grey;
 the dark blocks are the eight index map banks, in two rows either side of the 150 um channel, and above
 them the two reassembly buffer macros). `flow/picture.py` drew it from `build/mbr/final.def`.
 
 ## Status
 
-The design is **not signed off**. A0 passes every sign-off check but one, and every own check; the one
-left is a tool row (below). A1 is open.
+**A0 is signed off**: `signoff run signoff/mbr.toml` gives **SIGNOFF PASS** (29 checks pass; frozen,
+rebuilt, levels, faults and record have nothing to judge), and every own check passes. **A1 is not
+signed off** (below), so release 1.0 is not declared.
 
-A0, run route_next (route stage of commit 2f404c6, ECO and final stages of commit cec116d), sign-off
-recorded in `runs/signoff.csv` and `runs/signoff_a0.rst`: **SIGNOFF OPEN**, 28 checks pass and one is open: parasitics, on the tool row.
+A0 is run route_next: route stage of commit 2f404c6, ECO stage of commit cec116d, final stage of commit
+2346284. Its sign-off is recorded in `runs/signoff.csv` and `runs/signoff_a0.rst`; `signoff/pending` is
+empty.
 
-- Closed since the last landing, each at its cause (`runs/closure_a0.rst`): the clock nets route on the
-  default rule (the double rule had left 108 of them open); the ECO stage no longer buffers nets that only
-  antenna diodes put over the fanout limit; it holds Metal4 off the macro outlines while it routes (the
-  route stage's last shorts were Metal4 wires dropped onto a bank's supply pins inside its pin edge); it
-  repeats antenna rounds while a net breaks the rule; and it balances the clock on extracted arrivals by
-  sizing up the buffer behind the latest clock gates (skew 0.610 -> 0.581 ns). The ECO stage now takes
-  13 to 23 minutes and leaves no routing or antenna violation.
-- Open, as a tool row in `signoff/pending`: sign-off's extraction reads the tie net `scan_out[0]_1063`
-  of a spare group as partially extracted, while its LVS finds the net joined. The extractor makes no
-  node where the tie's Metal2 path meets the loads' path end to end on a load pin's via; routing the net
-  again, moving its tie cell one row and reading the layout back from DEF each gave the same split. The
-  own check `checks/net_joined.py` stands in: the net's wires form one piece. This is a fault of the
-  extraction, not of the layout, as far as the project can tell; the design is not signed off while it
-  stands.
+- Closed since the last landing (`runs/closure_a0.rst`): the parasitics check, which had stood open on a
+  tool row. The tie net `scan_out[0]_1063` of a spare group was written by the router as loose paths, two
+  of which met end to end on one point; the extraction orders paths into trees before it builds the RC
+  network, and its ordering left that net in two parts. The final stage now orders a copy of the database
+  the same way and writes any net left in parts again as one tree from its driver, with the router's own
+  segments, vias and patches (`flow/wire_order.py`). The row was a fault of the wire's encoding in the
+  project's database, not of the extractor's rules, so it is no longer a tool row.
+- Before that, at its cause in each case: clock nets on the default rule, no fanout repair of nets that
+  only diodes overload, Metal4 held off the macros in the ECO stage, antenna rounds repeated while a net
+  breaks the rule, and a clock balance on extracted arrivals (skew 0.610 -> 0.581 ns).
 
-A1: not signed off. The ECO script (`make a1-final`) was started on this A0 (commit c3fca94) and was
-stopped in its detailed route: 123 spare cells and 5 repeaters, 336 nets to route, and the router's count
-went from 15,196 to 275 violations in 14 passes over two hours, after which one pass ran 30 minutes on a
-single thread and the run was stopped (run a1_route_next, 6 threads). The
-arbiter's spare groups sit in the west column beside the channel's west mouth, the most crowded corner of
-the block, and the router reroutes far more than the touched nets there. Since the last landing the script
-no longer stops in the incremental global route, splits the 2.8 mm AXI error net with five spare buffers,
-holds Metal4 off the macros, and repairs antennas by loading a net with free inputs of combinational spare
-cells, since a metal-only change cannot add diodes; that repair has not yet run on a routed A1.
+A1: not signed off. The ECO edits (`eco/a1_eco.tcl`) connect 123 spare cells and 5 repeaters on the
+routed A0 and touch 333 nets. Routing them in the full database let the detailed router move untouched
+nets far away (run a1_route_next: 15,196 -> 275 violations in two hours, stopped). The ECO now routes the
+touched nets in a scratch session in which every other net is held as special wires
+(`eco/a1_route.py`), splices their wiring into the edited DEF (`eco/a1_splice.py`) and reads the result
+into the A1 database (`eco/a1_finish.tcl`). With every other net held, 30 passes went from 4,216 to 230
+markers in 34 minutes, 195 of them between a touched net and a held net in the west column beside the
+arbiter (run a1_held_next); the held nets named in the markers are now released and routed with the
+touched nets in a second scratch route, and an antenna net left by the route (the AXI error net's third
+repeated piece) is loaded with free spare inputs (`eco/a1_antenna.tcl`).
 
 **RTL freeze** is declared at commit bbb6960. Since then one RTL change was made, with its reason in the
 design review (DR-18): the spare groups beside the arbiter.
 
-Figures below come from run route_next (commit cec116d for the ECO and final stages) and the sign-off
-run recorded on it in `runs/signoff.csv`, unless a row names another run.
+Figures below come from run route_next (commit cec116d for the ECO stage, 2346284 for the final stage)
+and the sign-off run recorded on it in `runs/signoff.csv`, unless a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -72,13 +72,14 @@ run recorded on it in `runs/signoff.csv`, unless a row names another run.
 | Detailed routing | no violation | none after the ECO stage (8 shorts after the route stage) | `build/mbr/reports/eco_drc.rpt`, `signoff` routing |
 | LVS | clean | clean | `signoff`, lvs |
 | Antennas | none | none (2 nets after the route stage) | `signoff`, antenna |
-| Parasitics | every net fully extracted | one tie net split by the extractor (tool row); `checks/net_joined.py` passes | `signoff`, parasitics |
+| Parasitics | every net fully extracted | every net, at each corner (one tie net's wire written again as one tree) | `signoff`, parasitics; `build/mbr/reports/wire_order.txt` |
 | Signals on TopMetal2 | none | none | `checks/top_metal2.py` |
 | Scan | 16 chains, every flop, spares included | 16 chains, every flop, 129 spare flops; every chain flushed | `checks/scan_shift.py` |
 | Spares | 2% of cell area, clocked, on chains, beside their logic | 2.11%, 129 flops clocked and on chains, every cell in its region | `checks/spares.py` |
 | DRC | clean | clean (the kit's deck; density not checked by sign-off) | `signoff`, drc |
 | Static IR drop, power | 3% | IR passes; 45.1 mW on the bench workload (slow corner) | `signoff`, ir and power |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; parasitics open on the tool row for one tie net | `make signoff`, `runs/signoff_a0.rst` |
+| Sign-off (`signoff run`), A0 | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | `make signoff`, `runs/signoff_a0.rst` |
+| Sign-off, A1 | SIGNOFF PASS | not run: no A1 database yet | `signoff run signoff/mbr_a1.toml` |
 
 The queue depth is 16, the legal value nearest the planned size (20,506 cells at 12 and 22,792 at 16
 in one quick synthesis); the design stays below the planned cell count, and nothing was added to reach
@@ -133,10 +134,9 @@ repository.
 
 ## Known weaknesses
 
-- Sign-off's extraction splits one tie net of a spare group (`scan_out[0]_1063`) that its LVS finds
-  joined, so the parasitics check stays open on a tool row (see Status). Three fixes were tried on the
-  layout side (routing it again, moving the tie cell, reading back from DEF), and none changed the wires
-  at the joint that the extractor misses.
+- `flow/wire_order.py` joins a net's paths only where they share a point on one layer; a net whose paths
+  met otherwise (a path ending inside another's via) would stop the final stage with an error rather than
+  be joined. On route_next one net needed it.
 - The route stage takes 2 h 36 min, 1 h 57 min of it in the first detailed route, whose last passes run
   on one thread for 5 to 19 minutes each at the channel's west mouth beside bank 0's north-west corner,
   where the channel's nets turn into the west column. Holding Metal4 off the macros did not shorten it
@@ -147,13 +147,10 @@ repository.
   over all sinks, with the macros leading on purpose, so the registers themselves spread over 0.49 ns.
 - The kit's SRAM abstracts carry antenna gate areas on their pins, so the flow's antenna check covers the
   nets into the macros; the stricter antenna deck was not run.
-- A1 is not signed off, and its antenna repair by spare inputs has not yet run on a routed A1. The ECO's
-  detailed route reroutes far more than the touched nets (15,196 violations in its first pass for 336
-  nets, 275 after 14 passes and two hours, when it was stopped), since the arbiter's spares lie in the
-  crowded west column; holding the
-  untouched nets as special wires while the ECO routes, as a metal-only change should, is not built.
-- A1's layer comparison, sign-off and hand-off views have not been made on this A0; `make a1-views` and
-  `make a1-compare` exist. A0's views were built (`make views`).
+- A1 is not signed off: no A1 database has yet come through the scratch route with no marker left, so its
+  antenna loading, final stage, layer comparison, hand-off views and sign-off have not run on this A0.
+  `make a1-final`, `make a1-compare` and `make a1-views` exist. A0's views were built (`make views`) from
+  the final stage of commit cec116d, before the tie net was written again.
 - The grant path report still names the A0 start points only; the A1 rank flops are not in it.
 - One mutant survives in control logic: the skip acknowledge without a reset. The bench run
   `skip_resets` resets each domain at each phase of the SKIP handshake, and no port shows a difference.
