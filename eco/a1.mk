@@ -12,6 +12,10 @@ A1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 A1_LOG_DIR = $(A1_DIR)/logs
 
 export A1_ROUTE_DB = $(A1_DIR)/route.odb
+# Edited layout (touched nets without wires), the scratch route of the touched nets, and the splice of the two
+export A1_EDIT_DB = $(A1_DIR)/edit.odb
+export A1_EDIT_DEF = $(A1_DIR)/edit.def
+export A1_TOUCHED = $(A1_DIR)/touched.txt
 export A1_REPORTS_DIR = $(A1_DIR)/reports
 export A1_SPARE_MAP = eco/spare_map
 export A1_PATCHES = eco_grant eco_axi_error eco_error_core eco_status_read
@@ -23,8 +27,11 @@ export A1_MAX_FANOUT = 8
 export A1_REPEATER_UM = 800
 export A1_CUT_DEAD_LOADS = 1
 export A1_REGISTER_NAMES = 1
-# Jumper-only antenna repair, each round followed by a detailed route
+# Jumper-only antenna repair rounds in each scratch route, and antenna loading rounds after it
 export A1_ANTENNA_ROUNDS = 3
+# Scratch routes again with the held nets that the markers name released, after a first one of few passes
+export A1_RELEASE_ROUNDS = 2
+export A1_FIRST_ITERATIONS = 8
 # Antenna loading takes spare inputs until the worst ratio would fall to this share of its limit
 export A1_ANTENNA_LOAD_SHARE = 0.6
 
@@ -60,16 +67,25 @@ $(A1_DIR)/synth.v: $(A1_RTL_DIR)/patched flow/synth.tcl $(A1_DESIGN_JSON)
 # ECO
 $(FINAL_DB): $(FINAL_GDS) ;
 
-$(A1_ROUTE_DB): eco/a1_eco.tcl $(wildcard $(A1_SPARE_MAP)/*.v) $(A1_SPARE_MAP)/ports.json $(A1_START_DB)
+# The edits on the routed A0 database: spares connected, tie-offs removed, touched nets' wires taken out
+$(A1_EDIT_DEF): eco/a1_eco.tcl eco/a1_common.tcl $(wildcard $(A1_SPARE_MAP)/*.v) $(A1_SPARE_MAP)/ports.json $(A1_START_DB)
 	$(call a1_run,eco,env A1_START_DB=$(A1_START_DB) $(OPENROAD) eco/a1_eco.tcl)
+
+# The touched nets routed with every other net held as special wires, spliced into the edited DEF, then read into
+# the A1 database, with antenna loading rounds (eco/a1_route.sh)
+$(A1_ROUTE_DB): $(A1_EDIT_DEF) eco/a1_route.sh eco/a1_route.py eco/a1_splice.py eco/a1_finish.tcl eco/a1_antenna.tcl \
+  eco/a1_common.tcl
+	$(call a1_run,route,bash eco/a1_route.sh)
 
 # DATABASE, NETLIST, DEF AND GDS
 # The A0 final and stream steps, pointed at the A1 folder
-A1_FINAL_ENV = ROUTE_DB=$(A1_ROUTE_DB) ECO_DB=$(A1_ROUTE_DB) REPORTS_DIR=$(A1_REPORTS_DIR) FINAL_DB=$(A1_DIR)/final.odb \
+A1_FINAL_ENV = ROUTE_DB=$(A1_ROUTE_DB) ECO_DB=$(A1_ROUTE_DB) ORDERED_DB=$(A1_DIR)/ordered.odb REPORTS_DIR=$(A1_REPORTS_DIR) FINAL_DB=$(A1_DIR)/final.odb \
   FINAL_DEF=$(A1_DIR)/final.def FINAL_GDS=$(A1_DIR)/final.gds FINAL_NETLIST=$(A1_DIR)/final.v \
   FINAL_POWER_NETLIST=$(A1_DIR)/final_power.v ROUTE_SPEF=$(A1_DIR)/route.spef
 
-$(A1_DIR)/final.gds: $(A1_ROUTE_DB) flow/final.tcl flow/stream.py
+$(A1_DIR)/final.gds: $(A1_ROUTE_DB) flow/wire_order.py flow/final.tcl flow/stream.py
+	$(call a1_run,wire_order,env WIRE_ORDER_IN=$(A1_ROUTE_DB) WIRE_ORDER_OUT=$(A1_DIR)/ordered.odb \
+	  WIRE_ORDER_REPORT=$(A1_REPORTS_DIR)/wire_order.txt $(OPENROAD) -python flow/wire_order.py)
 	$(call a1_run,final,env $(A1_FINAL_ENV) $(OPENROAD) flow/final.tcl)
 	$(call a1_run,stream,env $(A1_FINAL_ENV) $(PYTHON_EXE) flow/stream.py)
 

@@ -2,26 +2,11 @@ package require json
 
 read_db $::env(A1_START_DB)
 set block [ord::get_db_block]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source eco/a1_common.tcl
 set reports $::env(A1_REPORTS_DIR)
 file mkdir $reports
 set errors {}
 set warnings {}
-
-# NAME LOOKUP
-# The database keeps escaped brackets, the patch netlists and ports.json do not.
-proc plain {name} {
-  return [string map {\\ ""} $name]
-}
-
-# New names are escaped as the database escapes flattened names, so that each stays one scalar in the netlist.
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
 
 set inst_by_name [dict create]
 foreach inst [$block getInsts] {
@@ -47,15 +32,6 @@ proc find_iterm {name pin} {
   return $iterm
 }
 
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
 proc microns {point} {
   set dbu [[ord::get_db_block] getDefUnits]
   return [format "(%.2f, %.2f)" [expr {double([lindex $point 0]) / $dbu}] [expr {double([lindex $point 1]) / $dbu}]]
@@ -73,30 +49,6 @@ proc signal_pins {net} {
     }
   }
   return $pins
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
-proc load_count {net} {
-  set loads 0
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] ne "INPUT"} {
-      incr loads
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  return $loads
 }
 
 proc is_buffer {inst} {
@@ -280,44 +232,6 @@ foreach cell $patch_cells {
   }
 }
 
-# Clock and reset pins of patch flops keep or move within their trees, and place no cell.
-set tree_pins {CLK RESET_B}
-
-# SPARE CELLS
-# A spare is any cell of a spare group whose inputs are tied and whose output drives nothing but the scan chain.
-set spare_name {^(g_spare_[a-z]+)\[(\d+)\]\.u_spare\.u_\w+$}
-set scan_pins {SCD SCE}
-
-proc tie_net {net} {
-  set driver [driver_of $net]
-  return [expr {$driver ne "NULL" && [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]}]
-}
-
-proc spare_free {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    set pin [[$iterm getMTerm] getName]
-    if {$net eq "NULL" || [lsearch -exact [concat $::scan_pins $::tree_pins] $pin] >= 0} {
-      continue
-    }
-    if {[$iterm isInputSignal] && ![tie_net $net]} {
-      return 0
-    }
-    if {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"} {
-          return 0
-        }
-      }
-      foreach port [$net getBTerms] {
-        if {![string match "scan_out*" [$port getName]]} {
-          return 0
-        }
-      }
-    }
-  }
-  return 1
-}
 
 set spares {}
 set spare_groups [dict create]
@@ -367,18 +281,6 @@ proc net_anchor {key} {
   return {}
 }
 
-proc mean {points} {
-  if {[llength $points] == 0} {
-    return {}
-  }
-  set x 0.0
-  set y 0.0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
-  }
-  return [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]]
-}
 
 set cell_keys [dict create]
 set cells_on_key [dict create]
@@ -557,21 +459,8 @@ foreach id $order {
 close $channel
 puts "a1: [dict size $choice] spare cells chosen, see [file join $reports a1_spares.txt]"
 
-# MACRO EDGES
-# As in the A0 ECO stage: Metal4 is held off the macro outlines while the router works, since it otherwise drops
-# from Metal5 onto Metal4 inside a bank's pin edge, onto the bank's VSS! and VDD! pins. Taken out before writing.
-set macro_blockages {}
-set metal4 [[ord::get_db_tech] findLayer Metal4]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set box [$inst getBBox]
-    lappend macro_blockages [odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
 # EDITS
-# The global router follows every change from here on, and routes the changed nets at -end_incremental.
-global_route -start_incremental
+# The nets that the edits touch lose their wires and are routed in a scratch session (eco/a1_route.py).
 set touched [dict create]
 proc touch {net} {
   if {$net ne "NULL"} {
@@ -946,9 +835,9 @@ foreach key [lsort [dict keys $patch_nets]] {
 }
 puts "a1: [llength $repeater_lines] patch nets split by repeaters"
 
-# Tie nets that lost every load. The tie cell stays in place with its output open. The nets are removed only
-# after the incremental global route: destroyed while the global router holds them as changed nets, they stopped
-# it with signal 11 at -end_incremental (run a1_route_a0). Their wires go with the other touched nets' wires.
+# Tie nets that lost every load. The tie cell stays in place with its output open, and the net is removed with its
+# wire in the ROUTE section below. (Destroyed while an incremental global route held them as changed nets, they
+# had stopped it with signal 11 at -end_incremental, run a1_route_a0; no global router runs in this session now.)
 set emptied_nets {}
 dict for {name net} $freed_ties {
   if {[load_count $net] == 0} {
@@ -1075,7 +964,8 @@ puts "a1: [dict size $touched] nets touched, see [file join $reports a1_edits.tx
 
 # ROUTE
 # A cell with some pins routed and others not can be left without a pin access pattern (DRT-1231), so every
-# net of a rewired cell is routed again. Clock nets keep their wires.
+# net of a rewired cell is routed again. Clock nets keep their wires. The touched nets lose their wires here, and
+# eco/a1_route.py routes them with every other net held in place.
 set rerouted_neighbours {}
 dict for {inst flag} $rewired {
   foreach iterm [$inst getITerms] {
@@ -1086,207 +976,31 @@ dict for {inst flag} $rewired {
     }
   }
 }
-puts "a1: [llength $rerouted_neighbours] more nets of rewired cells routed again, [dict size $touched] in all"
-set touched_names [lsort [lmap net [dict values $touched] {plain [$net getName]}]]
+foreach net $emptied_nets {
+  dict unset touched $net
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  odb::dbNet_destroy $net
+}
+puts "a1: [llength $rerouted_neighbours] more nets of rewired cells routed again, [dict size $touched] in all,\
+  $emptied emptied tie nets removed"
 set channel [open [file join $reports a1_rerouted.txt] w]
-foreach name $touched_names {
+foreach name [lsort [lmap net [dict values $touched] {plain [$net getName]}]] {
   puts $channel $name
 }
 close $channel
+# The same list with the names as the DEF writes them, for the scratch session and the splice
+set channel [open $::env(A1_TOUCHED) w]
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-}
-global_route -end_incremental -congestion_report_file [file join $reports a1_congestion.rpt]
-foreach net $emptied_nets {
-  dict unset touched $net
-  odb::dbNet_destroy $net
-}
-
-# ANTENNAS
-# Metal only, so repair may insert jumpers but no diode. On a routed database the repair reads the detailed
-# wires, so it runs after each detailed route. Nets that broke the rule in A0 are reported apart.
-proc antenna_nets {report} {
-  check_antennas -report_file $report
-  set nets {}
-  if {[file exists $report]} {
-    set channel [open $report r]
-    foreach line [split [read $channel] "\n"] {
-      if {[regexp {^\s*Net:?\s+(\S+)} $line -> name]} {
-        lappend nets [plain $name]
-      }
-    }
-    close $channel
-  }
-  return [lsort -unique $nets]
-}
-
-detailed_route \
-  -droute_end_iter $::env(DROUTE_END_ITER) \
-  -output_drc [file join $reports a1_drc.rpt] \
-  -verbose 1
-
-proc new_violations {nets} {
-  set found {}
-  foreach name $nets {
-    if {[lsearch -exact $::touched_names $name] >= 0} {
-      lappend found $name
-    }
-  }
-  return $found
-}
-set violations [antenna_nets [file join $reports a1_antennas.txt]]
-# The repair inserts jumpers into global routes only. Once it adds none, another detailed route changes nothing.
-proc jumper_nets {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net hasJumpers]} {
-      incr count
-    }
-  }
-  return $count
-}
-for {set round 0} {$round < $::env(A1_ANTENNA_ROUNDS) && [llength [new_violations $violations]] > 0} {incr round} {
-  puts "a1: antenna round $round, touched nets over the limit: [join [new_violations $violations] {, }]"
-  set jumpers [jumper_nets]
-  repair_antennas -jumper_only -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN_PCT)
-  if {[jumper_nets] == $jumpers} {
-    puts "a1: antenna repair inserted no jumper"
-    break
-  }
-  detailed_route \
-    -droute_end_iter $::env(DROUTE_END_ITER) \
-    -output_drc [file join $reports a1_drc.rpt] \
-    -verbose 1
-  set violations [antenna_nets [file join $reports a1_antennas.txt]]
-}
-# GATE LOADING
-# Metal only, so no diode can be added. A net over the limit takes free inputs of combinational spare cells beside
-# its loads instead: the ratio is the net's metal area over the gate area on it, so each input added lowers it.
-# The spare cells' outputs stay open, so no function changes, and no flop input is used, since that would change
-# a register's next state. Enough inputs are taken for the worst ratio to fall to A1_ANTENNA_LOAD_SHARE of its
-# limit, counting each input as one gate of the loads' size. On the routed A0 of route_a0 (scratch run) the AXI
-# error net's second repeated piece ran 570 um on Metal4 to a spare buffer, at a ratio of 420.9 against 200, and
-# jumper-only repair inserted nothing.
-proc antenna_factors {report} {
-  set factors [dict create]
-  set net ""
-  set last 0.0
-  set channel [open $report r]
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*Net:?\s+(\S+)} $line -> name]} {
-      set net [plain $name]
-    } elseif {[regexp {Required ratio:\s+([0-9.]+).*VIOLATED} $line -> limit]} {
-      if {$limit > 0 && (![dict exists $factors $net] || $last / $limit > [dict get $factors $net])} {
-        dict set factors $net [expr {$last / $limit}]
-      }
-    } elseif {[regexp {ratio:\s+([0-9.]+)} $line -> value] && ![regexp {Required} $line]} {
-      set last $value
-    }
-  }
-  close $channel
-  return $factors
-}
-
-set loaded_lines {}
-for {set round 0} {$round < $::env(A1_ANTENNA_ROUNDS) && [llength $violations] > 0} {incr round} {
-  set factors [antenna_factors [file join $reports a1_antennas.txt]]
-  global_route -start_incremental
-  set wave [dict create]
-  set wave_ties [dict create]
-  dict for {name factor} $factors {
-    if {![dict exists $net_by_name $name] && [$block findNet [db_name $name]] eq "NULL"} {
-      lappend errors "antenna net $name not found"
-      continue
-    }
-    set net [$block findNet [db_name $name]]
-    if {$net eq "NULL"} {
-      set net [dict get $net_by_name $name]
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-        lappend loads [center [$iterm getInst]]
-      }
-    }
-    set needed [expr {int(ceil([llength $loads] * ($factor / $::env(A1_ANTENNA_LOAD_SHARE) - 1)))}]
-    set target [mean $loads]
-    set candidates {}
-    foreach inst $spares {
-      if {[dict exists $used $inst] || [string match "*dfrbpq*" [[$inst getMaster] getName]]} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [tie_net [$iterm getNet]]} {
-          lappend candidates [list [distance $target [center $inst]] $iterm]
-        }
-      }
-    }
-    set chosen [lrange [lsort -integer -index 0 $candidates] 0 [expr {$needed - 1}]]
-    if {[llength $chosen] < $needed} {
-      lappend errors "only [llength $chosen] free spare inputs for $name, $needed needed"
-      continue
-    }
-    foreach candidate $chosen {
-      set iterm [lindex $candidate 1]
-      dict set used [$iterm getInst] "antenna load of $name"
-      dict set wave_ties [[$iterm getNet] getName] [$iterm getNet]
-      dict set wave [[$iterm getNet] getName] [$iterm getNet]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    dict set wave [$net getName] $net
-    lappend loaded_lines [format "%s: ratio %.2f of its limit, %d inputs added, the farthest %.1f um from its loads" \
-      $name $factor $needed [expr {double([lindex $chosen end 0]) / $dbu}]]
-  }
-  dict for {name net} $wave {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    if {[lsearch -exact $touched_names [plain $name]] < 0} {
-      lappend touched_names [plain $name]
-    }
-  }
-  global_route -end_incremental
-  dict for {name net} $wave_ties {
-    if {[load_count $net] == 0} {
-      odb::dbNet_destroy $net
-    }
-  }
-  if {[llength $errors] > 0} {
-    foreach message $errors {
-      puts "ERROR a1: $message"
-    }
-    error "a1: [llength $errors] errors in antenna loading"
-  }
-  puts "a1: antenna loading round $round: [dict size $factors] nets, [dict size $wave] nets routed again"
-  detailed_route \
-    -droute_end_iter $::env(DROUTE_END_ITER) \
-    -output_drc [file join $reports a1_drc.rpt] \
-    -verbose 1
-  set violations [antenna_nets [file join $reports a1_antennas.txt]]
-}
-set channel [open [file join $reports a1_antenna_loading.txt] w]
-foreach line $loaded_lines {
-  puts $channel $line
+  puts $channel [$net getName]
 }
 close $channel
-puts "a1: antenna violations on touched nets: [llength [new_violations $violations]] ([join [new_violations $violations] {, }])"
-puts "a1: antenna violations on other nets: [expr {[llength $violations] - [llength [new_violations $violations]]}]"
-set markers 0
-if {[file exists [file join $reports a1_drc.rpt]]} {
-  set channel [open [file join $reports a1_drc.rpt] r]
-  foreach line [split [read $channel] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $channel
-}
-puts "a1: $markers routing violations after detailed routing"
 
 # INSTANCES AFTER THE CHANGE
 # Metal only: every instance keeps its master, place, orientation and status, and none is added. Renamed
@@ -1316,7 +1030,5 @@ if {[llength $differ] > 0} {
 }
 puts "a1: all [dict size $instances_after] instances unchanged, [dict size $renamed_to] of them renamed"
 
-foreach blockage $macro_blockages {
-  odb::dbObstruction_destroy $blockage
-}
-write_db $::env(A1_ROUTE_DB)
+write_db $::env(A1_EDIT_DB)
+write_def $::env(A1_EDIT_DEF)
