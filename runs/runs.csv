@@ -48,3 +48,4 @@ a1_try2_route_a0,2026-12-26,0e61096,eco,,,,,2,,scratch A1 ECO on route_a0 with i
 a1_route_next,2026-12-26,c3fca94,eco,,,,,275,,A1 ECO on route_next's final (6 threads): 123 spares and 5 repeaters; 336 nets; detailed route 15196 -> 275 violations in 14 passes over 2 h; the 15th pass ran 30 min on one thread at the west column and the run was stopped; no A1 database
 final_wire_order1,2026-12-26,44d82aa,final,0.413,0.000,0.042,,,,final stage of route_next with every wire ordered as the extraction orders it: parasitics pass; sign-off's routing check read 7650 Metal2 1602 Metal3 537 Metal4 minimum-area markers (the ordering drops the router's patches); sign-off stopped at drc
 signoff_route_next,2026-12-26,2346284,signoff,0.413,0.000,0.042,,0,811630,final stage of route_next with only the net left in parts (scan_out[0]_1063) written again as one tree: SIGNOFF PASS with 29 checks (30 min; runs/signoff_a0.rst)
+a1_held_next,2026-12-26,050e8dd,eco,,,,,230,,A1 ECO on route_next's final with every untouched net held as special wires (the scripts of 050e8dd with A1_RELEASE_ROUNDS=0): 333 nets; 30 passes 4216 -> 230 markers in 34 min; 195 markers between a touched and a held net in the west column (x 100-300 y 400-600 um); 1 antenna net (AXI error net's third repeated piece; jumper repair inserted none)
