@@ -16,6 +16,11 @@ export A1_ROUTE_DB = $(A1_DIR)/route.odb
 export A1_EDIT_DB = $(A1_DIR)/edit.odb
 export A1_EDIT_DEF = $(A1_DIR)/edit.def
 export A1_TOUCHED = $(A1_DIR)/touched.txt
+# The A1 database once the markers that the scratch routes left are routed again in the whole database
+export A1_CLEAN_DB = $(A1_DIR)/clean.odb
+# The signal nets within this distance of a marker route again with the nets that the markers name
+export A1_CLEANUP_HALO_UM = 5
+export A1_CLEANUP_NETS = $(A1_DIR)/cleanup_nets.txt
 export A1_REPORTS_DIR = $(A1_DIR)/reports
 export A1_SPARE_MAP = eco/spare_map
 export A1_PATCHES = eco_grant eco_axi_error eco_error_core eco_status_read
@@ -39,7 +44,7 @@ export A1_ANTENNA_LOAD_SHARE = 0.6
 
 a1-rtl: $(A1_RTL_DIR)/patched
 a1-synth: $(A1_DIR)/synth.v
-a1-eco: $(A1_ROUTE_DB)
+a1-eco: $(A1_CLEAN_DB)
 a1-final: $(A1_DIR)/final.gds
 a1-compare: $(A1_REPORTS_DIR)/layer_compare.txt
 
@@ -77,14 +82,19 @@ $(A1_ROUTE_DB): $(A1_EDIT_DEF) eco/a1_route.sh eco/a1_route.py eco/a1_splice.py 
   eco/a1_common.tcl
 	$(call a1_run,route,bash eco/a1_route.sh)
 
+# Markers left by the scratch routes: their signal nets routed again in the whole database
+$(A1_CLEAN_DB): $(A1_ROUTE_DB) eco/a1_window.py eco/a1_cleanup.tcl
+	$(call a1_run,window,$(OPENROAD) -python eco/a1_window.py)
+	$(call a1_run,cleanup,$(OPENROAD) eco/a1_cleanup.tcl)
+
 # DATABASE, NETLIST, DEF AND GDS
 # The A0 final and stream steps, pointed at the A1 folder
-A1_FINAL_ENV = ROUTE_DB=$(A1_ROUTE_DB) ECO_DB=$(A1_ROUTE_DB) ORDERED_DB=$(A1_DIR)/ordered.odb REPORTS_DIR=$(A1_REPORTS_DIR) FINAL_DB=$(A1_DIR)/final.odb \
+A1_FINAL_ENV = ROUTE_DB=$(A1_CLEAN_DB) ECO_DB=$(A1_CLEAN_DB) ORDERED_DB=$(A1_DIR)/ordered.odb REPORTS_DIR=$(A1_REPORTS_DIR) FINAL_DB=$(A1_DIR)/final.odb \
   FINAL_DEF=$(A1_DIR)/final.def FINAL_GDS=$(A1_DIR)/final.gds FINAL_NETLIST=$(A1_DIR)/final.v \
   FINAL_POWER_NETLIST=$(A1_DIR)/final_power.v ROUTE_SPEF=$(A1_DIR)/route.spef
 
-$(A1_DIR)/final.gds: $(A1_ROUTE_DB) flow/wire_order.py flow/final.tcl flow/stream.py
-	$(call a1_run,wire_order,env WIRE_ORDER_IN=$(A1_ROUTE_DB) WIRE_ORDER_OUT=$(A1_DIR)/ordered.odb \
+$(A1_DIR)/final.gds: $(A1_CLEAN_DB) flow/wire_order.py flow/final.tcl flow/stream.py
+	$(call a1_run,wire_order,env WIRE_ORDER_IN=$(A1_CLEAN_DB) WIRE_ORDER_OUT=$(A1_DIR)/ordered.odb \
 	  WIRE_ORDER_REPORT=$(A1_REPORTS_DIR)/wire_order.txt $(OPENROAD) -python flow/wire_order.py)
 	$(call a1_run,final,env $(A1_FINAL_ENV) $(OPENROAD) flow/final.tcl)
 	$(call a1_run,stream,env $(A1_FINAL_ENV) $(PYTHON_EXE) flow/stream.py)

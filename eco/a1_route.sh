@@ -4,7 +4,8 @@
 # Where that leaves markers against held nets, those nets are released and routed again with the touched nets in
 # a new scratch session, up to A1_RELEASE_ROUNDS times. The result is spliced into the edited DEF
 # (eco/a1_splice.py) and read into the A1 database (eco/a1_finish.tcl). Antenna loading (eco/a1_antenna.tcl)
-# may then change nets, which are routed in the same way, up to A1_ANTENNA_ROUNDS times. Environment as the make
+# may then change nets, which are routed in the same way, up to A1_ANTENNA_ROUNDS times. Each round keeps the
+# markers of its last pass (reports/a1_drc_roundN.rpt) for eco/a1_cleanup.tcl. Environment as the make
 # file exports it (eco/a1.mk).
 set -euo pipefail
 openroad_run() { openroad -no_init -no_splash -exit -threads "$NUM_THREADS" "$@"; }
@@ -12,7 +13,7 @@ dir=$(dirname "$A1_ROUTE_DB")
 edit=$A1_EDIT_DEF
 touched=$A1_TOUCHED
 cp "$touched" "$dir/touched_all.txt"
-rm -f "$A1_REPORTS_DIR/a1_antenna_loading.txt"
+rm -f "$A1_REPORTS_DIR/a1_antenna_loading.txt" "$A1_REPORTS_DIR"/a1_drc_round*.rpt
 for round in $(seq 0 "$A1_ANTENNA_ROUNDS"); do
   release=$dir/release_${round}_0.txt
   : > "$release"
@@ -34,6 +35,7 @@ for round in $(seq 0 "$A1_ANTENNA_ROUNDS"); do
     sort -u "$release" "$named" > "$next"
     release=$next
   done
+  cp "$A1_REPORTS_DIR/a1_drc.rpt" "$A1_REPORTS_DIR/a1_drc_round$round.rpt" 2>/dev/null || : > "$A1_REPORTS_DIR/a1_drc_round$round.rpt"
   python3 eco/a1_splice.py "$edit" "$routed" "$touched" "$release" "$dir/spliced_$round.def"
   cat "$release" >> "$dir/touched_all.txt"
   A1_SPLICED_DEF=$dir/spliced_$round.def openroad_run eco/a1_finish.tcl

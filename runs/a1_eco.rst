@@ -1,0 +1,80 @@
+A1 ECO on the routed A0 of run route_next
+=========================================
+
+The A1 edits (``eco/a1_eco.tcl``) take 123 spare cells and 5 spare buffers as repeaters, and touch 333
+nets: the patch nets, the nets that they take over, and every other net of a rewired cell (a cell with some
+pins routed and others not can be left without pin access). No cell is added, moved or resized; the edits
+take 6 seconds. The difficulty is routing: the arbiter's spare groups (``g_spare_xbar``) stand in the west
+column at x 200 to 235 um, y 455 to 500 um, beside the channel's west mouth, where the route stage of A0
+was slowest.
+
+Run a1_route_next (commit c3fca94): the whole database
+------------------------------------------------------
+
+Touched nets' wires destroyed, incremental global route, detailed route of the whole database (6
+threads): 15,196 -> 275 violations in 14 passes over two hours; the 15th pass ran 30 minutes on one thread
+and the run was stopped. The router ripped up and rerouted untouched nets far from the patch.
+
+Run a1_held_next (commit 050e8dd with A1_RELEASE_ROUNDS = 0): every other net held
+----------------------------------------------------------------------------------
+
+``eco/a1_route.py`` reads the edited DEF in a scratch session and turns every untouched net's wire into
+special wires, which neither router moves (33,221 nets, 633,824 shapes), then routes the 333 touched nets
+(8 threads). 30 passes in 34 minutes: 4,216 -> 2,581 -> 2,228 -> ... -> 368 (18th) -> 230 markers. Of the
+230, 195 lie between a touched net and a held one, 171 of them on Metal2, and 210 in the west column
+(x 100 to 300 um, y 400 to 600 um); the rest sit at the north-east corner where the AXI error bit's patch
+meets the R port. One net broke the antenna rule (the AXI error bit's third repeated piece); jumper-only
+repair inserted nothing.
+
+Run a1_release_next (commit 050e8dd and the a1_route.sh of this record): held nets released
+--------------------------------------------------------------------------------------------
+
+Each pass releases the held signal nets that the last pass's markers name (clock and supply nets stay held)
+and routes them with the touched nets in a new scratch session; the first pass stops after 8 passes, since
+its markers only serve to name nets. ``build/mbr_a1/logs/route.log``::
+
+    a1_route.sh: round 0 pass 0: 722 markers, 144 more held nets named
+    a1_route.sh: round 0 pass 1: 162 markers, 80 more held nets named      (333 touched, 144 released)
+    a1_route.sh: round 0 pass 2: 218 markers, 64 more held nets named      (333 touched, 224 released)
+    a1_antenna: a1_patch.eco_axi_error_axi_error_repeated_3: ratio 1.31 of its limit, 2 inputs added, ...
+    a1_antenna: issue_data[67]: ratio 1.42 of its limit, 3 inputs added, the farthest 182.4 um from its loads
+    a1_route.sh: round 1 pass 0: 21 markers, 16 more held nets named       (3 touched)
+    a1_route.sh: round 1 pass 2: 138 markers, 92 more held nets named      (3 touched, 65 released)
+    a1_antenna: no net over the antenna limit
+
+Two hours in all. The antenna loading (free inputs of combinational spare cells) ran on a routed A1 for
+the first time and took both nets under the limit. Releasing held nets did not converge: the second pass
+reached 162 markers, the third 218, and the antenna round's three nets, routed among the first round's
+leftovers, ended at 138. The run was made by the a1_route.sh before it kept each round's markers; the two
+reports were copied by hand as ``reports/a1_drc_round0.rpt`` and ``a1_drc_round1.rpt``, which is what the
+committed script now does.
+
+Cleanup in the whole database (scratch runs on a1_held_next's result)
+---------------------------------------------------------------------
+
+``eco/a1_cleanup.tcl`` loads the spliced A1 database, takes the wires off the signal nets that the markers
+name and routes them again with every other net in place (Metal4 held off the macros, as in the A0 ECO
+stage). A database read from DEF has no route guides: the incremental global route gave none
+(``DRT-0626 Guide loading failed``), and a full one routes every net over its own wire (``GRT-0116``), so
+the nets lose their wires first and the global route runs with ``-allow_congestion``. Its congestion report
+is the finding of this record: with the A0 wires in place, the 177 marker nets of a1_held_next overflow 44
+gcells, all but a few in the west column (x 165 to 275 um, y 430 to 570 um), by one or two tracks each
+(capacity 3 to 6 left, demand one or two more). The A0 layout leaves no routing room at the arbiter's
+spares.
+
+- Marker nets alone (177 nets): 3,605 -> 175 -> 114 -> 44 -> 43 markers, then 43 to 55 for ten passes and
+  104 at the 23rd; stopped.
+- Marker nets and every signal net within 5 um of a marker (974 nets, ``eco/a1_window.py``): 12,179 -> 528
+  -> 375 -> 54 -> 30 -> ... -> 15 -> 22 markers in 25 passes; a jumper round for 23 antenna violations then
+  went to 44; stopped.
+
+Conclusion
+----------
+
+Three routes of the same edits on this A0 (the whole database, every other net held, held nets released)
+and two cleanups all stop at tens to hundreds of markers in the same west-column window, where the global
+router finds the A0 wires leave one or two tracks too few per gcell. The cause is in A0: its spare groups
+for the A1 arbiter stand where the A0 route is densest. The fix is an A0 change and goes back to the A0
+closure, since a metal-only change cannot move a cell: keep routing room at those groups in the A0 route (a global
+routing capacity reserve over the groups' window, used only by the A1 ECO), or move the groups out of the
+channel's west mouth, and route A0 again.

@@ -35,16 +35,20 @@ empty.
   only diodes overload, Metal4 held off the macros in the ECO stage, antenna rounds repeated while a net
   breaks the rule, and a clock balance on extracted arrivals (skew 0.610 -> 0.581 ns).
 
-A1: not signed off. The ECO edits (`eco/a1_eco.tcl`) connect 123 spare cells and 5 repeaters on the
-routed A0 and touch 333 nets. Routing them in the full database let the detailed router move untouched
-nets far away (run a1_route_next: 15,196 -> 275 violations in two hours, stopped). The ECO now routes the
-touched nets in a scratch session in which every other net is held as special wires
-(`eco/a1_route.py`), splices their wiring into the edited DEF (`eco/a1_splice.py`) and reads the result
-into the A1 database (`eco/a1_finish.tcl`). With every other net held, 30 passes went from 4,216 to 230
-markers in 34 minutes, 195 of them between a touched net and a held net in the west column beside the
-arbiter (run a1_held_next); the held nets named in the markers are now released and routed with the
-touched nets in a second scratch route, and an antenna net left by the route (the AXI error net's third
-repeated piece) is loaded with free spare inputs (`eco/a1_antenna.tcl`).
+A1: **not signed off, and no clean A1 database exists.** The ECO edits (`eco/a1_eco.tcl`) connect 123
+spare cells and 5 repeaters on the routed A0 and touch 333 nets; their routing does not close on this A0
+(`runs/a1_eco.rst`). The ECO now routes the touched nets in a scratch session with every other net held
+as special wires (`eco/a1_route.py`), releases the held nets that the markers name and routes again,
+splices the wiring into the edited DEF (`eco/a1_splice.py`, `eco/a1_finish.tcl`), loads nets over the
+antenna limit with free spare inputs (`eco/a1_antenna.tcl`, which took both such nets under the limit in
+run a1_release_next), and routes the nets of the last markers again in the whole database
+(`eco/a1_window.py`, `eco/a1_cleanup.tcl`). Every variant stopped at tens to hundreds of markers in the
+same window beside the arbiter's spare groups in the west column (x 165 to 275 um, y 430 to 570 um),
+where a global route of the marker nets over the A0 wires overflows 44 gcells by one or two tracks. The
+cause is in A0: the arbiter's spares stand where the A0 route is densest, and a metal-only change cannot
+move them. The next step is an A0 change (a routing reserve over those groups in the A0 route, or the
+groups moved out of the channel's west mouth) and a new A0 route and sign-off. A1's final stage, layer
+comparison, views and sign-off have not run on a clean A1.
 
 **RTL freeze** is declared at commit bbb6960. Since then one RTL change was made, with its reason in the
 design review (DR-18): the spare groups beside the arbiter.
@@ -79,7 +83,7 @@ and the sign-off run recorded on it in `runs/signoff.csv`, unless a row names an
 | DRC | clean | clean (the kit's deck; density not checked by sign-off) | `signoff`, drc |
 | Static IR drop, power | 3% | IR passes; 45.1 mW on the bench workload (slow corner) | `signoff`, ir and power |
 | Sign-off (`signoff run`), A0 | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | `make signoff`, `runs/signoff_a0.rst` |
-| Sign-off, A1 | SIGNOFF PASS | not run: no A1 database yet | `signoff run signoff/mbr_a1.toml` |
+| Sign-off, A1 | SIGNOFF PASS | not run: no clean A1 database (routing does not close, `runs/a1_eco.rst`) | `signoff run signoff/mbr_a1.toml` |
 
 The queue depth is 16, the legal value nearest the planned size (20,506 cells at 12 and 22,792 at 16
 in one quick synthesis); the design stays below the planned cell count, and nothing was added to reach
@@ -122,7 +126,7 @@ repository.
 | `make function` | bench, coverage and mutants through `signoff` |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement into `build/mbr/` |
 | `make signoff` | every stage to GDS, the hand-off views, the A1 ECO with its views and layer comparison, every own check and the sign-off runs of `mbr` and `mbr_a1` with `--record` (outside CI, about five hours) |
-| `make a1-final` | the A1 ECO on the routed A0 into `build/mbr_a1/`, with its netlist and GDS |
+| `make a1-final` | the A1 ECO on the routed A0 into `build/mbr_a1/` (edits, scratch routes, antenna loading, cleanup), with its netlist and GDS |
 | `make a1-compare` | the layer-by-layer comparison of the A0 and A1 GDS (`checks/layer_compare.py`) |
 | `make a1-spare-map` | regenerates `eco/spare_map/` from the patches in `eco/` after any new A0 synthesis |
 | `make views` | hand-off views into `build/mbr/views/`: GDS, LEF, netlist, SPEF and Liberty at three corners, SDC of both modes (`make a1-views` for A1) |
@@ -147,10 +151,14 @@ repository.
   over all sinks, with the macros leading on purpose, so the registers themselves spread over 0.49 ns.
 - The kit's SRAM abstracts carry antenna gate areas on their pins, so the flow's antenna check covers the
   nets into the macros; the stricter antenna deck was not run.
-- A1 is not signed off: no A1 database has yet come through the scratch route with no marker left, so its
-  antenna loading, final stage, layer comparison, hand-off views and sign-off have not run on this A0.
-  `make a1-final`, `make a1-compare` and `make a1-views` exist. A0's views were built (`make views`) from
-  the final stage of commit cec116d, before the tie net was written again.
+- A1 is not signed off: its routing does not close on this A0 (Status, `runs/a1_eco.rst`), so its final
+  stage, layer comparison, hand-off views and sign-off have not run on a clean A1. `make a1-final`,
+  `make a1-compare` and `make a1-views` exist. The A1 route takes about two hours (run a1_release_next).
+- A0's hand-off views were rebuilt from the final stage of commit 2346284 (`make views`).
+- Repeated code left in place: the Metal4 blockage over the macros stands in `flow/eco.tcl` and again in
+  `eco/a1_cleanup.tcl` (and in Python in `eco/a1_route.py`), and the clock sink walk of `flow/eco.tcl`
+  repeats `flow/clock_arrivals.tcl`. Both flow files are inputs of A0 stages, so sharing the code would
+  run those stages again; it waits for the next A0 route.
 - The grant path report still names the A0 start points only; the A1 rank flops are not in it.
 - One mutant survives in control logic: the skip acknowledge without a reset. The bench run
   `skip_resets` resets each domain at each phase of the SKIP handshake, and no port shows a difference.
