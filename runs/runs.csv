@@ -49,5 +49,5 @@ a1_route_next,2026-12-26,c3fca94,eco,,,,,275,,A1 ECO on route_next's final (6 th
 final_wire_order1,2026-12-26,44d82aa,final,0.413,0.000,0.042,,,,final stage of route_next with every wire ordered as the extraction orders it: parasitics pass; sign-off's routing check read 7650 Metal2 1602 Metal3 537 Metal4 minimum-area markers (the ordering drops the router's patches); sign-off stopped at drc
 signoff_route_next,2026-12-26,2346284,signoff,0.413,0.000,0.042,,0,811630,final stage of route_next with only the net left in parts (scan_out[0]_1063) written again as one tree: SIGNOFF PASS with 29 checks (30 min; runs/signoff_a0.rst)
 a1_held_next,2026-12-26,050e8dd,eco,,,,,230,,A1 ECO on route_next's final with every untouched net held as special wires (the scripts of 050e8dd with A1_RELEASE_ROUNDS=0): 333 nets; 30 passes 4216 -> 230 markers in 34 min; 195 markers between a touched and a held net in the west column (x 100-300 y 400-600 um); 1 antenna net (AXI error net's third repeated piece; jumper repair inserted none)
-a1_cleanup_try,2026-12-26,,eco,,,,,22,,scratch: eco/a1_cleanup.tcl on a1_held_next's spliced database (not kept as a run of the flow): its 177 marker nets alone 3605 -> 43-55 -> 104 markers (stopped); with the 974 signal nets within 5 um of a marker 12179 -> 15-22 in 25 passes; a jumper round for 23 antenna violations went to 44 (stopped); the global route of the marker nets over the A0 wires overflows 44 gcells in the west column (x 165-275 y 430-570 um)
+a1_cleanup_try,2026-12-26,002b843,eco,,,,,22,,scratch: eco/a1_cleanup.tcl on a1_held_next's spliced database (not kept as a run of the flow): its 177 marker nets alone 3605 -> 43-55 -> 104 markers (stopped); with the 974 signal nets within 5 um of a marker 12179 -> 15-22 in 25 passes; a jumper round for 23 antenna violations went to 44 (stopped); the global route of the marker nets over the A0 wires overflows 44 gcells in the west column (x 165-275 y 430-570 um)
 a1_release_next,2026-12-26,050e8dd,eco,,,,,138,,A1 route with release passes (8 threads, 2 h): 722 -> 162 -> 218 markers over three passes (144 and 224 held nets released); antenna loading took the AXI error net's repeated piece (1.31 of its limit) and issue_data[67] (1.42) under the limit with 5 spare inputs; the three changed nets' round ended at 138 markers
