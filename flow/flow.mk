@@ -128,6 +128,8 @@ export HOLD_BUFFER_PCT = 60
 # Metal4 and Metal5 have few pins, and Metal5 alone crosses the macros, so they keep nearly all their tracks.
 # With 0.3 on every layer the channel overflowed at the via stacks under the TopMetal1 straps.
 export ROUTING_ADJUSTMENT = Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.05
+# Global routing reserves for the A1 ECO (flow/route_global.tcl): none in the signed-off A0
+export ROUTE_RESERVE ?=
 # Extra rounds of the global router to remove overflow. A route that converges needs few, and one that fails
 # stops within about fifteen minutes.
 export GLOBAL_ROUTE_ITERATIONS = 50
@@ -238,7 +240,7 @@ $(CTS_DB): $(HASH_DIR)/cts
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 
 $(HASH_DIR)/route_global: flow/route_global.tcl flow/corners.tcl flow/parasitics.tcl flow/clock_arrivals.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CTS_DB) FORCE
-	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE COUPLING_SCALE DESIGN_MARGIN_PCT MAX_WIRE_UM SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT ROUTING_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS ROUTE_LEAST_SLACK_NS)
+	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE COUPLING_SCALE DESIGN_MARGIN_PCT MAX_WIRE_UM SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT ROUTING_ADJUSTMENT ROUTE_RESERVE GLOBAL_ROUTE_ITERATIONS ROUTE_LEAST_SLACK_NS)
 
 $(GLOBAL_ROUTE_DB): $(HASH_DIR)/route_global
 	$(call run,route_global,$(OPENROAD) flow/route_global.tcl)

@@ -41,6 +41,12 @@ set_dont_use $::env(RESIZER_DONT_USE)
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# ROUTING RESERVE
+# Layer, adjustment and window (um) of each reserve, in place of the layer's adjustment inside the window: room
+# that the A0 route leaves for a later metal-only change. Empty unless ROUTE_RESERVE is set.
+foreach {layer adjustment x1 y1 x2 y2} $::env(ROUTE_RESERVE) {
+  set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer $layer -adjustment $adjustment
+}
 proc global_route_closed {report} {
   if {[catch {global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) \
         -congestion_report_file $::env(REPORTS_DIR)/$report -verbose} message]} {

@@ -78,3 +78,49 @@ for the A1 arbiter stand where the A0 route is densest. The fix is an A0 change 
 closure, since a metal-only change cannot move a cell: keep routing room at those groups in the A0 route (a global
 routing capacity reserve over the groups' window, used only by the A1 ECO), or move the groups out of the
 channel's west mouth, and route A0 again.
+
+Run a1_cleanup_next (commit 002b843): cleanup in the flow on a1_release_next
+---------------------------------------------------------------------------
+
+The cleanup stage on a1_release_next's A1 database (8 threads): 356 markers in the two rounds' reports
+naming 232 signal nets, 1,358 signal nets within 5 um routed again. Its passes went 16,255 -> 1,056 -> 712
+-> 102 -> 31 -> 27 (passes 6 to 12) and then rose to 65, 89 and 178 by the 30th pass; the detailed route
+left 50 antenna violations, and the run was stopped in its jumper round. No A1 database came out of it.
+
+Experiment exp_reserve: a routing reserve in A0, judged at global route
+-----------------------------------------------------------------------
+
+``flow/route_global.tcl`` now takes ``ROUTE_RESERVE``: a layer, an adjustment and a window for each reserve,
+in place of the layer's adjustment inside the window. It is empty in the signed-off A0. The global route
+stage of run route_next was run again from its clock tree database (6 threads) with Metal2 at 0.6 instead
+of 0.4 and Metal3 at 0.4 instead of 0.2 in the window x 160 to 255 um, y 430 to 700 um, west of bank 0 and
+its halo, over the arbiter's spare groups and the channel's west mouth (``build/exp_reserve``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route_next
+     - exp_reserve
+   * - Global route overflow
+     - 0
+     - 0
+   * - Capacity (GRT resource)
+     - 1,352,712
+     - 1,347,072
+   * - Setup after repair, slow
+     - -0.157 ns
+     - +0.067 ns
+   * - Hold after repair, fast
+     - +0.054 ns
+     - +0.057 ns
+   * - Nets more than 300 um beyond their pins
+     - 7
+     - 17
+
+A first window that reached into bank 0 (x 165 to 275 um) made the router's capacity wrap around in 17
+gcells (``GRT-0114 Underflow in reduce: cap, reducedCap: 0, 65535``), which added capacity instead of
+taking it; windows must stay off the macros. The reserve frees about three Metal2 and three Metal3 tracks a
+gcell in the window, against the one or two tracks a gcell that the A1 marker nets lacked there. A0 closes
+at global route with it; whether the detailed router keeps the tracks free, and whether A1 then routes, is
+the next run: A0 routed again with the reserve, signed off, and the A1 ECO on it.
