@@ -52,4 +52,4 @@ a1_held_next,2026-12-26,050e8dd,eco,,,,,230,,A1 ECO on route_next's final with e
 a1_cleanup_try,2026-12-26,002b843,eco,,,,,22,,scratch: eco/a1_cleanup.tcl on a1_held_next's spliced database (not kept as a run of the flow): its 177 marker nets alone 3605 -> 43-55 -> 104 markers (stopped); with the 974 signal nets within 5 um of a marker 12179 -> 15-22 in 25 passes; a jumper round for 23 antenna violations went to 44 (stopped); the global route of the marker nets over the A0 wires overflows 44 gcells in the west column (x 165-275 y 430-570 um)
 a1_release_next,2026-12-26,050e8dd,eco,,,,,138,,A1 route with release passes (8 threads, 2 h): 722 -> 162 -> 218 markers over three passes (144 and 224 held nets released); antenna loading took the AXI error net's repeated piece (1.31 of its limit) and issue_data[67] (1.42) under the limit with 5 spare inputs; the three changed nets' round ended at 138 markers
 a1_cleanup_next,2026-12-26,002b843,eco,,,,,178,,A1 cleanup stage on a1_release_next (8 threads): 356 markers naming 232 nets, 1358 nets within 5 um routed again; 16255 -> 27 (passes 6-12) -> 89 at pass 30; 50 antenna violations; stopped in the jumper round at 178 markers; no A1 database
-exp_reserve,2026-12-26,,route_global,0.067,0.000,0.057,0,,,experiment: route_global of route_next from its cts database with ROUTE_RESERVE Metal2 0.6 and Metal3 0.4 in x 160-255 y 430-700 um (west of bank 0): 0 overflow; capacity 1352712 -> 1347072; setup -0.157 -> +0.067 ns; hold +0.054 -> +0.057 ns; 17 nets with detours over 300 um (7 before); a first window into bank 0 wrapped capacity to 65535 in 17 gcells (GRT-0114)
+exp_reserve,2026-12-26,b28c321,route_global,0.067,0.000,0.057,0,,,experiment: route_global of route_next from its cts database with ROUTE_RESERVE Metal2 0.6 and Metal3 0.4 in x 160-255 y 430-700 um (west of bank 0): 0 overflow; capacity 1352712 -> 1347072; setup -0.157 -> +0.067 ns; hold +0.054 -> +0.057 ns; 17 nets with detours over 300 um (7 before); a first window into bank 0 wrapped capacity to 65535 in 17 gcells (GRT-0114)

@@ -46,8 +46,10 @@ run a1_release_next), and routes the nets of the last markers again in the whole
 same window beside the arbiter's spare groups in the west column (x 165 to 275 um, y 430 to 570 um),
 where a global route of the marker nets over the A0 wires overflows 44 gcells by one or two tracks. The
 cause is in A0: the arbiter's spares stand where the A0 route is densest, and a metal-only change cannot
-move them. The next step is an A0 change (a routing reserve over those groups in the A0 route, or the
-groups moved out of the channel's west mouth) and a new A0 route and sign-off. A1's final stage, layer
+move them. The next step is an A0 change: a routing reserve over those groups in the A0 route
+(`ROUTE_RESERVE`, off in the signed-off A0), which at global route freed about three Metal2 and three Metal3
+tracks a gcell there and still closed A0 with no overflow and setup +0.067 ns after repair (experiment
+exp_reserve), then a new A0 route, its sign-off, and the A1 ECO on it. A1's final stage, layer
 comparison, views and sign-off have not run on a clean A1.
 
 **RTL freeze** is declared at commit bbb6960. Since then one RTL change was made, with its reason in the
