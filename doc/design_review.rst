@@ -12,7 +12,7 @@ and saw only the requirements and the plan. They worked concrete cases through i
 against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Findings DR-1 to DR-11 came from that review. A second reading of the plan and
 the requirements, with nothing run, gave the cases DR-12 to DR-17, each then tested on the design. The
-dry run of the A1 changes on the A0 netlist gave DR-18.
+dry run of the A1 changes on the A0 netlist gave DR-18, and the A1 routes on the routed A0 gave DR-19.
 
 A finding is high when its case gives wrong output, a hang or a missed target, and medium when it loses
 performance or breaks a limit with a local fix. Every fix is now in the Design plan or the Interface
@@ -198,6 +198,19 @@ Findings
      - ``checks/spares.py`` (inventory by group), and the A1 ECO scripts, which take every A1 cell from
        these groups
      - A0 sized; A1 ECO open
+   * - DR-19
+     - The nine groups of DR-18 stand in the west column beside the channel's west mouth, where the A0
+       route is densest. The A1 edits touch 333 nets there, and no route of them closes on the routed A0:
+       with every other net held, with the nets that the markers name released, and with a cleanup in
+       the whole database, each stops at tens to hundreds of markers in x 165 to 275 um, y 430 to 570 um,
+       where a global route over the A0 wires lacks one or two tracks a gcell in 44 gcells.
+     - high
+     - A0 change: a global routing reserve over the groups' window (``ROUTE_RESERVE``), so that the A0
+       route leaves tracks for the A1 ECO. At global route it costs A0 no overflow and 10 more long
+       detours (experiment exp_reserve); the A0 route with it is not yet made. The groups stay where
+       DR-18 put them, beside the logic that they replace.
+     - ``runs/a1_eco.rst`` (runs a1_held_next, a1_release_next, a1_cleanup_next, exp_reserve)
+     - open
 
 Found sound
 -----------
