@@ -263,3 +263,24 @@ rewritten now. On route_next that is the one tie net (``reports/wire_order.txt``
 A DEF of the result differs from the ECO stage's DEF in that net's routing statement only, and an
 extraction with sign-off's rules and via resistances gives it one RC tree from the tie pin to its eight
 loads.
+
+Stricter antenna deck on the signed-off A0 (final stage of commit 2346284)
+--------------------------------------------------------------------------
+
+The kit's antenna deck credits a gate's net with a diode even where the diode joins the net only through a
+higher metal, which does not protect the gate while the lower metals are etched. A copy of the deck made at
+run time (not kept in the project) drops that credit: in ``libs.tech/klayout/tech/drc/rule_decks/antenna.drc``
+the diode flag is set to 0, each ratio is set to 0 where the gate's own net has a diode of more than
+0.16 um2 at that layer, and ``script_dir`` points at the kit's folder. Run on ``build/mbr/final.gds`` with
+``klayout -b -r strict.drc -rd input=... -rd topcell=mbr -rd report=antenna_a0.lyrdb`` (8 minutes, 15
+threads), it marks five gates, each on Metal4 and the layers above::
+
+    gate at (x, y) um        worst cumulative ratio    limit
+    (102.86, 19.71)          201.7 (Metal1 to Metal5)  200
+    (353.48, 1217.86)        200.6 (Metal1 to Metal4)  200
+    (974.60, 1355.30)        200.1 (Metal1 to Metal4)  200
+    (1969.98, 1249.43)       207.0 (Metal1 to Metal4)  200
+
+(the second and third rows each stand for two marked gates of one net). All lie at 200.1 to 207.0, within
+the ratio of 220 that may stand against the limit of 200 for such gates, and none is on a net into a
+macro. Sign-off's antenna check and the kit's own deck pass the same GDS.
