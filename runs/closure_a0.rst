@@ -273,14 +273,14 @@ run time (not kept in the project) drops that credit: in ``libs.tech/klayout/tec
 the diode flag is set to 0, each ratio is set to 0 where the gate's own net has a diode of more than
 0.16 um2 at that layer, and ``script_dir`` points at the kit's folder. Run on ``build/mbr/final.gds`` with
 ``klayout -b -r strict.drc -rd input=... -rd topcell=mbr -rd report=antenna_a0.lyrdb`` (8 minutes, 15
-threads), it marks five gates, each on Metal4 and the layers above::
+threads), it marks nine gate shapes on four nets (one ratio a net), on Metal4 or Metal5 and the layers above::
 
-    gate at (x, y) um        worst cumulative ratio    limit
+    first gate shape (x, y) um   worst cumulative ratio    limit
     (102.86, 19.71)          201.7 (Metal1 to Metal5)  200
     (353.48, 1217.86)        200.6 (Metal1 to Metal4)  200
     (974.60, 1355.30)        200.1 (Metal1 to Metal4)  200
     (1969.98, 1249.43)       207.0 (Metal1 to Metal4)  200
 
-(the second and third rows each stand for two marked gates of one net). All lie at 200.1 to 207.0, within
+(two, two, three and two marked shapes). All lie at 200.1 to 207.0, within
 the ratio of 220 that may stand against the limit of 200 for such gates, and none is on a net into a
 macro. Sign-off's antenna check and the kit's own deck pass the same GDS.

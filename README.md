@@ -153,7 +153,7 @@ repository.
   over all sinks, with the macros leading on purpose, so the registers themselves spread over 0.49 ns.
 - The kit's SRAM abstracts carry antenna gate areas on their pins, so the flow's antenna check covers the
   nets into the macros. A stricter copy of the kit's antenna deck, which gives no credit to a diode that
-  joins a net only through a higher metal, marks five gates of A0 at ratios 200.1 to 207.0 against 200,
+  joins a net only through a higher metal, marks four nets of A0 at ratios 200.1 to 207.0 against 200,
   within the 220 that may stand (`runs/closure_a0.rst`); it is a one-off run, not part of `make signoff`.
 - A1 is not signed off: its routing does not close on this A0 (Status, `runs/a1_eco.rst`), so its final
   stage, layer comparison, hand-off views and sign-off have not run on a clean A1. `make a1-final`,
