@@ -79,6 +79,38 @@ closure, since a metal-only change cannot move a cell: keep routing room at thos
 routing capacity reserve over the groups' window, used only by the A1 ECO), or move the groups out of the
 channel's west mouth, and route A0 again.
 
+A1 of run a1_release_next through the final stage and the layer comparison (not a release pair)
+------------------------------------------------------------------------------------------------
+
+The A1 database of a1_release_next, with its markers left (218 and 138 in the two rounds' reports; no
+cleanup), went through the final stage and ``checks/layer_compare.py`` against the signed-off A0 GDS
+(``make a1-compare A1_CLEAN_DB=build/mbr_a1/route.odb``), to see what the scratch routes and the splice
+change. Timing with extracted parasitics (``reports/final_timing.txt``): setup +0.589 ns at the slow
+corner, hold +0.042 ns at the fast corner, grant path 5.259 ns (A0 start points only). The comparison
+(107 s)::
+
+    Layer                GDS     Kind   Changed (um2)  Texts changed  Result
+    Activ.drawing        1/0     base   0.000          0              equal
+    GatPoly.drawing      5/0     base   0.000          0              equal
+    Cont.drawing         6/0     base   0.000          0              equal
+    Metal1.drawing       8/0     metal  4.449          0              changed
+    Metal2.drawing       10/0    metal  6761.247       0              changed
+    Via1.drawing         19/0    metal  30.652         0              changed
+    Via2.drawing         29/0    metal  330.136        0              changed
+    Metal3.drawing       30/0    metal  9019.647       0              changed
+    Via3.drawing         49/0    metal  177.179        0              changed
+    Metal4.drawing       50/0    metal  8450.159       0              changed
+    Via4.drawing         66/0    metal  160.067        0              changed
+    Metal5.drawing       67/0    metal  6171.532       0              changed
+    TopVia1.drawing      125/0   metal  0.000          0              equal
+    TopMetal1.drawing    126/0   metal  0.000          0              equal
+    (every other layer, pin, text and base layer equal)
+    PASS: only Metal1 and above differ (34 layers, 107 s)
+
+The edits, the scratch routes, the splice and the DEF read-back change Metal1 to Metal5 and their vias
+only; TopMetal1 and its vias stay as in A0. This A1 has routing markers, so it is not signed off and not
+a release pair.
+
 Run a1_cleanup_next (commit 002b843): cleanup in the flow on a1_release_next
 ---------------------------------------------------------------------------
 
