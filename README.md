@@ -107,7 +107,7 @@ records how the route stage was brought to a routed database, and `runs/signoff_
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
 | `checks/` | the project's own checks (floorplan, spares, clock tree, scan shift, TopMetal2, four-state simulation, A0 and A1 layer comparison) |
-| `eco/` | the A1 stepping: RTL and test patches, spare-mapped logic and the ECO script |
+| `eco/` | the A1 stepping: RTL and test patches, spare-mapped logic and the ECO scripts (edits, scratch routes and splice, antenna loading, cleanup) |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | plan, interface specification, integration notes, design review, protocol models |
 | `runs/` | table of runs and a record of each run that decided something |
