@@ -83,7 +83,7 @@ $(A1_ROUTE_DB): $(A1_EDIT_DEF) eco/a1_route.sh eco/a1_route.py eco/a1_splice.py 
 	$(call a1_run,route,bash eco/a1_route.sh)
 
 # Markers left by the scratch routes: their signal nets routed again in the whole database
-$(A1_CLEAN_DB): $(A1_ROUTE_DB) eco/a1_window.py eco/a1_cleanup.tcl
+$(A1_CLEAN_DB): $(A1_ROUTE_DB) eco/a1_window.py eco/a1_cleanup.tcl flow/macro_blockage.tcl
 	$(call a1_run,window,$(OPENROAD) -python eco/a1_window.py)
 	$(call a1_run,cleanup,$(OPENROAD) eco/a1_cleanup.tcl)
 

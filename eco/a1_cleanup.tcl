@@ -58,14 +58,8 @@ if {$markers == 0} {
   exit 0
 }
 
-set macro_blockages {}
-set metal4 [[ord::get_db_tech] findLayer Metal4]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set box [$inst getBBox]
-    lappend macro_blockages [odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
+source flow/macro_blockage.tcl
+set macro_blockages [hold_metal4_off_macros $block]
 # The nets lose their wires first: a database read from DEF holds no route guides, the detailed router needs one
 # for every net that it routes, and the global router gives them. It routes every net, the routed ones on top of
 # their own wires, so it reads congestion that is not there (GRT-0116 without -allow_congestion).
@@ -87,9 +81,7 @@ for {set round 0} {$round < $::env(A1_ANTENNA_ROUNDS) && [ant::antenna_violation
   detailed_route -droute_end_iter $::env(DROUTE_END_ITER) -output_drc $drc_report -verbose 1
   check_antennas -report_file $antenna_report
 }
-foreach blockage $macro_blockages {
-  odb::dbObstruction_destroy $blockage
-}
+release_blockages $macro_blockages
 set left 0
 if {[file exists $drc_report]} {
   set channel [open $drc_report r]

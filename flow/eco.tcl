@@ -21,16 +21,10 @@ remove_fillers
 # The route stage's last violations are Metal4 shorts with the banks' VSS! and VDD! pins, 0.2 to 0.6 um inside a
 # bank's pin edge, on nets that do not connect to the bank (run route_next: 4 shorts at bank 0; run route_a0: 24
 # after the antenna rounds). The detailed router drops from Metal5 onto Metal4 inside the macro outline there.
-# Metal4 is held off every macro's outline while the ECO routes, and the nets of the route stage's violations
-# lose their wires and route again. The blockages are taken out before the database is written.
-set macro_blockages {}
-set metal4 [[ord::get_db_tech] findLayer Metal4]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set box [$inst getBBox]
-    lappend macro_blockages [odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
+# Metal4 is held off every macro's outline while the ECO routes (flow/macro_blockage.tcl), and the nets of the
+# route stage's violations lose their wires and route again. The blockages are taken out before writing.
+source flow/macro_blockage.tcl
+set macro_blockages [hold_metal4_off_macros $block]
 set violation_nets [dict create]
 set channel [open $::env(REPORTS_DIR)/route_drc.rpt r]
 foreach line [split [read $channel] "\n"] {
@@ -265,9 +259,7 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [ant::antenna_violation_co
     -verbose 1
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.txt
 }
-foreach blockage $macro_blockages {
-  odb::dbObstruction_destroy $blockage
-}
+release_blockages $macro_blockages
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(ECO_DB)

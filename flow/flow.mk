@@ -254,7 +254,7 @@ $(ROUTE_DB): $(HASH_DIR)/route
 # The last setup, hold, slew and capacitance misses are repaired on extracted parasitics, as an ECO on the routed
 # database, and the final stage reads its result.
 export ECO_SPEF = $(STAGE_DIR)/eco.spef
-$(HASH_DIR)/eco: flow/extract.tcl flow/eco.tcl flow/corners.tcl flow/parasitics.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_DB) FORCE
+$(HASH_DIR)/eco: flow/extract.tcl flow/eco.tcl flow/macro_blockage.tcl flow/corners.tcl flow/parasitics.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_DB) FORCE
 	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE ROUTING_ADJUSTMENT SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT DROUTE_END_ITER ANTENNA_MARGIN_PCT ANTENNA_ROUNDS FILL_CELLS CLOCK_SKEW_TARGET_NS)
 
 $(ECO_DB): $(HASH_DIR)/eco

@@ -159,10 +159,11 @@ repository.
   stage, layer comparison, hand-off views and sign-off have not run on a clean A1. `make a1-final`,
   `make a1-compare` and `make a1-views` exist. The A1 route takes about two hours (run a1_release_next).
 - A0's hand-off views were rebuilt from the final stage of commit 2346284 (`make views`).
-- Repeated code left in place: the Metal4 blockage over the macros stands in `flow/eco.tcl` and again in
-  `eco/a1_cleanup.tcl` (and in Python in `eco/a1_route.py`), and the clock sink walk of `flow/eco.tcl`
-  repeats `flow/clock_arrivals.tcl`. Both flow files are inputs of A0 stages, so sharing the code would
-  run those stages again; it waits for the next A0 route.
+- Repeated code left in place (`duplicates`): the antenna rounds of `flow/eco.tcl` repeat those of
+  `flow/route_detail.tcl`, and the clock sink walk of `checks/clock_tree.tcl` repeats `flow/cts.tcl` and
+  `flow/scan_stitch.tcl`. The Metal4 blockage over the macros is now one procedure
+  (`flow/macro_blockage.tcl`) for the A0 ECO stage and the A1 cleanup; the ECO stage run again with it
+  from route_next's route database gave a DEF identical to the signed-off one (run eco_check).
 - The grant path report still names the A0 start points only; the A1 rank flops are not in it.
 - One mutant survives in control logic: the skip acknowledge without a reset. The bench run
   `skip_resets` resets each domain at each phase of the SKIP handshake, and no port shows a difference.
