@@ -54,4 +54,4 @@ a1_release_next,2026-12-26,050e8dd,eco,,,,,138,,A1 route with release passes (8 
 a1_cleanup_next,2026-12-26,002b843,eco,,,,,178,,A1 cleanup stage on a1_release_next (8 threads): 356 markers naming 232 nets, 1358 nets within 5 um routed again; 16255 -> 27 (passes 6-12) -> 89 at pass 30; 50 antenna violations; stopped in the jumper round at 178 markers; no A1 database
 exp_reserve,2026-12-26,b28c321,route_global,0.067,0.000,0.057,0,,,experiment: route_global of route_next from its cts database with ROUTE_RESERVE Metal2 0.6 and Metal3 0.4 in x 160-255 y 430-700 um (west of bank 0): 0 overflow; capacity 1352712 -> 1347072; setup -0.157 -> +0.067 ns; hold +0.054 -> +0.057 ns; 17 nets with detours over 300 um (7 before); a first window into bank 0 wrapped capacity to 65535 in 17 gcells (GRT-0114)
 a1_release_next_final,2026-12-26,002b843,final,0.589,0.000,0.042,,356,,A1 of a1_release_next with its markers left (no cleanup) through the final stage and the layer comparison against the signed-off A0: only Metal1 to Metal5 and Via1 to Via4 differ (PASS); setup +0.589 ns; hold +0.042 ns; grant path 5.259 ns; not a release pair
-eco_check,2026-12-26,,eco,,,,,,,ECO stage run again from route_next's route database with the Metal4 macro blockage moved into flow/macro_blockage.tcl (8 threads, 19 min): its database's DEF is identical to the signed-off ECO database's; same log lines (2 violation nets, tie cell moved one row, 24 cells added, 55 nets routed again, one antenna round)
+eco_check,2026-12-26,06eae51,eco,,,,,,,ECO stage run again from route_next's route database with the Metal4 macro blockage moved into flow/macro_blockage.tcl (8 threads, 19 min): its database's DEF is identical to the signed-off ECO database's; same log lines (2 violation nets, tie cell moved one row, 24 cells added, 55 nets routed again, one antenna round)
