@@ -22,7 +22,9 @@ signed off** (below), so release 1.0 is not declared.
 
 A0 is run route_next: route stage of commit 2f404c6, ECO stage of commit cec116d, final stage of commit
 2346284. Its sign-off is recorded in `runs/signoff.csv` and `runs/signoff_a0.rst`; `signoff/pending` is
-empty.
+empty. No single `make signoff` from an empty `build/` has been run on the current flow (about five
+hours); its ECO stage, run again from route_next's route database, gave the signed-off database exactly
+(run eco_check), and its route stage was not run again.
 
 - Closed since the last landing (`runs/closure_a0.rst`): the parasitics check, which had stood open on a
   tool row. The tie net `scan_out[0]_1063` of a spare group was written by the router as loose paths, two
