@@ -128,8 +128,11 @@ export HOLD_BUFFER_PCT = 60
 # Metal4 and Metal5 have few pins, and Metal5 alone crosses the macros, so they keep nearly all their tracks.
 # With 0.3 on every layer the channel overflowed at the via stacks under the TopMetal1 straps.
 export ROUTING_ADJUSTMENT = Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.05
-# Global routing reserves for the A1 ECO (flow/route_global.tcl): none in the signed-off A0
-export ROUTE_RESERVE ?=
+# Global routing reserve for the A1 ECO (flow/route_global.tcl): the A1 arbiter's spare groups stand in the
+# channel's west mouth, where the A0 wires left the A1 patch one or two tracks short per gcell (design review
+# DR-19). Inside x 160-255 um, y 430-700 um, the A0 route keeps 60% of Metal2 and 40% of Metal3 free. The window
+# stays off the macros: one reaching into bank 0 (x from 268.8 um) wrapped the gcell capacity (GRT-0114).
+export ROUTE_RESERVE ?= Metal2 0.6 160 430 255 700 Metal3 0.4 160 430 255 700
 # Extra rounds of the global router to remove overflow. A route that converges needs few, and one that fails
 # stops within about fifteen minutes.
 export GLOBAL_ROUTE_ITERATIONS = 50
