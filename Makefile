@@ -3,7 +3,7 @@ SHELL := /bin/bash
 NUM_THREADS ?= 8
 export NUM_THREADS
 
-.PHONY: all ci bench function early check-floorplan check-spares xcheck model own-checks signoff doc clean
+.PHONY: all ci bench function early check-floorplan check-spares xcheck model own-checks signoff signoff-a0 signoff-a1 doc clean
 
 all: place
 
@@ -53,11 +53,18 @@ RUN_OWN_CHECKS = failed=0; for check in $(OWN_CHECKS); do echo "=== $$check"; $$
 own-checks: final
 	@$(RUN_OWN_CHECKS); exit $$failed
 
-signoff: final views a1-final a1-views a1-compare a1-synth
+# A0 and A1 are judged apart, so that make -j2 -k signoff runs A0's sign-off while the A1 ECO routes.
+SIGNOFF_JOBS ?= 6
+
+signoff: signoff-a0 signoff-a1
+
+signoff-a0: final views
 	@$(RUN_OWN_CHECKS); \
-	signoff run signoff/mbr.toml -j $(NUM_THREADS) --record || failed=1; \
-	signoff run signoff/mbr_a1.toml -j $(NUM_THREADS) --record || failed=1; \
+	signoff run signoff/mbr.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
 	exit $$failed
+
+signoff-a1: a1-final a1-views a1-compare a1-synth
+	signoff run signoff/mbr_a1.toml -j $(SIGNOFF_JOBS) --record
 
 doc:
 	mkdir -p build/doc

@@ -40,12 +40,12 @@ export A1_FIRST_ITERATIONS = 8
 # Antenna loading takes spare inputs until the worst ratio would fall to this share of its limit
 export A1_ANTENNA_LOAD_SHARE = 0.6
 
-.PHONY: a1-rtl a1-synth a1-eco a1-final a1-compare a1-spare-map a1-signoff
+.PHONY: a1-rtl a1-synth a1-eco a1-final a1-compare a1-spare-map
 
 a1-rtl: $(A1_RTL_DIR)/patched
 a1-synth: $(A1_DIR)/synth.v
 a1-eco: $(A1_CLEAN_DB)
-a1-final: $(A1_DIR)/final.gds
+a1-final: $(A1_DIR)/final.gds $(A1_REPORTS_DIR)/grant_timing.txt
 a1-compare: $(A1_REPORTS_DIR)/layer_compare.txt
 
 define a1_run
@@ -99,6 +99,12 @@ $(A1_DIR)/final.gds: $(A1_CLEAN_DB) flow/wire_order.py flow/final.tcl flow/strea
 	$(call a1_run,final,env $(A1_FINAL_ENV) $(OPENROAD) flow/final.tcl)
 	$(call a1_run,stream,env $(A1_FINAL_ENV) $(PYTHON_EXE) flow/stream.py)
 
+# The A1 rank registers, by their A1 names
+export A1_GRANT_RANK = u_xbar.r[eo][ft][ua]*
+
+$(A1_REPORTS_DIR)/grant_timing.txt: $(A1_DIR)/final.gds eco/a1_grant.tcl flow/grant.tcl
+	$(call a1_run,grant,env A1_FINAL_DB=$(A1_DIR)/final.odb A1_ROUTE_SPEF=$(A1_DIR)/route.spef $(OPENROAD) eco/a1_grant.tcl)
+
 # LAYER COMPARISON
 # Every layer below Metal1 equals A0's.
 $(A1_REPORTS_DIR)/layer_compare.txt: $(A1_DIR)/final.gds $(A1_BASE_GDS) checks/layer_compare.py
@@ -110,9 +116,6 @@ a1-spare-map:
 	bash eco/a1_count.sh build/a1_count
 	cp build/a1_count/spare/eco_*.v build/a1_count/check/ports.md $(A1_SPARE_MAP)/
 	python3 -c 'import json; json.dump(json.load(open("build/a1_count/check/eco_check.json"))["ports"], open("$(A1_SPARE_MAP)/ports.json", "w"), indent=1)'
-
-a1-signoff: a1-final a1-compare a1-synth
-	signoff run signoff/mbr_a1.toml -j $(NUM_THREADS)
 
 # HAND-OFF VIEWS OF A1
 # The A0 views step, pointed at the A1 database

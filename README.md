@@ -129,7 +129,7 @@ repository.
 | `make bench` | testbench on the RTL through `signoff` |
 | `make function` | bench, coverage and mutants through `signoff` |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement into `build/mbr/` |
-| `make signoff` | every stage to GDS, the hand-off views, the A1 ECO with its views and layer comparison, every own check and the sign-off runs of `mbr` and `mbr_a1` with `--record` (outside CI, about five hours) |
+| `make -j2 -k signoff` | every stage to GDS, the hand-off views, the A1 ECO with its views and layer comparison, every own check and the sign-off runs of `mbr` and `mbr_a1` with `--record`; `signoff-a0` and `signoff-a1` run side by side (outside CI, about five hours) |
 | `make a1-final` | the A1 ECO on the routed A0 into `build/mbr_a1/` (edits, scratch routes, antenna loading, cleanup), with its netlist and GDS |
 | `make a1-compare` | the layer-by-layer comparison of the A0 and A1 GDS (`checks/layer_compare.py`) |
 | `make a1-spare-map` | regenerates `eco/spare_map/` from the patches in `eco/` after any new A0 synthesis |
