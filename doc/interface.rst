@@ -418,6 +418,10 @@ Resets
      - the longer of the two
      - Both of the above. The core is idle after the resets.
 
+Each reset acts on its assertion without a clock edge. Its release reaches the logic through the
+synchronizer, so a core whose ``clk`` is stopped stays in reset until ``clk`` runs again, and ``STATUS``
+reads the core's reset state meanwhile.
+
 While ``rst_n`` is low, and until its synchronizer releases, ``descN_ready``, ``axi_arvalid``,
 ``axi_rready`` and ``recon_valid`` are low. While ``presetn`` is low, and until its synchronizer
 releases, ``apb_pready`` is low. The AXI interconnect and the entropy engines are reset with ``rst_n``,

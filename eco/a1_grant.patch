@@ -1,129 +1,4 @@
-diff -ruN a/rtl/desc_queue.sv b/rtl/desc_queue.sv
---- a/rtl/desc_queue.sv
-+++ b/rtl/desc_queue.sv
-@@ -20,6 +20,7 @@
-   input  logic        pop,
-   output logic [9:0]  head_row,
-   output logic [7:0]  head_bank,
-+  output logic [2:0]  head_bank_number,
-   output logic        head_picture_bit,
-   output logic [6:0]  head_slice,
-   output logic        head_filter_across,
-@@ -272,6 +273,7 @@
-   end
- 
-   assign head_row = head.mb_addr[12:3];
-+  assign head_bank_number = head.mb_addr[2:0];
-   assign head_picture_bit = head.picture[0];
-   assign head_slice = head.slice[6:0];
-   assign head_filter_across = head.filter_across;
-diff -ruN a/rtl/mbr.sv b/rtl/mbr.sv
---- a/rtl/mbr.sv
-+++ b/rtl/mbr.sv
-@@ -153,6 +153,7 @@
-   logic [3:0]        pop;
-   logic [3:0][9:0]   head_row;
-   logic [3:0][7:0]   head_bank;
-+  logic [3:0][2:0]   head_bank_number;
-   logic [3:0]        head_picture_bit;
-   logic [3:0][6:0]   head_slice;
-   logic [3:0]        head_filter_across;
-@@ -190,6 +191,7 @@
-       .pop                (pop[engine]),
-       .head_row           (head_row[engine]),
-       .head_bank          (head_bank[engine]),
-+      .head_bank_number   (head_bank_number[engine]),
-       .head_picture_bit   (head_picture_bit[engine]),
-       .head_slice         (head_slice[engine]),
-       .head_filter_across (head_filter_across[engine]),
-@@ -223,6 +225,7 @@
-     .sweeping           (sweeping),
-     .head_row           (head_row),
-     .head_bank          (head_bank),
-+    .head_bank_number   (head_bank_number),
-     .head_picture_bit   (head_picture_bit),
-     .head_slice         (head_slice),
-     .head_filter_across (head_filter_across),
-diff -ruN a/rtl/write_xbar.sv b/rtl/write_xbar.sv
---- a/rtl/write_xbar.sv
-+++ b/rtl/write_xbar.sv
-@@ -8,6 +8,7 @@
- 
-   input  logic [3:0][9:0]  head_row,
-   input  logic [3:0][7:0]  head_bank,
-+  input  logic [3:0][2:0]  head_bank_number,
-   input  logic [3:0]       head_picture_bit,
-   input  logic [3:0][6:0]  head_slice,
-   input  logic [3:0]       head_filter_across,
-@@ -40,8 +41,10 @@
-   logic [3:0]      drop_stale;
-   logic [3:0]      drop_candidate;
-   logic [3:0]      dropped;
--  logic [7:0][3:0] bank_request;
--  logic [7:0][3:0] bank_grant;
-+  logic [3:0]      refused;       // requested and not granted in the previous cycle
-+  logic [1:0]      rotation;      // first refused engine in rank
-+  logic [3:0][3:0] beaten_by;     // [e][f]: engine f wins over engine e on a shared bank
-+  logic [3:0]      blocked;
-   logic [3:0]      granted;
- 
-   // HEAD CLASSIFICATION
-@@ -50,24 +53,42 @@
-   assign drop_range = {4{filing_active}} & head_drop_range;
-   assign drop_stale = {4{filing_active}} & (head_drop_stale | (head_current & {4{sweeping}}));
- 
-+  // Order among refused heads, counted from the rotation modulo 4
-+  function automatic logic ahead_in_rotation(input logic [1:0] first, input logic [1:0] second,
-+                                             input logic [1:0] start);
-+    return 2'(first - start) < 2'(second - start);
-+  endfunction
-+
-   // BANK ARBITERS
--  // Each bank grants the lowest-numbered engine that requests it. A head requests one bank only, so an
--  // engine is granted at most once.
--  for (genvar b = 0; b < 8; b++) begin : g_bank
--    for (genvar e = 0; e < 4; e++) begin : g_engine
--      assign bank_request[b][e] = request[e] & head_bank[e][b];
-+  // A head that was refused in the previous cycle outranks one that was not. Refused heads rank from the
-+  // engine named by the rotation, the others engine 0 first. A head requests one bank only, so comparing
-+  // the engines in pairs gives each bank exactly one winner. The ranks come from flops alone, which keeps
-+  // the request a single AND and OR away from the grant.
-+  for (genvar e = 0; e < 4; e++) begin : g_rank
-+    for (genvar f = 0; f < 4; f++) begin : g_other
-+      if (f == e) begin : g_self
-+        assign beaten_by[e][f] = 1'b0;
-+      end else begin : g_pair
-+        assign beaten_by[e][f] = (head_bank_number[f] == head_bank_number[e]) &
-+                                 (refused[f] ? (~refused[e] | ahead_in_rotation(2'(f), 2'(e), rotation))
-+                                             : (~refused[e] & (f < e)));
-+      end
-     end
- 
--    assign bank_grant[b][0] = bank_request[b][0];
--    assign bank_grant[b][1] = bank_request[b][1] & ~bank_request[b][0];
--    assign bank_grant[b][2] = bank_request[b][2] & ~(|bank_request[b][1:0]);
--    assign bank_grant[b][3] = bank_request[b][3] & ~(|bank_request[b][2:0]);
-+    assign blocked[e] = |(request & beaten_by[e]);
-   end
- 
--  always_comb begin
--    granted = 4'd0;
--    for (int b = 0; b < 8; b++) begin
--      granted = granted | bank_grant[b];
-+  assign granted = request & ~blocked;
-+
-+  // Every engine that requested and lost is refused for one cycle. The rotation runs freely, so a head
-+  // that keeps requesting ranks first among the refused within four cycles.
-+  always_ff @(posedge clk or negedge core_rst_n) begin
-+    if (!core_rst_n) begin
-+      refused <= 4'd0;
-+      rotation <= 2'd0;
-+    end else begin
-+      refused <= request & blocked;
-+      rotation <= rotation + 2'd1;
-     end
-   end
- 
+diff -ruN a/model/mbr_model.py b/model/mbr_model.py
 --- a/model/mbr_model.py
 +++ b/model/mbr_model.py
 @@ -103,6 +103,57 @@
@@ -275,6 +150,133 @@ diff -ruN a/rtl/write_xbar.sv b/rtl/write_xbar.sv
      else:
          parser.print_help()
  
+diff -ruN a/rtl/desc_queue.sv b/rtl/desc_queue.sv
+--- a/rtl/desc_queue.sv
++++ b/rtl/desc_queue.sv
+@@ -20,6 +20,7 @@
+   input  logic        pop,
+   output logic [9:0]  head_row,
+   output logic [7:0]  head_bank,
++  output logic [2:0]  head_bank_number,
+   output logic        head_picture_bit,
+   output logic [6:0]  head_slice,
+   output logic        head_filter_across,
+@@ -272,6 +273,7 @@
+   end
+ 
+   assign head_row = head.mb_addr[12:3];
++  assign head_bank_number = head.mb_addr[2:0];
+   assign head_picture_bit = head.picture[0];
+   assign head_slice = head.slice[6:0];
+   assign head_filter_across = head.filter_across;
+diff -ruN a/rtl/mbr.sv b/rtl/mbr.sv
+--- a/rtl/mbr.sv
++++ b/rtl/mbr.sv
+@@ -153,6 +153,7 @@
+   logic [3:0]        pop;
+   logic [3:0][9:0]   head_row;
+   logic [3:0][7:0]   head_bank;
++  logic [3:0][2:0]   head_bank_number;
+   logic [3:0]        head_picture_bit;
+   logic [3:0][6:0]   head_slice;
+   logic [3:0]        head_filter_across;
+@@ -190,6 +191,7 @@
+       .pop                (pop[engine]),
+       .head_row           (head_row[engine]),
+       .head_bank          (head_bank[engine]),
++      .head_bank_number   (head_bank_number[engine]),
+       .head_picture_bit   (head_picture_bit[engine]),
+       .head_slice         (head_slice[engine]),
+       .head_filter_across (head_filter_across[engine]),
+@@ -223,6 +225,7 @@
+     .sweeping           (sweeping),
+     .head_row           (head_row),
+     .head_bank          (head_bank),
++    .head_bank_number   (head_bank_number),
+     .head_picture_bit   (head_picture_bit),
+     .head_slice         (head_slice),
+     .head_filter_across (head_filter_across),
+diff -ruN a/rtl/write_xbar.sv b/rtl/write_xbar.sv
+--- a/rtl/write_xbar.sv
++++ b/rtl/write_xbar.sv
+@@ -8,6 +8,7 @@
+ 
+   input  logic [3:0][9:0]  head_row,
+   input  logic [3:0][7:0]  head_bank,
++  input  logic [3:0][2:0]  head_bank_number,
+   input  logic [3:0]       head_picture_bit,
+   input  logic [3:0][6:0]  head_slice,
+   input  logic [3:0]       head_filter_across,
+@@ -40,8 +41,10 @@
+   logic [3:0]      drop_stale;
+   logic [3:0]      drop_candidate;
+   logic [3:0]      dropped;
+-  logic [7:0][3:0] bank_request;
+-  logic [7:0][3:0] bank_grant;
++  logic [3:0]      refused;       // requested and not granted in the previous cycle
++  logic [1:0]      rotation;      // first refused engine in rank
++  logic [3:0][3:0] beaten_by;     // [e][f]: engine f wins over engine e on a shared bank
++  logic [3:0]      blocked;
+   logic [3:0]      granted;
+ 
+   // HEAD CLASSIFICATION
+@@ -50,24 +53,42 @@
+   assign drop_range = {4{filing_active}} & head_drop_range;
+   assign drop_stale = {4{filing_active}} & (head_drop_stale | (head_current & {4{sweeping}}));
+ 
++  // Order among refused heads, counted from the rotation modulo 4
++  function automatic logic ahead_in_rotation(input logic [1:0] first, input logic [1:0] second,
++                                             input logic [1:0] start);
++    return 2'(first - start) < 2'(second - start);
++  endfunction
++
+   // BANK ARBITERS
+-  // Each bank grants the lowest-numbered engine that requests it. A head requests one bank only, so an
+-  // engine is granted at most once.
+-  for (genvar b = 0; b < 8; b++) begin : g_bank
+-    for (genvar e = 0; e < 4; e++) begin : g_engine
+-      assign bank_request[b][e] = request[e] & head_bank[e][b];
++  // A head that was refused in the previous cycle outranks one that was not. Refused heads rank from the
++  // engine named by the rotation, the others engine 0 first. A head requests one bank only, so comparing
++  // the engines in pairs gives each bank exactly one winner. The ranks come from flops alone, which keeps
++  // the request a single AND and OR away from the grant.
++  for (genvar e = 0; e < 4; e++) begin : g_rank
++    for (genvar f = 0; f < 4; f++) begin : g_other
++      if (f == e) begin : g_self
++        assign beaten_by[e][f] = 1'b0;
++      end else begin : g_pair
++        assign beaten_by[e][f] = (head_bank_number[f] == head_bank_number[e]) &
++                                 (refused[f] ? (~refused[e] | ahead_in_rotation(2'(f), 2'(e), rotation))
++                                             : (~refused[e] & (f < e)));
++      end
+     end
+ 
+-    assign bank_grant[b][0] = bank_request[b][0];
+-    assign bank_grant[b][1] = bank_request[b][1] & ~bank_request[b][0];
+-    assign bank_grant[b][2] = bank_request[b][2] & ~(|bank_request[b][1:0]);
+-    assign bank_grant[b][3] = bank_request[b][3] & ~(|bank_request[b][2:0]);
++    assign blocked[e] = |(request & beaten_by[e]);
+   end
+ 
+-  always_comb begin
+-    granted = 4'd0;
+-    for (int b = 0; b < 8; b++) begin
+-      granted = granted | bank_grant[b];
++  assign granted = request & ~blocked;
++
++  // Every engine that requested and lost is refused for one cycle. The rotation runs freely, so a head
++  // that keeps requesting ranks first among the refused within four cycles.
++  always_ff @(posedge clk or negedge core_rst_n) begin
++    if (!core_rst_n) begin
++      refused <= 4'd0;
++      rotation <= 2'd0;
++    end else begin
++      refused <= request & blocked;
++      rotation <= rotation + 2'd1;
+     end
+   end
+ 
+diff -ruN a/tb/a1_grant_tests.svh b/tb/a1_grant_tests.svh
 --- a/tb/a1_grant_tests.svh
 +++ b/tb/a1_grant_tests.svh
 @@ -0,0 +1,270 @@
@@ -548,6 +550,7 @@ diff -ruN a/rtl/write_xbar.sv b/rtl/write_xbar.sv
 +    check_counts("grant: end");
 +    finish_session("grant");
 +  endtask
+diff -ruN a/tb/a1_tests.svh b/tb/a1_tests.svh
 --- a/tb/a1_tests.svh
 +++ b/tb/a1_tests.svh
 @@ -0,0 +1,10 @@
@@ -561,9 +564,10 @@ diff -ruN a/rtl/write_xbar.sv b/rtl/write_xbar.sv
 +      default: fail($sformatf("unknown test %s", name));
 +    endcase
 +  endtask
+diff -ruN a/tb/mbr_tb.sv b/tb/mbr_tb.sv
 --- a/tb/mbr_tb.sv
 +++ b/tb/mbr_tb.sv
-@@ -207,6 +207,17 @@
+@@ -208,6 +208,17 @@
    int      records_seen = 0;
    int      beats_seen = 0;
  
@@ -581,7 +585,7 @@ diff -ruN a/rtl/write_xbar.sv b/rtl/write_xbar.sv
    // expectations of registers and counts
    int      expected_range = 0;
    int      expected_stale = 0;
-@@ -262,6 +273,7 @@
+@@ -263,6 +274,7 @@
    function automatic void clear_scoreboard();
      expected_stream.delete();
      expected_ar.delete();
@@ -589,7 +593,7 @@ diff -ruN a/rtl/write_xbar.sv b/rtl/write_xbar.sv
      beat_index = 0;
      outstanding = 0;
      for (int id = 0; id < SLOTS; id++) busy_id[id] = 0;
-@@ -354,6 +366,90 @@
+@@ -355,6 +367,90 @@
      expected_ar = kept_bursts;
    endfunction
  
@@ -680,7 +684,7 @@ diff -ruN a/rtl/write_xbar.sv b/rtl/write_xbar.sv
    // OBSERVING ONE RISING EDGE
    function automatic void accept_descriptor(int engine);
      engine_item_t item;
-@@ -401,6 +497,7 @@
+@@ -402,6 +498,7 @@
        busy_id[saved_arid]++;
        return;
      end
@@ -688,7 +692,7 @@ diff -ruN a/rtl/write_xbar.sv b/rtl/write_xbar.sv
      burst = expected_ar.pop_front();
      if (saved_araddr != burst.address || int'(saved_arlen) != burst.beats - 1) begin
        fail($sformatf("AR for picture %0d mb %0d part %0d: expected address %h length %0d, seen %h length %0d",
-@@ -1874,7 +1971,9 @@
+@@ -1875,7 +1972,9 @@
      wait_stream_empty(100_000, "contention: lockstep pictures");
      check_counts("contention: lockstep pictures");
  
@@ -699,7 +703,7 @@ diff -ruN a/rtl/write_xbar.sv b/rtl/write_xbar.sv
      picture = plain_picture(0, 1);
      picture.lost[10] = 1'b1;
      picture.lost[12] = 1'b1;
-@@ -1895,6 +1994,10 @@
+@@ -1896,6 +1995,10 @@
      push_item(3, picture.descriptor(12), picture.seq, 12, KIND_NORMAL);
      push_item(1, pack_descriptor(21, picture.seq % 16, 0, 1'b1, 24000, 3), picture.seq, 21, KIND_ERROR);
      push_item(2, picture.descriptor(21), picture.seq, 21, KIND_NORMAL);
@@ -710,7 +714,7 @@ diff -ruN a/rtl/write_xbar.sv b/rtl/write_xbar.sv
      wait_cycles(2);
      for (int e = 0; e < ENGINES; e++) engine_hold[e] = 1'b0;
      wait_cycles(40);
-@@ -1905,6 +2008,7 @@
+@@ -1906,6 +2009,7 @@
      wait_cycles(40);
      push_item(0, picture.descriptor(10), picture.seq, 10, KIND_NORMAL);
      barrier("contention: after same-macroblock heads");
@@ -718,7 +722,7 @@ diff -ruN a/rtl/write_xbar.sv b/rtl/write_xbar.sv
      check_counts("contention: same-macroblock heads");
  
      // Filing latency: one descriptor into an empty queue with its bank free, the reader waiting for it.
-@@ -3381,9 +3485,12 @@
+@@ -3413,9 +3517,12 @@
      check_counts("skip_resets: end");
    endtask
  
@@ -731,7 +735,7 @@ diff -ruN a/rtl/write_xbar.sv b/rtl/write_xbar.sv
      if (!$value$plusargs("test=%s", test_name)) test_name = "random";
      if (!$value$plusargs("seed=%d", seed_value)) seed_value = 1;
      seed = 64'(seed_value);
-@@ -3402,8 +3509,9 @@
+@@ -3434,8 +3541,9 @@
        "sweep":       test_sweep();
        "skip_resets": test_skip_resets();
        "cases":       test_cases();

@@ -1,3 +1,37 @@
+diff -ruN a/model/mbr_model.py b/model/mbr_model.py
+--- a/model/mbr_model.py
++++ b/model/mbr_model.py
+@@ -181,6 +181,7 @@
+     slice_table: list = field(default_factory=lambda: [(0, False)] * SLOTS)
+     read_slices: dict = field(default_factory=dict)
+     records: list = field(default_factory=list)
++    axi_error: bool = False
+     arbiter: GrantArbiter = None
+ 
+     def __post_init__(self):
+@@ -237,7 +238,13 @@
+ 
+     def status(self):
+         idle = self.state == "idle"
+-        return int(idle) | (self.reader_picture & 0xF) << 4
++        return int(idle) | int(self.axi_error) << 3 | (self.reader_picture & 0xF) << 4
++
++    # AXI READ
++    # A1 records any R beat whose response is not OKAY until the core reset. A0 ignores the response.
++    def r_beat(self, response):
++        if self.revision == "A1" and response != 0:
++            self.axi_error = True
+ 
+     # RESETS
+     def core_reset(self):
+@@ -252,6 +259,7 @@
+         self.sweeping = False
+         self.drop_range = 0
+         self.drop_stale = 0
++        self.axi_error = False
+         self.run()
+ 
+     def register_reset(self):
 diff -ruN a/rtl/fetch_sched.sv b/rtl/fetch_sched.sv
 --- a/rtl/fetch_sched.sv
 +++ b/rtl/fetch_sched.sv
@@ -115,39 +149,7 @@ diff -ruN a/rtl/mbr_regs.sv b/rtl/mbr_regs.sv
    // GRAY COUNTS
    // Each Gray word moves by at most one step a clk cycle. The picture copy
    // steps towards reader_picture, so a restart at 0 also moves one bit at a
---- a/model/mbr_model.py
-+++ b/model/mbr_model.py
-@@ -181,6 +181,7 @@
-     slice_table: list = field(default_factory=lambda: [(0, False)] * SLOTS)
-     read_slices: dict = field(default_factory=dict)
-     records: list = field(default_factory=list)
-+    axi_error: bool = False
-     arbiter: GrantArbiter = None
- 
-     def __post_init__(self):
-@@ -237,7 +238,13 @@
- 
-     def status(self):
-         idle = self.state == "idle"
--        return int(idle) | (self.reader_picture & 0xF) << 4
-+        return int(idle) | int(self.axi_error) << 3 | (self.reader_picture & 0xF) << 4
-+
-+    # AXI READ
-+    # A1 records any R beat whose response is not OKAY until the core reset. A0 ignores the response.
-+    def r_beat(self, response):
-+        if self.revision == "A1" and response != 0:
-+            self.axi_error = True
- 
-     # RESETS
-     def core_reset(self):
-@@ -252,6 +259,7 @@
-         self.sweeping = False
-         self.drop_range = 0
-         self.drop_stale = 0
-+        self.axi_error = False
-         self.run()
- 
-     def register_reset(self):
+diff -ruN a/tb/a1_status_tests.svh b/tb/a1_status_tests.svh
 --- a/tb/a1_status_tests.svh
 +++ b/tb/a1_status_tests.svh
 @@ -0,0 +1,339 @@
@@ -490,6 +492,7 @@ diff -ruN a/rtl/mbr_regs.sv b/rtl/mbr_regs.sv
 +    expect_axi_error(1'b0, "axi_error: after both resets");
 +    check_register_reset_values("axi_error: after both resets");
 +  endtask
+diff -ruN a/tb/a1_tests.svh b/tb/a1_tests.svh
 --- a/tb/a1_tests.svh
 +++ b/tb/a1_tests.svh
 @@ -1,10 +1,12 @@
@@ -506,6 +509,7 @@ diff -ruN a/rtl/mbr_regs.sv b/rtl/mbr_regs.sv
        default: fail($sformatf("unknown test %s", name));
      endcase
    endtask
+diff -ruN a/tb/axi_read_slave.sv b/tb/axi_read_slave.sv
 --- a/tb/axi_read_slave.sv
 +++ b/tb/axi_read_slave.sv
 @@ -47,6 +47,9 @@
@@ -535,9 +539,10 @@ diff -ruN a/rtl/mbr_regs.sv b/rtl/mbr_regs.sv
          end else begin
            rvalid = 1'b0;
            rid = 3'(random_source.next());
+diff -ruN a/tb/mbr_tb.sv b/tb/mbr_tb.sv
 --- a/tb/mbr_tb.sv
 +++ b/tb/mbr_tb.sv
-@@ -950,8 +950,11 @@
+@@ -951,8 +951,11 @@
  
    task automatic read_status(output bit idle, output bit stalled, output bit skip_pending, output int picture);
      bit [31:0] data;

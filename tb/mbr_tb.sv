@@ -8,6 +8,7 @@ module mbr_tb;
   real  pclk_period_ns = 20.074;
   logic clk = 1'b0;
   logic pclk = 1'b0;
+  bit   clk_held = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
 
@@ -18,7 +19,7 @@ module mbr_tb;
     pclk_period_ns = 2.0 * period_ns * 1.0037;
   end
 
-  always #(period_ns / 2.0) clk = ~clk;
+  always #(period_ns / 2.0) clk = ~clk & ~clk_held;
 
   initial begin
     #(3.3);
@@ -3243,6 +3244,7 @@ module mbr_tb;
   localparam int RESET_CORE = 0;
   localparam int RESET_REGISTER = 1;
   localparam int RESET_BOTH = 2;
+  localparam int RESET_CORE_HELD = 3;
 
   localparam int PHASE_WRITTEN = 0;
   localparam int PHASE_PENDING = 1;
@@ -3264,6 +3266,35 @@ module mbr_tb;
     // macroblock 3 sent late is dropped as stale.
     skip_stalled(picture, {what, ": new skip"});
     send_lost_late(picture);
+  endtask
+
+  // Core reset with clk held low from its assertion on. The register side leaves reset while the core
+  // side has seen no clk edge since, and STATUS and the counts must then already read the core's reset
+  // state. rst_n is asserted again before clk restarts, for an ordinary release through the synchronizer.
+  task automatic held_clock_core_reset(string what);
+    bit idle;
+    bit stalled;
+    bit pending;
+    int reader;
+
+    assert_core_reset();
+    clk_held = 1'b1;
+    #(4.0 * period_ns);
+    rst_n = 1'b1;
+
+    // the reset synchronizer, then the status synchronizers, two pclk edges each
+    wait_pclk(6);
+    read_status(idle, stalled, pending, reader);
+    if (!idle || stalled || pending || reader != 0) begin
+      fail($sformatf("%s: STATUS with clk held after the reset shows IDLE %0b STALLED %0b SKIP_PENDING %0b READER_PICTURE %0d",
+                     what, idle, stalled, pending, reader));
+    end
+    check_counts({what, ": clk held"});
+
+    rst_n = 1'b0;
+    clk_held = 1'b0;
+    #(4.0 * period_ns);
+    release_core_reset();
   endtask
 
   task automatic skip_reset_pass(int kind, int phase, bit [7:0] base, string what);
@@ -3293,9 +3324,10 @@ module mbr_tb;
     if (phase == PHASE_CLEARED) wait_skip_taken(what);
 
     case (kind)
-      RESET_CORE: begin
+      RESET_CORE, RESET_CORE_HELD: begin
         // The skip is dropped, the registers keep their values and the core initializes again.
-        pulse_core_reset(4.0 * period_ns);
+        if (kind == RESET_CORE) pulse_core_reset(4.0 * period_ns);
+        else held_clock_core_reset(what);
         read_status(idle, stalled, pending, reader);
         if (pending || reader != 0) begin
           fail($sformatf("%s: first STATUS read after the reset shows SKIP_PENDING %0b READER_PICTURE %0d", what,
@@ -3352,11 +3384,11 @@ module mbr_tb;
   endtask
 
   task automatic test_skip_resets();
-    string  reset_names [3];
+    string  reset_names [4];
     string  phase_names [3];
     Picture picture;
     int     pass;
-    reset_names = '{"core", "register", "both"};
+    reset_names = '{"core", "register", "both", "core with clk held"};
     phase_names = '{"after the SKIP write", "while SKIP_PENDING is set", "after SKIP_PENDING clears"};
     set_fast_environment();
     junk_percent = 30;
@@ -3365,7 +3397,7 @@ module mbr_tb;
     start_session(3, 2, 8'h80, RESET_STALL_LIMIT);
     wait_init("skip_resets");
     pass = 0;
-    for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
+    for (int kind = RESET_CORE; kind <= RESET_CORE_HELD; kind++) begin
       for (int phase = PHASE_WRITTEN; phase <= PHASE_CLEARED; phase++) begin
         pass++;
         skip_reset_pass(kind, phase, 8'(8'h80 + pass),

@@ -166,9 +166,6 @@ repository.
   `flow/scan_stitch.tcl`. The Metal4 blockage over the macros is now one procedure
   (`flow/macro_blockage.tcl`) for the A0 ECO stage and the A1 cleanup; the ECO stage run again with it
   from route_next's route database gave a DEF identical to the signed-off one (run eco_check).
-- The grant path report still names the A0 start points only; the A1 rank flops are not in it.
-- One mutant survives in control logic: the skip acknowledge without a reset. The bench run
-  `skip_resets` resets each domain at each phase of the SKIP handshake, and no port shows a difference.
 - The bench does not do scan capture. The scan shift simulation has no delays.
 - The Murphi map model leaves out range drops, the registers, resets, availability and queue depths
   above one (`doc/protocol_models.rst`).
