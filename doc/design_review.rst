@@ -207,9 +207,11 @@ Findings
      - high
      - A0 change: a global routing reserve over the groups' window (``ROUTE_RESERVE``), so that the A0
        route leaves tracks for the A1 ECO. At global route it costs A0 no overflow and 10 more long
-       detours (experiment exp_reserve); the A0 route with it is not yet made. The groups stay where
+       detours (experiment exp_reserve). The A0 route with it (run route_reserve) took 4 h 12 min and its
+       ECO stage had not closed when stopped, so the A1 ECO has not yet run on it. The groups stay where
        DR-18 put them, beside the logic that they replace.
-     - ``runs/a1_eco.rst`` (runs a1_held_next, a1_release_next, a1_cleanup_next, exp_reserve)
+     - ``runs/a1_eco.rst`` (runs a1_held_next, a1_release_next, a1_cleanup_next, exp_reserve),
+       ``runs/route_reserve.rst``
      - open
 
 Found sound

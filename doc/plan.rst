@@ -409,8 +409,8 @@ Placement gathers each group's cells at one spot after global placement: the arb
 of the crossbar's cells, the AXI groups beside the ``axi_rresp`` pins, and the register block's groups at
 its centre. The arbiter's spot lies in the west column beside the channel's west mouth, where the A0 route
 is densest, and the A1 ECO's 333 nets do not route there on the routed A0 (design review, DR-19); the A0
-route is to leave tracks there for A1 through a global routing reserve over the groups (``ROUTE_RESERVE``
-in the flow, not yet used in a routed A0). On the routed A0 of run ``route_detail`` (commit 71a9e57), ``checks/spares.py`` reads:
+route leaves tracks there for A1 through a global routing reserve over the groups (``ROUTE_RESERVE``
+in the flow: 60% of Metal2 and 40% of Metal3 kept free in x 160 to 255 um, y 430 to 700 um). On the routed A0 of run ``route_detail`` (commit 71a9e57), ``checks/spares.py`` reads:
 
 .. list-table::
    :header-rows: 1

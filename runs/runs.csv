@@ -55,3 +55,6 @@ a1_cleanup_next,2026-12-26,002b843,eco,,,,,178,,A1 cleanup stage on a1_release_n
 exp_reserve,2026-12-26,b28c321,route_global,0.067,0.000,0.057,0,,,experiment: route_global of route_next from its cts database with ROUTE_RESERVE Metal2 0.6 and Metal3 0.4 in x 160-255 y 430-700 um (west of bank 0): 0 overflow; capacity 1352712 -> 1347072; setup -0.157 -> +0.067 ns; hold +0.054 -> +0.057 ns; 17 nets with detours over 300 um (7 before); a first window into bank 0 wrapped capacity to 65535 in 17 gcells (GRT-0114)
 a1_release_next_final,2026-12-26,002b843,final,0.589,0.000,0.042,,356,,A1 of a1_release_next with its markers left (no cleanup) through the final stage and the layer comparison against the signed-off A0: only Metal1 to Metal5 and Via1 to Via4 differ (PASS); setup +0.589 ns; hold +0.042 ns; grant path 5.259 ns; not a release pair
 eco_check,2026-12-26,06eae51,eco,,,,,,,ECO stage run again from route_next's route database with the Metal4 macro blockage moved into flow/macro_blockage.tcl (8 threads, 19 min): its database's DEF is identical to the signed-off ECO database's; same log lines (2 violation nets, tie cell moved one row, 24 cells added, 55 nets routed again, one antenna round)
+route_reserve,2026-12-26,fe7e3bf,route_global,0.067,0.000,0.057,0,,,flow with ROUTE_RESERVE from an empty build/ (make final in a clean clone; 8 threads): placement DEF identical to route_next's; global route database identical to exp_reserve's; 17 detours over 300 um
+route_reserve_detail,2026-12-26,fe7e3bf,route,,,,,42,,route stage 4 h 12 min: first detailed route 1 h 45 min (12 violations); antenna rounds 57/7/3 nets in 66/41/32 min each running all 30 passes on shorts at bank 0's supply pins; left 42 shorts (bank 0's south-west corner and north edge) and 2 antenna nets
+route_reserve_eco,2026-12-26,fe7e3bf,eco,0.339,0.000,-0.085,,9,,ECO stage of route_reserve (figures before the stage): 28 hold buffers; 10 violating and 57 changed nets routed again with Metal4 held off the macros; 409 -> 140 -> 73 -> 47 -> 28 -> 13 -> 9 violations in 16 passes over 64 min; stopped (no database)

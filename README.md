@@ -22,11 +22,22 @@ signed off** (below), so release 1.0 is not declared.
 
 A0 is run route_next: route stage of commit 2f404c6, ECO stage of commit cec116d, final stage of commit
 2346284. Its sign-off is recorded in `runs/signoff.csv` and `runs/signoff_a0.rst`; `signoff/pending` is
-empty. No single `make signoff` from an empty `build/` has been run on the current flow (about five
-hours); its ECO stage, run again from route_next's route database, gave the signed-off database exactly
-(run eco_check), and its route stage was not run again.
+empty. That A0 was routed without the routing reserve that the flow now keeps for A1 (`ROUTE_RESERVE` in
+`flow/flow.mk`, commit fe7e3bf); `make ROUTE_RESERVE=` gives its flow. The flow at this commit, with the
+reserve, has been run from an empty `build/` through the route stage (run route_reserve,
+`runs/route_reserve.rst`): placement identical to route_next's, global routes with no overflow and setup
++0.067 ns, a route stage of 4 h 12 min that left 42 shorts at bank 0's edges, and an ECO stage that went
+from 409 to 9 violations in 64 minutes and was stopped there, so it has no ECO database, final stage or
+sign-off. No `make signoff` from an empty `build/` has given SIGNOFF PASS yet, and the A0 of this flow is
+not signed off.
 
-- Closed since the last landing (`runs/closure_a0.rst`): the parasitics check, which had stood open on a
+- Closed since the last landing: the surviving control mutant (the SKIP acknowledge flop without its
+  reset). The bench run `skip_resets` now also asserts the core reset with `clk` stopped and reads
+  `STATUS` before the core sees a clock edge; it fails on a copy of the RTL with that reset removed, and
+  sign-off's function groups (bench, coverage, mutants) on the changed bench give mutants 30 of 30 and 20
+  of 20 for A0 and pass for A1 (100% and 100%). The A1 grant path is reported from the A1 rank registers
+  as well (`eco/a1_grant.tcl`; 5.988 ns on the unclean A1 of run a1_release_next).
+- Before that (`runs/closure_a0.rst`): the parasitics check, which had stood open on a
   tool row. The tie net `scan_out[0]_1063` of a spare group was written by the router as loose paths, two
   of which met end to end on one point; the extraction orders paths into trees before it builds the RC
   network, and its ordering left that net in two parts. The final stage now orders a copy of the database
@@ -38,20 +49,15 @@ hours); its ECO stage, run again from route_next's route database, gave the sign
   breaks the rule, and a clock balance on extracted arrivals (skew 0.610 -> 0.581 ns).
 
 A1: **not signed off, and no clean A1 database exists.** The ECO edits (`eco/a1_eco.tcl`) connect 123
-spare cells and 5 repeaters on the routed A0 and touch 333 nets; their routing does not close on this A0
-(`runs/a1_eco.rst`). The ECO now routes the touched nets in a scratch session with every other net held
+spare cells and 5 repeaters on the routed A0 and touch 333 nets; their routing does not close on route_next
+(`runs/a1_eco.rst`). The ECO routes the touched nets in a scratch session with every other net held
 as special wires (`eco/a1_route.py`), releases the held nets that the markers name and routes again,
 splices the wiring into the edited DEF (`eco/a1_splice.py`, `eco/a1_finish.tcl`), loads nets over the
-antenna limit with free spare inputs (`eco/a1_antenna.tcl`, which took both such nets under the limit in
-run a1_release_next), and routes the nets of the last markers again in the whole database
-(`eco/a1_window.py`, `eco/a1_cleanup.tcl`). Every variant stopped at tens to hundreds of markers in the
-same window beside the arbiter's spare groups in the west column (x 165 to 275 um, y 430 to 570 um),
-where a global route of the marker nets over the A0 wires overflows 44 gcells by one or two tracks. The
-cause is in A0: the arbiter's spares stand where the A0 route is densest, and a metal-only change cannot
-move them. The next step is an A0 change: a routing reserve over those groups in the A0 route
-(`ROUTE_RESERVE`, off in the signed-off A0), which at global route freed about three Metal2 and three Metal3
-tracks a gcell there and still closed A0 with no overflow and setup +0.067 ns after repair (experiment
-exp_reserve), then a new A0 route, its sign-off, and the A1 ECO on it. A1's final stage, layer
+antenna limit with free spare inputs (`eco/a1_antenna.tcl`), and routes the nets of the last markers again
+in the whole database (`eco/a1_window.py`, `eco/a1_cleanup.tcl`). On route_next every variant stopped at
+tens to hundreds of markers beside the arbiter's spare groups in the west column (x 165 to 275 um, y 430
+to 570 um), where the A0 wires leave one or two tracks too few per gcell. The cause is in A0, and the
+reserve above is its fix; the A1 ECO has not yet run on an A0 routed with it. A1's final stage, layer
 comparison, views and sign-off have not run on a clean A1.
 
 **RTL freeze** is declared at commit bbb6960. Since then one RTL change was made, with its reason in the
@@ -129,7 +135,7 @@ repository.
 | `make bench` | testbench on the RTL through `signoff` |
 | `make function` | bench, coverage and mutants through `signoff` |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement into `build/mbr/` |
-| `make -j2 -k signoff` | every stage to GDS, the hand-off views, the A1 ECO with its views and layer comparison, every own check and the sign-off runs of `mbr` and `mbr_a1` with `--record`; `signoff-a0` and `signoff-a1` run side by side (outside CI, about five hours) |
+| `make -j2 -k signoff` | every stage to GDS, the hand-off views, the A1 ECO with its views and layer comparison, every own check and the sign-off runs of `mbr` and `mbr_a1` with `--record`; `signoff-a0` and `signoff-a1` run side by side (outside CI; about seven hours with the reserve, of which the route stage took 4 h 12 min in run route_reserve) |
 | `make a1-final` | the A1 ECO on the routed A0 into `build/mbr_a1/` (edits, scratch routes, antenna loading, cleanup), with its netlist and GDS |
 | `make a1-compare` | the layer-by-layer comparison of the A0 and A1 GDS (`checks/layer_compare.py`) |
 | `make a1-spare-map` | regenerates `eco/spare_map/` from the patches in `eco/` after any new A0 synthesis |
@@ -145,12 +151,13 @@ repository.
 - `flow/wire_order.py` joins a net's paths only where they share a point on one layer; a net whose paths
   met otherwise (a path ending inside another's via) would stop the final stage with an error rather than
   be joined. On route_next one net needed it.
-- The route stage takes 2 h 36 min, 1 h 57 min of it in the first detailed route, whose last passes run
-  on one thread for 5 to 19 minutes each at the channel's west mouth beside bank 0's north-west corner,
-  where the channel's nets turn into the west column. Holding Metal4 off the macros did not shorten it
-  (experiment exp_m4_block); the floorplan at that corner was not changed.
-- The route stage leaves 8 Metal4 shorts with bank 0's supply pins and 2 antenna nets, which the ECO stage
-  clears; the route stage itself does not yet hold Metal4 off the macros.
+- The route stage takes 2 h 36 min on route_next and 4 h 12 min with the reserve (run route_reserve). Its
+  first detailed route takes 1 h 45 to 1 h 57 min, the last passes on one thread at the channel's west
+  mouth beside bank 0's north-west corner. With the reserve, each antenna round then ran all 30 passes
+  (66, 41 and 32 min) on shorts that it cannot remove: Metal3 and Metal4 against bank 0's supply pins at
+  its south-west corner and north edge, 42 of them at the end of the stage. The ECO stage holds Metal4 off
+  the macros to clear them; the route stage does not yet. Holding Metal4 off the macros did not shorten
+  the first detailed route (experiment exp_m4_block).
 - The ECO stage's clock balance only sizes the buffers behind clock gates; skew is 0.581 ns against 0.6 ns
   over all sinks, with the macros leading on purpose, so the registers themselves spread over 0.49 ns.
 - The kit's SRAM abstracts carry antenna gate areas on their pins, so the flow's antenna check covers the
