@@ -248,7 +248,7 @@ $(HASH_DIR)/route_global: flow/route_global.tcl flow/corners.tcl flow/parasitics
 $(GLOBAL_ROUTE_DB): $(HASH_DIR)/route_global
 	$(call run,route_global,$(OPENROAD) flow/route_global.tcl)
 
-$(HASH_DIR)/route: flow/route_detail.tcl flow/corners.tcl $(FUNC_SDC) $(GLOBAL_ROUTE_DB) FORCE
+$(HASH_DIR)/route: flow/route_detail.tcl flow/macro_blockage.tcl flow/corners.tcl $(FUNC_SDC) $(GLOBAL_ROUTE_DB) FORCE
 	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE ROUTING_ADJUSTMENT DROUTE_END_ITER ANTENNA_MARGIN_PCT ANTENNA_ROUNDS FILL_CELLS)
 
 $(ROUTE_DB): $(HASH_DIR)/route

@@ -21,6 +21,14 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# MACRO EDGES
+# Metal4 held off the macro outlines for the whole stage, as in the ECO stage. Without it the antenna rounds each
+# ran all their passes on shorts between signal Metal4 and the banks' supply pins just inside their pin edge, and
+# left 42 of them at bank 0 (run route_reserve: rounds of 66, 41 and 32 minutes). The macros' signal pins are on
+# Metal2 and Metal3, and only Metal5 crosses a macro.
+source flow/macro_blockage.tcl
+set macro_blockages [hold_metal4_off_macros [ord::get_db_block]]
+
 # DETAILED ROUTE
 detailed_route \
   -droute_end_iter $::env(DROUTE_END_ITER) \
@@ -45,5 +53,6 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [ant::antenna_violation_co
   check_antennas -report_file $::env(REPORTS_DIR)/route_antennas.txt
 }
 puts "antenna violations after routing: [ant::antenna_violation_count]"
+release_blockages $macro_blockages
 
 write_db $::env(ROUTE_DB)
