@@ -13,8 +13,8 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
 set block [ord::get_db_block]
 
 # PARASITICS
-# The global router starts tracking changes before anything changes. The routed nets take the parasitics that
-# flow/extract.tcl wrote at both corners, and the resizer estimates the nets that it adds.
+# The routed nets take the parasitics that flow/extract.tcl wrote at both corners, and the resizer estimates the
+# nets that it adds. The global router starts tracking changes after the macro lead step and before any other change.
 remove_fillers
 
 # MACRO EDGES
@@ -38,7 +38,6 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 puts "eco: [llength $macro_blockages] macros held off Metal4, [dict size $violation_nets] nets of the route stage's violations routed again"
 
-global_route -start_incremental
 read_corner_parasitics $::env(ECO_SPEF)
 
 # Nets whose extracted network leaves a pin unjoined route again. On run route_next the tie net of one spare
@@ -76,24 +75,6 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_c
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/eco_before_hold_paths.txt
 
-# REPAIR
-# Instances before the repair, with their places and cells, so that the nets of every cell that repair adds,
-# resizes or moves can be routed again.
-proc instance_states {} {
-  set states [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  return $states
-}
-set before [instance_states]
-
-# CLOCK BALANCE
-# Skew over every clk sink, the macros included, is at most 0.6 ns at the slow corner, and the macros lead the
-# registers on purpose, so the latest registers set the skew. On run route_next they were a few gated branches
-# of queue 3, whose sg13g2_buf_4 behind the clock gate drives seven registers: 2.475 ns against the earliest
-# macro's 1.865 ns (0.610 ns). A gate buffer whose registers arrive more than CLOCK_SKEW_TARGET_NS after the
-# earliest sink is sized up, one size a round, on the extracted parasitics; its nets route again below.
 proc clock_sinks {} {
   set sinks {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -112,6 +93,177 @@ proc clock_sinks {} {
   }
   return $sinks
 }
+
+# MACRO LEAD
+# Each macro group's clock leads the register mean by 0.2 to 0.4 ns at the slow corner (the plan's window for the
+# read paths), and skew over every clk sink, the macros included, stays within 0.6 ns. The clock tree stage sets
+# the lead on estimates with sg13g2_buf_1 delay buffers behind each group's buffer. On run route_hold the
+# channel's clock trunk north of bank 0 routed 0.12 ns slower than on route_next, and the banks led by only 0.188
+# to 0.197 ns. Larger delay buffers or group buffers load the tap and made it worse (sg13g2_buf_4 delay buffers:
+# bank_36 0.191 -> 0.169 ns; experiment exp_lead), and taking out a group's only delay buffer gives 0.19 ns,
+# which puts the banks 0.67 ns before the latest register. So, on the extracted parasitics, for each group that
+# leads by less than MACRO_CLOCK_LEAD_MIN_NS:
+# - first (here, before the global router starts) one delay buffer comes out where its measured delay (cell and
+#   output wire) brings the group into the window with its earliest macro at most MACRO_CLOCK_SKEW_MAX_NS before
+#   the latest register, the smallest such delay first;
+# - then (after the clock balance below) one step a round of whichever change raises the group's least lead most
+#   without breaking either bound, each tried and measured: a delay buffer from sg13g2_buf_1 to sg13g2_buf_2, or
+#   the cell that drives the group's tap one size up.
+proc arrival {inst pin} {
+  return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+}
+proc macro_group_buffers {} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match macro_clock_* [$inst getName]] && ![string match macro_clock_delay_* [$inst getName]]} {
+      lappend groups [$inst getName]
+    }
+  }
+  return [lsort $groups]
+}
+# Register mean and latest register, and each group's least and most lead
+proc lead_state {} {
+  set total 0.0
+  set count 0
+  set latest 0.0
+  foreach sink [clock_sinks] {
+    if {![[[lindex $sink 0] getMaster] isBlock]} {
+      set total [expr {$total + [lindex $sink 1]}]
+      incr count
+      set latest [expr {max($latest, [lindex $sink 1])}]
+    }
+  }
+  set mean [expr {$total / $count}]
+  set leads [dict create]
+  foreach group [macro_group_buffers] {
+    set group_leads {}
+    foreach iterm [[[[[ord::get_db_block] findInst $group] findITerm X] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend group_leads [expr {$mean - [arrival [$iterm getInst] A_CLK]}]
+      }
+    }
+    dict set leads $group [list [tcl::mathfunc::min {*}$group_leads] [tcl::mathfunc::max {*}$group_leads]]
+  }
+  return [list $mean $latest $leads]
+}
+# Within the window's top and the skew bound, for every group but those left out
+proc lead_state_ok {state {skip {}}} {
+  lassign $state mean latest leads
+  dict for {group range} $leads {
+    if {$group in $skip} {
+      continue
+    }
+    if {[lindex $range 1] > $::env(MACRO_CLOCK_LEAD_MAX_NS) ||
+        $latest - ($mean - [lindex $range 1]) > $::env(MACRO_CLOCK_SKEW_MAX_NS)} {
+      return 0
+    }
+  }
+  return 1
+}
+proc report_lead_state {channel title state} {
+  lassign $state mean latest leads
+  puts $channel [format "%s: register mean %.3f ns, latest register %.3f ns" $title $mean $latest]
+  dict for {group range} $leads {
+    puts $channel [format "  %s leads by %.3f to %.3f ns" $group {*}$range]
+  }
+}
+set lead_report [open $::env(REPORTS_DIR)/eco_macro_lead.txt w]
+set state [lead_state]
+report_lead_state $lead_report "extracted" $state
+lassign $state register_mean latest_register leads
+set lead_nets {}
+set removed_buffers 0
+dict for {group range} $leads {
+  lassign $range least most
+  if {$least >= $::env(MACRO_CLOCK_LEAD_MIN_NS)} {
+    continue
+  }
+  set group_buffer [$block findInst $group]
+  # The delay buffers from the group buffer upstream, each with the delay that it adds up to the next stage's input
+  set choice ""
+  set downstream $group_buffer
+  while 1 {
+    set driver ""
+    foreach iterm [[[$downstream findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match macro_clock_delay_* [$driver getName]]} {
+      break
+    }
+    set delay [expr {[arrival $downstream A] - [arrival $driver A]}]
+    set fits [expr {$least + $delay >= $::env(MACRO_CLOCK_LEAD_MIN_NS) &&
+      $most + $delay <= $::env(MACRO_CLOCK_LEAD_MAX_NS) &&
+      $latest_register - ($register_mean - $most - $delay) <= $::env(MACRO_CLOCK_SKEW_MAX_NS)}]
+    puts $lead_report [format "  %s: %s delays by %.3f ns%s" $group [$driver getName] $delay \
+      [expr {$fits ? "" : ", out of the bounds"}]]
+    if {$fits && ($choice eq "" || $delay < [lindex $choice 1])} {
+      set choice [list [$driver getName] $delay]
+    }
+    set downstream $driver
+  }
+  if {$choice eq ""} {
+    continue
+  }
+  # The removed buffer stands beside the group buffer and the other delay buffers, so the guides of the two nets
+  # around it, taken together, join its driver to its load. The net that then feeds the load takes them in place of
+  # its own and loses its wires; the detailed router routes it inside them. The global router is not running
+  # yet: started before the removal, it stopped on the old route (GRT-0703), and a net that loses its guides
+  # before it starts gets none back.
+  set inst [$block findInst [lindex $choice 0]]
+  set load_net [[$inst findITerm X] getNet]
+  set load ""
+  foreach iterm [$load_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      set load $iterm
+    }
+  }
+  set guides {}
+  foreach pin {A X} {
+    foreach guide [[[$inst findITerm $pin] getNet] getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [[$guide getBox] xMin] [[$guide getBox] yMin] \
+        [[$guide getBox] xMax] [[$guide getBox] yMax]]
+    }
+  }
+  remove_buffers [lindex $choice 0]
+  incr removed_buffers
+  set net [$load getNet]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach guide [lsort -unique $guides] {
+    odb::dbGuide_create $net [lindex $guide 0] [lindex $guide 1] [odb::new_Rect {*}[lrange $guide 2 5]] 0
+  }
+  lappend lead_nets [$net getName]
+  puts $lead_report [format "  %s: %s removed, %.3f ns" $group {*}$choice]
+}
+
+# The global router tracks every change from here.
+global_route -start_incremental
+
+# REPAIR
+# Instances before the repair, with their places and cells, so that the nets of every cell that repair adds,
+# resizes or moves can be routed again.
+proc instance_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $states
+}
+set before [instance_states]
+
+# CLOCK BALANCE
+# Skew over every clk sink, the macros included, is at most 0.6 ns at the slow corner, and the macros lead the
+# registers on purpose, so the latest registers set the skew. On run route_next they were a few gated branches
+# of queue 3, whose sg13g2_buf_4 behind the clock gate drives seven registers: 2.475 ns against the earliest
+# macro's 1.865 ns (0.610 ns). A gate buffer whose registers arrive more than CLOCK_SKEW_TARGET_NS after the
+# earliest sink is sized up, one size a round, on the extracted parasitics; its nets route again below.
 set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set balance_report [open $::env(REPORTS_DIR)/eco_clock_balance.txt w]
 # A round is kept only if the latest sink arrives earlier after it: on run route_next a second size (sg13g2_buf_16)
@@ -165,9 +317,160 @@ for {set round 0} {$round <= 3} {incr round} {
 }
 close $balance_report
 puts [exec cat $::env(REPORTS_DIR)/eco_clock_balance.txt]
-# No repair_design here. On extracted parasitics it found no slew or capacitance miss, only 23 nets over the
-# fanout limit because the route stage's antenna diodes count as loads to the resizer (sign-off leaves diodes
-# out), and it split them with sg13g2_buf_1 cells on 0.2 pF that cost 0.75 ns of setup (run route_a0).
+
+# MACRO LEAD, SIZING
+# Measured trials, one change a round, for the groups still below MACRO_CLOCK_LEAD_MIN_NS (see MACRO LEAD above).
+# The parasitics of a net whose delay buffer came out are not yet extracted, so its group is left out here.
+set next_size [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+set removed_groups {}
+foreach group [macro_group_buffers] {
+  if {[[[[$block findInst $group] findITerm A] getNet] getName] in $lead_nets} {
+    lappend removed_groups $group
+  }
+}
+for {set round 0} {$round < 8} {incr round} {
+  set state [lead_state]
+  set best ""
+  dict for {group range} [lindex $state 2] {
+    if {[lindex $range 0] >= $::env(MACRO_CLOCK_LEAD_MIN_NS) || $group in $removed_groups} {
+      continue
+    }
+    set candidates {}
+    set downstream [$block findInst $group]
+    while 1 {
+      set driver ""
+      foreach iterm [[[$downstream findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {[string match macro_clock_delay_* [$driver getName]]} {
+        if {$master eq "sg13g2_buf_1"} {
+          lappend candidates [$driver getName] $master sg13g2_buf_2
+        }
+      } else {
+        if {[dict exists $next_size $master] && $master ne "sg13g2_buf_1" && $master ne "sg13g2_buf_2"} {
+          lappend candidates [$driver getName] $master [dict get $next_size $master]
+        }
+        break
+      }
+      set downstream $driver
+    }
+    foreach {name master trial} $candidates {
+      replace_cell $name $trial
+      set after [lead_state]
+      replace_cell $name $master
+      set gain [expr {[lindex [dict get [lindex $after 2] $group] 0] - [lindex $range 0]}]
+      if {[lead_state_ok $after $removed_groups] && $gain > 0.001 && ($best eq "" || $gain > [lindex $best 3])} {
+        set best [list $name $master $trial $gain $group]
+      }
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  lassign $best name master trial gain group
+  replace_cell $name $trial
+  puts $lead_report [format "  round %d: %s %s -> %s, %s leads %.3f ns more" $round $name $master $trial $group $gain]
+}
+report_lead_state $lead_report "after the lead steps" [lead_state]
+close $lead_report
+puts [exec cat $::env(REPORTS_DIR)/eco_macro_lead.txt]
+
+# ELECTRICAL
+# No repair_design here: it counts the route stage's antenna diodes as loads (sign-off leaves them out), found 23
+# nets over the fanout limit on extracted parasitics, and split them with sg13g2_buf_1 cells on 0.2 pF that cost
+# 0.75 ns of setup (run route_a0). Slew and capacitance misses are mended by sizing instead: the driver of each
+# pin over its limit at the slow corner goes one drive strength up, a round at a time. Run route_hold had 7 slew
+# pins (worst u_reader.result_data[28] D, 2.694 ns against 2.507) and 2 capacitance pins (a queue head register's
+# Q on 408 fF against 300) on three long nets.
+proc stronger_cell {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> stem drive]} {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells -quiet */${stem}_*] {
+    set name [get_name $cell]
+    if {[regexp "^${stem}_(\\d+)\$" $name -> size] && $size > $drive && ![dont_use_cell $name] &&
+        ($best eq "" || $size < [lindex $best 1])} {
+      set best [list $name $size]
+    }
+  }
+  return [lindex $best 0]
+}
+proc dont_use_cell {name} {
+  foreach pattern $::env(RESIZER_DONT_USE) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+set electrical_report [open $::env(REPORTS_DIR)/eco_electrical.txt w]
+# A net split by a buffer keeps its old parasitics on the driver's side until it is routed again, so its driver
+# and the buffer (the tool appends a number to the name given) are not judged again.
+set buffered {}
+for {set round 0} {$round < 3} {incr round} {
+  # Pins within ELECTRICAL_MARGIN_PCT of their limit: sign-off's slews ran up to 0.14 ns above the flow's on the
+  # same nets (issue_row[16] D, run route_hold).
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_count 100 -scenes slow
+  set checks [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $checks "\n"] {
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin_name limit value slack] ||
+        $slack > $limit * $::env(ELECTRICAL_MARGIN_PCT) / 100.0} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal] && [[$candidate getInst] getName] ni $buffered &&
+          ![string match eco_electrical_* [[$candidate getInst] getName]] &&
+          ![string match eco_electrical_* [[$iterm getInst] getName]]} {
+        dict set drivers [[$candidate getInst] getName] [list $pin_name $value $limit]
+      }
+    }
+  }
+  puts $electrical_report "round $round: [dict size $drivers] drivers of pins within $::env(ELECTRICAL_MARGIN_PCT)% of their slew or capacitance limit"
+  set changed 0
+  dict for {name figures} $drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set stronger [stronger_cell $master]
+    if {$stronger ne ""} {
+      replace_cell $name $stronger
+      puts $electrical_report "  $name $master -> $stronger (for [join $figures { }])"
+    } else {
+      # No stronger cell of the function: a buffer beside the driver takes its net.
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output $iterm
+        }
+      }
+      set location [$inst getLocation]
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $::env(ELECTRICAL_BUFFER) -net [get_nets [[$output getNet] getName]] \
+        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+        -buffer_name eco_electrical_${round}_$changed -net_name eco_electrical_${round}_$changed
+      lappend buffered $name
+      puts $electrical_report "  $name $master: $::env(ELECTRICAL_BUFFER) on its output (for [join $figures { }])"
+    }
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+close $electrical_report
+puts [exec cat $::env(REPORTS_DIR)/eco_electrical.txt]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 read_sdc $::env(SHIFT_SDC)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
@@ -220,10 +523,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set added [expr {[llength [$block getInsts]] - [dict size $before]}]
-puts "eco: $added cells added, [dict size $changed_nets] nets to route again"
+# The nets that feed a macro group buffer after delay buffers came out
+foreach name $lead_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set changed_nets $name $net
+  }
+}
+set added [expr {[llength [$block getInsts]] + $removed_buffers - [dict size $before]}]
+puts "eco: $added cells added, $removed_buffers clock delay buffers removed, [dict size $changed_nets] nets to route again"
 set report [open $::env(REPORTS_DIR)/eco_changes.txt w]
-puts $report "$added cells added, [dict size $changed_nets] nets routed again"
+puts $report "$added cells added, $removed_buffers clock delay buffers removed, [dict size $changed_nets] nets routed again"
 close $report
 
 # ROUTE

@@ -117,6 +117,16 @@ export MACRO_CLOCK_LEAD_NS = 0.3
 # The plan's window for each macro's lead is 0.2 to 0.4 ns. Delay goes in by steps of the small buffer, about
 # 0.05 ns, until no macro leads by more than the window's top.
 export MACRO_CLOCK_LEAD_MAX_NS = 0.39
+# The ECO stage sizes up a group's delay buffers while its macros lead by less than this on extracted parasitics
+# (the window's bottom, 0.2 ns, and 0.02 ns for the nets that route again after it).
+export MACRO_CLOCK_LEAD_MIN_NS = 0.22
+# No lead step takes a group's earliest macro more than this before the latest register (the skew limit over every
+# clk sink is 0.6 ns; 0.02 ns for the nets that route again).
+export MACRO_CLOCK_SKEW_MAX_NS = 0.58
+# The ECO stage sizes up the driver of each pin within this share of its slew or capacitance limit at the slow
+# corner, or buffers its output where no stronger cell of the function exists.
+export ELECTRICAL_MARGIN_PCT = 10
+export ELECTRICAL_BUFFER = sg13g2_buf_4
 export MACRO_CLOCK_DELAY_BUFFER = sg13g2_buf_1
 export SETUP_MARGIN_NS = 0.1
 export HOLD_MARGIN_NS = 0.05
@@ -258,7 +268,7 @@ $(ROUTE_DB): $(HASH_DIR)/route
 # database, and the final stage reads its result.
 export ECO_SPEF = $(STAGE_DIR)/eco.spef
 $(HASH_DIR)/eco: flow/extract.tcl flow/eco.tcl flow/macro_blockage.tcl flow/corners.tcl flow/parasitics.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_DB) FORCE
-	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE ROUTING_ADJUSTMENT SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT DROUTE_END_ITER ANTENNA_MARGIN_PCT ANTENNA_ROUNDS FILL_CELLS CLOCK_SKEW_TARGET_NS)
+	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE ROUTING_ADJUSTMENT SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT DROUTE_END_ITER ANTENNA_MARGIN_PCT ANTENNA_ROUNDS FILL_CELLS CLOCK_SKEW_TARGET_NS MACRO_CLOCK_LEAD_MIN_NS MACRO_CLOCK_LEAD_MAX_NS MACRO_CLOCK_SKEW_MAX_NS ELECTRICAL_MARGIN_PCT ELECTRICAL_BUFFER)
 
 $(ECO_DB): $(HASH_DIR)/eco
 	$(call run,extract,$(OPENROAD) flow/extract.tcl)

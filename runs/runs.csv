@@ -58,3 +58,6 @@ eco_check,2026-12-26,06eae51,eco,,,,,,,ECO stage run again from route_next's rou
 route_reserve,2026-12-26,fe7e3bf,route_global,0.067,0.000,0.057,0,,,flow with ROUTE_RESERVE from an empty build/ (make final in a clean clone; 8 threads): placement DEF identical to route_next's; global route database identical to exp_reserve's; 17 detours over 300 um
 route_reserve_detail,2026-12-26,fe7e3bf,route,,,,,42,,route stage 4 h 12 min: first detailed route 1 h 45 min (12 violations); antenna rounds 57/7/3 nets in 66/41/32 min each running all 30 passes on shorts at bank 0's supply pins; left 42 shorts (bank 0's south-west corner and north edge) and 2 antenna nets
 route_reserve_eco,2026-12-26,fe7e3bf,eco,0.339,0.000,-0.085,,9,,ECO stage of route_reserve (figures before the stage): 28 hold buffers; 10 violating and 57 changed nets routed again with Metal4 held off the macros; 409 -> 140 -> 73 -> 47 -> 28 -> 13 -> 9 violations in 16 passes over 64 min; stopped (no database)
+exp_adj,2026-12-26,998d401,route_global,,,,1656,,,"experiment (not kept): route_global of route_reserve from its cts database with ROUTING_ADJUSTMENT Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 (the flow has 0.4/0.2/0.15/0.05): derated Metal3 capacity 359804 -> 226150 and Metal5 440575 -> 384738; 50 extra iterations left 1656 gcells of overflow (Metal3 640, Metal5 435, Metal4 416, Metal2 165); placement DEF identical to route_reserve's"
+a1_resv,2026-12-26,998d401,a1_route,,,,,109,,"trial (not kept): A1 ECO on route_reserve's route database (before its ECO stage, with its 42 shorts and 2 antenna nets), 4 threads: 333 touched nets; held-net scratch route 2878 -> 344 markers in 8 passes; release passes left 83 and 109 markers (route_next's: 722, 162, 218); of the 109, about 80 at bank 0's south-west corner and north edge where the A0 route's shorts stand, 4 inside the reserve window; stopped by the A0 route's 2 antenna nets (a1_antenna.tcl refuses nets the ECO did not route)"
+route_reserve_eco2,2026-12-26,998d401,eco,,,,,5,,"ECO stage of route_reserve run again from its kept route database (8 threads): passes 409 -> 140 -> 73 -> 47 -> 28 -> 13 -> 9 -> 6 -> 5, then 5 for the last 9 of 28 passes; the 5 shorts all at bank 0's south-west corner (x 264-269 um, y 210-221 um; one Metal2 wire on the bank's edge, four Metal4); its antenna round (2 nets) restarted the router at 810 violations; stopped after 1 h 45 min as not converging (no database)"
