@@ -246,7 +246,11 @@ Clocking plan
   estimate of 2.5 ns.
 - The macros sit on a short branch that arrives 0.2 to 0.4 ns before the register mean. The banks tap
   the channel spine and the buffers the north spine, with fewer levels. The early clock gives the bank
-  and buffer read paths time (see Timing plan) and helps the macros' large input hold.
+  and buffer read paths time (see Timing plan) and helps the macros' large input hold. The clock tree
+  stage sets the lead on estimates with delay buffers behind each macro group's buffer; the ECO stage
+  measures it again on extracted parasitics and, for a group below 0.22 ns, takes out a delay buffer whose
+  measured delay keeps the group inside the window and the skew bound, or sizes up the cell that drives the
+  group's tap (run route_lead: 0.187 to 0.197 ns after routing, 0.252 to 0.283 ns after the step).
 - With the macros up to 0.4 ns early and 0.6 ns of skew over all sinks, the registers must arrive within
   about 0.2 ns of their mean.
 - Leaves are clusters of at most eight sinks, because the fanout limit of eight holds on clock nets too.

@@ -61,3 +61,11 @@ route_reserve_eco,2026-12-26,fe7e3bf,eco,0.339,0.000,-0.085,,9,,ECO stage of rou
 exp_adj,2026-12-26,998d401,route_global,,,,1656,,,"experiment (not kept): route_global of route_reserve from its cts database with ROUTING_ADJUSTMENT Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 (the flow has 0.4/0.2/0.15/0.05): derated Metal3 capacity 359804 -> 226150 and Metal5 440575 -> 384738; 50 extra iterations left 1656 gcells of overflow (Metal3 640, Metal5 435, Metal4 416, Metal2 165); placement DEF identical to route_reserve's"
 a1_resv,2026-12-26,998d401,a1_route,,,,,109,,"trial (not kept): A1 ECO on route_reserve's route database (before its ECO stage, with its 42 shorts and 2 antenna nets), 4 threads: 333 touched nets; held-net scratch route 2878 -> 344 markers in 8 passes; release passes left 83 and 109 markers (route_next's: 722, 162, 218); of the 109, about 80 at bank 0's south-west corner and north edge where the A0 route's shorts stand, 4 inside the reserve window; stopped by the A0 route's 2 antenna nets (a1_antenna.tcl refuses nets the ECO did not route)"
 route_reserve_eco2,2026-12-26,998d401,eco,,,,,5,,"ECO stage of route_reserve run again from its kept route database (8 threads): passes 409 -> 140 -> 73 -> 47 -> 28 -> 13 -> 9 -> 6 -> 5, then 5 for the last 9 of 28 passes; the 5 shorts all at bank 0's south-west corner (x 264-269 um, y 210-221 um; one Metal2 wire on the bank's edge, four Metal4); its antenna round (2 nets) restarted the router at 810 violations; stopped after 1 h 45 min as not converging (no database)"
+route_hold,2026-12-26,a39da3e,route,,,,,0,,"route stage with Metal4 held off the macros (clean clone, 8 threads; stages before it taken over from route_reserve by their hashes): 2 h 16 min (route_reserve 4 h 12 min); first detailed route to 0 violations in about 1 h 25 min; antenna rounds of 54, 11 and 1 nets each ending at 0 violations; no antenna net left"
+route_hold_eco,2026-12-26,a39da3e,eco,0.271,0.000,0.048,,0,,"ECO stage on route_hold: 22 hold buffers, 45 nets, 48 -> 12 -> 15 -> 0 violations in 3.8 min; final: setup +0.271 ns, hold +0.048 ns (fast), grant path 5.445 ns; clock: insertion 2.536 ns, skew 0.556 ns, banks lead the register mean by 0.187-0.197 ns (own clock check fails: window 0.2-0.4 ns)"
+route_hold_signoff,2026-12-26,a39da3e,signoff,0.271,,0.048,,,,"sign-off of route_hold's final stage (make -j2 -k signoff in the clean clone): SIGNOFF FAIL, 28 checks pass; electrical fails: 7 slew pins (worst u_reader.result_data[28] D 2.694 ns against 2.507) and 2 capacitance pins (g_queue[1] head register Q 408 fF against 300) on three long nets; own clock check fails on the macro lead"
+a1_hold,2026-12-26,a39da3e,a1_route,,,,,60,,"A1 ECO on route_hold's final (clean clone, 8 threads): held-net scratch route 340 markers, release passes 52 and 60 (on route_next: 722, 162, 218); markers at bank 0's south-west corner (x 225-275 um, y 175-225 um), its north-west corner and the channel's mouths, 2 in the reserve window; antenna loading found no net over the limit; cleanup in the whole database 14785 -> 71 in 9 passes, then rose to 339; stopped (A0 superseded, not converging)"
+exp_lead,2026-12-26,0a56b39,eco,,,,,,,"experiment (steps kept in commit 0a56b39): ECO stage variants on route_hold's route database in a copy of the repository (8 threads): delay buffers or group buffers sized up made the banks later (bank_36 0.191 -> 0.169 ns), not kept; a pair's only delay buffer out would give 0.19 ns and skew 0.67 ns; bank_9's 0.100 ns delay buffer out and the channel tap to sg13g2_buf_16 (+0.084 ns) gave leads 0.253-0.281 ns, skew 0.490 ns, own clock check passing (routed 16 -> 22 -> 0); removing a buffer under the incremental global router stopped it (GRT-0703)"
+route_lead,2026-12-26,0a56b39,eco,0.274,0.000,0.050,,0,,"ECO and final stages of commit 0a56b39 on route_hold's route database (copy of the repository, 8 threads; the clean clone took them over by their hashes): lead step and electrical sizing at 10% (5 registers up, 2 nand3 outputs buffered), 27 cells added, 1 delay buffer removed, 84 nets; 409 -> 0 violations in 1 h 23 min with two antenna rounds; clock insertion 2.445 ns, macros lead 0.252-0.283 ns"
+eco_margin0,2026-12-26,0a56b39,eco,,,,,46,,"ECO stage of commit 0a56b39 with ELECTRICAL_MARGIN_PCT=0 in the clean clone (3 changes): 182 -> 52 -> 62 -> 46, stopped once route_lead finished"
+route_lead_signoff,2026-12-26,0a56b39,signoff,0.274,,0.050,,0,,"make signoff-a0 in a clean clone of 0a56b39 on route_lead: own checks all pass; SIGNOFF PASS, 29 checks (frozen, rebuilt, levels, faults, record not applicable); 45.10 mW, 812,300 um2 of cells, 3.34 m of wire; 27 min"

@@ -1,8 +1,62 @@
 Sign-off of the routed A0
 =========================
 
-Run route_next, final stage of commit 2346284 (signed off)
-----------------------------------------------------------
+Run route_lead: the flow of commit 0a56b39 (signed off)
+-------------------------------------------------------
+
+``make signoff-a0`` (hand-off views, the project's own checks, then ``signoff run signoff/mbr.toml -j 8
+--record``; 27 minutes) in a clean clone of commit 0a56b39. Its ``build/mbr`` holds: synthesis to global
+routing of run route_reserve (commit fe7e3bf, from an empty ``build/``; the stages' inputs are the same at
+0a56b39), the route stage of run route_hold (commit a39da3e) and the ECO and final stages of run route_lead
+(commit 0a56b39), each taken over by the hashes of its inputs (``runs/route_reserve.rst``). The own checks
+all passed (clock tree: insertion 2.445 ns, skew 0.493 ns, macros leading by 0.252 to 0.283 ns; TopMetal2;
+spares; scan shift of all 16 chains; floorplan; four-state simulation). The sign-off::
+
+    signoff 1.6d: mbr (block, ihp-sg13g2); logs in /var/cache/salinas-mbr/clean3/signoff/mbr
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  placement    3 of 3 items passed, 12 s
+    PASS  structure    7 of 7 items passed, 14 s
+    PASS  antenna      1 of 1 items passed, 33 s
+    PASS  grid         7 of 7 items passed, 48 s
+    PASS  crossings    8 of 8 items passed, 67 s
+    PASS  parasitics   3 of 3 items passed, 74 s
+    PASS  corners      12 of 12 items passed, 74 s
+    PASS  electrical   19 of 19 items passed, 74 s
+    PASS  slack        39 of 39 items passed, 76 s
+    PASS  equiv        6 of 6 items passed, 138 s
+    PASS  routing      6 of 6 items passed, 302 s
+    PASS  bench        16 of 16 items passed, 339 s
+    PASS  constrained  19 of 19 items passed, 343 s
+    PASS  clocks       16 of 16 items passed, 343 s
+    PASS  exceptions   3 of 3 items passed, 343 s
+    PASS  sdc          21 of 21 items passed, 344 s
+    PASS  macros       11 of 11 items passed, 478 s
+    PASS  power        4 of 4 items passed, 504 s
+    PASS  coverage     4 of 4 items passed, 551 s
+    PASS  lvs          11 of 11 items passed, 573 s
+    PASS  gatesim      24 of 24 items passed, 621 s
+    PASS  rtl          7 of 7 items passed, 690 s
+    PASS  ir           2 of 2 items passed, 695 s
+    PASS  mutants      2 of 2 items passed, 700 s
+    PASS  drc          3 of 3 items passed, 1490 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mbr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passes. Figures (``runs/signoff.csv``): setup +0.274 ns at the slow corner, hold +0.050 ns at
+the fast corner, 45.10 mW on the bench workload, 812,300 um2 of cells, 3.34 m of wire. The same stages
+before the lead and electrical steps (run route_hold, commit a39da3e) gave SIGNOFF FAIL on electrical
+(three long nets) with the own clock check failing on the macro lead.
+
+
+Run route_next, final stage of commit 2346284 (signed off before the routing reserve)
+-------------------------------------------------------------------------------------
 
 ``signoff run signoff/mbr.toml -j 6 --record`` (30 minutes) on run route_next: route stage of commit 2f404c6,
 ECO stage of commit cec116d, and the final stage of commit 2346284, which writes the one net that the
