@@ -207,11 +207,12 @@ Findings
      - high
      - A0 change: a global routing reserve over the groups' window (``ROUTE_RESERVE``), so that the A0
        route leaves tracks for the A1 ECO. At global route it costs A0 no overflow and 10 more long
-       detours (experiment exp_reserve). The A0 route with it (run route_reserve) took 4 h 12 min and its
-       ECO stage had not closed when stopped, so the A1 ECO has not yet run on it. The groups stay where
-       DR-18 put them, beside the logic that they replace.
+       detours (experiment exp_reserve). A0 with it is signed off (run route_lead). On the reserve A0
+       of run route_hold the A1 scratch routes left 60 markers, 2 of them in the window and most at bank
+       0's south-west and north-west corners, and the cleanup did not converge (run a1_hold), so the A1
+       route is still open. The groups stay where DR-18 put them, beside the logic that they replace.
      - ``runs/a1_eco.rst`` (runs a1_held_next, a1_release_next, a1_cleanup_next, exp_reserve),
-       ``runs/route_reserve.rst``
+       ``runs/route_reserve.rst`` (runs route_lead, a1_hold)
      - open
 
 Found sound
