@@ -11,16 +11,14 @@ A1_CHANGE_PATCHES = eco/a1_grant.patch eco/a1_status.patch
 A1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(A1_DESIGN_JSON)"))["files"]))' 2>/dev/null)
 A1_LOG_DIR = $(A1_DIR)/logs
 
-export A1_ROUTE_DB = $(A1_DIR)/route.odb
-# Edited layout (touched nets without wires), the scratch route of the touched nets, and the splice of the two
+# Edited layout: touched nets without wires, with the global route's guides (eco/a1_eco.tcl)
 export A1_EDIT_DB = $(A1_DIR)/edit.odb
-export A1_EDIT_DEF = $(A1_DIR)/edit.def
 export A1_TOUCHED = $(A1_DIR)/touched.txt
-# The A1 database once the markers that the scratch routes left are routed again in the whole database
-export A1_CLEAN_DB = $(A1_DIR)/clean.odb
-# The signal nets within this distance of a marker route again with the nets that the markers name
-export A1_CLEANUP_HALO_UM = 5
-export A1_CLEANUP_NETS = $(A1_DIR)/cleanup_nets.txt
+# The routed A0's guides, written for the global router to read, and the same for the antenna rounds
+export A1_START_GUIDES = $(A1_DIR)/start.guide
+export A1_ROUTE_GUIDES = $(A1_DIR)/route.guide
+# The routed A1 database (eco/a1_route.tcl)
+export A1_ROUTE_DB = $(A1_DIR)/route.odb
 export A1_REPORTS_DIR = $(A1_DIR)/reports
 export A1_SPARE_MAP = eco/spare_map
 export A1_PATCHES = eco_grant eco_axi_error eco_error_core eco_status_read
@@ -30,13 +28,23 @@ export A1_SPARE_GROUPS = eco_grant g_spare_xbar eco_axi_error g_spare_axi eco_er
 export A1_MAX_FANOUT = 8
 # Patch nets whose pins span more than this are split by spare buffers
 export A1_REPEATER_UM = 800
-export A1_CUT_DEAD_LOADS = 1
+# The old grant cells, which drive nothing in A1, keep their inputs: tying them low took 88 more nets into the
+# route and a third of the global route's demand beside the arbiter's spare groups (overflow 270 -> 190 without
+# it, experiment exp_a1_grt), where they stand.
+export A1_CUT_DEAD_LOADS = 0
+# Nets whose patch loads move behind spare buffers for hold (eco/a1_eco.tcl)
+export A1_DELAY_NETS = axi_rresp[0] axi_rresp[1]
+export A1_DELAY_BUFFERS = 2
 export A1_REGISTER_NAMES = 1
-# Jumper-only antenna repair rounds in each scratch route, and antenna loading rounds after it
+# A touched net whose global route runs longer than A1_DETOUR_FACTOR (A1_DETOUR_FACTOR_GATE for a net that a gate,
+# not a flop, drives) times its pins' half perimeter plus
+# A1_DETOUR_GCELLS gcells is also guided over its pins' bounding box widened by A1_CORRIDOR_GCELLS (eco/a1_eco.tcl)
+export A1_DETOUR_FACTOR = 3
+export A1_DETOUR_FACTOR_GATE = 1.4
+export A1_DETOUR_GCELLS = 10
+export A1_CORRIDOR_GCELLS = 2
+# Antenna loading rounds after the detailed route
 export A1_ANTENNA_ROUNDS = 3
-# Scratch routes again with the held nets that the markers name released, after a first one of few passes
-export A1_RELEASE_ROUNDS = 2
-export A1_FIRST_ITERATIONS = 8
 # Antenna loading takes spare inputs until the worst ratio would fall to this share of its limit
 export A1_ANTENNA_LOAD_SHARE = 0.6
 
@@ -44,7 +52,7 @@ export A1_ANTENNA_LOAD_SHARE = 0.6
 
 a1-rtl: $(A1_RTL_DIR)/patched
 a1-synth: $(A1_DIR)/synth.v
-a1-eco: $(A1_CLEAN_DB)
+a1-eco: $(A1_ROUTE_DB)
 a1-final: $(A1_DIR)/final.gds $(A1_REPORTS_DIR)/grant_timing.txt
 a1-compare: $(A1_REPORTS_DIR)/layer_compare.txt
 
@@ -72,29 +80,23 @@ $(A1_DIR)/synth.v: $(A1_RTL_DIR)/patched flow/synth.tcl $(A1_DESIGN_JSON)
 # ECO
 $(FINAL_DB): $(FINAL_GDS) ;
 
-# The edits on the routed A0 database: spares connected, tie-offs removed, touched nets' wires taken out
-$(A1_EDIT_DEF): eco/a1_eco.tcl eco/a1_common.tcl $(wildcard $(A1_SPARE_MAP)/*.v) $(A1_SPARE_MAP)/ports.json $(A1_START_DB)
+# The edits on the routed A0 database: spares connected, tie-offs removed, touched nets' wires taken out and their
+# guides from an incremental global route over the A0 routing
+$(A1_EDIT_DB): eco/a1_eco.tcl eco/a1_common.tcl $(wildcard $(A1_SPARE_MAP)/*.v) $(A1_SPARE_MAP)/ports.json $(A1_START_DB)
 	$(call a1_run,eco,env A1_START_DB=$(A1_START_DB) $(OPENROAD) eco/a1_eco.tcl)
 
-# The touched nets routed with every other net held as special wires, spliced into the edited DEF, then read into
-# the A1 database, with antenna loading rounds (eco/a1_route.sh)
-$(A1_ROUTE_DB): $(A1_EDIT_DEF) eco/a1_route.sh eco/a1_route.py eco/a1_splice.py eco/a1_finish.tcl eco/a1_antenna.tcl \
-  eco/a1_common.tcl
-	$(call a1_run,route,bash eco/a1_route.sh)
-
-# Markers left by the scratch routes: their signal nets routed again in the whole database
-$(A1_CLEAN_DB): $(A1_ROUTE_DB) eco/a1_window.py eco/a1_cleanup.tcl flow/macro_blockage.tcl
-	$(call a1_run,window,$(OPENROAD) -python eco/a1_window.py)
-	$(call a1_run,cleanup,$(OPENROAD) eco/a1_cleanup.tcl)
+# The touched nets routed in the whole database, with antenna loading rounds
+$(A1_ROUTE_DB): $(A1_EDIT_DB) eco/a1_route.tcl eco/a1_antenna.tcl eco/a1_common.tcl flow/macro_blockage.tcl
+	$(call a1_run,route,$(OPENROAD) eco/a1_route.tcl)
 
 # DATABASE, NETLIST, DEF AND GDS
 # The A0 final and stream steps, pointed at the A1 folder
-A1_FINAL_ENV = ROUTE_DB=$(A1_CLEAN_DB) ECO_DB=$(A1_CLEAN_DB) ORDERED_DB=$(A1_DIR)/ordered.odb REPORTS_DIR=$(A1_REPORTS_DIR) FINAL_DB=$(A1_DIR)/final.odb \
+A1_FINAL_ENV = ROUTE_DB=$(A1_ROUTE_DB) ECO_DB=$(A1_ROUTE_DB) ORDERED_DB=$(A1_DIR)/ordered.odb REPORTS_DIR=$(A1_REPORTS_DIR) FINAL_DB=$(A1_DIR)/final.odb \
   FINAL_DEF=$(A1_DIR)/final.def FINAL_GDS=$(A1_DIR)/final.gds FINAL_NETLIST=$(A1_DIR)/final.v \
   FINAL_POWER_NETLIST=$(A1_DIR)/final_power.v ROUTE_SPEF=$(A1_DIR)/route.spef
 
-$(A1_DIR)/final.gds: $(A1_CLEAN_DB) flow/wire_order.py flow/final.tcl flow/stream.py
-	$(call a1_run,wire_order,env WIRE_ORDER_IN=$(A1_CLEAN_DB) WIRE_ORDER_OUT=$(A1_DIR)/ordered.odb \
+$(A1_DIR)/final.gds: $(A1_ROUTE_DB) flow/wire_order.py flow/final.tcl flow/stream.py
+	$(call a1_run,wire_order,env WIRE_ORDER_IN=$(A1_ROUTE_DB) WIRE_ORDER_OUT=$(A1_DIR)/ordered.odb \
 	  WIRE_ORDER_REPORT=$(A1_REPORTS_DIR)/wire_order.txt $(OPENROAD) -python flow/wire_order.py)
 	$(call a1_run,final,env $(A1_FINAL_ENV) $(OPENROAD) flow/final.tcl)
 	$(call a1_run,stream,env $(A1_FINAL_ENV) $(PYTHON_EXE) flow/stream.py)

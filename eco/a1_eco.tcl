@@ -5,6 +5,21 @@ set block [ord::get_db_block]
 source eco/a1_common.tcl
 set reports $::env(A1_REPORTS_DIR)
 file mkdir $reports
+
+# GLOBAL ROUTE
+# The global router takes the routed A0's guides as the block's routing, so that it routes the nets that the edits
+# change around every other net (global_route -end_incremental below), and the detailed router then finds a guide
+# for every net (eco/a1_route.tcl). Without the A0 routing loaded, an incremental global route sees an empty block;
+# the scratch routes and cleanups that stood in for it stopped at tens to hundreds of markers (runs a1_release_next,
+# a1_cleanup_next, a1_hold). A database holds its guides, but the global router reads them only from a file.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+$block writeGuides $::env(A1_START_GUIDES)
+read_guides $::env(A1_START_GUIDES)
+global_route -start_incremental
 set errors {}
 set warnings {}
 
@@ -460,7 +475,8 @@ close $channel
 puts "a1: [dict size $choice] spare cells chosen, see [file join $reports a1_spares.txt]"
 
 # EDITS
-# The nets that the edits touch lose their wires and are routed in a scratch session (eco/a1_route.py).
+# The nets that the edits touch lose their wires, and the global router routes them again (eco/a1_route.tcl routes
+# them in detail).
 set touched [dict create]
 proc touch {net} {
   if {$net ne "NULL"} {
@@ -609,8 +625,9 @@ foreach cell $patch_cells {
 }
 
 # DEAD LOADS
-# The old drivers' cones now drive nothing. Their inputs are moved onto tie-low nets, so that the nets they
-# loaded, the grant request nets among them, keep only live loads. Antenna diodes on a dead net stay.
+# The old drivers' cones now drive nothing. With A1_CUT_DEAD_LOADS set, their inputs are moved onto tie-low nets, so
+# that the nets they loaded, the grant request nets among them, keep only live loads; antenna diodes on a dead net
+# stay. The A1 flow leaves it off (eco/a1.mk): the cones keep their inputs and leave their outputs open.
 proc keeps_live {inst} {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || [string match "sg13g2_tie*" [$master getName]]} {
@@ -835,9 +852,76 @@ foreach key [lsort [dict keys $patch_nets]] {
 }
 puts "a1: [llength $repeater_lines] patch nets split by repeaters"
 
+# HOLD DELAY
+# An input port that feeds a patch flop through a short cone reaches it early at the fast corner: axi_rresp[1] to
+# the AXI error flop, through two spare gates, missed hold by 0.051 ns (run a1_lead_grt), where the A0 ECO stage
+# had put hold buffers on its own port paths. A1 cannot add a cell, so the patch loads of each net in
+# A1_DELAY_NETS move behind a chain of A1_DELAY_BUFFERS free spare buffers, each the nearest to those loads.
+set delay_lines {}
+foreach name $::env(A1_DELAY_NETS) {
+  if {![dict exists $net_by_name $name]} {
+    lappend errors "no net $name to delay"
+    continue
+  }
+  set net [dict get $net_by_name $name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $patch_drivers [$iterm getInst]]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    lappend errors "no patch load on $name to delay"
+    continue
+  }
+  set end [mean [lmap pin $loads {center [$pin getInst]}]]
+  set previous $net
+  set chain {}
+  for {set index 0} {$index < $::env(A1_DELAY_BUFFERS)} {incr index} {
+    set best ""
+    set best_gap ""
+    foreach inst $spares {
+      if {[dict exists $used $inst] || [lindex [dict get $spare_groups $inst] 1] ne "sg13g2_buf_1"} {
+        continue
+      }
+      set gap [distance [lindex [dict get $spare_groups $inst] 3] $end]
+      if {$best_gap eq "" || $gap < $best_gap} {
+        set best $inst
+        set best_gap $gap
+      }
+    }
+    if {$best eq ""} {
+      lappend errors "no free spare buffer to delay $name"
+      break
+    }
+    dict set used $best "hold delay of $name"
+    set input [$best findITerm A]
+    set output [$best findITerm X]
+    if {[$input getNet] ne "NULL"} {
+      dict set freed_ties [[$input getNet] getName] [$input getNet]
+    }
+    if {[$output getNet] ne "NULL"} {
+      error "spare buffer [plain [$best getName]] drives [plain [[$output getNet] getName]]"
+    }
+    rewire $input $previous
+    set delayed [odb::dbNet_create $block [db_name "${name}_delayed_$index"]]
+    rewire $output $delayed
+    set previous $delayed
+    lappend chain $best
+  }
+  foreach pin $loads {
+    rewire $pin $previous
+  }
+  # The connectivity check below reads the patch pins through the chain.
+  dict set repeated_from $previous $net
+  lappend delay_lines "$name: [llength $loads] patch loads behind [join [lmap inst $chain {plain [$inst getName]}] {, }]"
+}
+puts "a1: [llength $delay_lines] nets delayed for hold"
+
 # Tie nets that lost every load. The tie cell stays in place with its output open, and the net is removed with its
 # wire in the ROUTE section below. (Destroyed while an incremental global route held them as changed nets, they
-# had stopped it with signal 11 at -end_incremental, run a1_route_a0; no global router runs in this session now.)
+# stopped it with signal 11 at -end_incremental in run a1_route_a0; the same edits under the global router of
+# experiment exp_a1_grt ran through.)
 set emptied_nets {}
 dict for {name net} $freed_ties {
   if {[load_count $net] == 0} {
@@ -938,6 +1022,9 @@ foreach line $tree_moves {
 foreach line $renamed {
   puts $channel "Renamed: $line"
 }
+foreach line $delay_lines {
+  puts $channel "Delayed: $line"
+}
 foreach line $repeater_lines {
   puts $channel "Repeated: $line"
 }
@@ -964,8 +1051,8 @@ puts "a1: [dict size $touched] nets touched, see [file join $reports a1_edits.tx
 
 # ROUTE
 # A cell with some pins routed and others not can be left without a pin access pattern (DRT-1231), so every
-# net of a rewired cell is routed again. Clock nets keep their wires. The touched nets lose their wires here, and
-# eco/a1_route.py routes them with every other net held in place.
+# net of a rewired cell is routed again. Clock nets keep their wires. The touched nets lose their wires here; the
+# global router routes the nets whose pins changed, and the others keep their A0 guides.
 set rerouted_neighbours {}
 dict for {inst flag} $rewired {
   foreach iterm [$inst getITerms] {
@@ -991,7 +1078,7 @@ foreach name [lsort [lmap net [dict values $touched] {plain [$net getName]}]] {
   puts $channel $name
 }
 close $channel
-# The same list with the names as the DEF writes them, for the scratch session and the splice
+# The same list with the names as the database keeps them, for the route and antenna steps
 set channel [open $::env(A1_TOUCHED) w]
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -1030,5 +1117,126 @@ if {[llength $differ] > 0} {
 }
 puts "a1: all [dict size $instances_after] instances unchanged, [dict size $renamed_to] of them renamed"
 
+global_route -end_incremental -verbose -allow_congestion
+
+# DETOURS
+# Around the arbiter's spare groups the global router finds too few tracks, and routes some touched nets far around
+# them: on route_lead's A0 the queue heads' bank bits, 0.36 mm from their new loads, got 4.5 to 5.4 mm of guides,
+# and once routed they loaded their flops with 0.9 pF (setup -4.08 ns, run a1_lead_grt). A net whose guides run
+# longer than A1_DETOUR_FACTOR (A1_DETOUR_FACTOR_GATE where a gate, not a flop, drives it, mid-path) times its
+# pins' half perimeter plus A1_DETOUR_GCELLS gcells is also given the gcells
+# of its pins' bounding box, widened by A1_CORRIDOR_GCELLS, on every routing layer, with its pins' gcells on the
+# layer below: the detailed router, which prefers the shorter way, routes it directly where it finds room, and keeps
+# the global route's way out of the crowded spots. Tie nets keep their detours, since no path is timed through
+# them. In experiment exp_a1_detour, corridors in place of the global route's guides left 8 markers after ten
+# passes with 112 such nets (factor 1.5, 10 gcells, corridors of 1) and 37 after six with 33 (factor 2, 20
+# gcells, corridors of 2), at the queue heads' flops beside bank 0 and among the spare groups; with 24 (factor 3)
+# the route was clean in seven passes, but setup missed by 0.637 ns through u_xbar.granted[1], which a drive-1
+# spare drove over 781 um of wire for pins 334 um apart. With the global route's guides kept, the 33 nets of
+# factor 2 still left 6 markers after five passes, all but one at the queue heads' flops beside bank 0. Factor 2
+# for the nets that a patch cell drives (run a1_lead_patch) routed clean and missed setup by 0.005 ns through the
+# A0 gate _14601_ (drive 1), whose net took 418 um of wire to reach its new loads 235 um away.
+set grid [$block getGCellGrid]
+set grid_x [lsort -integer [$grid getGridX]]
+set grid_y [lsort -integer [$grid getGridY]]
+set die [$block getDieArea]
+lappend grid_x [$die xMax]
+lappend grid_y [$die yMax]
+set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+proc gcell_index {edges value} {
+  set low 0
+  set high [expr {[llength $edges] - 2}]
+  while {$low < $high} {
+    set middle [expr {($low + $high + 1) / 2}]
+    if {[lindex $edges $middle] <= $value} {
+      set low $middle
+    } else {
+      set high [expr {$middle - 1}]
+    }
+  }
+  return $low
+}
+set routing_layers {}
+set below ""
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set level [$layer getRoutingLevel]
+  set min_level [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set max_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  if {$level == $min_level - 1} {
+    set below $layer
+  } elseif {$level >= $min_level && $level <= $max_level} {
+    lappend routing_layers $layer
+  }
+}
+set detours {}
+dict for {key net} $touched {
+  set pins [$net getITerms]
+  if {[llength $pins] < 2 || [tie_net $net]} {
+    continue
+  }
+  set length 0
+  foreach guide [$net getGuides] {
+    if {[$guide getViaLayer] eq "NULL" || [[$guide getViaLayer] getName] eq [[$guide getLayer] getName]} {
+      set box [$guide getBox]
+      incr length [expr {max([$box dx], [$box dy]) - $gcell}]
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x1 [tcl::mathfunc::min {*}$xs]
+  set x2 [tcl::mathfunc::max {*}$xs]
+  set y1 [tcl::mathfunc::min {*}$ys]
+  set y2 [tcl::mathfunc::max {*}$ys]
+  set half_perimeter [expr {$x2 - $x1 + $y2 - $y1}]
+  set driver [driver_of $net]
+  set factor $::env(A1_DETOUR_FACTOR)
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] findMTerm CLK] eq "NULL"} {
+    set factor $::env(A1_DETOUR_FACTOR_GATE)
+  }
+  if {$length <= $factor * $half_perimeter + $::env(A1_DETOUR_GCELLS) * $gcell} {
+    continue
+  }
+  set widen $::env(A1_CORRIDOR_GCELLS)
+  set last_column [expr {[llength $grid_x] - 2}]
+  set last_row [expr {[llength $grid_y] - 2}]
+  set c1 [expr {max(0, [gcell_index $grid_x $x1] - $widen)}]
+  set c2 [expr {min($last_column, [gcell_index $grid_x $x2] + $widen)}]
+  set r1 [expr {max(0, [gcell_index $grid_y $y1] - $widen)}]
+  set r2 [expr {min($last_row, [gcell_index $grid_y $y2] + $widen)}]
+  foreach layer $routing_layers {
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      for {set row $r1} {$row <= $r2} {incr row} {
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect [lindex $grid_x $c1] [lindex $grid_y $row] \
+          [lindex $grid_x [expr {$c2 + 1}]] [lindex $grid_y [expr {$row + 1}]]] 0
+      }
+    } else {
+      for {set column $c1} {$column <= $c2} {incr column} {
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect [lindex $grid_x $column] [lindex $grid_y $r1] \
+          [lindex $grid_x [expr {$column + 1}]] [lindex $grid_y [expr {$r2 + 1}]]] 0
+      }
+    }
+  }
+  foreach x $xs y $ys {
+    set column [gcell_index $grid_x $x]
+    set row [gcell_index $grid_y $y]
+    odb::dbGuide_create $net $below [lindex $routing_layers 0] [odb::new_Rect [lindex $grid_x $column] \
+      [lindex $grid_y $row] [lindex $grid_x [expr {$column + 1}]] [lindex $grid_y [expr {$row + 1}]]] 0
+  }
+  lappend detours [format "%s: guides %.0f um for a half perimeter of %.0f um" [plain [$net getName]] \
+    [expr {double($length) / [$block getDefUnits]}] [expr {double($half_perimeter) / [$block getDefUnits]}]]
+}
+set channel [open [file join $reports a1_detours.txt] w]
+foreach line $detours {
+  puts $channel $line
+}
+close $channel
+puts "a1: [llength $detours] touched nets routed around the congestion given their pins' bounding boxes as well"
 write_db $::env(A1_EDIT_DB)
-write_def $::env(A1_EDIT_DEF)
