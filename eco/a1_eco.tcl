@@ -855,9 +855,14 @@ puts "a1: [llength $repeater_lines] patch nets split by repeaters"
 # HOLD DELAY
 # An input port that feeds a patch flop through a short cone reaches it early at the fast corner: axi_rresp[1] to
 # the AXI error flop, through two spare gates, missed hold by 0.051 ns (run a1_lead_grt), where the A0 ECO stage
-# had put hold buffers on its own port paths. A1 cannot add a cell, so the patch loads of each net in
-# A1_DELAY_NETS move behind a chain of A1_DELAY_BUFFERS free spare buffers, each the nearest to those loads.
+# had put hold buffers on its own port paths. A1 cannot add a cell, so the patch loads of each port's net in
+# A1_DELAY_NETS move behind a chain of A1_DELAY_BUFFERS free spare buffers.
+# Each chain starts at its port, each buffer the free one nearest the chain's last point, and every port takes
+# its first buffer before any takes a second, so that the ports' own nets stay short: a port's net can take no
+# antenna load, and with buffers chosen nearest the loads, one port after the other, the second bit's net ran to a
+# core group and broke the antenna rule at 1.90 of the limit (run a1_lead_jumpers).
 set delay_lines {}
+set chains [dict create]
 foreach name $::env(A1_DELAY_NETS) {
   if {![dict exists $net_by_name $name]} {
     lappend errors "no net $name to delay"
@@ -874,17 +879,24 @@ foreach name $::env(A1_DELAY_NETS) {
     lappend errors "no patch load on $name to delay"
     continue
   }
-  set end [mean [lmap pin $loads {center [$pin getInst]}]]
-  set previous $net
-  set chain {}
-  for {set index 0} {$index < $::env(A1_DELAY_BUFFERS)} {incr index} {
+  set ports [$net getBTerms]
+  if {[llength $ports] == 0} {
+    lappend errors "$name is not a port's net"
+    continue
+  }
+  # net, patch loads, last point, last net of the chain, buffers
+  dict set chains $name [list $net $loads [pin_point [lindex $ports 0]] $net {}]
+}
+for {set index 0} {$index < $::env(A1_DELAY_BUFFERS)} {incr index} {
+  dict for {name chain} $chains {
+    lassign $chain net loads current previous buffers
     set best ""
     set best_gap ""
     foreach inst $spares {
       if {[dict exists $used $inst] || [lindex [dict get $spare_groups $inst] 1] ne "sg13g2_buf_1"} {
         continue
       }
-      set gap [distance [lindex [dict get $spare_groups $inst] 3] $end]
+      set gap [distance [lindex [dict get $spare_groups $inst] 3] $current]
       if {$best_gap eq "" || $gap < $best_gap} {
         set best $inst
         set best_gap $gap
@@ -892,7 +904,7 @@ foreach name $::env(A1_DELAY_NETS) {
     }
     if {$best eq ""} {
       lappend errors "no free spare buffer to delay $name"
-      break
+      continue
     }
     dict set used $best "hold delay of $name"
     set input [$best findITerm A]
@@ -906,15 +918,17 @@ foreach name $::env(A1_DELAY_NETS) {
     rewire $input $previous
     set delayed [odb::dbNet_create $block [db_name "${name}_delayed_$index"]]
     rewire $output $delayed
-    set previous $delayed
-    lappend chain $best
+    dict set chains $name [list $net $loads [lindex [dict get $spare_groups $best] 3] $delayed [concat $buffers $best]]
   }
+}
+dict for {name chain} $chains {
+  lassign $chain net loads current previous buffers
   foreach pin $loads {
     rewire $pin $previous
   }
   # The connectivity check below reads the patch pins through the chain.
   dict set repeated_from $previous $net
-  lappend delay_lines "$name: [llength $loads] patch loads behind [join [lmap inst $chain {plain [$inst getName]}] {, }]"
+  lappend delay_lines "$name: [llength $loads] patch loads behind [join [lmap inst $buffers {plain [$inst getName]}] {, }]"
 }
 puts "a1: [llength $delay_lines] nets delayed for hold"
 
