@@ -17,8 +17,11 @@ export A1_TOUCHED = $(A1_DIR)/touched.txt
 # The routed A0's guides, written for the global router to read, and the same for the antenna rounds
 export A1_START_GUIDES = $(A1_DIR)/start.guide
 export A1_ROUTE_GUIDES = $(A1_DIR)/route.guide
-# The routed A1 database (eco/a1_route.tcl)
+# The routed A1 database (eco/a1_route.tcl), and the same with the nets of sign-off's last findings routed again
+# (eco/a1_repair.tcl)
 export A1_ROUTE_DB = $(A1_DIR)/route.odb
+export A1_REPAIRED_DB = $(A1_DIR)/repaired.odb
+export A1_REPAIR_NETS = scan_out[0]_1063
 export A1_REPORTS_DIR = $(A1_DIR)/reports
 export A1_SPARE_MAP = eco/spare_map
 export A1_PATCHES = eco_grant eco_axi_error eco_error_core eco_status_read
@@ -52,7 +55,7 @@ export A1_ANTENNA_LOAD_SHARE = 0.6
 
 a1-rtl: $(A1_RTL_DIR)/patched
 a1-synth: $(A1_DIR)/synth.v
-a1-eco: $(A1_ROUTE_DB)
+a1-eco: $(A1_REPAIRED_DB)
 a1-final: $(A1_DIR)/final.gds $(A1_REPORTS_DIR)/grant_timing.txt
 a1-compare: $(A1_REPORTS_DIR)/layer_compare.txt
 
@@ -89,14 +92,18 @@ $(A1_EDIT_DB): eco/a1_eco.tcl eco/a1_common.tcl $(wildcard $(A1_SPARE_MAP)/*.v) 
 $(A1_ROUTE_DB): $(A1_EDIT_DB) eco/a1_route.tcl eco/a1_antenna.tcl eco/a1_common.tcl flow/macro_blockage.tcl
 	$(call a1_run,route,$(OPENROAD) eco/a1_route.tcl)
 
+# Sign-off's last findings on the routed A1, routed again
+$(A1_REPAIRED_DB): $(A1_ROUTE_DB) eco/a1_repair.tcl flow/macro_blockage.tcl
+	$(call a1_run,repair,$(OPENROAD) eco/a1_repair.tcl)
+
 # DATABASE, NETLIST, DEF AND GDS
 # The A0 final and stream steps, pointed at the A1 folder
-A1_FINAL_ENV = ROUTE_DB=$(A1_ROUTE_DB) ECO_DB=$(A1_ROUTE_DB) ORDERED_DB=$(A1_DIR)/ordered.odb REPORTS_DIR=$(A1_REPORTS_DIR) FINAL_DB=$(A1_DIR)/final.odb \
+A1_FINAL_ENV = ROUTE_DB=$(A1_REPAIRED_DB) ECO_DB=$(A1_REPAIRED_DB) ORDERED_DB=$(A1_DIR)/ordered.odb REPORTS_DIR=$(A1_REPORTS_DIR) FINAL_DB=$(A1_DIR)/final.odb \
   FINAL_DEF=$(A1_DIR)/final.def FINAL_GDS=$(A1_DIR)/final.gds FINAL_NETLIST=$(A1_DIR)/final.v \
   FINAL_POWER_NETLIST=$(A1_DIR)/final_power.v ROUTE_SPEF=$(A1_DIR)/route.spef
 
-$(A1_DIR)/final.gds: $(A1_ROUTE_DB) flow/wire_order.py flow/final.tcl flow/stream.py
-	$(call a1_run,wire_order,env WIRE_ORDER_IN=$(A1_ROUTE_DB) WIRE_ORDER_OUT=$(A1_DIR)/ordered.odb \
+$(A1_DIR)/final.gds: $(A1_REPAIRED_DB) flow/wire_order.py flow/final.tcl flow/stream.py
+	$(call a1_run,wire_order,env WIRE_ORDER_IN=$(A1_REPAIRED_DB) WIRE_ORDER_OUT=$(A1_DIR)/ordered.odb \
 	  WIRE_ORDER_REPORT=$(A1_REPORTS_DIR)/wire_order.txt $(OPENROAD) -python flow/wire_order.py)
 	$(call a1_run,final,env $(A1_FINAL_ENV) $(OPENROAD) flow/final.tcl)
 	$(call a1_run,stream,env $(A1_FINAL_ENV) $(PYTHON_EXE) flow/stream.py)
