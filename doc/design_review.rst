@@ -209,11 +209,17 @@ Findings
        route leaves tracks for the A1 ECO. At global route it costs A0 no overflow and 10 more long
        detours (experiment exp_reserve). A0 with it is signed off (run route_lead). On the reserve A0
        of run route_hold the A1 scratch routes left 60 markers, 2 of them in the window and most at bank
-       0's south-west and north-west corners, and the cleanup did not converge (run a1_hold), so the A1
-       route is still open. The groups stay where DR-18 put them, beside the logic that they replace.
-     - ``runs/a1_eco.rst`` (runs a1_held_next, a1_release_next, a1_cleanup_next, exp_reserve),
-       ``runs/route_reserve.rst`` (runs route_lead, a1_hold)
-     - open
+       0's south-west and north-west corners, and the cleanup did not converge (run a1_hold). The cause
+       of every failed A1 route lay in the ECO flow, not only in the layout: its incremental global route
+       loaded none of the A0 guides and saw an empty block. With the routed A0's guides read back, the
+       edits' global route still finds 190 gcell-layers short beside the groups and detours some nets,
+       which take their pins' bounding box as guides as well; the whole-block detailed route is then clean
+       in six to nine passes (runs a1_lead_gate, a1_lead_open). The groups stay where DR-18 put them,
+       beside the logic that they replace.
+     - ``runs/a1_eco.rst`` (runs a1_held_next, a1_release_next, a1_cleanup_next, exp_reserve,
+       exp_a1_grt, exp_a1_detour, a1_lead_open, a1_lead), ``runs/route_reserve.rst`` (runs route_lead,
+       a1_hold)
+     - closed: A1 signed off on the reserve A0 (run a1_lead)
 
 Found sound
 -----------

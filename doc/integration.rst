@@ -140,7 +140,10 @@ the same views of A1 into ``build/mbr_a1/views``.
 
 Revision A1 has the same outline, pins, cells, clock tree and power grid as A0. Its differences are the
 grant rule and ``STATUS.AXI_ERROR`` (Interface specification, section Revision A1), built from spare cells
-that already stand in A0.
+that already stand in A0. In A1 each of ``axi_rresp[1:0]``, which A0 leaves unloaded, drives one spare
+buffer beside the R port, the first of two that delay it for hold into the error flop; the chip's drivers and
+budgets for these pins are those of the other R channel inputs. A1's timing views are built from A1's own
+routed database (``make a1-views``), since the A1 route also moved neighbouring A0 nets.
 
 Test
 ----

@@ -36,25 +36,25 @@ channel150,2026-12-25,5830614+,route_global,0.098,0.000,0.055,0,,,channel 150 um
 channel170,2026-12-25,5830614+,route_global,0.033,0.000,0.046,0,,,channel 170 um: 11 detours; clk 1.864-2.366 ns; macros lead 0.193-0.428 ns; bands denser; not kept
 route_a0,2026-12-25,f8f3978,route,0.255,0.000,0.018,0,24,,channel 150 um to detailed routing in 2 h 29 min; antenna rounds 78 -> 13 -> 3 -> 1 violations left 24 shorts; timing extracted as sign-off extracts before the ECO stage
 route_a0_eco,2026-12-25,f8f3978,eco,-0.492,-3.964,-0.029,,10,808952,ECO stage: 47 cells (36 fanout buffers on diode loads; 11 hold) and 81 nets; 62 min; 10 routing violations and 2 antenna nets left; clk 1.514-2.021 ns with 108 clock nets open (double rule)
-a1_route_a0,2026-12-25,54dfb74,eco,,,,,,,A1 ECO on the routed A0 of route_a0: 123 spares chosen and 324 nets to route; openroad stopped on signal 11 in grt::GlobalRouter::updateDirtyRoutes at global_route -end_incremental, also with the clock rule removed and every cell unlocked
+a1_route_a0,2026-12-25,54dfb74,eco,,,,,,,"A1 ECO on the routed A0 of route_a0: 123 spares chosen and 324 nets to route; openroad stopped on signal 11 in grt::GlobalRouter::updateDirtyRoutes at global_route -end_incremental, also with the clock rule removed and every cell unlocked"
 route_next,2026-12-25,a0a00ee,route_global,-0.157,-0.293,0.054,0,,,flow without the clock double rule and without repair_design in the ECO stage: global routes after repair; clk 1.929-2.422 ns (mean 2.217); macros lead 0.205-0.307 ns; 7 detours over 300 um; not routed in detail in this session
 a1_try_route_a0,2026-12-25,2f404c6,eco,,,,,,,A1 ECO on route_a0 with the emptied tie nets removed after -end_incremental instead of before: no signal 11; 123 spares and 327 nets; detailed routing ran 4 passes (14671 to 5357 violations) and then stopped with DRT-0206 on the 108 clock nets that route_a0 left open (the double rule)
 route_next_detail,2026-12-26,2f404c6,route,,,,,16,,route stage from route_next's global routes: first detailed route 1 h 57 min (130 violations by pass 16; 4 after 30 passes); antenna rounds 53/9/2 nets in 20/5/6 min; left 2 antenna nets and 8 Metal4 shorts with bank 0's VSS! pins 0.6 um inside its pin edge; 2 h 36 min in all
 route_next_eco1,2026-12-26,9567865,eco,0.414,0.000,0.042,,0,811600,ECO stage with Metal4 held off the macros: 24 hold buffers; 50 nets; detailed route 139 -> 0 in 6 passes; antennas 2 -> 0; 13 min; sign-off passed antenna/routing/lvs/drc/electrical/slack; parasitics open on tie net scan_out[0]_1063; clock skew 0.610 ns (own check)
 route_next_eco2,2026-12-26,db1476e,eco,0.413,,0.042,,0,,ECO stage with clock balance (3 gate buffers to sg13g2_buf_8; a buf_16 round taken back) and the split tie net routed again: skew 0.581 ns; tie net still split; one antenna net left after a single round (ratio 269.8 on Metal3)
 route_next_eco3,2026-12-26,cec116d,eco,0.413,0.000,0.042,,0,,ECO stage with antenna rounds repeated (2 -> 0) and the split tie net's tie cell moved one row: 0 routing and 0 antenna violations; 22 min; tie net still split by the extractor (same wires at the loads' joint); own checks all pass (skew 0.581 ns)
-exp_m4_block,2026-12-26,9567865,route,,,,,413,,experiment (not kept): route stage's first detailed route with Metal4 held off the macros, 4 threads, stopped at pass 11 with 413 violations; pass counts as route_next; violations at the channel's west mouth beside bank 0's north-west corner
+exp_m4_block,2026-12-26,9567865,route,,,,,413,,"experiment (not kept): route stage's first detailed route with Metal4 held off the macros, 4 threads, stopped at pass 11 with 413 violations; pass counts as route_next; violations at the channel's west mouth beside bank 0's north-west corner"
 a1_try2_route_a0,2026-12-26,0e61096,eco,,,,,2,,scratch A1 ECO on route_a0 with its double-rule clock nets routed again: 5 repeaters on the AXI error net; 2 routing violations; one repeated piece at antenna ratio 420.9 on Metal4 (jumper-only repair inserted nothing); 13 other nets over the antenna limit
 a1_route_next,2026-12-26,c3fca94,eco,,,,,275,,A1 ECO on route_next's final (6 threads): 123 spares and 5 repeaters; 336 nets; detailed route 15196 -> 275 violations in 14 passes over 2 h; the 15th pass ran 30 min on one thread at the west column and the run was stopped; no A1 database
 final_wire_order1,2026-12-26,44d82aa,final,0.413,0.000,0.042,,,,final stage of route_next with every wire ordered as the extraction orders it: parasitics pass; sign-off's routing check read 7650 Metal2 1602 Metal3 537 Metal4 minimum-area markers (the ordering drops the router's patches); sign-off stopped at drc
 signoff_route_next,2026-12-26,2346284,signoff,0.413,0.000,0.042,,0,811630,final stage of route_next with only the net left in parts (scan_out[0]_1063) written again as one tree: SIGNOFF PASS with 29 checks (30 min; runs/signoff_a0.rst)
 a1_held_next,2026-12-26,050e8dd,eco,,,,,230,,A1 ECO on route_next's final with every untouched net held as special wires (the scripts of 050e8dd with A1_RELEASE_ROUNDS=0): 333 nets; 30 passes 4216 -> 230 markers in 34 min; 195 markers between a touched and a held net in the west column (x 100-300 y 400-600 um); 1 antenna net (AXI error net's third repeated piece; jumper repair inserted none)
 a1_cleanup_try,2026-12-26,002b843,eco,,,,,22,,scratch: eco/a1_cleanup.tcl on a1_held_next's spliced database (not kept as a run of the flow): its 177 marker nets alone 3605 -> 43-55 -> 104 markers (stopped); with the 974 signal nets within 5 um of a marker 12179 -> 15-22 in 25 passes; a jumper round for 23 antenna violations went to 44 (stopped); the global route of the marker nets over the A0 wires overflows 44 gcells in the west column (x 165-275 y 430-570 um)
-a1_release_next,2026-12-26,050e8dd,eco,,,,,138,,A1 route with release passes (8 threads, 2 h): 722 -> 162 -> 218 markers over three passes (144 and 224 held nets released); antenna loading took the AXI error net's repeated piece (1.31 of its limit) and issue_data[67] (1.42) under the limit with 5 spare inputs; the three changed nets' round ended at 138 markers
-a1_cleanup_next,2026-12-26,002b843,eco,,,,,178,,A1 cleanup stage on a1_release_next (8 threads): 356 markers naming 232 nets, 1358 nets within 5 um routed again; 16255 -> 27 (passes 6-12) -> 89 at pass 30; 50 antenna violations; stopped in the jumper round at 178 markers; no A1 database
+a1_release_next,2026-12-26,050e8dd,eco,,,,,138,,"A1 route with release passes (8 threads, 2 h): 722 -> 162 -> 218 markers over three passes (144 and 224 held nets released); antenna loading took the AXI error net's repeated piece (1.31 of its limit) and issue_data[67] (1.42) under the limit with 5 spare inputs; the three changed nets' round ended at 138 markers"
+a1_cleanup_next,2026-12-26,002b843,eco,,,,,178,,"A1 cleanup stage on a1_release_next (8 threads): 356 markers naming 232 nets, 1358 nets within 5 um routed again; 16255 -> 27 (passes 6-12) -> 89 at pass 30; 50 antenna violations; stopped in the jumper round at 178 markers; no A1 database"
 exp_reserve,2026-12-26,b28c321,route_global,0.067,0.000,0.057,0,,,experiment: route_global of route_next from its cts database with ROUTE_RESERVE Metal2 0.6 and Metal3 0.4 in x 160-255 y 430-700 um (west of bank 0): 0 overflow; capacity 1352712 -> 1347072; setup -0.157 -> +0.067 ns; hold +0.054 -> +0.057 ns; 17 nets with detours over 300 um (7 before); a first window into bank 0 wrapped capacity to 65535 in 17 gcells (GRT-0114)
 a1_release_next_final,2026-12-26,002b843,final,0.589,0.000,0.042,,356,,A1 of a1_release_next with its markers left (no cleanup) through the final stage and the layer comparison against the signed-off A0: only Metal1 to Metal5 and Via1 to Via4 differ (PASS); setup +0.589 ns; hold +0.042 ns; grant path 5.259 ns; not a release pair
-eco_check,2026-12-26,06eae51,eco,,,,,,,ECO stage run again from route_next's route database with the Metal4 macro blockage moved into flow/macro_blockage.tcl (8 threads, 19 min): its database's DEF is identical to the signed-off ECO database's; same log lines (2 violation nets, tie cell moved one row, 24 cells added, 55 nets routed again, one antenna round)
+eco_check,2026-12-26,06eae51,eco,,,,,,,"ECO stage run again from route_next's route database with the Metal4 macro blockage moved into flow/macro_blockage.tcl (8 threads, 19 min): its database's DEF is identical to the signed-off ECO database's; same log lines (2 violation nets, tie cell moved one row, 24 cells added, 55 nets routed again, one antenna round)"
 route_reserve,2026-12-26,fe7e3bf,route_global,0.067,0.000,0.057,0,,,flow with ROUTE_RESERVE from an empty build/ (make final in a clean clone; 8 threads): placement DEF identical to route_next's; global route database identical to exp_reserve's; 17 detours over 300 um
 route_reserve_detail,2026-12-26,fe7e3bf,route,,,,,42,,route stage 4 h 12 min: first detailed route 1 h 45 min (12 violations); antenna rounds 57/7/3 nets in 66/41/32 min each running all 30 passes on shorts at bank 0's supply pins; left 42 shorts (bank 0's south-west corner and north edge) and 2 antenna nets
 route_reserve_eco,2026-12-26,fe7e3bf,eco,0.339,0.000,-0.085,,9,,ECO stage of route_reserve (figures before the stage): 28 hold buffers; 10 violating and 57 changed nets routed again with Metal4 held off the macros; 409 -> 140 -> 73 -> 47 -> 28 -> 13 -> 9 violations in 16 passes over 64 min; stopped (no database)
@@ -69,3 +69,14 @@ exp_lead,2026-12-26,0a56b39,eco,,,,,,,"experiment (steps kept in commit 0a56b39)
 route_lead,2026-12-26,0a56b39,eco,0.274,0.000,0.050,,0,,"ECO and final stages of commit 0a56b39 on route_hold's route database (copy of the repository, 8 threads; the clean clone took them over by their hashes): lead step and electrical sizing at 10% (5 registers up, 2 nand3 outputs buffered), 27 cells added, 1 delay buffer removed, 84 nets; 409 -> 0 violations in 1 h 23 min with two antenna rounds; clock insertion 2.445 ns, macros lead 0.252-0.283 ns"
 eco_margin0,2026-12-26,0a56b39,eco,,,,,46,,"ECO stage of commit 0a56b39 with ELECTRICAL_MARGIN_PCT=0 in the clean clone (3 changes): 182 -> 52 -> 62 -> 46, stopped once route_lead finished"
 route_lead_signoff,2026-12-26,0a56b39,signoff,0.274,,0.050,,0,,"make signoff-a0 in a clean clone of 0a56b39 on route_lead: own checks all pass; SIGNOFF PASS, 29 checks (frozen, rebuilt, levels, faults, record not applicable); 45.10 mW, 812,300 um2 of cells, 3.34 m of wire; 27 min"
+a1_lead_scratch,2026-12-26,b035ac8,a1_route,,,,,119,,"A1 ECO of commit b035ac8 on route_lead's final (clean clone, 6 threads): held-net scratch route 432 markers, first release pass 119; stopped in the second release pass"
+exp_a1_guides,2026-12-26,b035ac8,a1_route,,,,,73,,"experiment (not kept): cleanup of a1_hold's A1 database with a guide for every net (A0's for untouched nets, made from wires for the others, corridors of 2 gcells round the 73 marker nets and of 1 round 876 nets within 5 um), 4 threads: 3175 -> 333 -> ... -> 102 -> 101 -> 73 in twelve passes; stopped"
+exp_a1_grt,2026-12-26,b035ac8,a1_route,-4.573,,-0.051,270,0,,"experiment: the global router loads the routed A0's guides from a file (read_guides) before the A1 edits' incremental global route (without them it saw demand 0); 246 nets rerouted, overflow 270 beside the arbiter's spare groups (190 without dead-load ties); detailed route of the whole block with Metal4 held off the macros 3082 -> 313 -> 290 -> 93 -> 18 -> 0 in 5 passes (10.6 min, 4 threads), without ties 2279 -> 0 in 6 passes; extracted setup -4.573 ns (-1.343 without ties), hold -0.051 ns"
+a1_lead_grt,2026-12-26,acda9f0,a1_final,-4.077,,-0.051,270,0,,"A1 ECO with the global router over the A0 routing, before the DETOURS and HOLD DELAY steps of commit acda9f0 and with dead-load ties, on route_lead's final (clean clone, make signoff-a1, 6 threads): route 0 markers in 5 passes, antenna loading 4 nets then 1 (filing_active 18 + 17 spare inputs), 0 markers and 0 antenna nets in about 20 min; layer comparison PASS; setup -4.077 ns (queue head bank bits routed 4.5-5.4 mm for 0.36 mm), hold -0.051 ns (axi_rresp[1] to the AXI error flop), grant slack -0.165 ns; sign-off stopped before it ran"
+exp_a1_detour,2026-12-27,acda9f0,a1_route,-0.637,,0.050,190,0,,"experiment: nets routed far round the congestion also guided over their pins' bounding box, AXI response bits' patch loads behind two spare buffers each, no dead-load ties (6 threads): 112 boxes in place of guides 1676 -> 8 in 10 passes (stopped); 24 (3x + 20 gcells) 1775 -> 0 in 7 passes, setup -0.637 ns (u_xbar.granted[1] 781 um for 334), hold +0.050 ns; 33 (2x, ties out) 1744 -> 37 in 6 passes (stopped); 33 with guides kept 1709 -> 6 in 5 (stopped)"
+a0_make,2026-12-27,b035ac8,signoff,0.274,,0.050,0,0,,"make -j2 -k signoff from an empty build/ in a clean clone of b035ac8 (8 threads, 4 h 47 min with other runs on the machine): route stage 2 h 17 min, ECO 1 h 45 min; databases through the route stage byte for byte those of route_lead, final DEF the same; own checks all pass; SIGNOFF PASS mbr, 29 checks; runs/signoff.csv unchanged; its A1 half (scratch-route flow of b035ac8) stopped, make status 2"
+a1_lead_patch,2026-12-27,before acda9f0,signoff,-0.005,,0.050,190,0,,"A1 with scripts not committed (before acda9f0): edits with boxes for nets over 3x (2x where a patch cell drives) and unlimited antenna loading (clean clone of route_lead, 6 threads): route clean in 7 passes, antenna loading 5 nets (net3721, not touched, 39 inputs; filing_active 16; axi_rresp[1] 3); setup -0.005 ns, hold +0.050 ns; sign-off stopped before drc: FAIL electrical (fanout 47 and 20 over 8; gates on axi_rresp[1] with no buffer) and slack; lvs, equiv, frozen, crossings, clocks, ir pass"
+a1_lead_gate,2026-12-27,before acda9f0,a1_final,0.538,,0.050,190,0,,"as a1_lead_patch with boxes for gate-driven nets over 1.4x + 10 gcells (45 nets): route clean in 6 passes, antenna loading 4 nets (14 inputs; g_head_gate[0].bits[0] to 11 loads, axi_rresp[1] 3 gates); setup +0.538 ns, hold +0.050 ns, grant slack 4.488 ns; sign-off stopped after frozen (antenna, equiv pass)"
+a1_lead_jumpers,2026-12-27,acda9f0,signoff,0.538,,0.050,190,0,,"commit acda9f0 (jumper round, loading held to the fanout limit and off ports' nets): route as a1_lead_gate; jumper-only repair inserted nothing; loading 3 nets; axi_rresp[1] left at 1.90 of the antenna limit (its second delay buffer in a core group); sign-off FAIL antenna"
+a1_lead_open,2026-12-27,6e367d7,signoff,0.544,,0.050,190,0,,"commit 6e367d7 on route_lead's A0 (clean clone, 6 threads): 252 touched nets, 45 with boxes; route clean in 9 passes (16 min); antenna loading 2 nets, 4 inputs, none left; setup +0.544 ns, hold +0.050 ns, grant slack 4.565 ns; layer comparison PASS; sign-off stopped after macros: FAIL routing, scan_out[0]_1063 open (u_nand2/B and u_nor2/A without a via); every other check that ran passed"
+a1_lead,2026-12-27,eaf8dcd,signoff,0.544,,0.050,190,0,,"commit eaf8dcd on route_lead's A0 = a0_make's (clean clone, make signoff-a1, 8 threads, 37 min): a1_lead_open's route plus the repair step (scan_out[0]_1063 routed again, 170 s, no marker); layer comparison PASS (Metal1-Metal5 and Via1-Via4 differ); SIGNOFF PASS mbr-a1, 30 checks; 45.13 mW, 3.36 m of wire"

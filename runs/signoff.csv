@@ -13,3 +13,18 @@ mbr,setup_slack_ns,0.274469
 mbr,synth_cells,24484
 mbr,timed_endpoints,36953
 mbr,wire_length_um,3.33828e+06
+mbr-a1,bench_grant_wait_max,4
+mbr-a1,bench_mb_cycles,24
+mbr-a1,cell_area_um2,812300
+mbr-a1,core_area_um2,2.85517e+06
+mbr-a1,die_area_um2,2.90756e+06
+mbr-a1,excepted_endpoints,2536
+mbr-a1,exceptions,16
+mbr-a1,hold_slack_ns,0.050175
+mbr-a1,max_delays_ns,10
+mbr-a1,period_ns,10
+mbr-a1,power_mw,45.1343
+mbr-a1,setup_slack_ns,0.543981
+mbr-a1,synth_cells,24487
+mbr-a1,timed_endpoints,36973
+mbr-a1,wire_length_um,3.36312e+06

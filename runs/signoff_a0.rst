@@ -1,6 +1,55 @@
 Sign-off of the routed A0
 =========================
 
+Run a0_make: one ``make signoff`` from an empty ``build/`` (commit b035ac8, signed off)
+---------------------------------------------------------------------------------------
+
+``make -j2 -k signoff NUM_THREADS=8`` in a clean clone of commit b035ac8 with ``build/`` an empty folder under
+``/var/cache``, started at 21:40 UTC and finished at 02:28 UTC (4 h 47 min, while other runs shared the
+machine). Stage times: synthesis 11 s, scan 2 s, floorplan 7 s, power grid 1 s, placement 78 s, clock tree
+196 s, global route 326 s, route stage 8,240 s (2 h 17 min), ECO stage 6,301 s (1 h 45 min), final 77 s.
+Every database through the route stage is byte for byte that of run route_lead (``place.odb``, ``cts.odb``,
+``route_global.odb``, ``route.odb``), and the final DEF is the same file; the GDS differs only in its header
+date. The own checks all passed (clock tree; TopMetal2; spares, 0 misses; scan shift of all 16 chains;
+floorplan, 0 misses; four-state simulation). The sign-off, from the run's log::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  placement    3 of 3 items passed, 13 s
+    PASS  structure    7 of 7 items passed, 22 s
+    PASS  antenna      1 of 1 items passed, 58 s
+    PASS  grid         7 of 7 items passed, 80 s
+    PASS  crossings    8 of 8 items passed, 91 s
+    PASS  equiv        6 of 6 items passed, 362 s
+    PASS  parasitics   3 of 3 items passed, 376 s
+    PASS  electrical   19 of 19 items passed, 379 s
+    PASS  corners      12 of 12 items passed, 379 s
+    PASS  slack        39 of 39 items passed, 381 s
+    PASS  macros       11 of 11 items passed, 738 s
+    PASS  routing      6 of 6 items passed, 838 s
+    PASS  constrained  19 of 19 items passed, 861 s
+    PASS  exceptions   3 of 3 items passed, 861 s
+    PASS  clocks       16 of 16 items passed, 861 s
+    PASS  sdc          21 of 21 items passed, 863 s
+    PASS  power        4 of 4 items passed, 886 s
+    PASS  coverage     4 of 4 items passed, 930 s
+    PASS  lvs          11 of 11 items passed, 938 s
+    PASS  bench        16 of 16 items passed, 947 s
+    PASS  ir           2 of 2 items passed, 1204 s
+    PASS  gatesim      24 of 24 items passed, 1272 s
+    PASS  rtl          7 of 7 items passed, 1337 s
+    PASS  mutants      2 of 2 items passed, 1349 s
+    PASS  drc          3 of 3 items passed, 1674 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS mbr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures that ``--record`` wrote to ``runs/signoff.csv`` are those of run route_lead, unchanged (setup
++0.274 ns, hold +0.050 ns, 45.10 mW, 3.34 m of wire). The same make's A1 half ran the A1 flow of commit
+b035ac8 (scratch routes), which this session replaced; its steps were stopped once A0's final stage was
+written, so ``make`` ended with status 2 on ``signoff-a1``. A1 was signed off on the same A0 with the flow
+of commit eaf8dcd (``runs/a1_eco.rst``, run a1_lead).
+
 Run route_lead: the flow of commit 0a56b39 (signed off)
 -------------------------------------------------------
 

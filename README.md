@@ -9,24 +9,27 @@ corner (1.08 V, 125 C), with ten SRAM macros. The A1 stepping is a metal-only re
 
 ![Routed layout](runs/final.png)
 
-Routed layout of run route_lead, the A0 of the flow of commit 0a56b39 (cells coloured by unit, fill in
+Routed layout of run route_lead, the A0 of the flow of commit 0a56b39, whose final DEF run a0_make
+rebuilt unchanged from an empty `build/` (cells coloured by unit, fill in
 grey; the dark blocks are the eight index map banks, in two rows either side of the 150 um channel, and
 above them the two reassembly buffer macros). `flow/picture.py` drew it from `build/mbr/final.def`.
 
 ## Status
 
-**A0 is signed off**: `signoff run signoff/mbr.toml` gives **SIGNOFF PASS** (29 checks pass; frozen,
-rebuilt, levels, faults and record have nothing to judge) on the A0 of the flow of commit 0a56b39, with
-the routing reserve for A1, and every own check passes. **A1 is not signed off** (below), so release 1.0
-is not declared.
+**A0 is signed off**: one `make signoff` from an empty `build/` in a clean clone of commit b035ac8 (run
+a0_make, `runs/signoff_a0.rst`) built every stage and gave **SIGNOFF PASS** for `mbr` (29 checks pass;
+frozen, rebuilt, levels, faults and record have nothing to judge), with every own check passing. Its
+databases through the route stage are byte for byte those of run route_lead, its final DEF is the same file,
+and the figures that `--record` wrote to `runs/signoff.csv` are unchanged. The flow's stage scripts are the
+same at this commit. `signoff/pending` is empty. **A1 is signed off**: `make signoff-a1` on that A0 gave **SIGNOFF PASS** for
+`mbr-a1` (30 checks pass; run a1_lead, commit eaf8dcd, `runs/a1_eco.rst`), with the layer comparison passing
+(only Metal1 to Metal5 and their vias differ). **Release 1.0 is not declared**: both revisions pass, but not
+yet from the single `make signoff` from an empty `build/` that the release calls for (Known weaknesses).
 
-That A0 is run route_lead, in a clean clone of commit 0a56b39 (`runs/signoff_a0.rst`,
-`runs/route_reserve.rst`): synthesis to global routing of run route_reserve (from an empty `build/`), the
-route stage of run route_hold and the ECO and final stages of run route_lead, each taken over by the hashes
-of its inputs, then `make signoff-a0` (views, own checks, `signoff --record`). It was built in several make
-invocations across commits whose stage inputs are equal, **not in one `make signoff` from an empty
-`build/`**; that single run (about four hours to the final stage) has not been done. `signoff/pending` is
-empty. The earlier signed-off A0, run route_next (no reserve), is kept in `runs/signoff_a0.rst`.
+Run a0_make took 4 h 47 min on 8 threads while other runs shared the machine (route stage 2 h 17 min, ECO
+stage 1 h 45 min). Its A1 half ran the A1 flow of commit b035ac8, which this session replaced, and was
+stopped, so that `make` ended with status 2 on `signoff-a1`; A1 was then built and signed off on the same
+A0 with the A1 flow of commit eaf8dcd (below). The A0 history before it:
 
 - Run route_reserve (commit fe7e3bf, from an empty `build/`): placement and global routes repeat
   route_next's exactly; a route stage of 4 h 12 min left 42 shorts at bank 0's supply pins, and its ECO
@@ -44,12 +47,17 @@ empty. The earlier signed-off A0, run route_next (no reserve), is kept in `runs/
   minutes on one thread) and two antenna rounds; setup +0.274 ns, hold +0.050 ns; clock insertion 2.445 ns,
   macros leading by 0.252 to 0.283 ns. Sign-off: SIGNOFF PASS, 29 checks.
 
-- Closed since the last landing: A0 with the routing reserve for A1, signed off (run route_lead); the
+- Closed since the last landing: A0 from one `make signoff` from an empty `build/` (run a0_make, SIGNOFF
+  PASS, every own check passing); and A1: its route (the global router over the A0 routing, whole-block
+  detailed route, bounding boxes for detoured nets, hold-delay buffers from the ports, antenna loading
+  within the fanout limit, a repair step), its final stage, views, layer comparison and sign-off (run
+  a1_lead, SIGNOFF PASS for `mbr-a1`).
+- Closed at the landing before: A0 with the routing reserve for A1, signed off (run route_lead); the
   macro clock lead (0.187 -> 0.252 ns at least) and three long nets' slew and capacitance, both by steps of
   the ECO stage on extracted parasitics; and the route stage's shorts at bank 0's supply pins. The route stage holds
   Metal4 off the macro outlines (`flow/macro_blockage.tcl`), its antenna rounds stop once their nets are
   done, and it takes 2 h 16 min instead of 4 h 12 min with no violation left (run route_hold).
-- Closed at the landing before: the surviving control mutant (the SKIP acknowledge flop without its
+- Before that: the surviving control mutant (the SKIP acknowledge flop without its
   reset). The bench run `skip_resets` now also asserts the core reset with `clk` stopped and reads
   `STATUS` before the core sees a clock edge; it fails on a copy of the RTL with that reset removed, and
   sign-off's function groups (bench, coverage, mutants) on the changed bench give mutants 30 of 30 and 20
@@ -66,26 +74,28 @@ empty. The earlier signed-off A0, run route_next (no reserve), is kept in `runs/
   only diodes overload, Metal4 held off the macros in the ECO stage, antenna rounds repeated while a net
   breaks the rule, and a clock balance on extracted arrivals (skew 0.610 -> 0.581 ns).
 
-A1: **not signed off, and no clean A1 database exists.** The ECO edits (`eco/a1_eco.tcl`) connect 123
-spare cells and 5 repeaters on the routed A0 and touch 333 nets; their routing does not close on route_next
-(`runs/a1_eco.rst`). The ECO routes the touched nets in a scratch session with every other net held
-as special wires (`eco/a1_route.py`), releases the held nets that the markers name and routes again,
-splices the wiring into the edited DEF (`eco/a1_splice.py`, `eco/a1_finish.tcl`), loads nets over the
-antenna limit with free spare inputs (`eco/a1_antenna.tcl`), and routes the nets of the last markers again
-in the whole database (`eco/a1_window.py`, `eco/a1_cleanup.tcl`). On route_next every variant stopped at
-tens to hundreds of markers beside the arbiter's spare groups in the west column (x 165 to 275 um, y 430
-to 570 um), where the A0 wires leave one or two tracks too few per gcell; the reserve above is the A0 fix
-for that. On the reserve A0 of run route_hold (run a1_hold) the scratch routes left 52 and then 60 markers
-(722, 162 and 218 on route_next), only 2 of them in the reserve's window; the rest stand at bank 0's
-south-west and north-west corners and at the channel's mouths. The cleanup in the whole database went from
-14,785 to 71 markers in nine passes and then rose again to 339, and was stopped. A1's final stage, layer
-comparison, views and sign-off have not run on a clean A1.
+A1 (`eco/`, `runs/a1_eco.rst`): the ECO edits (`eco/a1_eco.tcl`) connect 123 spare cells, 5 repeaters and
+4 hold-delay buffers on the routed A0 and touch 252 nets. Every earlier A1 route (scratch routes with the
+other nets held, release passes, cleanups) stopped at tens to hundreds of markers. The cause: an incremental
+global route on a database read from disk loads none of its guides, so the global router saw an empty
+block and placed the touched nets as though no A0 wire stood in their way. The edits now run under a global
+route that reads the routed A0's guides back from a file, the touched nets are detailed-routed in the whole
+block with Metal4 held off the macros (`eco/a1_route.tcl`, as the A0 ECO stage), nets that the global router
+sent far around the arbiter's spare groups also get their pins' bounding box as guides, nets over the
+antenna limit take free spare inputs (within the fanout limit, never on a port's net), and the AXI response
+ports feed their patch loads through two spare buffers each (hold). Run a1_lead_open routed clean in nine
+passes with no antenna net, setup +0.544 ns, hold +0.050 ns; its sign-off found one open net, the tie net
+of a spare group that the router had moved (two pins without a via), which a scripted repair step on the
+routed database routes again (`eco/a1_repair.tcl`). Run a1_lead (commit eaf8dcd) then gave SIGNOFF PASS for
+`mbr-a1`, 30 checks: setup +0.544 ns, hold +0.050 ns, grant path slack 4.565 ns, 45.13 mW; the layer
+comparison passes.
 
 **RTL freeze** is declared at commit bbb6960. Since then one RTL change was made, with its reason in the
 design review (DR-18): the spare groups beside the arbiter.
 
-Figures below come from run route_lead (the flow of commit 0a56b39; stages as in Status) and the sign-off
-run recorded on it in `runs/signoff.csv`, unless a row names another run.
+Figures below come from run a0_make (one `make signoff` from an empty `build/` at commit b035ac8; the same
+databases and figures as run route_lead) and the sign-off run recorded on it in `runs/signoff.csv`, unless a
+row names another run; the A1 rows come from run a1_lead (commit eaf8dcd).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -114,7 +124,10 @@ run recorded on it in `runs/signoff.csv`, unless a row names another run.
 | DRC | clean | clean (the kit's deck; density not checked by sign-off) | `signoff`, drc |
 | Static IR drop, power | 3% | IR passes; 45.1 mW on the bench workload (slow corner) | `signoff`, ir and power |
 | Sign-off (`signoff run`), A0 | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | `make signoff`, `runs/signoff_a0.rst` |
-| Sign-off, A1 | SIGNOFF PASS | not run: no clean A1 database (routing does not close, `runs/a1_eco.rst`) | `signoff run signoff/mbr_a1.toml` |
+| Sign-off, A1 | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, 4 not applicable (run a1_lead) | `make signoff-a1`, `runs/a1_eco.rst` |
+| A1 setup and hold (run a1_lead) | met | setup +0.544 ns slow, hold +0.050 ns fast; grant path slack 4.565 ns (A0 heads) | `build/mbr_a1/reports/final_timing.txt`, `signoff` slack |
+| A1 layers (run a1_lead) | only Metal1 and above differ | PASS: Metal1 to Metal5 and Via1 to Via4 differ (at most 3,371 um2 a layer, on Metal3); every base layer, TopVia1 and TopMetal1 equal | `checks/layer_compare.py` (`make a1-compare`) |
+| A1 routing (run a1_lead) | no violation, no antenna net | 252 touched nets routed clean in 9 passes (16 min); 2 nets loaded with 4 spare inputs; 1 net routed again by the repair step | `build/mbr_a1/logs/route.log`, `repair.log` |
 
 The queue depth is 16, the legal value nearest the planned size (20,506 cells at 12 and 22,792 at 16
 in one quick synthesis); the design stays below the planned cell count, and nothing was added to reach
@@ -136,7 +149,7 @@ records how the route stage was brought to a routed database, and `runs/signoff_
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
 | `checks/` | the project's own checks (floorplan, spares, clock tree, scan shift, TopMetal2, four-state simulation, A0 and A1 layer comparison) |
-| `eco/` | the A1 stepping: RTL and test patches, spare-mapped logic and the ECO scripts (edits, scratch routes and splice, antenna loading, cleanup) |
+| `eco/` | the A1 stepping: RTL and test patches, spare-mapped logic and the ECO scripts (edits under a global route over the A0 routing, detailed route with antenna rounds, repair) |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | plan, interface specification, integration notes, design review, protocol models |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -157,7 +170,7 @@ repository.
 | `make function` | bench, coverage and mutants through `signoff` |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement into `build/mbr/` |
 | `make -j2 -k signoff` | every stage to GDS, the hand-off views, the A1 ECO with its views and layer comparison, every own check and the sign-off runs of `mbr` and `mbr_a1` with `--record`; `signoff-a0` and `signoff-a1` run side by side (outside CI; the route stage took 2 h 16 min in run route_hold and the ECO stage 1 h 23 min in run route_lead) |
-| `make a1-final` | the A1 ECO on the routed A0 into `build/mbr_a1/` (edits, scratch routes, antenna loading, cleanup), with its netlist and GDS |
+| `make a1-final` | the A1 ECO on the routed A0 into `build/mbr_a1/` (edits with their global route, detailed route and antenna rounds, repair of sign-off's last findings), with its netlist and GDS |
 | `make a1-compare` | the layer-by-layer comparison of the A0 and A1 GDS (`checks/layer_compare.py`) |
 | `make a1-spare-map` | regenerates `eco/spare_map/` from the patches in `eco/` after any new A0 synthesis |
 | `make views` | hand-off views into `build/mbr/views/`: GDS, LEF, netlist, SPEF and Liberty at three corners, SDC of both modes (`make a1-views` for A1) |
@@ -187,15 +200,26 @@ repository.
   nets into the macros. A stricter copy of the kit's antenna deck, which gives no credit to a diode that
   joins a net only through a higher metal, marks four nets of A0 at ratios 200.1 to 207.0 against 200,
   within the 220 that may stand (`runs/closure_a0.rst`); it is a one-off run, not part of `make signoff`.
-- A1 is not signed off: its routing closed neither on route_next nor on the reserve A0 of route_hold
-  (Status, `runs/a1_eco.rst`, `runs/route_reserve.rst`), and it has not run on route_lead. Its final stage, layer comparison, hand-off views and sign-off have not run on a clean A1. `make a1-final`,
-  `make a1-compare` and `make a1-views` exist. The A1 route takes about two hours (run a1_release_next).
-- A0's hand-off views were built from route_lead's final stage by `make signoff-a0` in the clean clone; they
-  are build products, not committed.
+- A1's route leaves nets to the repair step by name: the detailed router left the tie net
+  `scan_out[0]_1063` open with no marker (run a1_lead_open), and `A1_REPAIR_NETS` in `eco/a1.mk` names it
+  from that sign-off report. Another A0 or another A1 route could leave another net open; only sign-off's
+  routing check finds it.
+- A1's global route is still 190 gcell-layers short beside the arbiter's spare groups; nets that it sends
+  far around them take their pins' bounding box as guides as well, by thresholds (3 x the half perimeter,
+  1.4 x for nets that a gate drives) chosen from the runs on this A0 (`runs/a1_eco.rst`). Jumper-only
+  antenna repair inserted no jumper on A1; nets over the antenna limit take free spare inputs, so a net that
+  needed more than the fanout limit allows, or a port's net, would stay over it (sign-off's antenna check
+  would then fail).
+- Release 1.0 calls for one `make signoff` from an empty `build/` that builds A0 and A1 together. A0 was
+  built that way at commit b035ac8 (run a0_make; the flow's stage scripts are unchanged since), and A1 was
+  built and signed off on the same A0 in a clean clone by `make signoff-a1` (the A0 stages taken over by
+  their hashes); the single run of both at this commit has not been made.
+- The hand-off views of both revisions are build products of the clean clones (`make signoff-a0` in run
+  a0_make, `make signoff-a1` in run a1_lead), not committed.
 - Repeated code left in place (`duplicates`): the antenna rounds of `flow/eco.tcl` repeat those of
   `flow/route_detail.tcl`, and the clock sink walk of `checks/clock_tree.tcl` repeats `flow/cts.tcl` and
   `flow/scan_stitch.tcl`. The Metal4 blockage over the macros is one procedure (`flow/macro_blockage.tcl`)
-  for the A0 route and ECO stages and the A1 cleanup.
+  for the A0 route and ECO stages and the A1 route and repair steps.
 - The bench does not do scan capture. The scan shift simulation has no delays.
 - The Murphi map model leaves out range drops, the registers, resets, availability and queue depths
   above one (`doc/protocol_models.rst`).
