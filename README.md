@@ -9,8 +9,8 @@ corner (1.08 V, 125 C), with ten SRAM macros. The A1 stepping is a metal-only re
 
 ![Routed layout](runs/final.png)
 
-Routed layout of run route_lead, the A0 of the flow of commit 0a56b39, whose final DEF run a0_make
-rebuilt unchanged from an empty `build/` (cells coloured by unit, fill in
+Routed layout of run a0_make, the A0 built by one `make signoff` from an empty `build/` at commit b035ac8
+(redrawn from its final DEF, the picture is byte for byte that of run route_lead; cells coloured by unit, fill in
 grey; the dark blocks are the eight index map banks, in two rows either side of the 150 um channel, and
 above them the two reassembly buffer macros). `flow/picture.py` drew it from `build/mbr/final.def`.
 
