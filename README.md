@@ -16,118 +16,72 @@ above them the two reassembly buffer macros). `flow/picture.py` drew it from `bu
 
 ## Status
 
-**A0 is signed off**: one `make signoff` from an empty `build/` in a clean clone of commit b035ac8 (run
-a0_make, `runs/signoff_a0.rst`) built every stage and gave **SIGNOFF PASS** for `mbr` (29 checks pass;
-frozen, rebuilt, levels, faults and record have nothing to judge), with every own check passing. Its
-databases through the route stage are byte for byte those of run route_lead, its final DEF is the same file,
-and the figures that `--record` wrote to `runs/signoff.csv` are unchanged. The flow's stage scripts are the
-same at this commit. `signoff/pending` is empty. **A1 is signed off**: `make signoff-a1` on that A0 gave **SIGNOFF PASS** for
-`mbr-a1` (30 checks pass; run a1_lead, commit eaf8dcd, `runs/a1_eco.rst`), with the layer comparison passing
-(only Metal1 to Metal5 and their vias differ). **Release 1.0 is not declared**: both revisions pass, but not
-yet from the single `make signoff` from an empty `build/` that the release calls for (Known weaknesses).
+| Revision | State | Run | Record |
+|---|---|---|---|
+| A0 | **signed off**: SIGNOFF PASS for `mbr` (29 checks), every own check passing; `signoff run --release` passes (30 checks, run rel_probe) | a0_make: one `make signoff` from an empty `build/` in a clean clone of commit b035ac8 | `runs/signoff_a0.rst` |
+| A1 | **signed off**: SIGNOFF PASS for `mbr-a1` (30 checks), layer comparison passing; `signoff run --release` passes (31 checks, run rel_probe) | a1_lead: `make signoff-a1` in a clean clone of commit eaf8dcd on the A0 of run a0_make | `runs/a1_eco.rst` |
+| Release 1.0 | **not declared** | release_1_0: one `make -j2 -k signoff` from an empty `build/` in a clean clone of commit deb3b1a, not finished (below) | `runs/release_1_0.rst` |
 
-Run a0_make took 4 h 47 min on 8 threads while other runs shared the machine (route stage 2 h 17 min, ECO
-stage 1 h 45 min). Its A1 half ran the A1 flow of commit b035ac8, which this session replaced, and was
-stopped, so that `make` ended with status 2 on `signoff-a1`; A1 was then built and signed off on the same
-A0 with the A1 flow of commit eaf8dcd (below). The A0 history before it:
+`signoff/pending` is empty. The stage scripts and inputs of A0 are the same at commits b035ac8 and deb3b1a,
+and those of A1 at commits eaf8dcd and deb3b1a; commits since deb3b1a change only records and documents.
 
-- Run route_reserve (commit fe7e3bf, from an empty `build/`): placement and global routes repeat
-  route_next's exactly; a route stage of 4 h 12 min left 42 shorts at bank 0's supply pins, and its ECO
-  stage did not converge (stopped twice, at 9 and at 5 violations, all at bank 0's south-west corner).
-- Run route_hold (commit a39da3e: the route stage holds Metal4 off the macros, as the ECO stage did): route
-  stage 2 h 16 min with no violation and no antenna net left; ECO stage 48 -> 0 violations in 3.8 min;
-  setup +0.271 ns, hold +0.048 ns. Its sign-off gave SIGNOFF FAIL with 28 checks passing: electrical failed
-  on three long nets (slew 2.694 ns against 2.507, 408 fF against 300), and the project's clock check failed
-  because the banks led the register mean by 0.187 to 0.197 ns, under the plan's 0.2 ns (the channel's
-  clock trunk beside bank 0 routed 0.12 ns slower than in route_next).
-- Commit 0a56b39 adds two steps to the ECO stage, on extracted parasitics: a macro clock lead step (one of
-  bank_9's delay buffers out, the channel tap one size up) and electrical sizing (drivers of pins near their
-  slew or capacitance limit one size up, or a buffer on the output). Run route_lead is that ECO stage and the
-  final stage on route_hold's route database: ECO 409 -> 0 violations in 1 h 23 min (passes of 10 to 15
-  minutes on one thread) and two antenna rounds; setup +0.274 ns, hold +0.050 ns; clock insertion 2.445 ns,
-  macros leading by 0.252 to 0.283 ns. Sign-off: SIGNOFF PASS, 29 checks.
+Both revisions have SIGNOFF PASS, each in its own clean clone. Release 1.0, which asks that both come from
+one `make signoff` from an empty `build/` at one commit, is **not signed off**: that build (run
+release_1_0, `make -j2 -k signoff NUM_THREADS=8` in a clean clone of commit deb3b1a) had built A0 through
+its final stage and views in 5 h 42 min when these records were written, with the ECO stage's log line for
+line and the final DEF and netlist byte for byte those of run a0_make, and was routing A1 while A0's own
+checks and sign-off ran; A1's final stage, views, layer comparison and sign-off, and the release runs on
+the release build, had not finished (`runs/release_1_0.rst`). Run rel_probe showed that the release bars
+pass on the signed-off pair.
 
-- Closed since the last landing: A0 from one `make signoff` from an empty `build/` (run a0_make, SIGNOFF
-  PASS, every own check passing); and A1: its route (the global router over the A0 routing, whole-block
-  detailed route, bounding boxes for detoured nets, hold-delay buffers from the ports, antenna loading
-  within the fanout limit, a repair step), its final stage, views, layer comparison and sign-off (run
-  a1_lead, SIGNOFF PASS for `mbr-a1`).
-- Closed at the landing before: A0 with the routing reserve for A1, signed off (run route_lead); the
-  macro clock lead (0.187 -> 0.252 ns at least) and three long nets' slew and capacitance, both by steps of
-  the ECO stage on extracted parasitics; and the route stage's shorts at bank 0's supply pins. The route stage holds
-  Metal4 off the macro outlines (`flow/macro_blockage.tcl`), its antenna rounds stop once their nets are
-  done, and it takes 2 h 16 min instead of 4 h 12 min with no violation left (run route_hold).
-- Before that: the surviving control mutant (the SKIP acknowledge flop without its
-  reset). The bench run `skip_resets` now also asserts the core reset with `clk` stopped and reads
-  `STATUS` before the core sees a clock edge; it fails on a copy of the RTL with that reset removed, and
-  sign-off's function groups (bench, coverage, mutants) on the changed bench give mutants 30 of 30 and 20
-  of 20 for A0 and pass for A1 (100% and 100%). The A1 grant path is reported from the A1 rank registers
-  as well (`eco/a1_grant.tcl`; 5.988 ns on the unclean A1 of run a1_release_next).
-- Before that (`runs/closure_a0.rst`): the parasitics check, which had stood open on a
-  tool row. The tie net `scan_out[0]_1063` of a spare group was written by the router as loose paths, two
-  of which met end to end on one point; the extraction orders paths into trees before it builds the RC
-  network, and its ordering left that net in two parts. The final stage now orders a copy of the database
-  the same way and writes any net left in parts again as one tree from its driver, with the router's own
-  segments, vias and patches (`flow/wire_order.py`). The row was a fault of the wire's encoding in the
-  project's database, not of the extractor's rules, so it is no longer a tool row.
-- Before that, at its cause in each case: clock nets on the default rule, no fanout repair of nets that
-  only diodes overload, Metal4 held off the macros in the ECO stage, antenna rounds repeated while a net
-  breaks the rule, and a clock balance on extracted arrivals (skew 0.610 -> 0.581 ns).
-
-A1 (`eco/`, `runs/a1_eco.rst`): the ECO edits (`eco/a1_eco.tcl`) connect 123 spare cells, 5 repeaters and
-4 hold-delay buffers on the routed A0 and touch 252 nets. Every earlier A1 route (scratch routes with the
-other nets held, release passes, cleanups) stopped at tens to hundreds of markers. The cause: an incremental
-global route on a database read from disk loads none of its guides, so the global router saw an empty
-block and placed the touched nets as though no A0 wire stood in their way. The edits now run under a global
-route that reads the routed A0's guides back from a file, the touched nets are detailed-routed in the whole
-block with Metal4 held off the macros (`eco/a1_route.tcl`, as the A0 ECO stage), nets that the global router
-sent far around the arbiter's spare groups also get their pins' bounding box as guides, nets over the
-antenna limit take free spare inputs (within the fanout limit, never on a port's net), and the AXI response
-ports feed their patch loads through two spare buffers each (hold). Run a1_lead_open routed clean in nine
-passes with no antenna net, setup +0.544 ns, hold +0.050 ns; its sign-off found one open net, the tie net
-of a spare group that the router had moved (two pins without a via), which a scripted repair step on the
-routed database routes again (`eco/a1_repair.tcl`). Run a1_lead (commit eaf8dcd) then gave SIGNOFF PASS for
-`mbr-a1`, 30 checks: setup +0.544 ns, hold +0.050 ns, grant path slack 4.565 ns, 45.13 mW; the layer
-comparison passes.
+How the two revisions were closed is told in `runs/`: `runs/route_closure.rst`, `runs/route_reserve.rst` and
+`runs/closure_a0.rst` for the A0 route and ECO stages, `runs/signoff_a0.rst` for A0's sign-off runs,
+`runs/a1_eco.rst` for the A1 route, and `runs/runs.csv` for every run with its commit and figures. In short:
+A0 was brought to SIGNOFF PASS by a routing reserve over the arbiter's spare groups (for A1), Metal4 held
+off the macro outlines in the route and ECO stages (shorts at bank 0's supply pins), clock nets on the
+default rule, a clock balance and a macro clock lead step on extracted arrivals, electrical sizing on
+extracted parasitics, and wire ordering of a net that the router wrote as loose paths. A1 routes its 252
+touched nets under a global route that reads the routed A0's guides back (a database read from disk has
+none, and without them the global router saw an empty block), with bounding-box guides for nets sent far
+around the spare groups, hold-delay buffers from the AXI response ports, antenna loading with free spare
+inputs, and a repair step for a net that the router left open with no marker.
 
 **RTL freeze** is declared at commit bbb6960. Since then one RTL change was made, with its reason in the
 design review (DR-18): the spare groups beside the arbiter.
 
-Figures below come from run a0_make (one `make signoff` from an empty `build/` at commit b035ac8; the same
-databases and figures as run route_lead) and the sign-off run recorded on it in `runs/signoff.csv`, unless a
-row names another run; the A1 rows come from run a1_lead (commit eaf8dcd).
+### Targets and measured figures
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup, slow corner | met | placed +0.450 ns; global routes +0.067 ns; extracted before the ECO stage +0.271 ns; sign-off +0.274 ns | `flow/place.tcl`, `flow/route_global.tcl`, `flow/eco.tcl`, `signoff` |
-| Hold, fast corner | met | global routes +0.057 ns; before the ECO stage -0.111 ns; sign-off +0.050 ns | same |
-| Grant path slack (A1 reserve) | at least 2.0 ns | 5.445 ns routed | `build/mbr/reports/final_grant.txt` |
-| Throughput, 12-beat records | at most 25 cycles | 24 cycles (A0 and A1) | `mbr_tb +test=workload` (`FIGURE mb_cycles`) |
-| Bench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 12 of 12 runs (16 items); coverage 624/624 lines and 237/237 branches with one exclusion; mutants as in `runs/signoff.csv` | `make function` |
-| A1 grant wait | at most 4 cycles | 4 cycles | A1 bench, `FIGURE grant_wait_max` |
-| Outline | die at most 2,908,000 um2 | die 2013.60 x 1443.96 um (2,907,578 um2), core 1998.24 x 1428.84 um | `flow/floorplan.tcl`, `signoff` goals |
-| Utilization at floorplan | 54% | 54.07% (60.54% placed) | `checks/check_floorplan.py` |
-| Cells | planned 31,000; lock at most 62,000 | 24,484 at synthesis | `signoff` figures |
-| Clock insertion, slow | at most 3.0 ns | 2.445 ns routed (fast 1.125 ns) | `checks/clock_tree.py` |
-| Clock skew over all clk sinks, slow | within 0.6 ns | 0.493 ns routed (fast 0.265 ns) | same |
-| Macro clock lead | 0.2 to 0.4 ns (plan) | 0.252 to 0.283 ns routed | same |
-| Clock pin slew, typical | at most 150 ps | met | `signoff`, clocks |
-| Clock fanout | at most 8 | met | `signoff`, electrical |
-| Global routing | no overflow | 0 gcells; 17 nets with detours over 300 um | run route_reserve |
-| Detailed routing | no violation | none after the route stage and none after the ECO stage | `build/mbr/reports/eco_drc.rpt`, `signoff` routing |
-| LVS | clean | clean | `signoff`, lvs |
-| Antennas | none | none (none after the route stage either) | `signoff`, antenna |
-| Parasitics | every net fully extracted | every net, at each corner | `signoff`, parasitics; `build/mbr/reports/wire_order.txt` |
-| Signals on TopMetal2 | none | none | `checks/top_metal2.py` |
-| Scan | 16 chains, every flop, spares included | 16 chains, every flop, 129 spare flops; every chain flushed | `checks/scan_shift.py` |
-| Spares | 2% of cell area, clocked, on chains, beside their logic | 2.11%, 129 flops clocked and on chains, every cell in its region | `checks/spares.py` |
-| DRC | clean | clean (the kit's deck; density not checked by sign-off) | `signoff`, drc |
-| Static IR drop, power | 3% | IR passes; 45.1 mW on the bench workload (slow corner) | `signoff`, ir and power |
-| Sign-off (`signoff run`), A0 | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | `make signoff`, `runs/signoff_a0.rst` |
-| Sign-off, A1 | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, 4 not applicable (run a1_lead) | `make signoff-a1`, `runs/a1_eco.rst` |
-| A1 setup and hold (run a1_lead) | met | setup +0.544 ns slow, hold +0.050 ns fast; grant path slack 4.565 ns (A0 heads) | `build/mbr_a1/reports/final_timing.txt`, `signoff` slack |
-| A1 layers (run a1_lead) | only Metal1 and above differ | PASS: Metal1 to Metal5 and Via1 to Via4 differ (at most 3,371 um2 a layer, on Metal3); every base layer, TopVia1 and TopMetal1 equal | `checks/layer_compare.py` (`make a1-compare`) |
-| A1 routing (run a1_lead) | no violation, no antenna net | 252 touched nets routed clean in 9 passes (16 min); 2 nets loaded with 4 spare inputs; 1 net routed again by the repair step | `build/mbr_a1/logs/route.log`, `repair.log` |
+A0 figures come from run a0_make and the sign-off run recorded on it in `runs/signoff.csv`; A1 figures from
+run a1_lead and its recorded sign-off run. "Frozen" means that sign-off's frozen check found the A1 layout
+equal to A0's in that respect.
+
+| Target | Limit | A0 (run a0_make) | A1 (run a1_lead) | Source |
+|---|---|---|---|---|
+| Sign-off (`signoff run`) | SIGNOFF PASS | PASS, 29 checks (5 not applicable) | PASS, 30 checks (4 not applicable) | `make signoff` |
+| Release bars (`signoff run --release`) | pass | PASS, 30 checks (run rel_probe) | PASS, 31 checks (run rel_probe) | `signoff run --release` |
+| Setup, slow corner | met | +0.274 ns | +0.544 ns | `signoff`, slack |
+| Hold, fast corner | met | +0.050 ns | +0.050 ns | same |
+| Grant path slack (A1 reserve) | at least 2.0 ns | 5.445 ns | 4.565 ns (heads into issue bits) | `reports/final_grant.txt` |
+| Throughput, 12-beat records | at most 25 cycles | 24 cycles | 24 cycles | bench `FIGURE mb_cycles` |
+| Worst grant wait of a refused head | at most 4 cycles (A1) | not a target (A0 rule) | 4 cycles | A1 bench `FIGURE grant_wait_max` |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | every run passes; 624/624 lines, 237/237 branches (one exclusion); mutants in `runs/signoff.csv` | every run passes; coverage and mutants pass | `signoff` bench, coverage, mutants |
+| Outline | die at most 2,908,000 um2 | 2013.60 x 1443.96 um (2,907,578 um2) | frozen | `flow/floorplan.tcl`, `signoff` goals |
+| Utilization at floorplan | 54% | 54.07% (60.54% placed) | frozen placement | `checks/check_floorplan.py` |
+| Cells | planned 31,000; at most 62,000 | 24,484 at synthesis | 24,487 at synthesis; no cell added, moved or resized | `signoff` size, frozen |
+| Clock insertion, slow | at most 3.0 ns | 2.445 ns (fast 1.125 ns) | 2.449 ns (latest register); clock tree frozen | `checks/clock_tree.py`; `reports/final_clock.txt` |
+| Clock skew over all clk sinks, slow | within 0.6 ns | 0.493 ns (fast 0.265 ns) | 0.491 ns (registers 1.990 to 2.449 ns, macros 0.252 to 0.282 ns before the register mean of 2.240 ns) | same |
+| Macro clock lead | 0.2 to 0.4 ns (plan) | 0.252 to 0.283 ns | 0.252 to 0.282 ns | same |
+| Clock pin slew (typical), clock fanout | at most 150 ps; at most 8 | met | met | `signoff` clocks, electrical |
+| Global routing | no overflow | 0 gcells (run route_reserve); 17 nets with detours over 300 um | 190 gcell-layers over beside the arbiter's spare groups (routed with `-allow_congestion`, bounding boxes for 45 nets) | `reports/` of each route |
+| Detailed routing | no violation | none after the route and ECO stages | 252 touched nets clean in 9 passes; 1 net routed again by the repair step | `signoff` routing; `build/mbr_a1/logs/route.log` |
+| LVS, DRC | clean | clean (the kit's deck; density not checked by sign-off) | clean | `signoff` lvs, drc |
+| Antennas | none | none | none (2 nets loaded with 4 spare inputs) | `signoff` antenna |
+| Parasitics | every net fully extracted | every net at each corner | every net at each corner | `signoff` parasitics |
+| Layers changed by A1 | only Metal1 and above | | Metal1 to Metal5 and Via1 to Via4 (at most 3,371 um2 a layer, Metal3); base layers, TopVia1, TopMetal1 equal | `checks/layer_compare.py` |
+| Signals on TopMetal2 | none | none | none (frozen top layers) | `checks/top_metal2.py`; `signoff` frozen |
+| Scan | 16 chains, every flop, spares included | 16 chains, every flop, 129 spare flops; every chain flushed | frozen placement and clocks; spare flops renamed to A1 registers | `checks/scan_shift.py` |
+| Spares | 2% of cell area, clocked, on chains, beside their logic | 2.11%; 129 flops clocked and on chains; every cell in its region | 123 spare cells, 5 repeaters and 4 delay buffers used | `checks/spares.py`; `reports/a1_spares.txt` |
+| Static IR drop, power | 3% | IR passes; 45.10 mW on the bench workload (slow corner) | IR passes; 45.13 mW | `signoff` ir, power |
 
 The queue depth is 16, the legal value nearest the planned size (20,506 cells at 12 and 22,792 at 16
 in one quick synthesis); the design stays below the planned cell count, and nothing was added to reach
@@ -169,7 +123,7 @@ repository.
 | `make bench` | testbench on the RTL through `signoff` |
 | `make function` | bench, coverage and mutants through `signoff` |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement into `build/mbr/` |
-| `make -j2 -k signoff` | every stage to GDS, the hand-off views, the A1 ECO with its views and layer comparison, every own check and the sign-off runs of `mbr` and `mbr_a1` with `--record`; `signoff-a0` and `signoff-a1` run side by side (outside CI; the route stage took 2 h 16 min in run route_hold and the ECO stage 1 h 23 min in run route_lead) |
+| `make -j2 -k signoff` | every stage to GDS, the hand-off views, the A1 ECO with its views and layer comparison, every own check and the sign-off runs of `mbr` and `mbr_a1` with `--record`; `signoff-a0` and `signoff-a1` run side by side (outside CI; 4 h 47 min in run a0_make without its A1 half, and longer on a slower machine: run release_1_0's route stage took 3 h 17 min). After a stop, the same command in the same folder builds only what is missing, since each stage is redone only when its inputs' content changes |
 | `make a1-final` | the A1 ECO on the routed A0 into `build/mbr_a1/` (edits with their global route, detailed route and antenna rounds, repair of sign-off's last findings), with its netlist and GDS |
 | `make a1-compare` | the layer-by-layer comparison of the A0 and A1 GDS (`checks/layer_compare.py`) |
 | `make a1-spare-map` | regenerates `eco/spare_map/` from the patches in `eco/` after any new A0 synthesis |
@@ -185,11 +139,15 @@ repository.
 - `flow/wire_order.py` joins a net's paths only where they share a point on one layer; a net whose paths
   met otherwise (a path ending inside another's via) would stop the final stage with an error rather than
   be joined. On route_next one net needed it.
-- The route stage takes 2 h 16 min (run route_hold; 2 h 36 min on route_next). Its first detailed route
-  takes about 1 h 25 min, the last passes on one thread at the channel's west mouth beside bank 0's
-  north-west corner.
+- The route stage takes 2 h 16 min (run route_hold; 2 h 17 min in run a0_make, 3 h 17 min in run
+  release_1_0 on a machine whose threads ran 36 to 43% slower). Its first detailed route takes about 1 h 25
+  min, the last passes on one thread at the channel's west mouth beside bank 0's north-west corner. With
+  the ECO stage, A0 takes five to six and a half hours from an empty `build/`, and the whole `make signoff`
+  six to eight, so a release build may be stopped before it ends; the same command in the same folder then
+  continues from the stages built.
 - The ECO stage's detailed route is slow: on route_hold, with the macro lead and electrical steps of this
-  commit, its passes took 10 to 15 minutes each on one thread and it took 1 h 23 min (run route_lead). The
+  commit, its passes took 10 to 15 minutes each on one thread and it took 1 h 23 min (run route_lead; 1 h 45 min
+  in run a0_make and 2 h 8 min in run release_1_0). The
   electrical step resizes registers and buffers long nets in the west column beside bank 0, where the route
   stage is densest; with the lead step alone it routed in three passes.
 - The ECO stage's clock balance only sizes the buffers behind clock gates; skew is 0.493 ns against 0.6 ns
@@ -210,10 +168,11 @@ repository.
   antenna repair inserted no jumper on A1; nets over the antenna limit take free spare inputs, so a net that
   needed more than the fanout limit allows, or a port's net, would stay over it (sign-off's antenna check
   would then fail).
-- Release 1.0 calls for one `make signoff` from an empty `build/` that builds A0 and A1 together. A0 was
-  built that way at commit b035ac8 (run a0_make; the flow's stage scripts are unchanged since), and A1 was
-  built and signed off on the same A0 in a clean clone by `make signoff-a1` (the A0 stages taken over by
-  their hashes); the single run of both at this commit has not been made.
+- Release 1.0 is not declared: its build (run release_1_0, `runs/release_1_0.rst`) had not finished
+  when these records were written.
+  A0 of this build equals run a0_make's so far; the A1 half, its views, the sign-off runs and the release
+  runs are still to finish. The signed-off A0 and A1 were built in clean clones of commits b035ac8 and
+  eaf8dcd, whose stage scripts and inputs are those of this commit.
 - The hand-off views of both revisions are build products of the clean clones (`make signoff-a0` in run
   a0_make, `make signoff-a1` in run a1_lead), not committed.
 - Repeated code left in place (`duplicates`): the antenna rounds of `flow/eco.tcl` repeat those of
