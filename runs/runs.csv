@@ -81,4 +81,4 @@ a1_lead_jumpers,2026-12-27,acda9f0,signoff,0.538,,0.050,190,0,,"commit acda9f0 (
 a1_lead_open,2026-12-27,6e367d7,signoff,0.544,,0.050,190,0,,"commit 6e367d7 on route_lead's A0 (clean clone, 6 threads): 252 touched nets, 45 with boxes; route clean in 9 passes (16 min); antenna loading 2 nets, 4 inputs, none left; setup +0.544 ns, hold +0.050 ns, grant slack 4.565 ns; layer comparison PASS; sign-off stopped after macros: FAIL routing, scan_out[0]_1063 open (u_nand2/B and u_nor2/A without a via); every other check that ran passed"
 a1_lead,2026-12-27,eaf8dcd,signoff,0.544,,0.050,190,0,,"commit eaf8dcd on route_lead's A0 = a0_make's (clean clone, make signoff-a1, 8 threads, 37 min): a1_lead_open's route plus the repair step (scan_out[0]_1063 routed again, 170 s, no marker); layer comparison PASS (Metal1-Metal5 and Via1-Via4 differ); SIGNOFF PASS mbr-a1, 30 checks; 45.13 mW, 3.36 m of wire"
 rel_probe,2026-12-27,deb3b1a,signoff,0.274,,0.050,,0,,"signoff run --release for mbr and mbr_a1 on the build of a1_lead's clean clone (A0 of a0_make / route_lead, A1 of a1_lead) checked out at commit deb3b1a, 3 cores each: SIGNOFF PASS mbr, 30 checks (record 16 of 16 items); SIGNOFF PASS mbr-a1, 31 checks (record 17 of 17 items); the release bars were tried before the release build, not on it"
-release_1_0,2026-12-27,deb3b1a,final,0.274,,0.050,0,0,,"make -j2 -k signoff NUM_THREADS=8 from an empty build/ in a clean clone of commit deb3b1a, started 03:36 UTC: synthesis to clock tree byte for byte a0_make's; global route and route databases differ only in five cells' pin access pattern numbers (route DEF identical); route stage 3 h 17 min and ECO stage 2 h 8 min (threads 36-43% slower than in a0_make); final DEF and netlist identical to a0_make's; A0 views at 09:18 UTC; A1 half, own checks and sign-off runs still running when recorded (figures are a0_make's, which the final stage repeats)"
+release_1_0,2026-12-27,deb3b1a,signoff,0.274,,0.050,0,0,,"make -j2 -k signoff NUM_THREADS=8 from an empty build/ in a clean clone of commit deb3b1a, 03:36 to 10:15 UTC (6 h 39 min): route stage 3 h 17 min, ECO stage 2 h 8 min (threads 36-43% slower than in a0_make); A0 and A1 final DEF and netlist identical to a0_make's and a1_lead's (earlier databases differ only in five cells' pin access pattern numbers); every own check PASS; layer comparison PASS; SIGNOFF PASS mbr (29) and mbr-a1 (30), --record left runs/signoff.csv unchanged; signoff run --release on the same build: PASS mbr (30 checks) and mbr-a1 (31 checks); A1 setup +0.544 ns, hold +0.050 ns; release 1.0"

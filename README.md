@@ -9,30 +9,24 @@ corner (1.08 V, 125 C), with ten SRAM macros. The A1 stepping is a metal-only re
 
 ![Routed layout](runs/final.png)
 
-Routed layout of run a0_make, the A0 built by one `make signoff` from an empty `build/` at commit b035ac8
-(redrawn from its final DEF, the picture is byte for byte that of run route_lead; cells coloured by unit, fill in
-grey; the dark blocks are the eight index map banks, in two rows either side of the 150 um channel, and
+Routed layout of A0 as released, drawn from run a0_make's final DEF, which is the same file as run
+release_1_0's (the picture is byte for byte that of run route_lead; cells coloured by unit, fill in grey; the dark blocks are the eight index map banks, in two rows either side of the 150 um channel, and
 above them the two reassembly buffer macros). `flow/picture.py` drew it from `build/mbr/final.def`.
 
 ## Status
 
+**Release 1.0 is signed off.** Its content is commit deb3b1a: one `make -j2 -k signoff NUM_THREADS=8` from
+an empty `build/` in a clean clone of that commit (run release_1_0, 6 h 39 min, `runs/release_1_0.rst`)
+built A0, the A1 ECO, the hand-off views of both revisions and the layer comparison, and gave SIGNOFF PASS
+for `mbr` (29 checks) and `mbr-a1` (30 checks) with every own check passing; `signoff run --release` on
+that build then passed for both (30 and 31 checks). The release is tagged `v1.0` on the commit that adds
+these records; it differs from deb3b1a only in `README.md` and `runs/`. `signoff/pending` is empty.
+
 | Revision | State | Run | Record |
 |---|---|---|---|
-| A0 | **signed off**: SIGNOFF PASS for `mbr` (29 checks), every own check passing; `signoff run --release` passes (30 checks, run rel_probe) | a0_make: one `make signoff` from an empty `build/` in a clean clone of commit b035ac8 | `runs/signoff_a0.rst` |
-| A1 | **signed off**: SIGNOFF PASS for `mbr-a1` (30 checks), layer comparison passing; `signoff run --release` passes (31 checks, run rel_probe) | a1_lead: `make signoff-a1` in a clean clone of commit eaf8dcd on the A0 of run a0_make | `runs/a1_eco.rst` |
-| Release 1.0 | **not declared** | release_1_0: one `make -j2 -k signoff` from an empty `build/` in a clean clone of commit deb3b1a, not finished (below) | `runs/release_1_0.rst` |
-
-`signoff/pending` is empty. The stage scripts and inputs of A0 are the same at commits b035ac8 and deb3b1a,
-and those of A1 at commits eaf8dcd and deb3b1a; commits since deb3b1a change only records and documents.
-
-Both revisions have SIGNOFF PASS, each in its own clean clone. Release 1.0, which asks that both come from
-one `make signoff` from an empty `build/` at one commit, is **not signed off**: that build (run
-release_1_0, `make -j2 -k signoff NUM_THREADS=8` in a clean clone of commit deb3b1a) had built A0 through
-its final stage and views in 5 h 42 min when these records were written, with the ECO stage's log line for
-line and the final DEF and netlist byte for byte those of run a0_make, and was routing A1 while A0's own
-checks and sign-off ran; A1's final stage, views, layer comparison and sign-off, and the release runs on
-the release build, had not finished (`runs/release_1_0.rst`). Run rel_probe showed that the release bars
-pass on the signed-off pair.
+| A0 | **signed off**: SIGNOFF PASS for `mbr`, 29 checks; `--release` PASS, 30 checks; every own check passing | release_1_0 (the same final DEF and netlist as runs a0_make and route_lead) | `runs/release_1_0.rst`, `runs/signoff_a0.rst` |
+| A1 | **signed off**: SIGNOFF PASS for `mbr-a1`, 30 checks; `--release` PASS, 31 checks; layer comparison PASS | release_1_0 (the same final DEF and netlist as run a1_lead) | `runs/release_1_0.rst`, `runs/a1_eco.rst` |
+| Release 1.0 | **signed off** | release_1_0 at commit deb3b1a | `runs/release_1_0.rst` |
 
 How the two revisions were closed is told in `runs/`: `runs/route_closure.rst`, `runs/route_reserve.rst` and
 `runs/closure_a0.rst` for the A0 route and ECO stages, `runs/signoff_a0.rst` for A0's sign-off runs,
@@ -51,17 +45,17 @@ design review (DR-18): the spare groups beside the arbiter.
 
 ### Targets and measured figures
 
-A0 figures come from run a0_make and the sign-off run recorded on it in `runs/signoff.csv`; A1 figures from
-run a1_lead and its recorded sign-off run. "Frozen" means that sign-off's frozen check found the A1 layout
+Figures come from run release_1_0 and its sign-off runs (equal to those recorded in `runs/signoff.csv`), and
+are the same as runs a0_make and a1_lead, whose final databases that build repeated. "Frozen" means that sign-off's frozen check found the A1 layout
 equal to A0's in that respect.
 
-| Target | Limit | A0 (run a0_make) | A1 (run a1_lead) | Source |
+| Target | Limit | A0 | A1 | Source |
 |---|---|---|---|---|
 | Sign-off (`signoff run`) | SIGNOFF PASS | PASS, 29 checks (5 not applicable) | PASS, 30 checks (4 not applicable) | `make signoff` |
-| Release bars (`signoff run --release`) | pass | PASS, 30 checks (run rel_probe) | PASS, 31 checks (run rel_probe) | `signoff run --release` |
+| Release bars (`signoff run --release`) | pass | PASS, 30 checks | PASS, 31 checks | `signoff run --release` |
 | Setup, slow corner | met | +0.274 ns | +0.544 ns | `signoff`, slack |
 | Hold, fast corner | met | +0.050 ns | +0.050 ns | same |
-| Grant path slack (A1 reserve) | at least 2.0 ns | 5.445 ns | 4.565 ns (heads into issue bits) | `reports/final_grant.txt` |
+| Grant path slack (A1 reserve) | at least 2.0 ns | 5.446 ns | 4.565 ns (heads into issue bits) | `reports/final_grant.txt` |
 | Throughput, 12-beat records | at most 25 cycles | 24 cycles | 24 cycles | bench `FIGURE mb_cycles` |
 | Worst grant wait of a refused head | at most 4 cycles (A1) | not a target (A0 rule) | 4 cycles | A1 bench `FIGURE grant_wait_max` |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | every run passes; 624/624 lines, 237/237 branches (one exclusion); mutants in `runs/signoff.csv` | every run passes; coverage and mutants pass | `signoff` bench, coverage, mutants |
@@ -168,13 +162,12 @@ repository.
   antenna repair inserted no jumper on A1; nets over the antenna limit take free spare inputs, so a net that
   needed more than the fanout limit allows, or a port's net, would stay over it (sign-off's antenna check
   would then fail).
-- Release 1.0 is not declared: its build (run release_1_0, `runs/release_1_0.rst`) had not finished
-  when these records were written.
-  A0 of this build equals run a0_make's so far; the A1 half, its views, the sign-off runs and the release
-  runs are still to finish. The signed-off A0 and A1 were built in clean clones of commits b035ac8 and
-  eaf8dcd, whose stage scripts and inputs are those of this commit.
-- The hand-off views of both revisions are build products of the clean clones (`make signoff-a0` in run
-  a0_make, `make signoff-a1` in run a1_lead), not committed.
+- Release 1.0's build took 6 h 39 min on a machine whose threads ran 36 to 43% slower than in run a0_make;
+  its databases before each final stage differ from run a0_make's and a1_lead's in a few bytes (five cells'
+  pin access pattern numbers, which the router's threads number in no fixed order), while every route and
+  final DEF and netlist is the same file.
+- The hand-off views of both revisions are build products (`make views`, `make a1-views`; built in run
+  release_1_0), not committed.
 - Repeated code left in place (`duplicates`): the antenna rounds of `flow/eco.tcl` repeat those of
   `flow/route_detail.tcl`, and the clock sink walk of `checks/clock_tree.tcl` repeats `flow/cts.tcl` and
   `flow/scan_stitch.tcl`. The Metal4 blockage over the macros is one procedure (`flow/macro_blockage.tcl`)
