@@ -60,8 +60,10 @@ Findings
        its queue has popped.
      - medium
      - Refused heads outrank heads that were not refused, and each bank still has exactly one winner.
-     - ``mbr_tb +test=contention`` (four heads on one bank every cycle, no descriptor lost or repeated) in A0; ``make model`` (``map_protocol_a1``) for the A1 rule
-     - A0 passes; A1 not built
+     - ``mbr_tb +test=contention`` (four heads on one bank every cycle, no descriptor lost or repeated) in
+       A0 and A1; in A1 also ``+then=grant``, which fails when bank 0 is granted to two heads in one
+       cycle; ``make model`` (``map_protocol_a1``) for the A1 rule
+     - passes in A0 and A1 (bench runs of both sign-off runs of release_1_0)
    * - DR-4
      - A drain read lands two cycles after it is issued, and the drain sees ``recon_ready`` low one
        cycle late. Three reads are in flight when the sink stalls, and a two-beat skid loses one beat.
@@ -112,8 +114,11 @@ Findings
      - high
      - The queues move to the south band, and the fetch scheduler and the availability unit to the north
        band. The floorplan script keeps a table of each region's area and cell area.
-     - Floorplan region table of ``make floorplan`` and ``make place`` (run place_depth16); the queues overflow the west half of the south band
-     - open, see the region placement runs
+     - Region table of the floorplan stage (``floorplan_regions.tsv``) and ``checks/check_floorplan.py``
+       on the placed and final databases
+     - closed. The queues take the south band from the west edge over most of its length, not its west
+       half (Design plan, section Regions). The floorplan check found no miss on the released A0 (run
+       release_1_0)
    * - DR-10
      - 54% over the core less the macros was 60 to 71% where cells can go, since the halos and the
        channel's routing share counted as placeable. With 10 um halos the bands came to 65%, and to 69
@@ -128,10 +133,11 @@ Findings
        1.75 ns of slew at the slow corner, and a fanout of 64 against a limit of 8.
      - medium
      - Eight gates on one enable for each entry (384 at depth 12), counted in the area and cells.
-     - Eight gates for each entry in the RTL (480 at depth 16); clock gate fanout and clock pin slew in
-       the sign-off run on the routed database of commit 71a9e57
-     - RTL done. Fanout holds, but with each gate driving its eight flops directly, clock pin slew is up to
-       332 ps at the typical corner against 150 ps, so each gate needs a buffer behind it; open
+     - Eight gates for each entry in the RTL (480 at depth 16). Each gate drives one ``sg13g2_buf_4``,
+       which drives the gate's flops, because a gate driving its eight flops directly left 332 ps of
+       clock pin slew at the typical corner against 150 ps (run signoff_a0). Sign-off's clocks and
+       electrical checks judge the slew and fanout
+     - passes in A0 and A1 (run release_1_0)
    * - DR-12
      - Software disables the core while descriptors of the following picture sit in the queues. After
        the next enable they are classified against picture 0 of the new run, where they do not belong,
@@ -148,8 +154,10 @@ Findings
      - medium
      - Among refused heads the first is the engine named by a free-running modulo-4 counter, so a head
        that keeps requesting is granted within four cycles of its first refusal.
-     - ``make model`` (``map_protocol_a1``), the four-cycle bound with three engines on one bank
-     - model passes; A1 not built
+     - ``make model`` (``map_protocol_a1``), the four-cycle bound with three engines on one bank; the A1
+       bench run ``+test=contention +then=grant``, whose ``FIGURE grant_wait_max`` is held to 4 by a
+       sign-off goal
+     - passes. The A1 bench measures a worst wait of 4 cycles (run release_1_0)
    * - DR-14
      - During a skip, a late head of the skipped picture files behind the sweep at an address where the
        next picture's entry is already written, and turns that entry absent. The reader then stalls
@@ -197,7 +205,8 @@ Findings
        stay at 2% of the cell area. The AXI and register-block groups already hold 1.5 times their need.
      - ``checks/spares.py`` (inventory by group), and the A1 ECO scripts, which take every A1 cell from
        these groups
-     - A0 sized; A1 ECO open
+     - closed. The A1 ECO takes 123 spare cells, 5 repeaters and 4 delay buffers from the spare groups
+       (run a1_lead), and A1 is signed off (run release_1_0)
    * - DR-19
      - The nine groups of DR-18 stand in the west column beside the channel's west mouth, where the A0
        route is densest. The A1 edits touch 333 nets there, and no route of them closes on the routed A0:
@@ -219,7 +228,7 @@ Findings
      - ``runs/a1_eco.rst`` (runs a1_held_next, a1_release_next, a1_cleanup_next, exp_reserve,
        exp_a1_grt, exp_a1_detour, a1_lead_open, a1_lead), ``runs/route_reserve.rst`` (runs route_lead,
        a1_hold)
-     - closed: A1 signed off on the reserve A0 (run a1_lead)
+     - closed. A1 is signed off on the reserve A0 (runs a1_lead and release_1_0)
 
 Found sound
 -----------

@@ -25,10 +25,44 @@ Clocks and resets
      - The APB bridge's reset, asserted asynchronously
 
 - The insertion delay from ``clk`` to the block's registers is at most 3.0 ns at the slow corner, to
-  match the engines and reconstruction. The Liberty view gives the block's own figure. On the routed A0
-  of run route_next, with sign-off's extraction: latest register 2.447 ns and register mean 2.187 ns at
-  the slow corner, latest 1.061 ns and mean 0.952 ns at the fast corner; the ten macros' clock arrives
-  0.286 to 0.321 ns before the register mean at the slow corner, on purpose.
+  match the engines and reconstruction. The Liberty view gives the block's own figure. The released
+  databases give the figures below, in ``func`` mode with sign-off's extraction. A1 keeps A0's clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` arrival
+     - A0
+     - A1
+   * - Latest register, slow corner
+     - 2.445 ns
+     - 2.449 ns
+   * - Earliest register, slow corner
+     - 1.990 ns
+     - 1.990 ns
+   * - Register mean, slow corner
+     - 2.236 ns
+     - 2.240 ns
+   * - Macros ahead of the register mean, slow corner
+     - 0.252 to 0.283 ns
+     - 0.252 to 0.282 ns
+   * - Skew over every ``clk`` sink, slow corner
+     - 0.493 ns
+     - 0.491 ns
+   * - Latest register and skew, fast corner
+     - 1.125 ns and 0.265 ns
+     - not kept
+   * - Register mean, fast corner
+     - not kept
+     - not kept
+
+A0's slow-corner figures come from the final stage's clock report of run route_lead, whose final DEF the
+release repeated, and agree with the release run's own clock check (run release_1_0). A0's fast-corner
+figures come from the own clock check of run route_lead, and A1's from run a1_lead. The register mean at
+the fast corner is in no kept report.
+
+- The ten macros' clock arrives ahead of the register mean on purpose, for the macros' read paths and
+  input hold.
 - The port budgets count from the mean clock arrival at the block's registers, so the chip balances its
   neighbours' registers to that mean.
 - ``rst_n`` must reset the four entropy engines and the interconnect with the core. AXI allows no reset of
@@ -106,9 +140,27 @@ Power grid
   the block's TopMetal1 straps at every crossing. The block's IR analysis assumes exactly these feeds.
 - The chip's TopMetal2 straps keep 5 um between lines wider than 5 um that run side by side for over
   50 um (the kit's TM2.bR).
-- The block's static drop is measured from ideal sources at those crossings (*measured in the power grid
-  run*, given in the Design plan, section Power grid). The drops of the levels add, so the chip's own drop
-  from its pads to the crossings must fit in what its total budget leaves after the block's figure.
+- The block's static drop is measured from ideal sources at those crossings. The drops of the levels add,
+  so the chip's own drop from its pads to the crossings must fit in what its total budget leaves after
+  the block's figure.
+
+The drop of the released databases on each rail is not known. Sign-off's ir check passed on A0 and A1
+against 3% in run release_1_0, at the power given below, but its figures were not kept. The last drop
+measured on a routed A0 is that of run signoff_a0 (commit 71a9e57): 0.110% on VDD and 0.073% on VSS,
+about 1.3 mV and 0.9 mV of 1.20 V, at 45.8 mW at the typical corner on the same workload. On that figure the
+block leaves about 2.89% of the supply on VDD and 2.93% on VSS to the chip's own drop.
+
+Power
+-----
+
+Sign-off's power check runs at the typical corner (``typ_1p20V_25C``, 1.20 V and 25 C), in mode ``func``,
+on the activity of the bench run ``test=workload`` at 100 MHz, with parasitics extracted from the final
+layout and no glitch power. It gives 45.10 mW for A0 and 45.13 mW for A1 (run release_1_0). The figure is
+therefore neither a slow-corner nor a worst-case figure.
+
+The check also reports clock, sequential, combinational, macro, leakage, internal and switching power.
+Those figures are not known for the released databases, because release_1_0's sign-off reports were not
+kept and run rel_repeat stopped before routing.
 
 Hand-off views
 --------------

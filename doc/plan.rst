@@ -10,9 +10,10 @@ passes the records to reconstruction in raster order, tagged with the availabili
 and the slice's deblocking flag. Software controls the unit through an APB register port on its own clock.
 
 We build the unit flat in IHP SG13G2 for 100 MHz at the slow corner (1.08 V, 125 C). We planned it at
-about 31,000 cells and ten SRAM macros, and synthesis at ``DESC_QUEUE_DEPTH`` 16 gives 24,374 cells, the
-macros included. A flat block keeps the crossbar-to-bank paths, the hardest in the design,
-inside one placement, and the metal-only A1 respin is simplest on one routed database.
+about 31,000 cells and ten SRAM macros. Synthesis of the released RTL at ``DESC_QUEUE_DEPTH`` 16 gives
+24,484 cells besides the ten macros (run release_1_0). A flat block keeps the crossbar-to-bank paths, the
+hardest in the design, inside one placement, and the metal-only A1 respin is simplest on one routed
+database.
 
 What is seen at the ports and registers is given in the Interface specification, and this plan does not
 repeat it. Where the two differ, the Interface specification holds.
@@ -119,8 +120,8 @@ channel then carries 192 bytes every 25 cycles (768 MB/s), 48% of its peak.
 At that rate a slot is held for its read latency, about 25 cycles of fill interleaved with other drains,
 and 25 cycles waiting for and making its drain. Eight slots cover 200 cycles, so the rate holds for a read
 latency of up to about 150 cycles (1.5 us). The workload run checks the rate against its memory model.
-On the RTL it measures 24 cycles (seed 1, 4,081 records), as the unit benches of the fetch side did
-before, against the 25 of the specification.
+On the RTL it measures 24 cycles (seed 1, 4,081 records) against the 25 of the specification, as the unit
+benches of the fetch side did before. The bench runs of both sign-off runs of release_1_0 gave 24 as well.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +131,7 @@ before, against the 25 of the specification.
      - Measured
    * - Cycles between the first beats of consecutive 12-beat macroblocks
      - 25
-     - 24 (``mbr_tb +test=workload``)
+     - 24 (``mbr_tb +test=workload``, run release_1_0)
 
 Queue depth
 ~~~~~~~~~~~
@@ -180,10 +181,13 @@ described under Outline arithmetic.
 ``DESC_QUEUE_DEPTH`` is 16, at the top of the accepted 8 to 16. The first synthesis gave 20,506 cells at
 depth 12 and 22,792 at depth 16 (a quick synthesis of both in the same tool), against the 31,000 that we
 planned, and 16 is the legal value nearest that. With the parameter at its limit the design stays about a
-fifth below the planned size (24,374 cells at depth 16), because the estimate counted more logic than the
-units need. Nothing was added to reach the planned size. A deeper queue also lets an engine run further
-ahead at a picture boundary before it is held off. How long the engines are held off by a full queue is
-not measured yet, because the workload run does not report it.
+fifth below the planned size (24,484 cells at synthesis in run release_1_0), because the estimate counted
+more logic than the units need. Nothing was added to reach the planned size. A deeper queue also lets an
+engine run further ahead at a picture boundary before it is held off.
+
+How long the engines are held off by a full queue is not measured. No bench run reports it: the testbench
+prints the rate between macroblocks (``FIGURE mb_cycles``) and, in A1, the longest grant wait, and neither
+counts the cycles in which ``descN_ready`` stays low behind a full queue.
 
 Data formats
 ------------
@@ -287,35 +291,41 @@ Clocking plan
      - ``route_detail``, routed (before)
      - ``channel150``, global routes
      - ``route_next``, routed
+     - ``release_1_0``, released A0
    * - ``clk`` insertion delay, slow corner
      - 3.0 ns
      - 2.5 ns
      - 3.475 ns
      - 2.296 ns
      - 2.447 ns
+     - 2.445 ns
    * - ``clk`` skew, registers
      - 0.6 ns
      -
      - 1.701 ns
      - 0.389 ns
      - 0.581 ns (all sinks)
+     - 0.493 ns (all sinks)
    * - Macro arrival before the register mean
      - 0.2 to 0.4 ns
      -
      - -0.694 to -0.158 ns
      - 0.213 to 0.335 ns
      - 0.286 to 0.321 ns
+     - 0.252 to 0.283 ns
    * - Largest fanout on a clock net
      - 8
      - 8
      - 16 (``clkbuf_0_pclk``)
      - 8
      - 8
+     - at most 8 (sign-off electrical passes)
 
-``route_detail`` (commit 71a9e57) was measured by ``checks/clock_tree.py`` with extracted parasitics on the
-routed database, and ``channel150`` by the route stage's report of clock arrivals on global routes
-(``build/mbr/reports/route_global_clock.txt``). The figures of the routed tree of this flow are in the
-README and ``runs/closure_a0.rst``.
+``route_detail`` (commit 71a9e57), ``route_next`` and ``release_1_0`` were measured by ``checks/clock_tree.py``
+with extracted parasitics on the routed database, and ``channel150`` by the route stage's report of clock
+arrivals on global routes (``build/mbr/reports/route_global_clock.txt``). On global routes the released A0
+has its registers at 1.932 to 2.394 ns (mean 2.190 ns) and its macros 0.229 to 0.330 ns ahead of the mean
+(run rel_repeat). A1 keeps A0's clock tree, which sign-off's frozen check confirms.
 
 Modes
 -----
@@ -349,10 +359,11 @@ Scan
 - Full scan, 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are on ``clk`` and chain 15
   is on ``pclk``, so no chain mixes the clocks and none needs a lockup latch.
 - We planned about 6,900 ``clk`` flops, spares included, in chains of about 460, and about 220 ``pclk``
-  flops. At depth 16 there are 7,892 ``clk`` flops and 172 ``pclk`` flops, so shifting a ``clk`` chain
-  takes about 21 us at 25 MHz.
-- Chains are stitched by placement after global placement, in the order of their flops' positions, and
-  balanced in length among the 15 ``clk`` chains.
+  flops. The released A0 has 7,883 ``clk`` flops and 172 ``pclk`` flops (run rel_repeat).
+- Chains are stitched by placement after global placement. No chain leaves its region of the floorplan, so
+  that no chain crosses a bank row, and each clock's chains are shared among its regions so that the
+  longest is as short as the regions allow. Within a region a chain runs out and back along a strip, so
+  both its ends lie at the region's west or south end.
 - Spare flops are on the chains from the start, so the A1 change uses flops that are already scanned.
 - No chain ends on the first stage of a synchronizer.
 
@@ -361,16 +372,24 @@ Scan
 
    * - Figure
      - Plan
-     - Measured
+     - Placement at 8c25eaf
+     - ``rel_repeat``, released A0
    * - Longest ``clk`` chain
      - about 460 flops
      - 527 flops
+     - 653 flops
+   * - Shortest ``clk`` chain
+     -
+     - 526 flops
+     - 225 flops
    * - ``pclk`` chain
      - about 220 flops
      - 172 flops
+     - 172 flops
 
-The chains were measured in the placement at commit 8c25eaf, with ``DESC_QUEUE_DEPTH`` 16. The 15 ``clk``
-chains hold 526 or 527 flops each.
+At 8c25eaf the chains were balanced over the whole core. With chains kept inside their regions, the
+released A0's ``clk`` chains hold 225 to 653 flops (scan stage report ``scan_chains.txt`` of run
+rel_repeat), so shifting the longest takes about 26 us at 25 MHz.
 
 Spares and the A1 change
 ------------------------
@@ -380,7 +399,11 @@ flops with reset on the local clock (scan flops after scan replacement, so they 
 each of NAND2, NOR2, AOI21, OAI21, MUX2 and XOR2, an inverter and a buffer, with the inputs tied. A group
 is 205 um2 after scan replacement. The groups beside the arbiter are ``spare_logic_group``, one flop and 21
 gates sized for the A1 grant rule. There are 54 core groups spread over the placeable regions and 15
-groups where A1 needs them, 14,506 um2 in all, 2.11% of the 686,662 um2 of cells after scan replacement.
+groups where A1 needs them, 14,506 um2 in all. That is 2.11% of the 686,662 um2 of cells after scan
+replacement, which is the share that the 2% target and ``checks/spares.py`` measure. Placement adds
+repair buffers, so the same cells are 1.89% of the 768,872 um2 of cells in the placed database (run
+rel_repeat). The share of the final database's cell area, with the clock tree and hold cells, was not
+measured, because no final database of the release was at hand.
 
 The count comes from a dry run of both A1 changes (``eco/a1_count.sh``): the patched RTL is synthesized
 with the A0 flow, the changed cones are found against A0, and each is mapped onto the spare cells'
@@ -414,32 +437,34 @@ of the crossbar's cells, the AXI groups beside the ``axi_rresp`` pins, and the r
 its centre. The arbiter's spot lies in the west column beside the channel's west mouth, where the A0 route
 is densest, and the A1 ECO's 333 nets do not route there on the routed A0 (design review, DR-19); the A0
 route leaves tracks there for A1 through a global routing reserve over the groups (``ROUTE_RESERVE``
-in the flow: 60% of Metal2 and 40% of Metal3 kept free in x 160 to 255 um, y 430 to 700 um). On the routed A0 of run ``route_detail`` (commit 71a9e57), ``checks/spares.py`` reads:
+in the flow: 60% of Metal2 and 40% of Metal3 kept free in x 160 to 255 um, y 430 to 700 um).
+
+The released A0 gives the figures below. Those of the spares come from ``checks/spares.py`` on the placed
+database of run rel_repeat.
 
 .. list-table::
    :header-rows: 1
 
    * - Design-in for A1
-     - Routed A0
-   * - Grant path slack, slow corner, extracted parasitics (nominal rules)
-     - 5.034 ns, against the 2.0 ns kept for A1
+     - Released A0
+   * - Grant path slack, slow corner, extracted parasitics
+     - 5.446 ns after routing (run release_1_0), against the 2.0 ns kept for A1
    * - Spare groups beside the arbiter
-     - ``g_spare_xbar[0..2]``, 6 flops and 24 gates, centres at about (229, 546) to (234, 578) um at the
-       channel's mouth, each group within 60 um
+     - ``g_spare_xbar[0..8]``, 9 flops and 189 gates, centres at (210 to 222, 516 to 537) um in the west
+       column beside the channel's mouth, each group's cells within 65 to 111 um of its centre
    * - Spare groups beside the AXI R register
-     - ``g_spare_axi[0..1]``, 4 flops and 16 gates, at about (1974 to 1982, 1420) um beside the read
-       response pins
+     - ``g_spare_axi[0..1]``, 4 flops and 16 gates, centred at (1950, 1422) um beside the read response pins
    * - Spare groups beside the register block
-     - ``g_spare_regs[0..1]`` on ``clk`` and ``g_spare_pclk[0..1]`` on ``pclk``, at about (517 to 596, 51
-       to 57) um
+     - ``g_spare_regs[0..1]`` on ``clk`` and ``g_spare_pclk[0..1]`` on ``pclk``, centred at (545 to 627, 55
+       to 62) um
    * - Reserved status bit
      - ``STATUS[3]`` reads 0 in A0 (Interface specification, section Registers)
    * - All spares
-     - 69 groups, 14,147 um2, 2.06% of the cell area after scan replacement; all 138 spare flops clocked and
-       on the scan chains
+     - 69 groups, 798 cells, 14,506 um2, 2.11% of the cell area after scan replacement; all 129 spare flops
+       clocked and on the scan chains; every gate input tied; no miss
 
-Two cells of ``g_spare_xbar[0..1]`` stand within 1 um outside the west column after the route stage's
-legalization, which the check reports as misses.
+The released A1 takes 123 spare cells, 5 spare buffers as repeaters and 4 as hold delays from these groups
+(run a1_lead).
 
 A1 changes Metal1 and above only, and every layer below Metal1 stays as in A0. Each change is a script on
 the routed A0 database, with the RTL change as a patch that make applies to a copy. The result is proved
@@ -452,8 +477,9 @@ The core is a rectangle of 1.4:1, width to height. Utilization is the standard-c
 flops, clock gates and spares, with no fill, tap, decap or diodes) over the placeable area, which is the
 core less each macro grown by a 10 um halo. It is measured on the synthesized netlist after scan
 replacement and starts at 54%. The halo in this definition stays 10 um whatever the floorplan uses. The
-sign-off reports its own utilization figure as cells and macros over the core, which reads about 74% for
-the same floorplan.
+sign-off reports its own utilization figure as cells and macros over the core. For the released A0 that is
+78.2%, worked out from the cell and core areas that release_1_0 recorded (812,300 and 2,855,170 um2) and the
+macros' 1,421,666 um2.
 
 Outline arithmetic
 ~~~~~~~~~~~~~~~~~~
@@ -543,24 +569,35 @@ rounded to whole rows and sites:
    * - Figure
      - ``place_depth12``, depth 12
      - Placement at 8c25eaf, depth 16
+     - ``rel_repeat``, released RTL
    * - Cells at synthesis
      - 21,692
      - 24,374
+     - 24,484 besides the ten macros
    * - Standard-cell area after scan replacement
      - 609,049 um2
      - 685,888.6 um2
+     - 686,661.5 um2
    * - Core width x height
      - 1,950.24 x 1,391.04 um (1.402:1)
+     - 1,998.24 x 1,428.84 um (1.399:1)
      - 1,998.24 x 1,428.84 um (1.399:1)
    * - Die width x height
      - 1,965.60 x 1,406.16 um
      - 2,013.60 x 1,443.96 um
+     - 2,013.60 x 1,443.96 um
    * - Utilization at the floorplan
      - 54.01%
      - 54.01%
+     - 54.07%
    * - Utilization on the placed design, repair buffers included
      - 56.74%
      - 58.2%
+     - 60.54%
+
+The outline is fixed since RTL freeze, so the released RTL, with the spare groups of DR-18, starts at
+54.07% in the same core. The last column comes from the floorplan and placement reports of run rel_repeat
+(``floorplan_size.txt``, ``place_cells.txt``).
 
 Placement
 ~~~~~~~~~
@@ -831,17 +868,25 @@ millivolt. Most of the 3% is therefore left for the chip's share, as the Integra
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Rail
      - Limit
-     - Measured
+     - A0
+     - A1
    * - Static drop, VDD
      - 3%
-     - not measured yet
+     - passes, figure not kept
+     - passes, figure not kept
    * - Static drop, VSS
      - 3%
-     - not measured yet
+     - passes, figure not kept
+     - passes, figure not kept
 
-The drop is analysed on the routed design, and no run has reached routing yet.
+Sign-off's ir check passed on A0 and A1 in run release_1_0, at the power of its power check (typical corner
+``typ_1p20V_25C``, mode ``func``, bench run ``test=workload``: 45.10 mW for A0 and 45.13 mW for A1). The
+drop of each rail was not kept, since release_1_0's sign-off reports were not kept and run rel_repeat
+stopped before routing. The last drop measured on a routed A0 is that of run signoff_a0 (commit 71a9e57):
+0.110% on VDD and 0.073% on VSS at 45.8 mW, about 1.3 mV and 0.9 mV of 1.20 V. That is several times the
+estimate above, but still a small part of the 3% (36 mV).
 
 Timing plan
 -----------
@@ -988,24 +1033,66 @@ The placed design must reach a slow-corner WNS no worse than -0.5 ns before rout
 
    * - Figure
      - Limit
-     - Measured
+     - Placement at 8c25eaf
+     - Released design
    * - WNS after placement, slow corner
      - -0.5 ns
      - +0.156 ns
+     - +0.450 ns (rel_repeat)
    * - Grant path slack after placement, slow corner, A0
      - 2.0 ns
      - 4.546 ns
+     - 5.252 ns (rel_repeat)
    * - Grant path slack after routing, slow corner, A0
      - 2.0 ns
-     - not measured yet
-   * - Setup and hold WNS, every mode and corner
-     - 0 ns
-     - not measured yet
+     -
+     - 5.446 ns (release_1_0)
+   * - Grant path slack after routing, slow corner, A1
+     - met
+     -
+     - 4.565 ns (release_1_0)
 
 The placement figures come from the placement at commit 8c25eaf, with ``DESC_QUEUE_DEPTH`` 16, ideal
 clocks and placement parasitics in the ``func`` mode. At depth 12 the ``place_depth12`` run gave +0.720 ns
 and 5.06 ns. The worst grant path runs from a queue's head request register through the arbiter to an
-issue valid bit. No run has reached routing, so the routed and sign-off figures do not exist yet.
+issue valid bit. The released design's placement figures come from the placement reports of run
+rel_repeat (``place_timing.txt``, ``place_grant.txt``), and its routed grant slacks from the final stage's
+grant reports of run release_1_0, on extracted parasitics as sign-off extracts them. In A1 the grant path
+also starts at the rank registers of the new rule.
+
+Sign-off times both modes at the slow and the fast corner on extracted parasitics with 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - A0
+     - A1
+   * - Setup, worst over modes and corners (sign-off, release_1_0)
+     - 0 ns
+     - +0.274 ns
+     - +0.544 ns
+   * - Hold, worst over modes and corners (sign-off, release_1_0)
+     - 0 ns
+     - +0.050 ns
+     - +0.050 ns
+   * - Setup and hold, ``func``, slow corner (final stage, route_lead)
+     - 0 ns
+     - +0.274 ns and +0.120 ns
+     - not kept
+   * - Setup and hold, ``func``, fast corner (final stage, route_lead)
+     - 0 ns
+     - +3.402 ns and +0.050 ns
+     - not kept
+   * - Setup and hold, ``shift``, both corners
+     - 0 ns
+     - not kept
+     - not kept
+
+Run route_lead's final DEF is the release's, so its final stage report holds for the released A0. Sign-off's
+slack check passed in both modes at both corners for A0 and A1 in release_1_0, but its figures by mode and
+corner were not kept. Run rel_repeat, which was to give them, stopped at the start of its route stage.
 
 Verification
 ------------

@@ -130,7 +130,7 @@ Figures (the release build's sign-off; the same as runs a0_make and a1_lead):
    * - Grant path slack
      - 5.446 ns
      - 4.565 ns
-   * - Power on the bench workload
+   * - Power on the bench workload (``test=workload``, ``func``, typical corner ``typ_1p20V_25C``)
      - 45.10 mW
      - 45.13 mW
    * - Wire length

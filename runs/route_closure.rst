@@ -132,5 +132,5 @@ now runs in a session of its own (``flow/extract.tcl``) ahead of the ECO.
 
 With extraction in its own session (run ``eco_third``) the ECO added 417 cells and routed 3,619 nets again.
 Detailed routing started without errors but went from 24,866 violations to 2,732 after seven passes in 60
-minutes, far slower than the first route, and was stopped as not converging within the session. Most of the
+minutes, far slower than the first route, and was stopped as not converging. Most of the
 hold cells stand in the channel, where the first route was already densest.

@@ -82,3 +82,4 @@ a1_lead_open,2026-12-27,6e367d7,signoff,0.544,,0.050,190,0,,"commit 6e367d7 on r
 a1_lead,2026-12-27,eaf8dcd,signoff,0.544,,0.050,190,0,,"commit eaf8dcd on route_lead's A0 = a0_make's (clean clone, make signoff-a1, 8 threads, 37 min): a1_lead_open's route plus the repair step (scan_out[0]_1063 routed again, 170 s, no marker); layer comparison PASS (Metal1-Metal5 and Via1-Via4 differ); SIGNOFF PASS mbr-a1, 30 checks; 45.13 mW, 3.36 m of wire"
 rel_probe,2026-12-27,deb3b1a,signoff,0.274,,0.050,,0,,"signoff run --release for mbr and mbr_a1 on the build of a1_lead's clean clone (A0 of a0_make / route_lead, A1 of a1_lead) checked out at commit deb3b1a, 3 cores each: SIGNOFF PASS mbr, 30 checks (record 16 of 16 items); SIGNOFF PASS mbr-a1, 31 checks (record 17 of 17 items); the release bars were tried before the release build, not on it"
 release_1_0,2026-12-27,deb3b1a,signoff,0.274,,0.050,0,0,,"make -j2 -k signoff NUM_THREADS=8 from an empty build/ in a clean clone of commit deb3b1a, 03:36 to 10:15 UTC (6 h 39 min): route stage 3 h 17 min, ECO stage 2 h 8 min (threads 36-43% slower than in a0_make); A0 and A1 final DEF and netlist identical to a0_make's and a1_lead's (earlier databases differ only in five cells' pin access pattern numbers); every own check PASS; layer comparison PASS; SIGNOFF PASS mbr (29) and mbr-a1 (30), --record left runs/signoff.csv unchanged; signoff run --release on the same build: PASS mbr (30 checks) and mbr-a1 (31 checks); A1 setup +0.544 ns, hold +0.050 ns; release 1.0"
+rel_repeat,2026-12-27,16c5ca7,route_global,0.067,0.000,0.057,0,,,"make -j2 -k signoff NUM_THREADS=8 from an empty build/ in a clean clone of 16c5ca7 (stage inputs those of deb3b1a), started 17:46 UTC on a shared machine; make terminated at 18:13 UTC three minutes into the route stage (global route 805 s, release_1_0 401 s); synthesis 24484 and 24487 cells, utilization 54.07% at floorplan and 60.54% placed, placement WNS +0.450 ns, grant path 5.252 ns; global route equal to route_reserve (no overflow, setup +0.067 ns, hold +0.057 ns, 17 detours over 300 um); spares 2.11% after scan replacement and 1.89% of the placed cell area; no routed database, no own checks, no sign-off"

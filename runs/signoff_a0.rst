@@ -46,7 +46,7 @@ floorplan, 0 misses; four-state simulation). The sign-off, from the run's log::
 
 The figures that ``--record`` wrote to ``runs/signoff.csv`` are those of run route_lead, unchanged (setup
 +0.274 ns, hold +0.050 ns, 45.10 mW, 3.34 m of wire). The same make's A1 half ran the A1 flow of commit
-b035ac8 (scratch routes), which this session replaced; its steps were stopped once A0's final stage was
+b035ac8 (scratch routes), which commit acda9f0 replaced; its steps were stopped once A0's final stage was
 written, so ``make`` ended with status 2 on ``signoff-a1``. A1 was signed off on the same A0 with the flow
 of commit eaf8dcd (``runs/a1_eco.rst``, run a1_lead).
 

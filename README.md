@@ -9,18 +9,36 @@ corner (1.08 V, 125 C), with ten SRAM macros. The A1 stepping is a metal-only re
 
 ![Routed layout](runs/final.png)
 
-Routed layout of A0 as released, drawn from run a0_make's final DEF, which is the same file as run
-release_1_0's (the picture is byte for byte that of run route_lead; cells coloured by unit, fill in grey; the dark blocks are the eight index map banks, in two rows either side of the 150 um channel, and
-above them the two reassembly buffer macros). `flow/picture.py` drew it from `build/mbr/final.def`.
+Routed layout of A0 as released, drawn by `flow/picture.py` from run a0_make's `build/mbr/final.def`, which
+is the same file as run release_1_0's. The eight large blocks are the index map banks, in two rows either
+side of the 150 um channel, and above them stand the two reassembly buffer macros. Cells are coloured by
+the unit that the floorplan assigns them to:
+
+| Colour | Cells |
+|---|---|
+| blue | descriptor queues (`desc_queue`) |
+| light blue | queue head registers |
+| red | write crossbar (`write_xbar`) |
+| orange | index map registers beside the banks (`index_map`) |
+| purple | raster reader |
+| green | fetch scheduler |
+| cyan | availability unit |
+| olive | reassembly buffer registers (`reasm_buffer`) |
+| pink | output stage (`recon_out`) |
+| brown | register block and reset synchronizers (`mbr_regs`, `reset_sync`) |
+| light grey | every other cell: spares, the buffer wrapper, clock tree, repair, hold and antenna cells, fill |
+| dark grey | SRAM macros |
+| white | ports and the die outline |
 
 ## Status
 
-**Release 1.0 is signed off.** Its content is commit deb3b1a: one `make -j2 -k signoff NUM_THREADS=8` from
+**Release 1.0 is signed off.** Its content is commit deb3b1a. One `make -j2 -k signoff NUM_THREADS=8` from
 an empty `build/` in a clean clone of that commit (run release_1_0, 6 h 39 min, `runs/release_1_0.rst`)
 built A0, the A1 ECO, the hand-off views of both revisions and the layer comparison, and gave SIGNOFF PASS
-for `mbr` (29 checks) and `mbr-a1` (30 checks) with every own check passing; `signoff run --release` on
-that build then passed for both (30 and 31 checks). The release is tagged `v1.0` on the commit that adds
-these records; it differs from deb3b1a only in `README.md` and `runs/`. `signoff/pending` is empty.
+for `mbr` (29 checks) and `mbr-a1` (30 checks) with every own check passing. `signoff run --release` on
+that build then passed for both (30 and 31 checks). The release is named by its commits: deb3b1a holds
+the content, and commit 62497bb adds the release records, changing only `README.md` and `runs/`. No tag
+marks the release. `signoff/pending` is empty.
 
 | Revision | State | Run | Record |
 |---|---|---|---|
@@ -30,7 +48,7 @@ these records; it differs from deb3b1a only in `README.md` and `runs/`. `signoff
 
 How the two revisions were closed is told in `runs/`: `runs/route_closure.rst`, `runs/route_reserve.rst` and
 `runs/closure_a0.rst` for the A0 route and ECO stages, `runs/signoff_a0.rst` for A0's sign-off runs,
-`runs/a1_eco.rst` for the A1 route, and `runs/runs.csv` for every run with its commit and figures. In short:
+`runs/a1_eco.rst` for the A1 route, and `runs/runs.csv` for every run with its commit and figures. In short,
 A0 was brought to SIGNOFF PASS by a routing reserve over the arbiter's spare groups (for A1), Metal4 held
 off the macro outlines in the route and ECO stages (shorts at bank 0's supply pins), clock nets on the
 default rule, a clock balance and a macro clock lead step on extracted arrivals, electrical sizing on
@@ -45,42 +63,94 @@ design review (DR-18): the spare groups beside the arbiter.
 
 ### Targets and measured figures
 
-Figures come from run release_1_0 and its sign-off runs (equal to those recorded in `runs/signoff.csv`), and
-are the same as runs a0_make and a1_lead, whose final databases that build repeated. "Frozen" means that sign-off's frozen check found the A1 layout
-equal to A0's in that respect.
+Figures come from the run named beside each. Run release_1_0 built the release, and its sign-off runs
+recorded their main figures in `runs/signoff.csv`, but its reports were not kept. Its final DEF and netlist
+are the same files as those of runs a0_make and route_lead (A0) and a1_lead (A1), so figures from the
+reports of those runs, quoted in their records, hold for the release. Run rel_repeat, a repeat of the
+release build from a clean checkout, stopped at the start of its route stage (`runs/rel_repeat.rst`), and
+gives the figures of the stages before it, each equal to the earlier record where one exists. A figure that
+no kept report holds is marked as not kept. The runs are of these commits: release_1_0 deb3b1a, a0_make
+b035ac8, route_lead 0a56b39, a1_lead eaf8dcd and rel_repeat 16c5ca7. Their RTL, bench, constraints, flow,
+ECO scripts and sign-off configurations are the same files. "Frozen" means that sign-off's frozen check
+found the A1 layout equal to A0's in that respect.
 
-| Target | Limit | A0 | A1 | Source |
+| Target | Limit | A0 | A1 | Run |
 |---|---|---|---|---|
-| Sign-off (`signoff run`) | SIGNOFF PASS | PASS, 29 checks (5 not applicable) | PASS, 30 checks (4 not applicable) | `make signoff` |
-| Release bars (`signoff run --release`) | pass | PASS, 30 checks | PASS, 31 checks | `signoff run --release` |
-| Setup, slow corner | met | +0.274 ns | +0.544 ns | `signoff`, slack |
-| Hold, fast corner | met | +0.050 ns | +0.050 ns | same |
-| Grant path slack (A1 reserve) | at least 2.0 ns | 5.446 ns | 4.565 ns (heads into issue bits) | `reports/final_grant.txt` |
-| Throughput, 12-beat records | at most 25 cycles | 24 cycles | 24 cycles | bench `FIGURE mb_cycles` |
-| Worst grant wait of a refused head | at most 4 cycles (A1) | not a target (A0 rule) | 4 cycles | A1 bench `FIGURE grant_wait_max` |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | every run passes; 624/624 lines, 237/237 branches (one exclusion); mutants in `runs/signoff.csv` | every run passes; coverage and mutants pass | `signoff` bench, coverage, mutants |
-| Outline | die at most 2,908,000 um2 | 2013.60 x 1443.96 um (2,907,578 um2) | frozen | `flow/floorplan.tcl`, `signoff` goals |
-| Utilization at floorplan | 54% | 54.07% (60.54% placed) | frozen placement | `checks/check_floorplan.py` |
-| Cells | planned 31,000; at most 62,000 | 24,484 at synthesis | 24,487 at synthesis; no cell added, moved or resized | `signoff` size, frozen |
-| Clock insertion, slow | at most 3.0 ns | 2.445 ns (fast 1.125 ns) | 2.449 ns (latest register); clock tree frozen | `checks/clock_tree.py`; `reports/final_clock.txt` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | PASS, 29 checks (5 not applicable) | PASS, 30 checks (4 not applicable) | release_1_0 |
+| Release bars (`signoff run --release`) | pass | PASS, 30 checks | PASS, 31 checks | release_1_0 |
+| Setup, slow corner | met | +0.274 ns | +0.544 ns | release_1_0 (`runs/signoff.csv`) |
+| Hold, fast corner | met | +0.050 ns | +0.050 ns | release_1_0 (`runs/signoff.csv`) |
+| Grant path slack (A1 reserve) | at least 2.0 ns | 5.446 ns | 4.565 ns (heads into issue bits) | release_1_0 (final stage grant reports) |
+| Throughput, 12-beat records | at most 25 cycles | 24 cycles | 24 cycles | release_1_0 (bench `FIGURE mb_cycles`) |
+| Worst grant wait of a refused head | at most 4 cycles (A1) | not a target (A0 rule) | 4 cycles | release_1_0 (A1 bench `FIGURE grant_wait_max`) |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | every run passes; 624/624 lines, 237/237 branches (one exclusion) | every run passes; coverage and mutants pass | release_1_0 (checks pass); line and branch counts from `make function` at commit a5e6a40, whose RTL and bench are the release's. Mutant counts were not kept |
+| Outline | die at most 2,908,000 um2 | 2013.60 x 1443.96 um (2,907,558 um2) | frozen | release_1_0 (`runs/signoff.csv`); rel_repeat floorplan, equal |
+| Utilization at floorplan | 54% | 54.07% (60.54% placed) | frozen placement | rel_repeat (`floorplan_size.txt`, `place_cells.txt`) |
+| Cells | planned 31,000; at most 62,000 | 24,484 at synthesis | 24,487 at synthesis; no cell added, moved or resized | release_1_0 (`runs/signoff.csv`); rel_repeat synthesis, equal |
+| Clock insertion, slow | at most 3.0 ns | 2.445 ns (fast 1.125 ns) | 2.449 ns (latest register); clock tree frozen | A0 slow: release_1_0 (own clock check); A0 fast: route_lead; A1: a1_lead |
 | Clock skew over all clk sinks, slow | within 0.6 ns | 0.493 ns (fast 0.265 ns) | 0.491 ns (registers 1.990 to 2.449 ns, macros 0.252 to 0.282 ns before the register mean of 2.240 ns) | same |
 | Macro clock lead | 0.2 to 0.4 ns (plan) | 0.252 to 0.283 ns | 0.252 to 0.282 ns | same |
-| Clock pin slew (typical), clock fanout | at most 150 ps; at most 8 | met | met | `signoff` clocks, electrical |
-| Global routing | no overflow | 0 gcells (run route_reserve); 17 nets with detours over 300 um | 190 gcell-layers over beside the arbiter's spare groups (routed with `-allow_congestion`, bounding boxes for 45 nets) | `reports/` of each route |
-| Detailed routing | no violation | none after the route and ECO stages | 252 touched nets clean in 9 passes; 1 net routed again by the repair step | `signoff` routing; `build/mbr_a1/logs/route.log` |
-| LVS, DRC | clean | clean (the kit's deck; density not checked by sign-off) | clean | `signoff` lvs, drc |
-| Antennas | none | none | none (2 nets loaded with 4 spare inputs) | `signoff` antenna |
-| Parasitics | every net fully extracted | every net at each corner | every net at each corner | `signoff` parasitics |
-| Layers changed by A1 | only Metal1 and above | | Metal1 to Metal5 and Via1 to Via4 (at most 3,371 um2 a layer, Metal3); base layers, TopVia1, TopMetal1 equal | `checks/layer_compare.py` |
-| Signals on TopMetal2 | none | none | none (frozen top layers) | `checks/top_metal2.py`; `signoff` frozen |
-| Scan | 16 chains, every flop, spares included | 16 chains, every flop, 129 spare flops; every chain flushed | frozen placement and clocks; spare flops renamed to A1 registers | `checks/scan_shift.py` |
-| Spares | 2% of cell area, clocked, on chains, beside their logic | 2.11%; 129 flops clocked and on chains; every cell in its region | 123 spare cells, 5 repeaters and 4 delay buffers used | `checks/spares.py`; `reports/a1_spares.txt` |
-| Static IR drop, power | 3% | IR passes; 45.10 mW on the bench workload (slow corner) | IR passes; 45.13 mW | `signoff` ir, power |
+| Clock pin slew (typical), clock fanout | at most 150 ps; at most 8 | met; figures not kept | met; figures not kept | release_1_0 (sign-off clocks, electrical) |
+| Global routing | no overflow | 0 gcells; 17 nets with detours over 300 um | 190 gcell-layers over beside the arbiter's spare groups (routed with `-allow_congestion`, bounding boxes for 45 nets) | A0: rel_repeat, equal to route_reserve; A1: a1_lead |
+| Detailed routing | no violation | none after the route and ECO stages | 252 touched nets clean in 9 passes; 1 net routed again by the repair step | A0: route_hold and route_lead, whose databases a0_make and release_1_0 repeated; A1: a1_lead |
+| LVS, DRC | clean | clean (the kit's deck; density not checked by sign-off) | clean | release_1_0 |
+| Antennas | none | none | none (2 nets loaded with 4 spare inputs) | release_1_0; loading: a1_lead |
+| Parasitics | every net fully extracted | every net at each corner | every net at each corner | release_1_0 |
+| Layers changed by A1 | only Metal1 and above | | Metal1 to Metal5 and Via1 to Via4 (at most 3,371 um2 a layer, Metal3); base layers, TopVia1, TopMetal1 equal | a1_lead (`runs/a1_eco.rst`); release_1_0's table was line for line the same |
+| Signals on TopMetal2 | none | none | none (frozen top layers) | release_1_0 (own check, sign-off frozen) |
+| Scan | 16 chains, every flop, spares included | 16 chains (225 to 653 flops on `clk`, 172 on `pclk`), every flop, 129 spare flops; every chain flushed | frozen placement and clocks; spare flops renamed to A1 registers | release_1_0 (own scan shift check); chain lengths: rel_repeat |
+| Spares | 2% of cell area, clocked, on chains, beside their logic | 2.11% of the cell area after scan replacement; 129 flops clocked and on chains; every cell in its region | 123 spare cells, 5 repeaters and 4 delay buffers used | A0: rel_repeat (`checks/spares.py`), release_1_0 (own check, 0 misses); A1: a1_lead |
+| Static IR drop | at most 3% of the supply on each rail | passes; figures not kept | passes; figures not kept | release_1_0 (sign-off ir) |
+| Power (reported) | none | 45.10 mW | 45.13 mW | release_1_0 (`runs/signoff.csv`) |
+
+Sign-off's power check runs at the typical corner (`typ_1p20V_25C`), because `signoff/mbr_power.toml` names
+no corner, in mode `func` on the bench's `test=workload` run, and counts no glitch power. The static IR drop
+is computed at that power. The split of the power into clock, sequential, combinational, macro, leakage,
+internal and switching power, and the IR drop of each rail, are not known for the released databases:
+release_1_0's sign-off reports were not kept, and rel_repeat did not reach sign-off.
+
+The spare share has two bases. The 2% target and `checks/spares.py` measure the spares' 14,506 um2 against
+the 686,662 um2 of cells after scan replacement, which gives 2.11%. Later databases add repair, clock tree
+and hold cells, so the share of their cell area is lower: 1.89% of the 768,872 um2 of cells in the placed
+database (`checks/spares.py` on a copy of rel_repeat's placement database). The share of the final
+database's cell area was not measured, because no final database of the release was at hand.
 
 The queue depth is 16, the legal value nearest the planned size (20,506 cells at 12 and 22,792 at 16
 in one quick synthesis); the design stays below the planned cell count, and nothing was added to reach
 it. The design is flat, so the flat timing run is the block's own timing run, in both modes at both
 corners.
+
+### Worst paths at sign-off
+
+The worst setup and hold slacks of the release are those in the table above. Their start and end points
+are not known: sign-off's path reports of release_1_0 were not kept, and rel_repeat stopped before any
+routed database existed. The flow's final stage of run route_lead, on the same final DEF, timed A0 in
+`func` with sign-off's extraction (`runs/route_reserve.rst`):
+
+| Mode, corner | Setup | Hold |
+|---|---|---|
+| `func`, slow | +0.274 ns | +0.120 ns |
+| `func`, fast | +3.402 ns | +0.050 ns |
+
+No kept report gives the `shift` mode's slacks or A1's by mode and corner. Sign-off's slack check passed
+for both revisions in both modes at both corners in release_1_0.
+
+### What sign-off did not check
+
+The notes that sign-off prints under its checks were not kept for the release runs. The following are
+left out by the checks themselves, as the reports of the earlier sign-off runs signoff_a0 and route_next
+(`runs/signoff_a0.rst`) and the checks' own descriptions state them:
+
+- The rtl check proves the final netlist against the RTL only in part. In run route_next, 64 of 26,026
+  compare points rested on 20,000 random cycles instead of a proof.
+- Equivalence of the final netlist is judged with `scan_en` and `test_mode` at 0.
+- Power counts no glitches, and is taken at the typical corner on one workload.
+- IR drop is static, fed from ideal sources at the assumed TopMetal2 crossings. Current density is not
+  judged.
+- DRC runs the kit's deck without density checks, with the SRAMs as the kit's black boxes.
+- The exceptions check requires a reason and matching paths for each exception, but does not prove a false
+  path false.
+- The bench does no scan capture, and the scan shift simulation has no delays.
 
 What was run and what was not is listed in `runs/` and in `signoff/pending`. `runs/route_closure.rst`
 records how the route stage was brought to a routed database, and `runs/signoff_a0.rst` the sign-off run.
@@ -162,6 +232,9 @@ repository.
   antenna repair inserted no jumper on A1; nets over the antenna limit take free spare inputs, so a net that
   needed more than the fanout limit allows, or a port's net, would stay over it (sign-off's antenna check
   would then fail).
+- Release 1.0's build reports were not kept, and their repeat (run rel_repeat) stopped at the start of
+  its route stage. The IR drop of each rail, the split of the power, the end points of the worst paths and
+  sign-off's notes are therefore not known for the released databases.
 - Release 1.0's build took 6 h 39 min on a machine whose threads ran 36 to 43% slower than in run a0_make;
   its databases before each final stage differ from run a0_make's and a1_lead's in a few bytes (five cells'
   pin access pattern numbers, which the router's threads number in no fixed order), while every route and
