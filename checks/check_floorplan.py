@@ -46,9 +46,11 @@ def miss(text):
 def flow_settings(path):
     settings = {}
     for line in open(path):
-        match = re.match(r"^(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$", line)
+        match = re.match(r"^(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*([:?]?)=\s*(.*?)\s*$", line)
         if match:
-            settings[match.group(1)] = match.group(2)
+            name, kind, value = match.groups()
+            # A default (?=) gives way to the environment, as in make, so that STAGE_DIR can name another stepping.
+            settings[name] = os.environ.get(name, value) if kind == "?" else value
     for _ in range(5):
         for name, value in settings.items():
             settings[name] = re.sub(r"\$\((\w+)\)", lambda reference: settings.get(reference.group(1), reference.group(0)), value)

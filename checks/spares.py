@@ -16,6 +16,12 @@ from check_floorplan import flow_settings, scan_loads, single_path, utilization
 # PLAN
 SPARE_SHARE_PCT = 2.0
 GROUPS = {"g_spare_core": 54, "g_spare_xbar": 9, "g_spare_axi": 2, "g_spare_regs": 2, "g_spare_pclk": 2}
+# B0 has 65 core groups, and its spares are held to 2% of each database's own cell area as well, clock tree,
+# hold and repair cells included (Design plan, section B0 stepping).
+DESIGN = os.environ.get("DESIGN_JSON", "design.json")
+SHARE_OF_DATABASE = DESIGN == "design_b0.json"
+if SHARE_OF_DATABASE:
+    GROUPS["g_spare_core"] = 65
 GROUP_CLOCKS = {"g_spare_pclk": "pclk"}
 # Regions of the arbiter, the AXI R register and the register block
 NEIGHBOUR_REGIONS = {"g_spare_xbar": "west", "g_spare_axi": "north", "g_spare_regs": "south", "g_spare_pclk": "south"}
@@ -377,7 +383,10 @@ def main():
     print("spare cells: %d in %d groups, %.1f um2" % (len(cells), len(groups), spare_area))
     print("cell area after scan replacement: %.1f um2, spares %.2f%% (at least %g%%)" % (cell_area, share, SPARE_SHARE_PCT))
     placed_area = utilization(block)[1]
-    print("cell area in this database: %.1f um2, spares %.2f%%" % (placed_area, 100.0 * spare_area / placed_area))
+    placed_share = 100.0 * spare_area / placed_area
+    if SHARE_OF_DATABASE and placed_share < SPARE_SHARE_PCT:
+        miss("spare cells are %.2f%% of this database's cell area, planned at least %g%%" % (placed_share, SPARE_SHARE_PCT))
+    print("cell area in this database: %.1f um2, spares %.2f%%" % (placed_area, placed_share))
     print("spare flops: %d, %d clocked, %d on chains (%d of %d chains complete)" % (flops, clocked, chained, complete, chains))
     print("spare gates: %d, %d with every input tied" % (gates, tied))
     print("%d misses" % len(misses))

@@ -1,20 +1,22 @@
 #!/bin/bash
 # Usage: checks/xcheck.sh [RTL_DIRECTORY]
 # Four-state simulation of mbr in Icarus: no control output may be unknown once the resets have
-# acted. The RTL files are those of design.json, taken from RTL_DIRECTORY when one is given.
+# acted. The RTL files are those of design.json, or of the file that DESIGN_JSON names, with rtl/
+# taken from RTL_DIRECTORY when one is given. XCHECK_DIR names another output folder.
 set -u
 cd "$(dirname "$0")/.."
 source_directory=${1:-rtl}
-build=build/tb/xcheck
+design=${DESIGN_JSON:-design.json}
+build=${XCHECK_DIR:-build/tb/xcheck}
 mkdir -p "$build"
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 files=$(python3 -c "
 import json, sys
-for name in json.load(open('design.json'))['files']:
-    print(name.replace('rtl/', sys.argv[1].rstrip('/') + '/', 1))
-" "$source_directory") || exit 1
+for name in json.load(open(sys.argv[2]))['files']:
+    print(sys.argv[1].rstrip('/') + name[3:] if name.startswith('rtl/') else name)
+" "$source_directory" "$design") || exit 1
 
 iverilog -g2012 -DFUNCTIONAL -o "$build/xcheck.vvp" -s xcheck_tb \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v" \
