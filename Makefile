@@ -3,12 +3,14 @@ SHELL := /bin/bash
 NUM_THREADS ?= 8
 export NUM_THREADS
 
-.PHONY: all ci bench function early check-floorplan check-spares xcheck model own-checks signoff signoff-a0 signoff-a1 doc clean
+.PHONY: all ci bench function early check-floorplan check-spares xcheck model own-checks signoff signoff-a0 signoff-a1 signoff-b0 doc clean
 
 all: place
 
 include flow/flow.mk
 include eco/a1.mk
+include b0/b0.mk
+include b0/lockstep.mk
 
 # FUNCTION
 bench:
@@ -35,11 +37,13 @@ check-spares: build/mbr/place.odb
 	python3 checks/spares.py build/mbr/place.odb
 
 # CONTINUOUS INTEGRATION
-ci: function xcheck place early check-floorplan check-spares
+ci: function xcheck place early check-floorplan check-spares \
+  b0-function b0-xcheck b0-lockstep b0-place b0-early b0-check-floorplan b0-check-spares
 
 # FULL SIGN-OFF (outside CI)
-# The routed block to GDS and its hand-off views, the A1 ECO on it with the layer comparison, the project's own
-# checks, then the whole sign-off run of both revisions, whose figures go to runs/signoff.csv. Every check runs, and the target fails if any of them failed.
+# The routed block to GDS and its hand-off views, the A1 ECO on it with the layer comparison, B0 from its own
+# synthesis, the project's own checks, then the whole sign-off run of each revision, whose figures go to
+# runs/signoff.csv. Every check runs, and the target fails if any of them failed.
 OWN_CHECKS = \
 	"python3 checks/clock_tree.py build/mbr/final.odb" \
 	"python3 checks/top_metal2.py build/mbr/final.gds" \
@@ -48,18 +52,20 @@ OWN_CHECKS = \
 	"python3 checks/check_floorplan.py build/mbr/place.odb" \
 	"bash checks/xcheck.sh"
 
-RUN_OWN_CHECKS = failed=0; for check in $(OWN_CHECKS); do echo "=== $$check"; $$check || { echo "FAILED: $$check"; failed=1; }; done
+run_checks = failed=0; for check in $(1); do echo "=== $$check"; $$check || { echo "FAILED: $$check"; failed=1; }; done
 
 own-checks: final
-	@$(RUN_OWN_CHECKS); exit $$failed
+	@$(call run_checks,$(OWN_CHECKS)); exit $$failed
 
-# A0 and A1 are judged apart, so that make -j2 -k signoff runs A0's sign-off while the A1 ECO routes.
+# Each revision is judged apart, so that make -j3 -k signoff builds B0 beside A0 and runs A0's sign-off while the
+# A1 ECO routes. A0's stages take NUM_THREADS (8) and B0's B0_THREADS (6). The A1 ECO follows A0's final stage on
+# NUM_THREADS, and each sign-off run takes SIGNOFF_JOBS.
 SIGNOFF_JOBS ?= 6
 
-signoff: signoff-a0 signoff-a1
+signoff: signoff-a0 signoff-a1 signoff-b0
 
 signoff-a0: final views
-	@$(RUN_OWN_CHECKS); \
+	@$(call run_checks,$(OWN_CHECKS)); \
 	signoff run signoff/mbr.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
 	exit $$failed
 
@@ -71,4 +77,4 @@ doc:
 	for f in doc/*.rst; do python3 -m docutils --halt=warning $$f build/doc/$$(basename $$f .rst).html || exit 1; done
 
 clean:
-	rm -rf build/mbr build/signoff build/scan_sim build/mbr_a1 build/a1_rtl build/a1_count
+	rm -rf build/mbr build/signoff build/scan_sim build/mbr_a1 build/a1_rtl build/a1_count build/mbr_b0 build/b0_rtl build/lockstep
