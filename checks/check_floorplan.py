@@ -16,6 +16,11 @@ ASPECT_RATIO = 1.4
 ASPECT_TOLERANCE = 0.01
 UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE_PCT = 0.25
+# B0 is a drop-in: A0's core exactly, so its utilization follows from its cells, planned at A0's 54% plus one
+# point for B0's new clock gates (Design plan, section B0 stepping).
+DROP_IN = os.environ.get("DESIGN_JSON", "design.json") == "design_b0.json"
+DROP_IN_CORE_UM = (1998.24, 1428.84)
+DROP_IN_UTILIZATION_MAX_PCT = 55.0
 HALO_UM = 10.0
 CHAINS = {"clk": 15, "pclk": 1}
 TOP_SIGNAL_LAYER = "Metal5"
@@ -105,7 +110,10 @@ def utilization(block):
 def check_utilization(floorplan, placed):
     figure, cells, placeable = utilization(floorplan)
     print("utilization at floorplan: %.1f um2 of cells over %.1f um2 placeable = %.2f%%" % (cells, placeable, figure))
-    if abs(figure - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
+    if DROP_IN:
+        if figure > DROP_IN_UTILIZATION_MAX_PCT:
+            miss("utilization at floorplan %.2f%% in A0's core, planned at most %.1f%%" % (figure, DROP_IN_UTILIZATION_MAX_PCT))
+    elif abs(figure - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
         miss("utilization at floorplan %.2f%%, planned %.1f%% within %.2f" % (figure, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT))
     figure, cells, placeable = utilization(placed)
     print("utilization after placement: %.1f um2 of cells over %.1f um2 placeable = %.2f%%" % (cells, placeable, figure))
@@ -117,6 +125,9 @@ def check_outline(block):
     print("core %.2f x %.2f um, %.3f:1" % (core.dx() / block.getDbUnitsPerMicron(), core.dy() / block.getDbUnitsPerMicron(), ratio))
     if abs(ratio / ASPECT_RATIO - 1) > ASPECT_TOLERANCE:
         miss("core outline %.3f:1, planned %.1f:1 within %g%%" % (ratio, ASPECT_RATIO, 100 * ASPECT_TOLERANCE))
+    size = (round(core.dx() / block.getDbUnitsPerMicron(), 3), round(core.dy() / block.getDbUnitsPerMicron(), 3))
+    if DROP_IN and size != DROP_IN_CORE_UM:
+        miss("core %.2f x %.2f um, planned A0's %.2f x %.2f um" % (size + DROP_IN_CORE_UM))
 
 
 def check_keepouts(block):
