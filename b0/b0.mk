@@ -75,7 +75,7 @@ b0-early: b0-place
 	signoff run signoff/mbr_b0.toml --early $(B0_DIR)/place.odb -j $(B0_THREADS) --out build/signoff/b0_early
 
 b0-check-floorplan: b0-place
-	STAGE_DIR=$(B0_DIR) python3 checks/check_floorplan.py $(B0_DIR)/place.odb
+	STAGE_DIR=$(B0_DIR) DESIGN_JSON=$(B0_DESIGN_JSON) python3 checks/check_floorplan.py $(B0_DIR)/place.odb
 
 b0-check-spares: b0-place
 	STAGE_DIR=$(B0_DIR) DESIGN_JSON=$(B0_DESIGN_JSON) python3 checks/spares.py $(B0_DIR)/place.odb
@@ -87,7 +87,7 @@ B0_OWN_CHECKS = \
 	"python3 checks/top_metal2.py $(B0_DIR)/final.gds" \
 	"env STAGE_DIR=$(B0_DIR) DESIGN_JSON=$(B0_DESIGN_JSON) python3 checks/spares.py $(B0_DIR)/final.odb" \
 	"python3 checks/scan_shift.py $(B0_DIR)/final.v --report $(B0_DIR)/reports/scan_chains.txt --out $(B0_DIR)/scan_sim" \
-	"env STAGE_DIR=$(B0_DIR) python3 checks/check_floorplan.py $(B0_DIR)/place.odb" \
+	"env STAGE_DIR=$(B0_DIR) DESIGN_JSON=$(B0_DESIGN_JSON) python3 checks/check_floorplan.py $(B0_DIR)/place.odb" \
 	"env DESIGN_JSON=$(B0_DESIGN_JSON) XCHECK_DIR=$(B0_DIR)/xcheck bash checks/xcheck.sh"
 
 .PHONY: b0-own-checks signoff-b0
