@@ -230,6 +230,99 @@ Findings
        a1_hold)
      - closed. A1 is signed off on the reserve A0 (runs a1_lead and release_1_0)
 
+B0 stepping
+-----------
+
+B0 builds A1's function in every layer and recovers power with clock gates on payload registers and an
+isolated queue input (Design plan, section B0 stepping). The B0 plan's review record, written before the
+RTL, has five findings, B0-1 to B0-5, and each fix is in the plan. B0-6 was found by a run. The status is
+that of the runs named in it; B0 is not signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - B0-1
+     - Issue registers gated on a grant keep their bank one-hot. After engine 2's last descriptor (bank 4)
+       is granted, its issue register holds bit 4 for good, so bank 4 sees a filing every cycle, the
+       reader's poll of another bank 4 entry always loses and the reader stalls. A later grant to bank 4
+       from another engine ORs two rows. Slot registers gated on a beat miss allocation and release in the
+       same way.
+     - high
+     - Only payload fields are gated. One-hot selects, valid bits, slot allocation and release and
+       counters load every cycle as in A1. A gated register's enable is true on every cycle where A1's
+       next value differs from the held one and is used.
+     - The locked bench on B0's RTL, and the lockstep simulation of A1 and B0 (``make b0-lockstep``)
+     - closed: the locked bench passes on B0's RTL (12 of 12 runs, runs b0r_function and b0s_function), on
+       b0r's synthesized and final netlists (sign-off's gatesim, 24 of 24 items, run b0r_signoff), and the
+       lockstep simulation passes (12 of 12 runs, run ci3). The current RTL's netlists are not yet simulated
+   * - B0-2
+     - Bank registers gated on a filing or a poll drop the map initialization and the skip sweep, so after
+       a core reset in mid-picture old entries read as present and the reader fetches the previous
+       picture's records. A held ``A_MEN`` or ``A_WEN`` repeats the last access every cycle, about 40 mW
+       over eight banks against 2.27 mW in A1.
+     - high
+     - Registers that drive ``A_MEN``, ``A_WEN`` or ``A_REN`` load every cycle. The initialization and the
+       skip sweep are loads like a filing.
+     - Bench runs ``resets``, ``skip`` and ``modes``, the lockstep simulation, and the power estimate of
+       each B0 database
+     - closed for b0r: bench runs ``resets``, ``skip`` and ``modes`` pass, the lockstep simulation passes, and
+       sign-off's power check on b0r's final database gives 34.153 mW with the macros at 14.714 mW (run
+       b0r_signoff); on the clock tree databases the estimate puts the macros at 15.10 mW for A0 and B0
+       alike (``runs/b0_power.rst``). The current RTL keeps these registers in A1's form and has not reached
+       sign-off
+   * - B0-3
+     - The first power budget counted the whole 4.3 uW of a flop clocked every cycle as recoverable and
+       left out the new gates. A gated flop saves only its clock-pin share, about 2.1 uW at 100 MHz, and
+       each gate and the buffer behind it cost power of their own.
+     - medium
+     - Goal set at 10% below A1 (40.6 mW) rather than 15%, and the budget derived again from A1's power by
+       instance before the RTL was changed.
+     - ``runs/b0_power.rst``
+     - closed: ``runs/b0_power.rst`` derives the budget from A0's power by instance (an estimate on the clock tree database; sign-off's breakdown of the released databases is still listed open in ``signoff/pending``)
+   * - B0-4
+     - A registered input stage on the queues would delay filing by one cycle. With the reader polling an
+       entry that an empty queue is about to file, A1 writes it three edges after the accept and the poll
+       succeeds a cycle later, while with an input register every later port event of the picture moves by
+       one cycle. Nothing compared B0 with A1.
+     - medium
+     - Operand isolation of the existing input register, not a new stage. B0 must show A1's handshakes on
+       every cycle, A1's data where valid is high and A1's register reads, checked by a lockstep
+       simulation of the two RTLs on the bench's runs, which is seen to fail on a broken gate.
+     - Lockstep simulation (``make b0-lockstep``, ``make b0-lockstep-break``)
+     - closed: the queue input register loads only on an accept (a load enable, no new stage); the lockstep simulation passes, and catches a gate held shut in 12 of 12 runs
+   * - B0-5
+     - ``make signoff`` built and judged A0 and A1 only, so a clean run could pass and never build B0.
+     - medium
+     - ``make signoff`` builds and judges A0, A1 and B0, B0 beside A0, with ``signoff-b0`` as its B0 part.
+     - The release 2.0 run
+     - open: ``make signoff`` has ``signoff-b0`` (commit c267f0f), but no release 2.0 run from an empty
+       ``build/`` has been made
+   * - B0-6
+     - Found on run b0r's routed database, not by the review: the index map's 80 new gates sit along the
+       channel, and after routing their branches arrived up to 0.35 ns later than on the clock tree
+       database while the rest of the tree moved 0.14 to 0.19 ns. Skew over all ``clk`` sinks was 0.749 ns
+       after the route stage and 0.782 ns on the final database against 0.6 ns, and the macros' lead fell
+       to 0.186 ns.
+     - high
+     - The bank port and bank read registers keep A1's form; the other gates stay. The saving falls from
+       about 11 mW to about 8 mW by the clock tree estimate.
+     - ``checks/clock_tree.py`` on each B0 database (runs b0r_signoff, b0s)
+     - open: the current RTL's clock tree database has skew 0.493 ns (run b0s); its routed skew is not
+       measured yet
+
+The reviewer also found sound: the 25-cycle throughput and the five-cycle filing bound under operand
+isolation, bank read registers gated on a read (the macro holds ``A_DOUT``), enable timing at 10 ns, the
+area of the new gates (about one point of utilization), the tree depth, hold on the macro inputs, scan
+with ``scan_en`` on every test enable, the asynchronous reset of gated flops, the AXI error bit, and a
+power comparison on the same workload, mode and corner as A1.
+
 Found sound
 -----------
 

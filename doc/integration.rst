@@ -197,6 +197,38 @@ buffer beside the R port, the first of two that delay it for hold into the error
 budgets for these pins are those of the other R channel inputs. A1's timing views are built from A1's own
 routed database (``make a1-views``), since the A1 route also moved neighbouring A0 nets.
 
+Revision B0
+-----------
+
+B0 is A1's function built in every layer, for the chip's next tape-out. It is meant as a drop-in for A0 and
+A1: the same die (2013.60 x 1443.96 um), the same pins in the same order on the same layers, the same
+TopMetal1 supply straps and the same assumed TopMetal2 feeds, so the chip's floorplan, routing to the pins
+and supply for A0 hold for B0. Its ports, registers and behaviour are A1's (Interface specification,
+section Revision A1): a lockstep simulation of A1's and B0's RTL on the bench's twelve runs finds the same
+handshakes on every cycle, the same data wherever a valid is high and the same register reads (``make
+b0-lockstep``). B0 is not signed off, and no B0 views are released. The figures below come from run b0r, a
+B0 candidate built to a final database that misses the skew limit, and from run b0s, the current RTL,
+which had not finished routing when these figures were taken (``runs/b0_power.rst``).
+
+- Power: B0's goal is at most 40.6 mW on the bench's ``test=workload`` run at the typical corner in
+  ``func``, against A1's 45.13 mW. Sign-off's power check gave 34.153 mW on b0r's final database. The
+  current RTL keeps the index map's registers in A1's form, and its clock tree database is estimated at
+  37.03 mW.
+- The largest part of the saving, about 3 mW, comes from the descriptor queues: their input registers load
+  only on an accept, so the 3,688 queue entries' data pins stay still between transfers. The bench's
+  engines drive new data on the descriptor ports on cycles without a transfer. An engine that holds
+  ``descN_data`` steady while ``descN_valid`` is low already leaves the entries still, and sees less of
+  this saving from B0; one that toggles its data freely sees all of it.
+- Static drop: 0.729 mV (0.06%) on VDD and 0.595 mV (0.05%) on VSS at 34.153 mW on b0r's final database
+  (sign-off's ir check, same feeds as A0), which leaves about 2.94% of the supply to the chip's own drop.
+- Clock: on the current RTL's clock tree database the latest register is at 2.279 ns and the skew over every
+  ``clk`` sink 0.493 ns at the slow corner, with the macros 0.311 to 0.339 ns ahead of the register mean of
+  2.125 ns; at the fast corner 0.984 ns and 0.227 ns (run b0s, placement parasitics). b0r's final database
+  had its latest register at 2.687 ns and its register mean at 2.232 ns. The chip balances its neighbours to
+  B0's register mean as it does to A0's; B0's routed figures come with its Liberty view.
+- Until B0 is signed off, the timing views, hand-off views and clock figures to integrate against are A0's
+  and A1's.
+
 Test
 ----
 

@@ -1094,6 +1094,110 @@ Run route_lead's final DEF is the release's, so its final stage report holds for
 slack check passed in both modes at both corners for A0 and A1 in release_1_0, but its figures by mode and
 corner were not kept. Run rel_repeat, which was to give them, stopped at the start of its route stage.
 
+B0 stepping
+-----------
+
+B0 is the block's next all-layer stepping: A1's function built as ordinary RTL in every layer, with power
+recovered, as a drop-in for A0 and A1. It is the level ``mbr-b0`` (``signoff/mbr_b0.toml``), built into
+``build/mbr_b0`` by ``make signoff-b0``. Its goal is sign-off's ``power_mw`` at most 40.6 mW on the bench's
+``test=workload`` run, mode ``func``, corner ``typ_1p20V_25C``, 10% below A1's 45.13 mW. Every other
+limit is A0's. B0 is not signed off yet: this section gives its plan and the figures measured so far, each
+with its run.
+
+RTL
+~~~
+
+B0's RTL is ``rtl/`` with the two A1 patches and then B0's own three, applied by ``make b0-rtl`` to a copy
+in ``build/b0_rtl``; ``rtl/`` itself is A0's. The A1 grant rule and ``STATUS.AXI_ERROR`` are ordinary RTL
+there. B0's patches:
+
+- ``b0/b0_queue_input.patch``: each queue's input register loads only on an accept. The entries load
+  from it, so their data pins stay still while an engine drives data without a transfer. The register
+  stays where it was, so filing keeps A1's cycles (design review, B0-4). It is a load enable, not a clock
+  gate, because its bits spread over the queue's storage and a gated leaf net there arrived late (run b0q).
+- ``b0/b0_payload_gates.patch``: clock gates on payload registers that A1 loads every cycle but uses only on
+  a filing, a poll, a read, a grant or a beat: the buffer read register, the crossbar's issue payload
+  (opened by the head's request), the reader's configuration and entry, the availability lookup, and the
+  output register (opened while a beat waits). One-hot bank
+  selects, valid bits, slot allocation and release, counters and every register that drives a macro's
+  ``A_MEN``, ``A_WEN`` or ``A_REN`` load every cycle as in A1 (B0-1, B0-2). Every new gate takes
+  ``scan_en`` on its test enable, and every new register resets as its neighbours do.
+- ``b0/b0_spares.patch``: 65 core spare groups instead of 54 (below).
+
+Three planned groups of gates are not in B0, each dropped for a clock tree report. The fetch scheduler's
+request, address, beat and skid registers spread along the north edge, and their gated leaf nets reached
+1,073 um, so that the tree missed its insertion and skew limits (run b0p). The availability unit's tagged
+entry, gated, had a 791 um leaf net and was the latest sink of run b0q. The index map's bank port registers
+(row and write data, opened by a filing or the reader's bank select) and bank read registers (opened by a
+pending read), 80 gates in the channel, met the tree limits on the clock tree (run b0r: skew 0.548 ns),
+but after routing their branches came up to 0.35 ns later while the rest of the tree came 0.14 to 0.19 ns
+later: the channel's gate tree drives its gates along the 1.7 mm channel, and its routed nets carry about
+40% more capacitance than the placement estimate gave (0.331 against 0.230 pF on one tree buffer). The
+latest registers, the banks' read data at 2.650 ns, stood 0.749 ns after the earliest macro, and the ECO
+stage's clock balance, which sizes up gate buffers, left 0.782 ns on the final database. All three keep
+A1's form (run b0s, on the current RTL).
+
+Power
+~~~~~
+
+The budget, the candidates and the power by class and unit are in ``runs/b0_power.rst``. Sign-off's power
+check needs a routed database, so each candidate was first judged on its clock tree database by
+``flow/power_estimate.py`` (the bench's workload on the database's netlist, OpenROAD's power report at the
+typical corner on placement parasitics). On run b0r's clock tree the estimate was 34.16 mW against 43.12 mW
+for A0 on the same footing: registers clocked every cycle -5.27 mW, gated registers -1.35 mW, clock
+buffers -1.37 mW, logic -1.30 mW, new clock gates +0.33 mW, macros unchanged. Sign-off's power check on
+b0r's routed databases then gave 34.143 mW after the route stage and 34.153 mW on the final database
+(runs b0r_route_power and b0r_signoff), 6.4 mW under the goal and 11.0 mW under A1's 45.13 mW: the
+estimate came within 0.1%. The queues' isolation gives the largest share (-3.1 mW on the estimate), and
+depends on the engines' data between transfers (Integration notes, section Revision B0).
+
+The current RTL (run b0s) gives back the index map's gates: 37.03 mW on its clock tree database by the
+same estimate, 3.6 mW (9%) under the goal. Its routed figure is not measured yet.
+
+Clock tree
+~~~~~~~~~~
+
+The new gates hang on the regions' gate trees as A1's do. A gate adds one clock gate and one
+``sg13g2_buf_4`` to its branch, and a branch whose registers stand far apart adds a long leaf net; those
+are why runs b0p and b0q missed the tree limits. Run b0r met them on its clock tree database (insertion
+2.302 ns, skew 0.548 ns over all ``clk`` sinks at the slow corner) but not once routed: its final database
+has insertion 2.687 ns, skew 0.782 ns and macro lead 0.186 to 0.327 ns at the slow corner, and 1.145 ns and
+0.279 ns at the fast corner (``checks/clock_tree.py``, run b0r_signoff), for the cause given under RTL.
+The current RTL's clock tree database has insertion 2.279 ns, skew 0.493 ns and macros 0.311 to 0.339 ns
+ahead of the register mean of 2.125 ns at the slow corner, 0.984 ns and 0.227 ns at the fast corner (run
+b0s), against A0's 2.241 ns, 0.462 ns and 0.254 to 0.310 ns on its own clock tree database (run
+rel_repeat2). Whether it holds the 0.6 ns skew once routed is not measured yet.
+
+Floorplan and spares
+~~~~~~~~~~~~~~~~~~~~
+
+B0 has A0's die (2013.60 x 1443.96 um), pins, pin order, layers, macro places, channel, bands and supply
+straps. The core is fixed at A0's 1998.24 x 1428.84 um, so B0's utilization at floorplan follows from its
+cells: 54.63% for the current RTL's 24,879 cells at synthesis (run b0s) and 54.70% for b0r's 24,916,
+against A0's 54.07%. The floorplan check holds B0 to A0's core exactly and to at most 55%, A0's planned
+54% plus one point for B0's gates, and passes on both placements.
+
+With the A1 logic real, the spares are planned again: 65 core groups (13 in each placeable region) and
+A0's groups beside the arbiter, the AXI R register and the register block, 908 cells and 16,763 um2. That
+is 2.42% of the cell area after scan replacement and 2.06% of the global route database's cell area for the
+current RTL (run b0s), and 2.05% of b0r's final database's 817,948 um2 (``checks/spares.py``, which for B0
+also requires 2% of the database's own cell area). The margin over 2% is small: the clock tree, hold and
+repair cells take the share down by about 0.35 point from scan replacement to the final database.
+
+Timing
+~~~~~~
+
+On placement the current RTL has setup slack +0.362 ns and grant path slack 6.144 ns, and +0.168 ns setup
+and +0.047 ns hold after the clock tree; on global routes, after repair, -0.089 ns setup and +0.047 ns hold
+(run b0s). Run b0r ended its global route at -0.247 ns on eight enables of the output stage's second skid
+entry, reached from ``recon_ready`` through a ``sg13g2_nor3_1`` and two ``sg13g2_buf_1`` fanout buffers
+after the last hold repair's nets were routed again, so B0 routes in detail from global-route setup slack
+down to -0.3 ns, where A0 stops at -0.2 ns, and leaves the rest to the ECO stage's setup sizing on extracted
+parasitics. On b0r's final database sign-off's slack check passed in both modes at every corner (setup
++0.322 ns, hold +0.026 ns; run b0r_signoff), and its electrical and clocks checks each failed on one pin:
+a crossbar issue register's output at 321.5 fF against 300 fF, and one clock pin's slew at 150.87 ps
+against 150 ps at the typical corner.
+
 Verification
 ------------
 

@@ -83,3 +83,16 @@ a1_lead,2026-12-27,eaf8dcd,signoff,0.544,,0.050,190,0,,"commit eaf8dcd on route_
 rel_probe,2026-12-27,deb3b1a,signoff,0.274,,0.050,,0,,"signoff run --release for mbr and mbr_a1 on the build of a1_lead's clean clone (A0 of a0_make / route_lead, A1 of a1_lead) checked out at commit deb3b1a, 3 cores each: SIGNOFF PASS mbr, 30 checks (record 16 of 16 items); SIGNOFF PASS mbr-a1, 31 checks (record 17 of 17 items); the release bars were tried before the release build, not on it"
 release_1_0,2026-12-27,deb3b1a,signoff,0.274,,0.050,0,0,,"make -j2 -k signoff NUM_THREADS=8 from an empty build/ in a clean clone of commit deb3b1a, 03:36 to 10:15 UTC (6 h 39 min): route stage 3 h 17 min, ECO stage 2 h 8 min (threads 36-43% slower than in a0_make); A0 and A1 final DEF and netlist identical to a0_make's and a1_lead's (earlier databases differ only in five cells' pin access pattern numbers); every own check PASS; layer comparison PASS; SIGNOFF PASS mbr (29) and mbr-a1 (30), --record left runs/signoff.csv unchanged; signoff run --release on the same build: PASS mbr (30 checks) and mbr-a1 (31 checks); A1 setup +0.544 ns, hold +0.050 ns; release 1.0"
 rel_repeat,2026-12-27,16c5ca7,route_global,0.067,0.000,0.057,0,,,"make -j2 -k signoff NUM_THREADS=8 from an empty build/ in a clean clone of 16c5ca7 (stage inputs those of deb3b1a), started 17:46 UTC on a shared machine; make terminated at 18:13 UTC three minutes into the route stage (global route 805 s, release_1_0 401 s); synthesis 24484 and 24487 cells, utilization 54.07% at floorplan and 60.54% placed, placement WNS +0.450 ns, grant path 5.252 ns; global route equal to route_reserve (no overflow, setup +0.067 ns, hold +0.057 ns, 17 detours over 300 um); spares 2.11% after scan replacement and 1.89% of the placed cell area; no routed database, no own checks, no sign-off"
+b0_before,2026-12-27,16c5ca7,cts,,,,,,,"B0 flow on A1's RTL with no B0 patch (build/mbr_b0, 6 threads; uncommitted b0/b0.mk): clock tree check PASS, slow insertion 2.278 ns, skew 0.497 ns; power estimate 43.29 mW at the clock tree (flow/power_estimate.py), 45.3 mW at A0's scale of 1.046"
+b0p,2026-12-27,16c5ca7,route_global,0.067,,0.050,0,,,"first B0 patches (payload gates including the fetch scheduler's, clock-gated queue input register; uncommitted): 24017 cells at synthesis, utilization 54.13%, placement WNS +0.341 ns, grant path 5.809 ns; clock tree check FAIL (insertion 2.770 ns, skew 1.073 ns: fetch request, AR, skid and fill_data registers on leaf nets up to 1073 um); power estimate 32.22 mW at the clock tree (33.7 mW scaled); global route without overflow, setup +0.067 ns, hold +0.050 ns, 19 detours over 300 um"
+b0q,2026-12-27,16c5ca7,cts,,,,,,,"b0p without the fetch scheduler's gates (uncommitted): 24505 cells at synthesis, utilization 54.42%; clock tree check FAIL (insertion 2.669 ns at the availability unit's gated tagged entry, 791 um leaf net; skew 0.935 ns); power estimate 33.30 mW at the clock tree (34.8 mW scaled)"
+b0r,2026-12-27,79edd44,route_global,-0.247,-1.470,0.045,0,,,"B0 RTL of commit 79edd44 (queue input on a load enable, tagged entry in A1's form), 6 threads: 24916 cells at synthesis, utilization 54.70%, placement WNS +0.531 ns, grant path 5.373 ns; clock tree +0.356/+0.046 ns, check PASS (slow insertion 2.302 ns, skew 0.548 ns, macro lead 0.247-0.339 ns; fast 0.981 ns, 0.224 ns); power estimate 34.163 mW at the clock tree (35.73 mW scaled; A0 43.119 mW on rel_repeat2's tree); global route no overflow, 40 detours over 300 um, setup -0.247 ns on 8 enables of u_out.g_entry[1] from recon_ready after the last hold repair; spares 2.41% after scan replacement, 2.15% placed, 2.05% at global route"
+b0r_function,2026-12-27,79edd44,function,,,,,,,"signoff run signoff/mbr_b0.toml --only lock,design,bench,coverage,mutants -j 6: bench 12 of 12 runs (mb_cycles 24, grant_wait_max 4), lines 613/613, branches 248/248, mutants 30/30 and 20/20 (three of them in B0's new gating, all caught)"
+ci1,2026-12-27,c267f0f,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME, at nice 10 beside two routes (14 threads): 12 passed, 1 failed (b0-check-floorplan: B0's 54.70% judged by A0's plan of 54% within 0.25), 3134 s; lockstep 12 of 12 runs, no mismatch"
+ci2,2026-12-27,8444f29,ci,,,,,,,"bash .ci/run (two lanes) on a clean clone with an empty HOME, at nice 10 beside two routes: 12 passed, 1 failed (b0-check-floorplan ran without design_b0.json), 1197 s"
+ci3,2026-12-27,d20bec1,ci,,,,,,,"bash .ci/run (two lanes) on a clean clone with an empty HOME, at nice 10 beside two routes: 13 passed, 0 failed, 1103 s; lockstep 12 of 12 runs, no mismatch (175 s)"
+b0_lockstep_break,2026-12-28,d20bec1,lockstep,,,,,,,"make b0-lockstep-break: with u_fetch.g_tag[0].g_gate[0] held shut in B0, 12 of 12 runs mismatch (recon_mb_addr, e.g. A1 8 B0 0 at 11595 ns in test=cases): LOCKSTEP BREAK CAUGHT, 202 s"
+b0r_route_power,2026-12-28,d20bec1,route,,,,,0,,"signoff run --only power on a copy of b0r's route stage database (scratch copy of signoff/mbr_b0.toml naming it): PASS, power_mw 34.143 (internal 27.996, switching 6.133, leakage 0.015; clock 9.725, sequential 7.582, combinational 2.122, macro 14.714); 100% of 128535 pins annotated; route stage 7578 s, no router or antenna violation at its end; own clock check on it FAIL (slow insertion 2.650 ns, skew 0.749 ns, macro lead 0.195-0.333 ns)"
+b0r_signoff,2026-12-28,d20bec1,signoff,0.322,,0.026,,0,820060,"b0r to final (ECO stage 1442 s, final 128 s) and signoff run signoff/mbr_b0.toml -j 6 without --record: SIGNOFF FAIL, 27 passed; failed clocks (issue_data[71] clock pin 150.87 ps against 150 ps at typical), electrical (issue_row[23] Q 321.5 fF against 300 fF at slow), record (no row); power_mw 34.153, goals 5 of 5, IR 0.729 mV VDD and 0.595 mV VSS, drc 3883 s clean, lvs clean, gatesim 24 of 24; own checks: clock tree FAIL (insertion 2.687 ns, skew 0.782 ns, macro lead 0.186-0.327 ns; fast 1.145 and 0.279 ns), TopMetal2, spares (2.05% of 817948 um2), scan shift, floorplan and four-state PASS"
+b0s,2026-12-28,6b23b3a,route_global,-0.089,-0.494,0.047,0,,,"B0 RTL of commit 6b23b3a (index map gates dropped) in a clean clone of d20bec1 with the patch, 6 threads, beside other runs: 24879 cells at synthesis, utilization 54.63%, placement WNS +0.362 ns, grant path 6.144 ns; clock tree +0.168/+0.047 ns, check PASS (slow insertion 2.279 ns, skew 0.493 ns, macro lead 0.311-0.339 ns; fast 0.984 and 0.227 ns); power estimate 37.029 mW at the clock tree; global route 929 s, no overflow, 12 detours over 300 um; spares 2.42% after scan replacement, 2.06% at global route"
+b0s_function,2026-12-28,6b23b3a,function,,,,,,,"make b0-function in the b0s clone: bench 16 of 16 items, coverage 4 of 4, mutants 30 of 30 and 19 of 20 (control survivor: u_avail.g_column[109].g_inner.tap stuck at 0, A1 logic; no bench run uses a 110-macroblock width)"

@@ -38,7 +38,7 @@ built A0, the A1 ECO, the hand-off views of both revisions and the layer compari
 for `mbr` (29 checks) and `mbr-a1` (30 checks) with every own check passing. `signoff run --release` on
 that build then passed for both (30 and 31 checks). The release is named by its commits: deb3b1a holds
 the content, and commit 62497bb adds the release records, changing only `README.md` and `runs/`. No tag
-marks the release. `signoff/pending` is empty.
+marks the release. `signoff/pending` has no row for `mbr` or `mbr-a1`; its rows are B0's and the release 1.0 figures that are still not measured.
 
 | Revision | State | Run | Record |
 |---|---|---|---|
@@ -57,6 +57,43 @@ touched nets under a global route that reads the routed A0's guides back (a data
 none, and without them the global router saw an empty block), with bounding-box guides for nets sent far
 around the spare groups, hold-delay buffers from the AXI response ports, antenna loading with free spare
 inputs, and a repair step for a net that the router left open with no marker.
+
+**Release 2.0 (B0) is not signed off.** B0 is A1's function built in every layer with power recovered, a
+drop-in for A0 and A1 (level `mbr-b0`, `make signoff-b0`, Design plan section B0 stepping). Its RTL, level,
+lockstep simulation with A1 and CI steps are in (commits 79edd44 to 6b23b3a). Two B0 candidates were
+built. Run b0r (the RTL of commits 79edd44 to d20bec1) went to a final database. Sign-off's power check
+gave 34.153 mW there against the goal of 40.6 mW, and 27 sign-off checks passed. It fails the skew limit:
+0.782 ns against 0.6 ns (the project's clock tree check), from gated registers in the channel. Sign-off's
+clocks and electrical checks each failed on one pin. The current RTL (commit 6b23b3a, run b0s) keeps those
+registers in A1's form. Its clock tree database has 0.493 ns of skew and an estimated 37.03 mW. It had not
+finished routing when these figures were taken. No release 2.0 run from an empty `build/` has been made.
+`signoff/pending` lists B0's open items, and `runs/b0_power.rst` holds the power budget and both runs.
+
+B0's figures, each from the run named beside it. Both runs were built on 6 threads. b0r ran in the
+project's `build/`, and b0s in a clean clone with the current patch:
+
+| Target | Limit | b0r (routed, not kept as B0) | Current RTL (b0s) |
+|---|---|---|---|
+| Sign-off (`signoff run signoff/mbr_b0.toml`) | SIGNOFF PASS | FAIL: 27 passed; clocks, electrical, record failed (b0r_signoff, without `--record`) | not run |
+| Power on the workload, typical corner, `func` | at most 40.6 mW (A1 45.13 mW) | 34.153 mW, sign-off's power check on the final database (34.143 mW after the route stage) | estimate 37.03 mW on the clock tree database (b0r's estimate there, 34.16 mW, came within 0.1% of its routed figure) |
+| Bench (A1's 12 runs), coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 613/613 lines, 248/248 branches; 30/30 and 20/20 (b0r_function); sign-off PASS on all three | pass (b0s_function) |
+| Bench on the synthesized and final netlists | every run passes | PASS, 24 of 24 items (sign-off gatesim) | not run |
+| Throughput; worst grant wait of a refused head | at most 25 cycles; at most 4 | 24 cycles; 4 cycles | 24 cycles; 4 cycles (b0s_function) |
+| Lockstep with A1 (handshakes every cycle, data under valid, register reads) | no mismatch; a broken gate caught | 12 of 12 runs, no mismatch (ci3); a gate held shut (`u_fetch.g_tag[0].g_gate[0]`) caught in 12 of 12 (b0_lockstep_break) | not yet run on this RTL (CI runs it) |
+| Outline, pins | A0's die, core, pins, pin order, layers | 2013.60 x 1443.96 um, A0's core; floorplan check 0 misses | the same; 0 misses |
+| Cells, utilization at floorplan | at most 62,000; at most 55% in A0's core | 24,916 at synthesis (24,906 by sign-off); 54.70% | 24,879; 54.63% |
+| Setup, slow corner | met | +0.322 ns at sign-off | +0.362 ns placed, +0.168 ns on the clock tree, -0.089 ns on global routes |
+| Hold, fast corner | met | +0.026 ns at sign-off | +0.047 ns on the clock tree and on global routes |
+| Grant path slack | at least 2.0 ns | 5.373 ns placed | 6.144 ns placed |
+| Clock insertion, slow | at most 3.0 ns | 2.687 ns on the final database (fast 1.145 ns) | 2.279 ns on the clock tree (fast 0.984 ns) |
+| Clock skew over all clk sinks, slow | within 0.6 ns | **0.782 ns**: fails (fast 0.279 ns) | 0.493 ns on the clock tree (fast 0.227 ns) |
+| Macro clock lead | 0.2 to 0.4 ns (plan) | **0.186** to 0.327 ns: fails | 0.311 to 0.339 ns on the clock tree |
+| Clock pin slew (typical); capacitance | at most 150 ps; at most 300 fF | **150.87 ps** on one pin; **321.5 fF** on one pin | not measured |
+| Global routing | no overflow | none; 40 nets with detours over 300 um | none; 12 nets with detours over 300 um |
+| Detailed routing, antennas, LVS, DRC, parasitics | clean | clean: sign-off routing, antenna, lvs, drc (the kit's deck, no density), parasitics PASS | routing under way when these figures were taken |
+| Static IR drop | at most 3% on each rail | 0.729 mV (0.06%) on VDD, 0.595 mV (0.05%) on VSS at 34.153 mW | not measured |
+| Spares | at least 2% of the final database's cell area, clocked, on chains | 2.05% of the final database's cell area (2.41% after scan replacement); 151 flops clocked and on chains | 2.06% of the global route database's (2.42% after scan replacement) |
+| TopMetal2, scan shift, four-state simulation | no signal; every chain flushes; no unknown | PASS, PASS, PASS (own checks) | four-state simulation PASS in CI |
 
 **RTL freeze** is declared at commit bbb6960. Since then one RTL change was made, with its reason in the
 design review (DR-18): the spare groups beside the arbiter.
@@ -166,8 +203,9 @@ records how the route stage was brought to a routed database, and `runs/signoff_
 | `tests/cases/` | test inputs written by the project |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
-| `checks/` | the project's own checks (floorplan, spares, clock tree, scan shift, TopMetal2, four-state simulation, A0 and A1 layer comparison) |
+| `checks/` | the project's own checks (floorplan, spares, clock tree, scan shift, TopMetal2, four-state simulation, A0 and A1 layer comparison, A1 and B0 lockstep simulation) |
 | `eco/` | the A1 stepping: RTL and test patches, spare-mapped logic and the ECO scripts (edits under a global route over the A0 routing, detailed route with antenna rounds, repair) |
+| `b0/` | the B0 stepping: its RTL patches, its stage rules (`b0/b0.mk`) and the lockstep simulation's rules |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | plan, interface specification, integration notes, design review, protocol models |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -183,11 +221,16 @@ repository.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, coverage and mutants, four-state simulation, flow through placement, early sign-off, floorplan and spare checks (about 6 minutes on a clean clone) |
+| `bash .ci/run` | the test command: for A0 and, in a second lane beside it, for B0: bench, coverage and mutants, four-state simulation, flow through placement, early sign-off, floorplan and spare checks, and for B0 the lockstep simulation with A1 (18 min on a clean clone with an empty HOME in run ci3, with two routes on the machine) |
 | `make bench` | testbench on the RTL through `signoff` |
 | `make function` | bench, coverage and mutants through `signoff` |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement into `build/mbr/` |
-| `make -j2 -k signoff` | every stage to GDS, the hand-off views, the A1 ECO with its views and layer comparison, every own check and the sign-off runs of `mbr` and `mbr_a1` with `--record`; `signoff-a0` and `signoff-a1` run side by side (outside CI; 4 h 47 min in run a0_make without its A1 half, and longer on a slower machine: run release_1_0's route stage took 3 h 17 min). After a stop, the same command in the same folder builds only what is missing, since each stage is redone only when its inputs' content changes |
+| `make -j3 -k signoff` | every stage to GDS, the hand-off views, the A1 ECO with its views and layer comparison, B0 from its own synthesis, every own check and the sign-off runs of `mbr`, `mbr_a1` and `mbr_b0` with `--record`; `signoff-a0`, `signoff-a1` and `signoff-b0` run side by side (B0 on 6 threads beside A0 on 8). Release 1.0 was built by `make -j2 -k signoff` before B0 was in it (outside CI; 4 h 47 min in run a0_make without its A1 half, and longer on a slower machine: run release_1_0's route stage took 3 h 17 min). After a stop, the same command in the same folder builds only what is missing, since each stage is redone only when its inputs' content changes |
+| `make b0-rtl` | B0's RTL: `rtl/` with the A1 patches and B0's patches from `b0/`, into `build/b0_rtl/` |
+| `make b0-cts`, `make b0-route-global`, `make b0-final` | B0's stages into `build/mbr_b0/` on 6 threads (`b0/b0.mk`): A0's stage rules with B0's RTL |
+| `make b0-function`, `make b0-lockstep`, `make b0-lockstep-break` | B0's bench, coverage and mutants through `signoff`; the lockstep simulation of A1 and B0 on the bench's runs; the same with one of B0's clock gates held shut, which passes only when the comparison catches it |
+| `make b0-power-cts`, `make b0-power-route-global` | the power estimate of B0's clock tree or global route database (`flow/power_estimate.py`) |
+| `make signoff-b0` | B0 to GDS and views, every own check on B0, and `signoff run signoff/mbr_b0.toml --record` |
 | `make a1-final` | the A1 ECO on the routed A0 into `build/mbr_a1/` (edits with their global route, detailed route and antenna rounds, repair of sign-off's last findings), with its netlist and GDS |
 | `make a1-compare` | the layer-by-layer comparison of the A0 and A1 GDS (`checks/layer_compare.py`) |
 | `make a1-spare-map` | regenerates `eco/spare_map/` from the patches in `eco/` after any new A0 synthesis |
@@ -232,8 +275,10 @@ repository.
   antenna repair inserted no jumper on A1; nets over the antenna limit take free spare inputs, so a net that
   needed more than the fanout limit allows, or a port's net, would stay over it (sign-off's antenna check
   would then fail).
-- Release 1.0's build reports were not kept, and their repeat (run rel_repeat) stopped at the start of
-  its route stage. The IR drop of each rail, the split of the power, the end points of the worst paths and
+- Release 1.0's build reports were not kept. Their first repeat (run rel_repeat) stopped at the start of
+  its route stage. The second (run rel_repeat2, `runs/rel_repeat.rst`) repeated every stage through global
+  route to the same figures, but its route stage ran beside B0's runs and did not end in time for its ECO
+  stage and sign-off within the session. The IR drop of each rail, the split of the power, the end points of the worst paths and
   sign-off's notes are therefore not known for the released databases.
 - Release 1.0's build took 6 h 39 min on a machine whose threads ran 36 to 43% slower than in run a0_make;
   its databases before each final stage differ from run a0_make's and a1_lead's in a few bytes (five cells'
@@ -245,6 +290,25 @@ repository.
   `flow/route_detail.tcl`, and the clock sink walk of `checks/clock_tree.tcl` repeats `flow/cts.tcl` and
   `flow/scan_stitch.tcl`. The Metal4 blockage over the macros is one procedure (`flow/macro_blockage.tcl`)
   for the A0 route and ECO stages and the A1 route and repair steps.
+- B0's clock gates are checked for function by the bench and the lockstep simulation, but a gate whose
+  enable is stuck open changes only power, so neither of them can see it; only sign-off's power check
+  would, as a higher figure. Run b0r_function's mutant draw held three mutants in B0's new gating (the
+  index map's, since dropped) and run b0s_function's one, in the queue input register; all were caught.
+- One mutant survives on the current B0 RTL (run b0s_function, control draw, 19 of 20 caught against a bar
+  of 70%): `u_avail.g_column[109].g_inner.tap` stuck at 0, the row-above tap for a picture 110 macroblocks
+  wide, which is A1's logic unchanged. No bench run uses that width, and the bench and its cases are
+  locked since release 1.0, so no test can be added for it.
+- B0 routes in detail from global-route setup slack down to -0.3 ns, where A0 stops at -0.2 ns
+  (`b0/b0.mk`). On run b0r the ECO stage met setup (+0.322 ns at sign-off), but the ECO stage's electrical
+  step left one crossbar issue register over the capacitance limit and one clock pin over the slew limit.
+- Run b0r's global route database was kept when the threshold above changed from -0.2 to -0.3 ns: the stage
+  had written it before stopping, and its hash file was rewritten by the stage's own make rule with only
+  the threshold line changed, instead of routing again. Run b0s built every stage from an empty folder.
+- B0's power estimate on unrouted databases (`flow/power_estimate.py`) annotates about 91% of the cell
+  input pins, against sign-off's 95%; on run b0r it came within 0.1% of sign-off's routed figure unscaled,
+  while A0's routed figure is 1.046 times its estimate.
+- The lockstep simulation's wrapper (`checks/lockstep_mbr.sv`) repeats the top's port list, as `duplicates`
+  shows; `checks/lockstep.py` compares its header with both revisions' and stops on any difference.
 - The bench does not do scan capture. The scan shift simulation has no delays.
 - The Murphi map model leaves out range drops, the registers, resets, availability and queue depths
   above one (`doc/protocol_models.rst`).
