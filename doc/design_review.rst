@@ -261,7 +261,7 @@ that of the runs named in it; B0 is not signed off.
      - The locked bench on B0's RTL, and the lockstep simulation of A1 and B0 (``make b0-lockstep``)
      - closed: the locked bench passes on B0's RTL (12 of 12 runs, runs b0r_function and b0s_function), on
        b0r's synthesized and final netlists (sign-off's gatesim, 24 of 24 items, run b0r_signoff), and the
-       lockstep simulation passes (12 of 12 runs, run ci3). The current RTL's netlists are not yet simulated
+       lockstep simulation passes (12 of 12 runs; runs ci3 and, on the current RTL, ci4). The current RTL's netlists are not yet simulated
    * - B0-2
      - Bank registers gated on a filing or a poll drop the map initialization and the skip sweep, so after
        a core reset in mid-picture old entries read as present and the reader fetches the previous
@@ -274,8 +274,7 @@ that of the runs named in it; B0 is not signed off.
        each B0 database
      - closed for b0r: bench runs ``resets``, ``skip`` and ``modes`` pass, the lockstep simulation passes, and
        sign-off's power check on b0r's final database gives 34.153 mW with the macros at 14.714 mW (run
-       b0r_signoff); on the clock tree databases the estimate puts the macros at 15.10 mW for A0 and B0
-       alike (``runs/b0_power.rst``). The current RTL keeps these registers in A1's form and has not reached
+       b0r_signoff), against 14.722 mW on A0's route stage database (run a0_route_power). The current RTL keeps these registers in A1's form and has not reached
        sign-off
    * - B0-3
      - The first power budget counted the whole 4.3 uW of a flop clocked every cycle as recoverable and

@@ -160,7 +160,10 @@ therefore neither a slow-corner nor a worst-case figure.
 
 The check also reports clock, sequential, combinational, macro, leakage, internal and switching power.
 Those figures are not known for the released databases, because release_1_0's sign-off reports were not
-kept and run rel_repeat stopped before routing.
+kept and neither repeat of the release build reached sign-off (runs rel_repeat and rel_repeat2). On A0's
+route stage database, before the ECO stage, the check gives 45.09 mW: clock 10.776, sequential 16.197,
+combinational 3.395 and macro 14.722 mW; internal 37.042, switching 8.033 and leakage 0.015 mW (run
+a0_route_power, ``runs/b0_power.rst``). A1's split was not measured.
 
 Hand-off views
 --------------

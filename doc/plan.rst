@@ -883,8 +883,8 @@ millivolt. Most of the 3% is therefore left for the chip's share, as the Integra
 
 Sign-off's ir check passed on A0 and A1 in run release_1_0, at the power of its power check (typical corner
 ``typ_1p20V_25C``, mode ``func``, bench run ``test=workload``: 45.10 mW for A0 and 45.13 mW for A1). The
-drop of each rail was not kept, since release_1_0's sign-off reports were not kept and run rel_repeat
-stopped before routing. The last drop measured on a routed A0 is that of run signoff_a0 (commit 71a9e57):
+drop of each rail was not kept, since release_1_0's sign-off reports were not kept and neither repeat of
+the release build (runs rel_repeat and rel_repeat2) reached sign-off. The last drop measured on a routed A0 is that of run signoff_a0 (commit 71a9e57):
 0.110% on VDD and 0.073% on VSS at 45.8 mW, about 1.3 mV and 0.9 mV of 1.20 V. That is several times the
 estimate above, but still a small part of the 3% (36 mV).
 
@@ -1092,7 +1092,8 @@ Sign-off times both modes at the slow and the fast corner on extracted parasitic
 
 Run route_lead's final DEF is the release's, so its final stage report holds for the released A0. Sign-off's
 slack check passed in both modes at both corners for A0 and A1 in release_1_0, but its figures by mode and
-corner were not kept. Run rel_repeat, which was to give them, stopped at the start of its route stage.
+corner were not kept. Runs rel_repeat and rel_repeat2, which were to give them, stopped at the start of
+their route and ECO stages.
 
 B0 stepping
 -----------

@@ -342,6 +342,87 @@ unscaled; A0's ratio of 1.046 does not carry over to B0, whose scaled estimate o
     total                                  80546   34.143
 
 
+A0 against B0 on their route stage databases, by sign-off's power check
+-------------------------------------------------------------------------
+
+The same check on a copy of A0's route stage database from run rel_repeat2 (the release build's stages
+repeated to the route stage; a scratch copy of ``signoff/mbr.toml`` naming it; run a0_route_power) gives
+45.09 mW, the figure that sign-off gives on the released A0 (45.09 mW on commit 62497bb's routed A0,
+45.10 mW in ``runs/signoff.csv``). A1, as released, adds 0.03 mW to A0 (45.13 mW). This is the
+before-and-after table by sign-off's groups, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0, route stage (a0_route_power)
+     - B0 b0r, route stage (b0r_route_power)
+     - Change
+   * - Total
+     - 45.090
+     - 34.143
+     - -10.947
+   * - Internal
+     - 37.042
+     - 27.996
+     - -9.046
+   * - Switching
+     - 8.033
+     - 6.133
+     - -1.900
+   * - Leakage
+     - 0.015
+     - 0.015
+     - 0.000
+   * - Clock
+     - 10.776
+     - 9.725
+     - -1.051
+   * - Sequential
+     - 16.197
+     - 7.582
+     - -8.615
+   * - Combinational
+     - 3.395
+     - 2.122
+     - -1.273
+   * - Macro
+     - 14.722
+     - 14.714
+     - -0.008
+
+By class and by unit, from each run's ``power/instances.tsv`` (``flow/power_units.py``, mW)::
+
+    class                          A0 cells   A0 mW   B0 cells   B0 mW   change
+    macro                                10   14.722        10  14.714   -0.008
+    register, every cycle              2635   11.252      1465   5.733   -5.519
+    clock buffer                       1342    9.627      1394   8.249   -1.378
+    register, gated                    5420    4.945      6622   1.850   -3.095
+    logic and repeaters               23156    3.395     23369   2.122   -1.273
+    clock gate                          734    1.150       894   1.476   +0.326
+    total                                     45.090             34.143  -10.947
+
+    unit                           A0 mW   B0 mW   change
+    unnamed logic, tree and repair 12.978  10.124   -2.854
+    reassembly buffer              12.531  12.647   +0.116
+    descriptor queues               7.166   2.299   -4.867
+    index map                       4.749   2.714   -2.035
+    output stage                    2.076   1.795   -0.281
+    fetch scheduler                 1.821   1.791   -0.030
+    availability                    1.119   0.708   -0.411
+    raster reader                   0.852   0.711   -0.141
+    write crossbar                  0.795   0.251   -0.544
+    spares                          0.549   0.643   +0.094
+    registers and resets            0.452   0.460   +0.008
+    total                          45.090  34.143  -10.947
+
+Routed, the descriptor queues give the most (-4.87 mW, against -3.14 mW by the estimate on the clock tree
+databases: the gated entries' data pins draw more with routed wires on them), then the index map (-2.04
+mW), the clock tree and repair cells (-2.85 mW) and the crossbar (-0.54 mW). The macros are unchanged
+(14.722 against 14.714 mW). The index map's share is the one that the current RTL gives back (run b0s), whose
+clock tree database is estimated at 37.03 mW, 3.6 mW under the goal; b0r's estimate at the same stage
+came within 0.1% of its routed figure, but the current RTL's routed power is not measured.
+
 B0 final database and sign-off (run b0r_signoff)
 ------------------------------------------------
 

@@ -156,3 +156,61 @@ meant to add to the release records, and they stay unknown:
 - the notes that sign-off prints under its checks;
 - the spare share of the final database's cell area, the clock figures of A1 at the fast corner, and the
   register mean at the fast corner.
+
+Run rel_repeat2: the same command again (commit 133acab)
+--------------------------------------------------------
+
+Run rel_repeat2 is the release build's command, ``make -j2 -k signoff NUM_THREADS=8``, in a clean clone of
+commit 133acab with ``build/`` an empty folder under ``/var/cache``, started at 21:51 UTC on 2026-12-27.
+Commit 133acab differs from the released content only in ``README.md``, ``doc/``, ``runs/`` and
+``signoff/mbr_b0.limits.toml``, which no stage of A0 or A1 reads. B0's runs (b0r, b0s and their sign-off)
+ran beside it on the other cores.
+
+Stage times (from ``build/mbr/logs/*.time``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - rel_repeat2
+     - release_1_0
+   * - Synthesis, scan, floorplan, power grid
+     - 36 s
+     - 23 s
+   * - Placement
+     - 135 s
+     - 107 s
+   * - Clock tree
+     - 418 s
+     - 273 s
+   * - Global route
+     - 754 s
+     - 401 s
+   * - Route stage
+     - 16,388 s (4 h 33 min)
+     - 11,804 s (3 h 17 min)
+
+Every figure through global route equals run rel_repeat's and the release records': placement setup
+slack +0.450 ns and grant path slack 5.252 ns, 17 nets with detours over 300 um, and on global routes
+after repair setup +0.067 ns and hold +0.057 ns at the fast corner (+0.145 ns at the slow corner). The
+clock tree database gives, by ``checks/clock_tree.py`` with placement parasitics: insertion 2.241 ns, skew
+0.462 ns and macros 0.254 to 0.310 ns ahead of the register mean of 2.089 ns at the slow corner, 0.958 ns
+and 0.207 ns at the fast corner. The power estimate on it (``flow/power_estimate.py``) is 43.119 mW, line
+for line rel_repeat's, and is the A0 side of ``runs/b0_power.rst``. The route stage ended with no
+router violation and no antenna violation after three antenna rounds (54, 11 and 1 violations).
+
+``make`` was terminated at 02:47 UTC on 2026-12-28, 20 seconds into the ECO stage, because the ECO stage
+(1 h 45 min to 2 h 8 min in the release builds), A0's sign-off and the A1 ECO could not end within the
+session. From its log::
+
+    eco: log in build/mbr/logs/eco.log
+    make: *** [flow/flow.mk:275: build/mbr/eco.odb] Terminated
+
+Sign-off's power check on a copy of the route stage database (run a0_route_power, ``runs/b0_power.rst``)
+gives 45.09 mW on the workload at the typical corner: internal 37.042, switching 8.033, leakage 0.015;
+clock 10.776, sequential 16.197, combinational 3.395, macro 14.722 mW. That is the released A0's figure,
+but measured before the ECO stage, so it is not the released database's breakdown.
+
+As for rel_repeat, the figures that only a sign-off run of the released databases gives stay unknown: the
+static drop of each rail, sign-off's power split, the worst paths' end points by mode and corner, the notes
+printed under the checks, and the spare share of the final database.

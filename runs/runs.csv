@@ -96,3 +96,6 @@ b0r_route_power,2026-12-28,d20bec1,route,,,,,0,,"signoff run --only power on a c
 b0r_signoff,2026-12-28,d20bec1,signoff,0.322,,0.026,,0,820060,"b0r to final (ECO stage 1442 s, final 128 s) and signoff run signoff/mbr_b0.toml -j 6 without --record: SIGNOFF FAIL, 27 passed; failed clocks (issue_data[71] clock pin 150.87 ps against 150 ps at typical), electrical (issue_row[23] Q 321.5 fF against 300 fF at slow), record (no row); power_mw 34.153, goals 5 of 5, IR 0.729 mV VDD and 0.595 mV VSS, drc 3883 s clean, lvs clean, gatesim 24 of 24; own checks: clock tree FAIL (insertion 2.687 ns, skew 0.782 ns, macro lead 0.186-0.327 ns; fast 1.145 and 0.279 ns), TopMetal2, spares (2.05% of 817948 um2), scan shift, floorplan and four-state PASS"
 b0s,2026-12-28,6b23b3a,route_global,-0.089,-0.494,0.047,0,,,"B0 RTL of commit 6b23b3a (index map gates dropped) in a clean clone of d20bec1 with the patch, 6 threads, beside other runs: 24879 cells at synthesis, utilization 54.63%, placement WNS +0.362 ns, grant path 6.144 ns; clock tree +0.168/+0.047 ns, check PASS (slow insertion 2.279 ns, skew 0.493 ns, macro lead 0.311-0.339 ns; fast 0.984 and 0.227 ns); power estimate 37.029 mW at the clock tree; global route 929 s, no overflow, 12 detours over 300 um; spares 2.42% after scan replacement, 2.06% at global route"
 b0s_function,2026-12-28,6b23b3a,function,,,,,,,"make b0-function in the b0s clone: bench 16 of 16 items, coverage 4 of 4, mutants 30 of 30 and 19 of 20 (control survivor: u_avail.g_column[109].g_inner.tap stuck at 0, A1 logic; no bench run uses a 110-macroblock width)"
+rel_repeat2,2026-12-27,133acab,route,0.067,0.000,0.057,0,0,,"make -j2 -k signoff NUM_THREADS=8 from an empty build/ in a clean clone of 133acab (stage inputs those of deb3b1a), 21:51 UTC, beside B0's runs: every figure through global route equal to rel_repeat's (placement +0.450 ns, grant 5.252 ns, 17 detours, setup +0.067 ns, hold +0.057 ns); clock tree check on cts.odb PASS (2.241 ns, 0.462 ns, lead 0.254-0.310 ns); route stage 16388 s, no router or antenna violation; make terminated at 02:47 UTC 20 s into the ECO stage, which could not end within the session with A0's sign-off and the A1 ECO after it"
+a0_route_power,2026-12-28,133acab,route,,,,,,,"signoff run --only power on a copy of rel_repeat2's A0 route stage database (scratch copy of signoff/mbr.toml naming it): PASS, power_mw 45.09 (internal 37.042, switching 8.033, leakage 0.015; clock 10.776, sequential 16.197, combinational 3.395, macro 14.722); 100% of 126987 pins annotated"
+ci4,2026-12-28,545e7bf,ci,,,,,,,"bash .ci/run (two lanes) on a clean clone with an empty HOME, at nice 10 beside the b0s route: 13 passed, 0 failed, 1234 s; lockstep on the current B0 RTL 12 of 12 runs, no mismatch (229 s)"

@@ -60,8 +60,8 @@ inputs, and a repair step for a net that the router left open with no marker.
 
 **Release 2.0 (B0) is not signed off.** B0 is A1's function built in every layer with power recovered, a
 drop-in for A0 and A1 (level `mbr-b0`, `make signoff-b0`, Design plan section B0 stepping). Its RTL, level,
-lockstep simulation with A1 and CI steps are in (commits 79edd44 to 6b23b3a). Two B0 candidates were
-built. Run b0r (the RTL of commits 79edd44 to d20bec1) went to a final database. Sign-off's power check
+lockstep simulation with A1 and CI steps are in (commits 79edd44 to 6b23b3a). Five B0 candidates were
+built, and two went past global route. Run b0r (the RTL of commits 79edd44 to d20bec1) went to a final database. Sign-off's power check
 gave 34.153 mW there against the goal of 40.6 mW, and 27 sign-off checks passed. It fails the skew limit:
 0.782 ns against 0.6 ns (the project's clock tree check), from gated registers in the channel. Sign-off's
 clocks and electrical checks each failed on one pin. The current RTL (commit 6b23b3a, run b0s) keeps those
@@ -75,11 +75,11 @@ project's `build/`, and b0s in a clean clone with the current patch:
 | Target | Limit | b0r (routed, not kept as B0) | Current RTL (b0s) |
 |---|---|---|---|
 | Sign-off (`signoff run signoff/mbr_b0.toml`) | SIGNOFF PASS | FAIL: 27 passed; clocks, electrical, record failed (b0r_signoff, without `--record`) | not run |
-| Power on the workload, typical corner, `func` | at most 40.6 mW (A1 45.13 mW) | 34.153 mW, sign-off's power check on the final database (34.143 mW after the route stage) | estimate 37.03 mW on the clock tree database (b0r's estimate there, 34.16 mW, came within 0.1% of its routed figure) |
+| Power on the workload, typical corner, `func` | at most 40.6 mW (A1 45.13 mW) | 34.153 mW, sign-off's power check on the final database (34.143 mW after the route stage, against A0's 45.09 mW after its route stage, run a0_route_power) | estimate 37.03 mW on the clock tree database (b0r's estimate there, 34.16 mW, came within 0.1% of its routed figure) |
 | Bench (A1's 12 runs), coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 613/613 lines, 248/248 branches; 30/30 and 20/20 (b0r_function); sign-off PASS on all three | pass (b0s_function) |
 | Bench on the synthesized and final netlists | every run passes | PASS, 24 of 24 items (sign-off gatesim) | not run |
 | Throughput; worst grant wait of a refused head | at most 25 cycles; at most 4 | 24 cycles; 4 cycles | 24 cycles; 4 cycles (b0s_function) |
-| Lockstep with A1 (handshakes every cycle, data under valid, register reads) | no mismatch; a broken gate caught | 12 of 12 runs, no mismatch (ci3); a gate held shut (`u_fetch.g_tag[0].g_gate[0]`) caught in 12 of 12 (b0_lockstep_break) | not yet run on this RTL (CI runs it) |
+| Lockstep with A1 (handshakes every cycle, data under valid, register reads) | no mismatch; a broken gate caught | 12 of 12 runs, no mismatch (ci3); a gate held shut (`u_fetch.g_tag[0].g_gate[0]`) caught in 12 of 12 (b0_lockstep_break) | 12 of 12 runs, no mismatch (ci4) |
 | Outline, pins | A0's die, core, pins, pin order, layers | 2013.60 x 1443.96 um, A0's core; floorplan check 0 misses | the same; 0 misses |
 | Cells, utilization at floorplan | at most 62,000; at most 55% in A0's core | 24,916 at synthesis (24,906 by sign-off); 54.70% | 24,879; 54.63% |
 | Setup, slow corner | met | +0.322 ns at sign-off | +0.362 ns placed, +0.168 ns on the clock tree, -0.089 ns on global routes |
@@ -105,7 +105,9 @@ recorded their main figures in `runs/signoff.csv`, but its reports were not kept
 are the same files as those of runs a0_make and route_lead (A0) and a1_lead (A1), so figures from the
 reports of those runs, quoted in their records, hold for the release. Run rel_repeat, a repeat of the
 release build from a clean checkout, stopped at the start of its route stage (`runs/rel_repeat.rst`), and
-gives the figures of the stages before it, each equal to the earlier record where one exists. A figure that
+gives the figures of the stages before it, each equal to the earlier record where one exists. A second
+repeat (run rel_repeat2, commit 133acab) gave the same figures through global route and routed A0 without
+a violation, but was stopped at the start of its ECO stage, so it reached no sign-off either. A figure that
 no kept report holds is marked as not kept. The runs are of these commits: release_1_0 deb3b1a, a0_make
 b035ac8, route_lead 0a56b39, a1_lead eaf8dcd and rel_repeat 16c5ca7. Their RTL, bench, constraints, flow,
 ECO scripts and sign-off configurations are the same files. "Frozen" means that sign-off's frozen check
@@ -144,7 +146,10 @@ Sign-off's power check runs at the typical corner (`typ_1p20V_25C`), because `si
 no corner, in mode `func` on the bench's `test=workload` run, and counts no glitch power. The static IR drop
 is computed at that power. The split of the power into clock, sequential, combinational, macro, leakage,
 internal and switching power, and the IR drop of each rail, are not known for the released databases:
-release_1_0's sign-off reports were not kept, and rel_repeat did not reach sign-off.
+release_1_0's sign-off reports were not kept, and neither rel_repeat nor rel_repeat2 reached sign-off.
+On A0's route stage database (run a0_route_power, before the ECO stage) sign-off's power check gives
+45.09 mW: clock 10.776, sequential 16.197, combinational 3.395, macro 14.722, internal 37.042, switching
+8.033 and leakage 0.015 mW.
 
 The spare share has two bases. The 2% target and `checks/spares.py` measure the spares' 14,506 um2 against
 the 686,662 um2 of cells after scan replacement, which gives 2.11%. Later databases add repair, clock tree
@@ -160,8 +165,8 @@ corners.
 ### Worst paths at sign-off
 
 The worst setup and hold slacks of the release are those in the table above. Their start and end points
-are not known: sign-off's path reports of release_1_0 were not kept, and rel_repeat stopped before any
-routed database existed. The flow's final stage of run route_lead, on the same final DEF, timed A0 in
+are not known: sign-off's path reports of release_1_0 were not kept, and neither repeat of the release
+build reached sign-off. The flow's final stage of run route_lead, on the same final DEF, timed A0 in
 `func` with sign-off's extraction (`runs/route_reserve.rst`):
 
 | Mode, corner | Setup | Hold |
@@ -221,7 +226,7 @@ repository.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: for A0 and, in a second lane beside it, for B0: bench, coverage and mutants, four-state simulation, flow through placement, early sign-off, floorplan and spare checks, and for B0 the lockstep simulation with A1 (18 min on a clean clone with an empty HOME in run ci3, with two routes on the machine) |
+| `bash .ci/run` | the test command: for A0 and, in a second lane beside it, for B0: bench, coverage and mutants, four-state simulation, flow through placement, early sign-off, floorplan and spare checks, and for B0 the lockstep simulation with A1 (18 to 21 min on a clean clone with an empty HOME in runs ci3 and ci4, with two routes on the machine) |
 | `make bench` | testbench on the RTL through `signoff` |
 | `make function` | bench, coverage and mutants through `signoff` |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement into `build/mbr/` |
