@@ -464,6 +464,11 @@ RTL and flow, which are b0r's:
   after scan replacement; 151 flops clocked and on the chains), scan shift PASS, floorplan 0 misses,
   four-state simulation PASS.
 
+``runs/b0r_final.png`` is b0r's final layout, drawn by ``flow/picture.py`` from
+``build/mbr_b0/final.def`` with the colours of the README's legend. The index map's registers (orange)
+stand in two rows along the 1.7 mm channel between the bank rows, and the gated ones among them were the
+latest sinks of the tree.
+
 b0r is therefore not B0: its clock tree misses the skew limit for the cause given in the Design plan,
 section B0 stepping. The current RTL (run b0s) drops the index map's 80 channel gates.
 
