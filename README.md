@@ -70,7 +70,10 @@ finished routing when these figures were taken. No release 2.0 run from an empty
 `signoff/pending` lists B0's open items, and `runs/b0_power.rst` holds the power budget and both runs.
 
 B0's figures, each from the run named beside it. Both runs were built on 6 threads. b0r ran in the
-project's `build/`, and b0s in a clean clone with the current patch:
+project's `build/`, and b0s in a clean clone with the current patch. The runs are of these commits: b0r
+and b0r_signoff d20bec1 (B0's RTL and flow of commits 79edd44 to d20bec1 are the same files), b0s and
+b0s_function 6b23b3a, ci3 d20bec1, ci4 545e7bf, b0_lockstep_break d20bec1, and a0_route_power and
+rel_repeat2 133acab (release 1.0's stage inputs):
 
 | Target | Limit | b0r (routed, not kept as B0) | Current RTL (b0s) |
 |---|---|---|---|
