@@ -98,8 +98,9 @@ rel_repeat2 133acab (release 1.0's stage inputs):
 | Spares | at least 2% of the final database's cell area, clocked, on chains | 2.05% of the final database's cell area (2.41% after scan replacement); 151 flops clocked and on chains | 2.06% of the global route database's (2.42% after scan replacement) |
 | TopMetal2, scan shift, four-state simulation | no signal; every chain flushes; no unknown | PASS, PASS, PASS (own checks) | four-state simulation PASS in CI |
 
-**RTL freeze** is declared at commit bbb6960. Since then one RTL change was made, with its reason in the
-design review (DR-18): the spare groups beside the arbiter.
+**RTL freeze** is declared at commit bbb6960. Since then one change was made to `rtl/`, with its reason in
+the design review (DR-18): the spare groups beside the arbiter. B0's changes are patches in `b0/`, applied to
+a copy, so `rtl/` is still A0's.
 
 ### Targets and measured figures
 
