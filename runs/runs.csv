@@ -99,3 +99,4 @@ b0s_function,2026-12-28,6b23b3a,function,,,,,,,"make b0-function in the b0s clon
 rel_repeat2,2026-12-27,133acab,route,0.067,0.000,0.057,0,0,,"make -j2 -k signoff NUM_THREADS=8 from an empty build/ in a clean clone of 133acab (stage inputs those of deb3b1a), 21:51 UTC, beside B0's runs: every figure through global route equal to rel_repeat's (placement +0.450 ns, grant 5.252 ns, 17 detours, setup +0.067 ns, hold +0.057 ns); clock tree check on cts.odb PASS (2.241 ns, 0.462 ns, lead 0.254-0.310 ns); route stage 16388 s, no router or antenna violation; make terminated at 02:47 UTC 20 s into the ECO stage, which could not end within the session with A0's sign-off and the A1 ECO after it"
 a0_route_power,2026-12-28,133acab,route,,,,,,,"signoff run --only power on a copy of rel_repeat2's A0 route stage database (scratch copy of signoff/mbr.toml naming it): PASS, power_mw 45.09 (internal 37.042, switching 8.033, leakage 0.015; clock 10.776, sequential 16.197, combinational 3.395, macro 14.722); 100% of 126987 pins annotated"
 ci4,2026-12-28,545e7bf,ci,,,,,,,"bash .ci/run (two lanes) on a clean clone with an empty HOME, at nice 10 beside the b0s route: 13 passed, 0 failed, 1234 s; lockstep on the current B0 RTL 12 of 12 runs, no mismatch (229 s)"
+ci5,2026-12-28,149dc69,ci,,,,,,,"bash .ci/run (two lanes) on a clean clone with an empty HOME, at nice 10 beside the b0s route: 13 passed, 0 failed, 1165 s; lockstep 12 of 12 runs, no mismatch (237 s)"
