@@ -211,7 +211,7 @@ section Revision A1): a lockstep simulation of A1's and B0's RTL on the bench's 
 handshakes on every cycle, the same data wherever a valid is high and the same register reads (``make
 b0-lockstep``). B0 is not signed off, and no B0 views are released. The figures below come from run b0r, a
 B0 candidate built to a final database that misses the skew limit, and from run b0s, the current RTL,
-which had not finished routing when these figures were taken (``runs/b0_power.rst``).
+whose route stage was stopped unfinished (``runs/b0_power.rst``).
 
 - Power: B0's goal is at most 40.6 mW on the bench's ``test=workload`` run at the typical corner in
   ``func``, against A1's 45.13 mW. Sign-off's power check gave 34.153 mW on b0r's final database. The

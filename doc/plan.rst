@@ -1167,7 +1167,8 @@ has insertion 2.687 ns, skew 0.782 ns and macro lead 0.186 to 0.327 ns at the sl
 The current RTL's clock tree database has insertion 2.279 ns, skew 0.493 ns and macros 0.311 to 0.339 ns
 ahead of the register mean of 2.125 ns at the slow corner, 0.984 ns and 0.227 ns at the fast corner (run
 b0s), against A0's 2.241 ns, 0.462 ns and 0.254 to 0.310 ns on its own clock tree database (run
-rel_repeat2). Whether it holds the 0.6 ns skew once routed is not measured yet.
+rel_repeat2). Whether it holds the 0.6 ns skew once routed is not measured: its route stage was stopped
+unfinished (run b0s, ``runs/b0_power.rst``).
 
 Floorplan and spares
 ~~~~~~~~~~~~~~~~~~~~

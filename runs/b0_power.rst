@@ -490,4 +490,8 @@ the current ``b0/b0_payload_gates.patch``), built in a clean clone on 6 threads 
   clock gates 1.33 mW. 3.6 mW (9%) under the goal.
 - Global route: no overflow, 12 nets with detours over 300 um (b0r: 40), setup -0.089 ns and hold +0.047
   ns after repair; spares 2.06% of that database's cell area.
-- Its route stage was under way when this record was written.
+- Route stage: stopped unfinished at 05:06 UTC on 2026-12-28, at the session's end, after 3 h 44 min
+  beside the other runs. Its first detailed route ended with no violation after 21 iterations (b0r needed
+  12), passing through 32 to 143 violations from its 13th to 18th; the antenna rounds found 54, 2 and 1
+  violations, and the third round's detailed route was running when ``make`` was terminated. No routed
+  database of the current RTL exists, so its routed skew and power are not measured.

@@ -100,3 +100,4 @@ rel_repeat2,2026-12-27,133acab,route,0.067,0.000,0.057,0,0,,"make -j2 -k signoff
 a0_route_power,2026-12-28,133acab,route,,,,,,,"signoff run --only power on a copy of rel_repeat2's A0 route stage database (scratch copy of signoff/mbr.toml naming it): PASS, power_mw 45.09 (internal 37.042, switching 8.033, leakage 0.015; clock 10.776, sequential 16.197, combinational 3.395, macro 14.722); 100% of 126987 pins annotated"
 ci4,2026-12-28,545e7bf,ci,,,,,,,"bash .ci/run (two lanes) on a clean clone with an empty HOME, at nice 10 beside the b0s route: 13 passed, 0 failed, 1234 s; lockstep on the current B0 RTL 12 of 12 runs, no mismatch (229 s)"
 ci5,2026-12-28,149dc69,ci,,,,,,,"bash .ci/run (two lanes) on a clean clone with an empty HOME, at nice 10 beside the b0s route: 13 passed, 0 failed, 1165 s; lockstep 12 of 12 runs, no mismatch (237 s)"
+b0s_route,2026-12-28,6b23b3a,route,,,,,,,"b0s route stage in its clean clone, 6 threads, beside other runs: first detailed route clean after 21 iterations (32 to 143 violations at iterations 13 to 18), antenna rounds 54, 2 and 1 violations; make terminated at 05:06 UTC after 3 h 44 min, in the third antenna round, at the session's end; no routed database"

@@ -65,8 +65,8 @@ built, and two went past global route. Run b0r (the RTL of commits 79edd44 to d2
 gave 34.153 mW there against the goal of 40.6 mW, and 27 sign-off checks passed. It fails the skew limit:
 0.782 ns against 0.6 ns (the project's clock tree check), from gated registers in the channel. Sign-off's
 clocks and electrical checks each failed on one pin. The current RTL (commit 6b23b3a, run b0s) keeps those
-registers in A1's form. Its clock tree database has 0.493 ns of skew and an estimated 37.03 mW. It had not
-finished routing when these figures were taken. No release 2.0 run from an empty `build/` has been made.
+registers in A1's form. Its clock tree database has 0.493 ns of skew and an estimated 37.03 mW. Its route
+stage was stopped unfinished at the session's end, so its routed skew and power are not measured. No release 2.0 run from an empty `build/` has been made.
 `signoff/pending` lists B0's open items, and `runs/b0_power.rst` holds the power budget and both runs.
 
 B0's figures, each from the run named beside it. Both runs were built on 6 threads. b0r ran in the
@@ -93,7 +93,7 @@ rel_repeat2 133acab (release 1.0's stage inputs):
 | Macro clock lead | 0.2 to 0.4 ns (plan) | **0.186** to 0.327 ns: fails | 0.311 to 0.339 ns on the clock tree |
 | Clock pin slew (typical); capacitance | at most 150 ps; at most 300 fF | **150.87 ps** on one pin; **321.5 fF** on one pin | not measured |
 | Global routing | no overflow | none; 40 nets with detours over 300 um | none; 12 nets with detours over 300 um |
-| Detailed routing, antennas, LVS, DRC, parasitics | clean | clean: sign-off routing, antenna, lvs, drc (the kit's deck, no density), parasitics PASS | routing under way when these figures were taken |
+| Detailed routing, antennas, LVS, DRC, parasitics | clean | clean: sign-off routing, antenna, lvs, drc (the kit's deck, no density), parasitics PASS | route stage stopped unfinished at the session's end, in its third antenna round (first detailed route clean after 21 iterations) |
 | Static IR drop | at most 3% on each rail | 0.729 mV (0.06%) on VDD, 0.595 mV (0.05%) on VSS at 34.153 mW | not measured |
 | Spares | at least 2% of the final database's cell area, clocked, on chains | 2.05% of the final database's cell area (2.41% after scan replacement); 151 flops clocked and on chains | 2.06% of the global route database's (2.42% after scan replacement) |
 | TopMetal2, scan shift, four-state simulation | no signal; every chain flushes; no unknown | PASS, PASS, PASS (own checks) | four-state simulation PASS in CI |
