@@ -101,3 +101,5 @@ a0_route_power,2026-12-28,133acab,route,,,,,,,"signoff run --only power on a cop
 ci4,2026-12-28,545e7bf,ci,,,,,,,"bash .ci/run (two lanes) on a clean clone with an empty HOME, at nice 10 beside the b0s route: 13 passed, 0 failed, 1234 s; lockstep on the current B0 RTL 12 of 12 runs, no mismatch (229 s)"
 ci5,2026-12-28,149dc69,ci,,,,,,,"bash .ci/run (two lanes) on a clean clone with an empty HOME, at nice 10 beside the b0s route: 13 passed, 0 failed, 1165 s; lockstep 12 of 12 runs, no mismatch (237 s)"
 b0s_route,2026-12-28,6b23b3a,route,,,,,,,"b0s route stage in its clean clone, 6 threads, beside other runs: first detailed route clean after 21 iterations (32 to 143 violations at iterations 13 to 18), antenna rounds 54, 2 and 1 violations; make terminated at 05:06 UTC after 3 h 44 min, in the third antenna round, at the session's end; no routed database"
+rel_repeat2_signoff,2026-12-28,133acab,signoff,,,,,0,,"rel_repeat2 continued in the same clean clone and build/ after the session stop (make -j2 -k signoff NUM_THREADS=8, pinned to 8 cores, from its ECO stage at 05:33 UTC): SIGNOFF PASS mbr (28 passed) and mbr-a1 (29 passed), every A0 own check PASS (clock tree 2.445 ns, 0.493 ns, lead 0.252-0.283 ns; fast 1.125/0.265 ns, mean 0.997 ns; spares 2.11% after scan replacement, 1.79% of the final 810470.7 um2); A0 power 45.100 mW, A1 45.134 mW; IR A0 0.05475%/0.047333% (0.657/0.568 mV), A1 0.05475%/0.047583%; excerpts runs/rel_repeat2_signoff_a0.txt and _a1.txt"
+b0s_signoff,2026-12-28,98ece43,signoff,0.411,,,,0,,"b0s continued in its clean clone from global route (make signoff-b0, 6 threads, pinned): route stage 16730 s, then ECO, final, views; signoff --record: SIGNOFF FAIL, 26 passed; clocks, electrical and record failed only on stale pending rows of b0r (every item of theirs passed); power 37.241 mW (goal 40.6); IR 0.048%/0.042%; own clock tree check FAIL skew 0.783 ns (lead 0.201-0.389 ns, insertion 2.671 ns); spares 2.06% of the final cell area; scan shift, floorplan, TopMetal2, four-state PASS; excerpt runs/b0s_signoff.txt"
