@@ -106,7 +106,8 @@ Rules for the engines:
   from a point of the interconnect where the unit's reads see the written data. AXI orders a read after
   another master's write only once the write response has returned.
 - Slices are numbered from 0 in each picture, consecutively and in raster order, and an engine sends
-  the descriptors of one slice in raster order.
+  the descriptors of one slice in raster order. Several engines may carry parts of one slice. Each engine
+  sends its descriptors in picture order and, within a picture, in increasing slice order.
 - Every macroblock of a picture is sent exactly once. A picture whose descriptors never all arrive stalls
   the reader until software issues a skip command.
 - The engines never run eight or more pictures ahead of the picture being read, and a descriptor of a
@@ -206,7 +207,8 @@ Record fetch
 
 The fetch scheduler takes present entries in reader order. Each gets a reassembly slot (eight slots of
 64 beats) in allocation order, and is read with ``axi_arid`` equal to its slot number. At most eight
-slots are in use, and at most eight read bursts are outstanding. Bursts are issued in allocation order.
+slots are in use, and at most eight read bursts are outstanding. Besides the eight slots, the fetch side
+holds up to three entries that wait for a slot. Bursts are issued in allocation order.
 A slot is complete when all its beats have arrived, and is free again after its last drain read.
 
 The record starts at byte address ``{RECORD_BASE[31:24], offset, 4'b0000}`` and has ``length + 1`` beats
@@ -275,10 +277,12 @@ Records leave in raster order, exactly once each, with their beats in order. A n
 when it lies inside the picture and belongs to the same slice as the macroblock. Slices are compared
 modulo 128, which is exact because one row of 120 macroblocks spans at most 121 slices.
 
-With the stream ready and a 12-beat record per macroblock, a new record starts at least every 25 cycles
-in steady state (12 fill and 12 drain on the single buffer port, plus at most one turn). This holds while the entries are filed
-ahead of the reader, ``axi_arready`` is high, the beats of a burst arrive back to back and the read
-latency is under 150 cycles, so that eight slots cover it.
+With the stream ready and a 12-beat record per macroblock, records start on average at most every 25
+cycles in steady state (12 fill and 12 drain on the single buffer port, plus at most one turn). This holds
+while the entries are filed ahead of the reader, ``axi_arready`` is high, the beats of a burst arrive back
+to back, the read latency is under 150 cycles and the records are stored one after another in the
+record window. Single intervals are longer where a later record's burst returns first, or where records
+that cross 4 KB, which take two of the eight bursts, meet the burst limit.
 
 Registers
 ---------
@@ -352,29 +356,30 @@ and clears when the four-phase handshake with the core has completed, about 150 
 The status bits cross into ``pclk`` through two-flop synchronizers, and the picture number and the counts
 in Gray code, so a read can lag the core by up to three ``pclk`` cycles. The counts change by at most one
 in a core cycle. They and ``READER_PICTURE`` are cleared by the core reset, and read 0 while the core is
-in reset. When the core restarts at picture 0 after an enable, ``READER_PICTURE`` steps through
-the values between the old number and 0, one a core cycle, while the map is initialized, so that every
-value read is one that the core-side Gray word held.
+in reset. When the core restarts at picture 0 after an enable, ``READER_PICTURE`` steps up from the old
+number through 15 to 0, one a core cycle, while the map is initialized, so that every value read is one
+that the core-side Gray word held.
 
 Operation
 ---------
 
 The core is idle after reset. It leaves idle when it sees ``ENABLE`` set, captures ``PIC_SIZE``,
 ``RECORD_BASE`` and ``STALL_LIMIT``, and initializes the map in 1,024 cycles, writing every entry as absent
-for picture 0. If it sees ``ENABLE`` clear during the initialization, it returns to idle and the captured
-values are discarded. After the initialization, ``descN_ready`` rises and the reader starts at picture 0,
-macroblock 0.
+for picture 0. If it sees ``ENABLE`` clear during the initialization, it returns to idle, the captured
+values are discarded, and ``READER_PICTURE`` keeps the value that its stepping had reached. After the
+initialization, ``descN_ready`` rises and the reader starts at picture 0, macroblock 0.
 
-After the last macroblock of a picture the reader moves to macroblock 0 of the next picture. If it sees
-``ENABLE`` clear there before it has taken that macroblock, including while it waits for it, it stops.
-From then on nothing is filed or dropped, although ``descN_ready`` may stay high. Once every fetched
-record has left on the stream, the core empties the four queues, discarding their descriptors
-uncounted, and shows idle with ``READER_PICTURE`` at the picture it stopped in. It never goes idle in
-mid-picture except by a core reset.
+The reader stops at macroblock 0 of any picture, picture 0 after the initialization included, if it sees
+``ENABLE`` clear before it has taken that macroblock, including while it waits for it. From then on
+nothing is filed or dropped, although ``descN_ready`` may stay high. Once every fetched record has left
+on the stream, the core empties the four queues, discarding their descriptors uncounted, and shows idle
+with ``READER_PICTURE`` at the picture it stopped in. It never goes idle in mid-picture except by a core
+reset.
 
-``STALLED`` is set while the reader has waited on one entry for more than ``STALL_LIMIT`` cycles, not
-counting cycles in which the fetch side holds an entry back, and clears when the reader moves on or a
-skip sweep starts.
+``STALLED`` is set once the reader has waited more than ``STALL_LIMIT`` cycles since it handed off the
+previous entry, or since the initialization or a skip sweep ended, not counting cycles in which the fetch
+side has no room for another entry. It clears when the reader moves on, a skip sweep starts or the reader
+stops.
 
 Skip command
 ------------

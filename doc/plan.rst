@@ -71,7 +71,8 @@ entry is written through eight clock gates on one enable, so no gate drives more
 head register holds one of the ``DESC_QUEUE_DEPTH`` entries, so at depth 16 each queue has 15 entries
 behind it and the four queues have 480 entry gates. IHP's Liberty limits every net to a fanout of eight,
 clock nets included. The head register holds the oldest entry with its bank decoded one-hot, so the
-arbiter sees no queue multiplexer, and a descriptor accepted into an empty queue goes straight to it.
+arbiter sees no queue multiplexer. An accepted descriptor is first held in the queue's input register,
+through which it also reaches an empty queue's head register.
 
 Each cycle the head is classified against the reader's picture, position and slice, as the Interface
 specification gives in section Filing. No head requests while the core is idle or initializing the map.
@@ -82,9 +83,10 @@ four issue registers run east along the channel between the bank rows. Beside ea
 takes the issue word addressed to it and drives the bank's pins. When no issue word addresses a bank, its
 bank register carries the initialization or skip sweep write, or else the reader's poll.
 
-Without contention a descriptor accepted on edge 0 is in the head register after that edge, in the issue
-register after edge 1 and in the bank register after edge 2, and the bank writes it on edge 3. The
-Interface specification allows up to the fourth edge, and the requirement five cycles.
+Without contention a descriptor accepted on edge 0 is in the input register after that edge, in the head
+register after edge 1, in the issue register after edge 2 and in the bank register after edge 3, and the
+bank writes it on edge 4. The Interface specification allows up to the fourth edge, and the requirement
+five cycles.
 
 Reading and fetching
 ~~~~~~~~~~~~~~~~~~~~
@@ -113,15 +115,17 @@ then in flight when the drain stops, and the output skid holds three beats.
 Throughput and slots
 ~~~~~~~~~~~~~~~~~~~~
 
-For a 12-beat record the port spends 12 cycles on fill, 12 on drain and one turning between them, so a
-macroblock leaves every 25 cycles in steady state. Within a record the beats leave one a cycle. The R
-channel then carries 192 bytes every 25 cycles (768 MB/s), 48% of its peak.
+For a 12-beat record the port spends 12 cycles on fill, 12 on drain and one turning between them, so in
+steady state a macroblock leaves every 25 cycles on average. Within a record the beats leave one a cycle.
+The R channel then carries 192 bytes every 25 cycles (768 MB/s), 48% of its peak.
 
 At that rate a slot is held for its read latency, about 25 cycles of fill interleaved with other drains,
-and 25 cycles waiting for and making its drain. Eight slots cover 200 cycles, so the rate holds for a read
-latency of up to about 150 cycles (1.5 us). The workload run checks the rate against its memory model.
-On the RTL it measures 24 cycles (seed 1, 4,081 records) against the 25 of the specification, as the unit
-benches of the fetch side did before. The bench runs of both sign-off runs of release_1_0 gave 24 as well.
+and 25 cycles waiting for and making its drain. Eight slots cover 200 cycles, so the mean rate holds for
+a read latency of up to about 150 cycles (1.5 us). The workload run measures the rate as the mean interval
+between the first beats of consecutive records over its first picture (120 x 34 macroblocks, without the
+first and last 100 records), with a read latency of 20 to 40 cycles for each burst. On the RTL the mean,
+rounded up to whole cycles, is 24 (seed 1) against the 25 of the specification, as the unit benches of
+the fetch side gave before. The bench runs of both sign-off runs of release_1_0 gave 24 as well.
 
 .. list-table::
    :header-rows: 1
@@ -129,9 +133,9 @@ benches of the fetch side did before. The bench runs of both sign-off runs of re
    * - Figure
      - Plan
      - Measured
-   * - Cycles between the first beats of consecutive 12-beat macroblocks
+   * - Mean cycles between the first beats of consecutive 12-beat macroblocks
      - 25
-     - 24 (``mbr_tb +test=workload``, run release_1_0)
+     - 24 (``mbr_tb +test=workload``, read latency 20 to 40 cycles, run release_1_0)
 
 Queue depth
 ~~~~~~~~~~~

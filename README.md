@@ -96,7 +96,7 @@ rel_repeat2 133acab (release 1.0's stage inputs):
 | Power on the workload, typical corner, `func` | at most 40.6 mW (A1 45.13 mW) | 34.153 mW, sign-off's power check on the final database (34.143 mW after the route stage, against A0's 45.09 mW after its route stage, run a0_route_power) | estimate 37.03 mW on the clock tree database (b0r's estimate there, 34.16 mW, came within 0.1% of its routed figure) |
 | Bench (A1's 12 runs), coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 613/613 lines, 248/248 branches; 30/30 and 20/20 (b0r_function); sign-off PASS on all three | pass (b0s_function) |
 | Bench on the synthesized and final netlists | every run passes | PASS, 24 of 24 items (sign-off gatesim) | not run |
-| Throughput; worst grant wait of a refused head | at most 25 cycles; at most 4 | 24 cycles; 4 cycles | 24 cycles; 4 cycles (b0s_function) |
+| Mean interval between 12-beat records (`test=workload`, read latency 20 to 40 cycles); worst grant wait of a refused head | at most 25 cycles; at most 4 | 24 cycles; 4 cycles | 24 cycles; 4 cycles (b0s_function) |
 | Lockstep with A1 (handshakes every cycle, data under valid, register reads) | no mismatch; a broken gate caught | 12 of 12 runs, no mismatch (ci3); a gate held shut (`u_fetch.g_tag[0].g_gate[0]`) caught in 12 of 12 (b0_lockstep_break) | 12 of 12 runs, no mismatch (ci4) |
 | Outline, pins | A0's die, core, pins, pin order, layers | 2013.60 x 1443.96 um, A0's core; floorplan check 0 misses | the same; 0 misses |
 | Cells, utilization at floorplan | at most 62,000; at most 55% in A0's core | 24,916 at synthesis (24,906 by sign-off); 54.70% | 24,879; 54.63% |
@@ -139,7 +139,7 @@ found the A1 layout equal to A0's in that respect.
 | Setup, slow corner | met | +0.274 ns | +0.544 ns | release_1_0 (`runs/signoff.csv`) |
 | Hold, fast corner | met | +0.050 ns | +0.050 ns | release_1_0 (`runs/signoff.csv`) |
 | Grant path slack (A1 reserve) | at least 2.0 ns | 5.446 ns | 4.565 ns (heads into issue bits) | release_1_0 (final stage grant reports) |
-| Throughput, 12-beat records | at most 25 cycles | 24 cycles | 24 cycles | release_1_0 (bench `FIGURE mb_cycles`) |
+| Mean interval between 12-beat records | at most 25 cycles | 24 cycles | 24 cycles | release_1_0 (bench `FIGURE mb_cycles` of the `test=workload` run, read latency 20 to 40 cycles) |
 | Worst grant wait of a refused head | at most 4 cycles (A1) | not a target (A0 rule) | 4 cycles | release_1_0 (A1 bench `FIGURE grant_wait_max`) |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | every run passes; 624/624 lines, 237/237 branches (one exclusion) | every run passes; coverage and mutants pass | release_1_0 (checks pass); line and branch counts from `make function` at commit a5e6a40, whose RTL and bench are the release's. Mutant counts were not kept |
 | Outline | die at most 2,908,000 um2 | 2013.60 x 1443.96 um (2,907,558 um2) | frozen | release_1_0 (`runs/signoff.csv`); rel_repeat floorplan, equal |
