@@ -350,11 +350,12 @@ Writes to a configuration register are refused with ``apb_pslverr``, and change 
 ``ENABLE`` is 0 and ``STATUS.IDLE`` is 1. A ``PIC_SIZE`` write with a width or height outside its range is
 refused the same way, and the reserved bits of ``PIC_SIZE`` take no part in that check. A ``SKIP`` write
 while ``SKIP_PENDING`` is 1 is refused and dropped. ``SKIP_PENDING`` is set by an accepted ``SKIP`` write
-and clears when the four-phase handshake with the core has completed, about 150 to 200 ns later. A
+and clears when the four-phase handshake with the core has completed, about 170 to 220 ns later. A
 ``SKIP`` write that completes while the core is in reset returns OKAY and has no effect.
 
-The status bits cross into ``pclk`` through two-flop synchronizers, and the picture number and the counts
-in Gray code, so a read can lag the core by up to three ``pclk`` cycles. The counts change by at most one
+The status bits cross into ``pclk`` through two-flop synchronizers, so a read can lag the core by up to
+three ``pclk`` cycles. The picture number and the counts cross in Gray code and pass one more register,
+so they can lag by up to four. The counts change by at most one
 in a core cycle. They and ``READER_PICTURE`` are cleared by the core reset, and read 0 while the core is
 in reset. When the core restarts at picture 0 after an enable, ``READER_PICTURE`` steps up from the old
 number through 15 to 0, one a core cycle, while the map is initialized, so that every value read is one
@@ -411,14 +412,17 @@ Resets
      - The core abandons the current picture. Queues, map state, fetch slots, the buffer and the
        stream are cleared, the counts and ``READER_PICTURE`` read 0, and a skip command in flight is
        dropped with ``SKIP_PENDING`` cleared. The registers keep
-       their values. If ``ENABLE`` is still set, the core initializes the map again after the reset and
+       their values. A register read that the reset cuts returns the value before the reset or the
+       reset value. If ``ENABLE`` is still set, the core initializes the map again after the reset and
        starts at picture 0.
    * - ``presetn`` alone
      - 4 ``pclk`` cycles (80 ns)
      - ``CTRL`` and the configuration registers return to their reset values, so ``ENABLE`` is
        cleared. ``STATUS`` and the counts report core state and keep their values. A running core
        finishes its picture and goes idle as above, and a core that is initializing returns to idle.
-       A skip command in flight completes its handshake with the core, which takes it as usual.
+       A skip command in flight completes its handshake with the core, which takes it as usual. A
+       ``SKIP`` write that the reset cuts is either taken with its picture or not taken at all, and a
+       refused one leaves a pending skip and its picture as they were.
    * - both
      - the longer of the two
      - Both of the above. The core is idle after the resets.

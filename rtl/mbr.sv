@@ -86,8 +86,8 @@ module mbr #(
     .rst_n_out (preset_sync_n)
   );
 
-  // The register side clears its copies of core state from the core reset, seen in its own domain.
-  reset_sync u_core_reset_seen (
+  // The register side clears its copies of core state from the core reset, sampled in its own domain.
+  reset_sync #(.SYNC_ASSERT(1'b1)) u_core_reset_seen (
     .clk       (pclk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),

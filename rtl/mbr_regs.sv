@@ -60,6 +60,9 @@ module mbr_regs (
   logic [7:0]  base;
   logic [23:0] stall_limit;
 
+  logic        skip_written;
+  logic [3:0]  skip_written_picture;
+  logic        skip_busy;
   logic        skip_request;
   logic [3:0]  skip_picture_held;
   logic        skip_request_seen;
@@ -80,6 +83,9 @@ module mbr_regs (
   logic [3:0]  picture_gray_seen;
   logic [15:0] drop_range_gray_seen;
   logic [15:0] drop_stale_gray_seen;
+  logic [3:0]  picture_gray_read;
+  logic [15:0] drop_range_gray_read;
+  logic [15:0] drop_stale_gray_read;
   logic [3:0]  picture_seen;
   logic [15:0] drop_range_seen;
   logic [15:0] drop_stale_seen;
@@ -105,7 +111,8 @@ module mbr_regs (
   assign width_legal = (apb_pwdata[6:0] != 7'd0) & (apb_pwdata[6:0] <= WIDTH_MAX);
   assign height_legal = (apb_pwdata[14:8] != 7'd0) & (apb_pwdata[14:8] <= HEIGHT_MAX);
 
-  assign skip_pending = skip_request | skip_ack_seen;
+  assign skip_busy = skip_request | skip_ack_seen;
+  assign skip_pending = skip_written | skip_busy;
 
   always_comb begin
     read_data = '0;
@@ -225,15 +232,44 @@ module mbr_regs (
   // Four-phase request and acknowledge. The pclk half is cleared by the core
   // reset and not by the register reset, so that a register reset can never
   // withdraw a request that the clk half may already have taken.
+  //
+  // The register reset, and the bus inputs that change with it, can split the
+  // capture of a SKIP write. The write is therefore first held in a register
+  // that the register reset clears, and raises the request one edge later, so
+  // a cut write is either taken whole or not at all. The held picture follows
+  // the written one whenever no skip is pending and never depends on the
+  // request's own capture.
+  always_ff @(posedge pclk or negedge preset_sync_n) begin
+    if (!preset_sync_n) begin
+      skip_written <= 1'b0;
+    end else begin
+      skip_written <= write_done && apb_paddr == ADDR_SKIP;
+    end
+  end
+
+  always_ff @(posedge pclk or negedge core_reset_seen_n) begin
+    if (!core_reset_seen_n) begin
+      skip_written_picture <= 4'd0;
+    end else if (write_done && apb_paddr == ADDR_SKIP) begin
+      skip_written_picture <= apb_pwdata[3:0];
+    end
+  end
+
   always_ff @(posedge pclk or negedge core_reset_seen_n) begin
     if (!core_reset_seen_n) begin
       skip_request <= 1'b0;
-      skip_picture_held <= 4'd0;
-    end else if (write_done && apb_paddr == ADDR_SKIP) begin
+    end else if (skip_written) begin
       skip_request <= 1'b1;
-      skip_picture_held <= apb_pwdata[3:0];
     end else if (skip_ack_seen) begin
       skip_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk or negedge core_reset_seen_n) begin
+    if (!core_reset_seen_n) begin
+      skip_picture_held <= 4'd0;
+    end else if (!skip_busy) begin
+      skip_picture_held <= skip_written_picture;
     end
   end
 
@@ -305,8 +341,10 @@ module mbr_regs (
   // GRAY COUNTS
   // Each Gray word moves by at most one step a clk cycle. The picture copy
   // steps towards reader_picture, so a restart at 0 also moves one bit at a
-  // time. A core reset clears the words at once, and the pclk copies are
-  // cleared by the same reset seen in pclk, so no read sees that change.
+  // time. A core reset clears a whole word at once, which a synchronizer can
+  // take as a mix of old and new bits. The core reset seen in pclk clears the
+  // copies at most two pclk edges later, so each copy passes one more register
+  // before it is read and no read sees a mix.
   assign picture_count = 4'(gray_to_binary({12'd0, picture_gray}));
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -360,8 +398,20 @@ module mbr_regs (
     .q(drop_stale_gray_seen)
   );
 
-  assign picture_seen = 4'(gray_to_binary({12'd0, picture_gray_seen}));
-  assign drop_range_seen = gray_to_binary(drop_range_gray_seen);
-  assign drop_stale_seen = gray_to_binary(drop_stale_gray_seen);
+  always_ff @(posedge pclk or negedge core_reset_seen_n) begin
+    if (!core_reset_seen_n) begin
+      picture_gray_read <= 4'd0;
+      drop_range_gray_read <= 16'd0;
+      drop_stale_gray_read <= 16'd0;
+    end else begin
+      picture_gray_read <= picture_gray_seen;
+      drop_range_gray_read <= drop_range_gray_seen;
+      drop_stale_gray_read <= drop_stale_gray_seen;
+    end
+  end
+
+  assign picture_seen = 4'(gray_to_binary({12'd0, picture_gray_read}));
+  assign drop_range_seen = gray_to_binary(drop_range_gray_read);
+  assign drop_stale_seen = gray_to_binary(drop_stale_gray_read);
 
 endmodule

@@ -1,5 +1,7 @@
-// Reset synchronizer, asserted asynchronously and released on the second clock edge.
-module reset_sync (
+// Reset synchronizer, released on the second clock edge.
+module reset_sync #(
+  parameter bit SYNC_ASSERT = 1'b0  // assert on the second edge too
+) (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
@@ -9,13 +11,22 @@ module reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
+  if (SYNC_ASSERT) begin : g_sync_assert
+    // The reset is sampled like any other input, so the registers that it clears change only just
+    // after an edge of this clock and every capture in this domain sees them settled.
+    always_ff @(posedge clk) begin
+      stage1 <= rst_n_in;
       stage2 <= stage1;
+    end
+  end else begin : g_async_assert
+    always_ff @(posedge clk or negedge rst_n_in) begin
+      if (!rst_n_in) begin
+        stage1 <= 1'b0;
+        stage2 <= 1'b0;
+      end else begin
+        stage1 <= 1'b1;
+        stage2 <= stage1;
+      end
     end
   end
 

@@ -76,7 +76,7 @@ reason = "enable, the skip request and acknowledge of the four-phase handshake, 
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset_seen.stage1", "u_core_reset_seen.stage2"]
-reason = "the core reset, released through its own synchronizer in clk and seen by the register side in pclk"
+reason = "the core reset, released through its own synchronizer in clk, and sampled by the register side through a two-flop synchronizer in pclk that asserts and releases on pclk edges"
 
 [[crossing]]
 scheme = "reset"
@@ -94,7 +94,7 @@ reason = "configuration held steady while ENABLE is set; captured only when the 
 scheme = "qualified"
 from = ["u_regs.skip_picture_held"]
 to = ["skip_picture"]
-reason = "skip picture held from the SKIP write until the handshake completes; loaded when the synchronized request rises"
+reason = "skip picture of the last accepted SKIP write, followed while no skip is pending and frozen from the edge that raises the request until the handshake completes; taken when the synchronized request rises"
 
 # STRUCTURE
 [[allow]]
