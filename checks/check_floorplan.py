@@ -16,11 +16,12 @@ ASPECT_RATIO = 1.4
 ASPECT_TOLERANCE = 0.01
 UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE_PCT = 0.25
-# B0 is a drop-in: A0's core exactly, so its utilization follows from its cells, planned at A0's 54% plus one
-# point for B0's new clock gates (Design plan, section B0 stepping).
+# The core is fixed since RTL freeze, where the netlist started at 54%. A later netlist in it follows from its
+# cells and may grow to one point more: A0's with the register block's reset mend, and B0, a drop-in with new
+# clock gates (Design plan, sections Floorplan and B0 stepping).
 DROP_IN = os.environ.get("DESIGN_JSON", "design.json") == "design_b0.json"
 DROP_IN_CORE_UM = (1998.24, 1428.84)
-DROP_IN_UTILIZATION_MAX_PCT = 55.0
+UTILIZATION_MAX_PCT = 55.0
 HALO_UM = 10.0
 CHAINS = {"clk": 15, "pclk": 1}
 TOP_SIGNAL_LAYER = "Metal5"
@@ -110,11 +111,9 @@ def utilization(block):
 def check_utilization(floorplan, placed):
     figure, cells, placeable = utilization(floorplan)
     print("utilization at floorplan: %.1f um2 of cells over %.1f um2 placeable = %.2f%%" % (cells, placeable, figure))
-    if DROP_IN:
-        if figure > DROP_IN_UTILIZATION_MAX_PCT:
-            miss("utilization at floorplan %.2f%% in A0's core, planned at most %.1f%%" % (figure, DROP_IN_UTILIZATION_MAX_PCT))
-    elif abs(figure - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
-        miss("utilization at floorplan %.2f%%, planned %.1f%% within %.2f" % (figure, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT))
+    if not UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT <= figure <= UTILIZATION_MAX_PCT:
+        miss("utilization at floorplan %.2f%% in the frozen core, planned from %.2f%% to %.1f%%"
+             % (figure, UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT, UTILIZATION_MAX_PCT))
     figure, cells, placeable = utilization(placed)
     print("utilization after placement: %.1f um2 of cells over %.1f um2 placeable = %.2f%%" % (cells, placeable, figure))
 

@@ -229,8 +229,10 @@ Clocks and resets
 
 Each reset is asserted asynchronously and released through its own domain's ``reset_sync``. The core
 runs on ``core_rst_n`` from ``rst_n``, the register side on the synchronized ``presetn``. The register side
-also sees ``rst_n`` through a ``reset_sync`` in the ``pclk`` domain, and clears its copies of the counts
-and the reader picture from it. The reset lengths and what each reset alone does are given in the
+also samples ``rst_n`` through a ``reset_sync`` in the ``pclk`` domain that asserts on a ``pclk`` edge as
+well, and clears its copies of core state and the ``pclk`` half of the skip handshake from it. Those
+registers therefore change only just after a ``pclk`` edge, and the APB response registers, which only
+``presetn`` clears, never sample them while they change. The reset lengths and what each reset alone does are given in the
 Interface specification, section Resets. The Integration notes say which neighbours are reset with
 ``rst_n``.
 
@@ -238,6 +240,12 @@ Every crossing lives in ``mbr_regs``. Status bits cross through ``sync_2ff``. Th
 two counts change by at most one step a core cycle and cross in Gray code. The configuration is steady
 whenever the core captures it, because writes are refused unless the core is idle and disabled. The skip
 command crosses through a handshake, with its picture number held steady until the core has taken it.
+A ``SKIP`` write is first held in a register that ``presetn`` clears and raises the request one ``pclk``
+edge later, so a write cut by ``presetn``, whose bus inputs change with it, is taken whole or not at all.
+A core reset clears a Gray word at once, so the ``pclk`` copies of the words pass one more register,
+which the sampled core reset clears before a mix of old and new bits can reach it. The project's reset
+crossing check lists every path from a register that an asynchronous reset clears into one that it does
+not clear, with its reason.
 Each crossing path is bounded at 10 ns, one ``clk`` period, so the bits of a Gray-coded word never arrive
 more than one step apart.
 
@@ -600,7 +608,9 @@ rounded to whole rows and sites:
      - 60.54%
 
 The outline is fixed since RTL freeze, so the released RTL, with the spare groups of DR-18, starts at
-54.07% in the same core. The last column comes from the floorplan and placement reports of run rel_repeat
+54.07% in the same core. The register block's reset mend adds 41 registers and their logic, about
+3,000 um2, for 54.30% (689,637 um2). The floorplan check holds every netlist in this core, B0's
+included, between 53.75% and 55%. The last column comes from the floorplan and placement reports of run rel_repeat
 (``floorplan_size.txt``, ``place_cells.txt``).
 
 Placement

@@ -62,12 +62,12 @@ set anchors [dict create \
   g_spare_pclk [unit_centre mbr_regs] \
   g_spare_axi [[lindex [[$block findBTerm axi_rresp\[0\]] getBPins] 0] getBBox]]
 # Inside the region's box, with room for a group's row of cells.
-proc inside_region {region x y} {
+proc inside_region {region x y width} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach box $::regions {
     lassign $box name left bottom right top
     if {$name eq $region} {
-      set x [expr {max(($left + 10) * $dbu, min($x, ($right - 40) * $dbu))}]
+      set x [expr {max(($left + 10) * $dbu, min($x, ($right - 10) * $dbu - $width))}]
       set y [expr {max(($bottom + 5) * $dbu, min($y, ($top - 10) * $dbu))}]
     }
   }
@@ -96,8 +96,12 @@ dict for {key insts} $spare_cells {
   if {$kind ne "g_spare_core"} {
     set x [expr {$x + (20 * $index + [dict get $kinds_offset $kind]) * $dbu}]
   }
+  set width 0
+  foreach inst $insts {
+    incr width [[$inst getMaster] getWidth]
+  }
   set group [[lindex $insts 0] getGroup]
-  lassign [inside_region [$group getName] $x $y] x y
+  lassign [inside_region [$group getName] $x $y $width] x y
   foreach inst $insts {
     $inst setLocation $x $y
     set x [expr {$x + [[$inst getMaster] getWidth]}]
