@@ -3,7 +3,7 @@ SHELL := /bin/bash
 NUM_THREADS ?= 8
 export NUM_THREADS
 
-.PHONY: all ci bench function early check-floorplan check-spares xcheck model own-checks signoff signoff-a0 signoff-a1 signoff-b0 doc clean
+.PHONY: all ci bench function early check-floorplan check-spares xcheck reset-crossings model own-checks signoff signoff-a0 signoff-a1 signoff-b0 doc clean
 
 all: place
 
@@ -21,6 +21,13 @@ function:
 
 xcheck:
 	bash checks/xcheck.sh
+
+# RESET CROSSINGS
+reset-crossings: $(SYNTH_NETLIST)
+	mkdir -p $(REPORTS_DIR)
+	python3 checks/reset_crossings.py $(SYNTH_NETLIST) checks/reset_crossings.toml \
+	  $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS) \
+	  --paths $(REPORTS_DIR)/reset_crossings.txt
 
 # PROTOCOL MODELS (outside CI)
 model:
