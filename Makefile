@@ -23,10 +23,13 @@ xcheck:
 	bash checks/xcheck.sh
 
 # RESET CROSSINGS
+# Every path from a register that an asynchronous reset clears into one that it does not clear, on each
+# stepping's synthesized netlist, needs a reason in checks/reset_crossings.toml, or in A1's and B0's additions.
+RESET_CROSSING_LIBS = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS)
+
 reset-crossings: $(SYNTH_NETLIST)
 	mkdir -p $(REPORTS_DIR)
-	python3 checks/reset_crossings.py $(SYNTH_NETLIST) checks/reset_crossings.toml \
-	  $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW_LIBS) \
+	python3 checks/reset_crossings.py $(SYNTH_NETLIST) checks/reset_crossings.toml $(RESET_CROSSING_LIBS) \
 	  --paths $(REPORTS_DIR)/reset_crossings.txt
 
 # PROTOCOL MODELS (outside CI)
@@ -44,8 +47,8 @@ check-spares: build/mbr/place.odb
 	python3 checks/spares.py build/mbr/place.odb
 
 # CONTINUOUS INTEGRATION
-ci: function xcheck place early check-floorplan check-spares \
-  b0-function b0-xcheck b0-lockstep b0-place b0-early b0-check-floorplan b0-check-spares
+ci: function xcheck reset-crossings a1-reset-crossings place early check-floorplan check-spares \
+  b0-reset-crossings b0-function b0-xcheck b0-lockstep b0-place b0-early b0-check-floorplan b0-check-spares
 
 # FULL SIGN-OFF (outside CI)
 # The routed block to GDS and its hand-off views, the A1 ECO on it with the layer comparison, B0 from its own
@@ -57,7 +60,8 @@ OWN_CHECKS = \
 	"python3 checks/spares.py build/mbr/final.odb" \
 	"python3 checks/scan_shift.py build/mbr/final.v --report build/mbr/reports/scan_chains.txt" \
 	"python3 checks/check_floorplan.py build/mbr/place.odb" \
-	"bash checks/xcheck.sh"
+	"bash checks/xcheck.sh" \
+	"$(MAKE) --no-print-directory reset-crossings"
 
 run_checks = failed=0; for check in $(1); do echo "=== $$check"; $$check || { echo "FAILED: $$check"; failed=1; }; done
 

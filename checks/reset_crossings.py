@@ -90,9 +90,13 @@ def main():
     parser.add_argument("reasons")
     parser.add_argument("liberty", nargs="+")
     parser.add_argument("--paths", help="file that lists every path, one a line")
+    parser.add_argument("--more", action="append", default=[], help="crossings of a later stepping, with reasons")
     arguments = parser.parse_args()
     with open(arguments.reasons, "rb") as handle:
         reasons = tomllib.load(handle)
+    for path in arguments.more:
+        with open(path, "rb") as handle:
+            reasons.setdefault("crossing", []).extend(tomllib.load(handle).get("crossing", []))
 
     cells = {}
     for library in arguments.liberty:

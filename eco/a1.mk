@@ -114,6 +114,12 @@ export A1_GRANT_RANK = u_xbar.r[eo][ft][ua]*
 $(A1_REPORTS_DIR)/grant_timing.txt: $(A1_DIR)/final.gds eco/a1_grant.tcl flow/grant.tcl
 	$(call a1_run,grant,env A1_FINAL_DB=$(A1_DIR)/final.odb A1_ROUTE_SPEF=$(A1_DIR)/route.spef $(OPENROAD) eco/a1_grant.tcl)
 
+# RESET CROSSINGS
+.PHONY: a1-reset-crossings
+a1-reset-crossings: $(A1_DIR)/synth.v
+	python3 checks/reset_crossings.py $(A1_DIR)/synth.v checks/reset_crossings.toml $(RESET_CROSSING_LIBS) \
+	  --more eco/reset_crossings.toml --paths $(A1_REPORTS_DIR)/reset_crossings.txt
+
 # LAYER COMPARISON
 # Every layer below Metal1 equals A0's.
 $(A1_REPORTS_DIR)/layer_compare.txt: $(A1_DIR)/final.gds $(A1_BASE_GDS) checks/layer_compare.py
