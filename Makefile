@@ -70,7 +70,9 @@ signoff-a0: final views
 	exit $$failed
 
 signoff-a1: a1-final a1-views a1-compare a1-synth
-	signoff run signoff/mbr_a1.toml -j $(SIGNOFF_JOBS) --record
+	@$(call run_checks,$(A1_OWN_CHECKS)); \
+	signoff run signoff/mbr_a1.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
+	exit $$failed
 
 doc:
 	mkdir -p build/doc

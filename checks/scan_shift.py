@@ -313,8 +313,25 @@ def trace(netlist, cells, output):
 
 
 # REPORT
-# The stitching report of the same run must agree with the trace.
-def compare_report(path, chains):
+# An ECO that renames flops lists each as "Renamed: OLD -> NEW" among its other edits.
+def read_renames(path):
+    renames = {}
+    if not os.path.isfile(path):
+        fail(f"no ECO report {path}")
+        return renames
+    for line in open(path):
+        if not line.startswith("Renamed:"):
+            continue
+        match = re.match(r"^Renamed: (\S+) -> (\S+)$", line.strip())
+        if match is None:
+            fail(f"unparsed rename in {path}: {line.strip()}")
+            continue
+        renames[match.group(1)] = match.group(2)
+    return renames
+
+
+# The stitching report of the same chains must agree with the trace, under the names that an ECO gave its flops.
+def compare_report(path, chains, renames):
     if not os.path.isfile(path):
         fail(f"no report {path}")
         return
@@ -324,7 +341,8 @@ def compare_report(path, chains):
         if len(fields) != 5 or not fields[0].isdigit():
             fail(f"unparsed report line: {line.strip()}")
             continue
-        rows[int(fields[0])] = (fields[1], int(fields[2]), plain(fields[4]))
+        last = plain(fields[4])
+        rows[int(fields[0])] = (fields[1], int(fields[2]), renames.get(last, last))
     if sorted(rows) != list(range(CHAINS)):
         fail(f"the report lists chains {sorted(rows)}")
     for index, chain in chains.items():
@@ -448,6 +466,7 @@ def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation of every chain of a mbr netlist")
     parser.add_argument("netlist")
     parser.add_argument("--report", help="scan_chains.txt of the same run, compared with the trace")
+    parser.add_argument("--renamed", help="ECO report that renames flops of the stitching report")
     parser.add_argument("--out", default="build/scan_sim")
     arguments = parser.parse_args()
     start = time.time()
@@ -459,7 +478,8 @@ def main():
         netlist = read_netlist(arguments.netlist)
         chains = trace(netlist, cells, arguments.out)
         if arguments.report:
-            compare_report(arguments.report, chains)
+            renames = read_renames(arguments.renamed) if arguments.renamed else {}
+            compare_report(arguments.report, chains, renames)
         if chains:
             streams, cycles = patterns(chains)
             write_inputs(arguments.out, netlist, chains, streams, cycles)

@@ -49,6 +49,11 @@ SCAN_PINS = ("CLK", "SCD", "SCE")
 TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
 SPARE_NAME = re.compile(r"^(g_spare_[a-z]+)\[(\d+)\]\.u_spare\.(u_\w+)$")
 
+# A1 takes spare cells for its patches, repeaters, hold delays and antenna loads, and each spare flop that it uses
+# takes the name of its A1 register. The cells that it uses are not spares, and the rules hold for the rest.
+A1_STEPPING = DESIGN == "design_a1.json"
+RENAMED = re.compile(r"^Renamed: (\S+) -> (\S+)$")
+
 misses = []
 
 
@@ -173,6 +178,145 @@ def chained_flops(block):
             complete += 1
         index += 1
     return on_chains, complete, index
+
+
+# A1 USE
+# Loads of a net beyond the scan chain, through buffers and inverters other than spares. Antenna diodes are not
+# loads.
+def functional_loads(net):
+    loads = []
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        loads += ["port " + bterm.getName() for bterm in current.getBTerms()
+                  if bterm.getIoType() != "INPUT" and not bterm.getName().startswith("scan_out")]
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            if not iterm.isInputSignal() or iterm.getMTerm().getName() == "SCD" or inst.getMaster().getName() == "sg13g2_antennanp":
+                continue
+            through = single_path(inst)
+            if through is not None and not SPARE_NAME.match(plain(inst.getName())):
+                pending.append(through.getNet())
+            else:
+                loads.append("%s/%s" % (plain(inst.getName()), iterm.getMTerm().getName()))
+    return loads
+
+
+# A cell is used once its output drives a load or an input leaves its tie cell, as the ECO itself tells a free
+# spare (eco/a1_common.tcl). Gives the kind of use and a description, or None for a cell that is still spare.
+def a1_use(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal() and iterm.getNet() is not None:
+            loads = functional_loads(iterm.getNet())
+            if len(loads) > 1:
+                return "drives", "%s drives %s and %d more" % (iterm.getMTerm().getName(), loads[0], len(loads) - 1)
+            if loads:
+                return "drives", "%s drives %s" % (iterm.getMTerm().getName(), loads[0])
+    for iterm in inst.getITerms():
+        pin = iterm.getMTerm().getName()
+        if iterm.isInputSignal() and pin not in SCAN_PINS + ("RESET_B",) and not floating(iterm) and not is_tie(source(iterm)):
+            return "input", "%s comes from %s, output open" % (pin, describe(source(iterm)))
+    return None
+
+
+def read_renames(path):
+    renames = {}
+    if not os.path.exists(path):
+        miss("no ECO report %s" % path)
+        return renames
+    for number, line in enumerate(open(path), 1):
+        if not line.startswith("Renamed:"):
+            continue
+        match = RENAMED.match(line.strip())
+        if match is None:
+            miss("%s line %d is not a rename: %s" % (path, number, line.strip()))
+            continue
+        renames[match.group(1)] = match.group(2)
+    return renames
+
+
+# A1 register of each patch flop, from the spare map's table of flops
+def read_registers(path):
+    registers = []
+    if not os.path.exists(path):
+        miss("no file %s" % path)
+        return registers
+    column = None
+    for number, line in enumerate(open(path), 1):
+        if not line.startswith("|"):
+            column = None
+            continue
+        fields = [field.strip() for field in line.strip().strip("|").split("|")]
+        if "A1 register (synthesis name)" in fields:
+            column = fields.index("A1 register (synthesis name)")
+            width = len(fields)
+        elif column is not None and not set(line.strip()) <= set("|-: "):
+            if len(fields) != width:
+                miss("%s line %d has %d fields, expected %d" % (path, number, len(fields), width))
+                continue
+            registers.append(fields[column])
+    if not registers:
+        miss("no A1 register names in %s" % path)
+    return registers
+
+
+def footprint(entries, dbu):
+    return sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for group, index, cell, inst in entries) / dbu ** 2
+
+
+def check_a1(block, cells, renames_path, spare_map_path):
+    renames = read_renames(renames_path)
+    registers = read_registers(spare_map_path)
+    unnamed = sorted(set(registers) - set(renames.values()))
+    if unnamed:
+        miss("the ECO renamed no spare flop to %s (%s)" % (", ".join(unnamed), renames_path))
+    unplanned = sorted(set(renames.values()) - set(registers))
+    if unplanned:
+        miss("the ECO renamed spare flops to %s, which %s does not name" % (", ".join(unplanned), spare_map_path))
+
+    # Renamed flops
+    instances = {plain(inst.getName()): inst for inst in block.getInsts()}
+    renamed = {}
+    for old, new in sorted(renames.items()):
+        match = SPARE_NAME.match(old)
+        if match is None or not match.group(3).startswith("u_flop_"):
+            miss("%s, renamed %s by the ECO, is not a spare flop" % (old, new))
+            continue
+        if old in cells:
+            miss("%s is still in the database, renamed %s by the ECO" % (old, new))
+            continue
+        if new not in instances:
+            miss("%s, renamed from %s by the ECO, is not in the database" % (new, old))
+            continue
+        use = a1_use(instances[new])
+        if use is None or use[0] != "drives":
+            miss("%s, renamed from %s by the ECO, drives nothing beyond the scan chain" % (new, old))
+        renamed[old] = (match.group(1), int(match.group(2)), match.group(3), instances[new])
+        print("used by A1: %s, renamed %s, %s" % (old, new, use[1] if use else "no load"))
+
+    # Cells that keep their spare names
+    used = {}
+    for name, (group, index, cell, inst) in sorted(cells.items()):
+        use = a1_use(inst)
+        if use is None:
+            continue
+        used[name] = use[0]
+        print("used by A1: %s, %s" % (name, use[1]))
+        if cell.startswith("u_flop_"):
+            miss("%s is used by A1 but keeps its spare name" % name)
+
+    dbu = block.getDbUnitsPerMicron()
+    entries = [cells[name] for name in used] + list(renamed.values())
+    flops = sum(1 for group, index, cell, inst in entries if cell.startswith("u_flop_"))
+    inputs = sum(1 for name, kind in used.items() if kind == "input" and not cells[name][2].startswith("u_flop_"))
+    print("A1 uses %d spare cells, %.1f um2: flops %d, renamed to A1 registers %d, gates that drive loads %d, "
+          "gates with an input taken and the output open %d"
+          % (len(entries), footprint(entries, dbu), flops, len(renamed), len(entries) - flops - inputs, inputs))
+    return set(used), renamed
 
 
 # INVENTORY
@@ -363,18 +507,31 @@ def main():
         miss("no spare cells in the database")
         return 1
 
+    planned = dict(cells)
+    if A1_STEPPING:
+        a1_settings = flow_settings("eco/a1.mk")
+        for name in ("A1_REPORTS_DIR", "A1_SPARE_MAP"):
+            if name not in a1_settings:
+                miss("ECO setting %s not found in eco/a1.mk" % name)
+                return 1
+        used, renamed = check_a1(block, cells, os.path.join(a1_settings["A1_REPORTS_DIR"], "a1_edits.txt"),
+                                 os.path.join(a1_settings["A1_SPARE_MAP"], "ports.md"))
+        planned.update(renamed)
+        cells = {name: entry for name, entry in cells.items() if name not in used}
+        print("A1 leaves %d spare cells, %.1f um2" % (len(cells), footprint(cells.values(), dbu)))
+
     # Cell area as the plan measures it, on the netlist after scan replacement, so buffers that placement and
     # later stages add do not count. The floorplan database holds that netlist.
     cores = [(area.xMin(), area.yMin(), area.xMax(), area.yMax()) for area in (floorplan.getCoreArea(), block.getCoreArea())]
     if cores[0] != cores[1]:
         miss("%s does not hold the floorplan of this database" % settings["FLOORPLAN_DB"])
-    spare_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for group, index, cell, inst in cells.values()) / dbu ** 2
+    spare_area = footprint(cells.values(), dbu)
     cell_area = utilization(floorplan)[1]
     share = 100.0 * spare_area / cell_area
     if share < SPARE_SHARE_PCT:
         miss("spare cells are %.2f%% of the cell area, planned at least %g%%" % (share, SPARE_SHARE_PCT))
 
-    check_inventory(cells)
+    check_inventory(planned)
     flops, clocked, chained, complete, chains = check_flops(block, cells)
     gates, tied = check_inputs(cells)
     groups, standing = check_regions(block, cells, settings["FLOORPLAN_REGIONS"], settings["FLOORPLAN_UNITS"])

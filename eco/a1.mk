@@ -119,6 +119,20 @@ $(A1_REPORTS_DIR)/grant_timing.txt: $(A1_DIR)/final.gds eco/a1_grant.tcl flow/gr
 $(A1_REPORTS_DIR)/layer_compare.txt: $(A1_DIR)/final.gds $(A1_BASE_GDS) checks/layer_compare.py
 	$(PYTHON_EXE) checks/layer_compare.py $(A1_BASE_GDS) $(A1_DIR)/final.gds --threads $(NUM_THREADS) --report $@
 
+# OWN CHECKS
+# A0's checks on A1's final database and netlist, each writing to A1's folder. A1 keeps A0's scan chains, so the
+# scan simulation holds them to A0's stitching report, with the spare flops that the ECO renamed under their A1
+# names. The spare check reads the ECO's renames from A1_DIR and the floorplan from A0's folder, which A1 keeps.
+A1_OWN_CHECKS = \
+	"python3 checks/clock_tree.py $(A1_DIR)/final.odb" \
+	"env DESIGN_JSON=$(A1_DESIGN_JSON) A1_DIR=$(A1_DIR) python3 checks/spares.py $(A1_DIR)/final.odb" \
+	"python3 checks/scan_shift.py $(A1_DIR)/final.v --report $(REPORTS_DIR)/scan_chains.txt --renamed $(A1_REPORTS_DIR)/a1_edits.txt --out $(A1_DIR)/scan_sim"
+
+.PHONY: a1-own-checks
+
+a1-own-checks: a1-final
+	@$(call run_checks,$(A1_OWN_CHECKS)); exit $$failed
+
 # SPARE-MAPPED PATCHES
 # Regenerates eco/spare_map from the RTL patches and a fresh A0 and A1 synthesis.
 a1-spare-map:
