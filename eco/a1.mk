@@ -131,8 +131,11 @@ $(A1_REPORTS_DIR)/layer_compare.txt: $(A1_DIR)/final.gds $(A1_BASE_GDS) checks/l
 # names. The spare check reads the ECO's renames from A1_DIR and the floorplan from A0's folder, which A1 keeps.
 A1_OWN_CHECKS = \
 	"python3 checks/clock_tree.py $(A1_DIR)/final.odb" \
+	"python3 checks/top_metal2.py $(A1_DIR)/final.gds" \
 	"env DESIGN_JSON=$(A1_DESIGN_JSON) A1_DIR=$(A1_DIR) python3 checks/spares.py $(A1_DIR)/final.odb" \
-	"python3 checks/scan_shift.py $(A1_DIR)/final.v --report $(REPORTS_DIR)/scan_chains.txt --renamed $(A1_REPORTS_DIR)/a1_edits.txt --out $(A1_DIR)/scan_sim"
+	"python3 checks/scan_shift.py $(A1_DIR)/final.v --report $(REPORTS_DIR)/scan_chains.txt --renamed $(A1_REPORTS_DIR)/a1_edits.txt --out $(A1_DIR)/scan_sim" \
+	"env DESIGN_JSON=$(A1_DESIGN_JSON) XCHECK_DIR=$(A1_DIR)/xcheck bash checks/xcheck.sh" \
+	"$(MAKE) --no-print-directory a1-reset-crossings"
 
 .PHONY: a1-own-checks
 
