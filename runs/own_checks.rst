@@ -41,6 +41,22 @@ made in scratch folders under ``build/`` and are not kept.
      - ``FAIL chain 7 is broken: SCD of u_out.g_entry[0].g_gate[6].stored[50]$_DFF_P_ is unconnected``;
        ``FAIL chain 3: first mismatch at shift 573``; ``FAIL chain 14 mixes clocks``; ``FAIL chain 14 is
        broken: starts at port scan_in[15]``; ``FAIL 64 instances share their name with a net``; exit 1 each
+   * - ``checks/reset_crossings.py``
+     - the synthesized netlist of the released register block (``rtl/`` of commit eeb8fe8), and A0's mended
+       netlist given A1's additional reasons
+     - ``RESET CROSSINGS FAIL: 23 of 198 crossings without a reason, 5 reasons that match no crossing``
+       (among them ``apb_pready`` and ``apb_pslverr`` into ``u_regs.skip_request`` under ``presetn``, and
+       ``u_regs.drop_stale_gray_seen`` into ``apb_prdata`` under ``rst_n``); ``RESET CROSSINGS FAIL: 0 of
+       191 crossings without a reason, 1 reasons that match no crossing``; exit 1 each
+   * - ``checks/spares.py`` on A1
+     - copies of a placed A0 database with the ten A1 register names put on spare flops that each load a
+       spare gate, one with a renamed spare flop taken off its chain, and one with a rename list that names
+       a flop the database does not hold
+     - 2 misses (scan input floating, output feeds no scan input) and 3 misses, exit 1 each; the good copy
+       gives 21 cells used by A1 (713.1 um2) and 0 misses
+   * - ``checks/scan_shift.py --renamed``
+     - the same renamed netlist without the rename list, whose chain 14 ends on a renamed spare flop
+     - ``FAIL`` on chain 14's last flop, exit 1; with the list, 16 chains and 0 mismatches
    * - ``murphi/run.sh``
      - a copy of the map model with the next-picture rule ignoring the reader position
      - ``next-picture write ahead of the reader``, exit 1

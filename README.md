@@ -35,7 +35,9 @@ the unit that the floorplan assigns them to:
 **Release 1.0 is signed off.** Its content is commit deb3b1a. One `make -j2 -k signoff NUM_THREADS=8` from
 an empty `build/` in a clean clone of that commit (run release_1_0, 6 h 39 min, `runs/release_1_0.rst`)
 built A0, the A1 ECO, the hand-off views of both revisions and the layer comparison, and gave SIGNOFF PASS
-for `mbr` (29 checks) and `mbr-a1` (30 checks) with every own check passing. `signoff run --release` on
+for `mbr` (29 checks) and `mbr-a1` (30 checks), with every own check of A0 passing. No own check ran on A1: its
+sign-off target ran the sign-off command alone, so A1's scan chains, clock tree and spares were not checked in
+that release. `signoff run --release` on
 that build then passed for both (30 and 31 checks). The release is named by its commits: deb3b1a holds
 the content, and commit 62497bb adds the release records, changing only `README.md` and `runs/`. No tag
 marks the release. `signoff/pending` has no row for `mbr` or `mbr-a1`; its rows are B0's and the release 1.0 figures that are still not measured.
@@ -145,9 +147,9 @@ found the A1 layout equal to A0's in that respect.
 | Outline | die at most 2,908,000 um2 | 2013.60 x 1443.96 um (2,907,558 um2) | frozen | release_1_0 (`runs/signoff.csv`); rel_repeat floorplan, equal |
 | Utilization at floorplan | 54% | 54.07% (60.54% placed) | frozen placement | rel_repeat (`floorplan_size.txt`, `place_cells.txt`) |
 | Cells | planned 31,000; at most 62,000 | 24,484 at synthesis | 24,487 at synthesis; no cell added, moved or resized | release_1_0 (`runs/signoff.csv`); rel_repeat synthesis, equal |
-| Clock insertion, slow | at most 3.0 ns | 2.445 ns (fast 1.125 ns) | 2.449 ns (latest register); clock tree frozen | A0 slow: release_1_0 (own clock check); A0 fast: route_lead; A1: a1_lead |
-| Clock skew over all clk sinks, slow | within 0.6 ns | 0.493 ns (fast 0.265 ns) | 0.491 ns (registers 1.990 to 2.449 ns, macros 0.252 to 0.282 ns before the register mean of 2.240 ns) | same |
-| Macro clock lead | 0.2 to 0.4 ns (plan) | 0.252 to 0.283 ns | 0.252 to 0.282 ns | same |
+| Clock insertion, slow | at most 3.0 ns | 2.445 ns (fast 1.125 ns) | not measured; clock tree frozen | A0 slow: release_1_0 (own clock check); A0 fast: route_lead. The clock tree check did not run on A1 in release 1.0 |
+| Clock skew over all clk sinks, slow | within 0.6 ns | 0.493 ns (fast 0.265 ns) | not measured | same |
+| Macro clock lead | 0.2 to 0.4 ns (plan) | 0.252 to 0.283 ns | not measured | same |
 | Clock pin slew (typical), clock fanout | at most 150 ps; at most 8 | met; figures not kept | met; figures not kept | release_1_0 (sign-off clocks, electrical) |
 | Global routing | no overflow | 0 gcells; 17 nets with detours over 300 um | 190 gcell-layers over beside the arbiter's spare groups (routed with `-allow_congestion`, bounding boxes for 45 nets) | A0: rel_repeat, equal to route_reserve; A1: a1_lead |
 | Detailed routing | no violation | none after the route and ECO stages | 252 touched nets clean in 9 passes; 1 net routed again by the repair step | A0: route_hold and route_lead, whose databases a0_make and release_1_0 repeated; A1: a1_lead |
@@ -156,8 +158,8 @@ found the A1 layout equal to A0's in that respect.
 | Parasitics | every net fully extracted | every net at each corner | every net at each corner | release_1_0 |
 | Layers changed by A1 | only Metal1 and above | | Metal1 to Metal5 and Via1 to Via4 (at most 3,371 um2 a layer, Metal3); base layers, TopVia1, TopMetal1 equal | a1_lead (`runs/a1_eco.rst`); release_1_0's table was line for line the same |
 | Signals on TopMetal2 | none | none | none (frozen top layers) | release_1_0 (own check, sign-off frozen) |
-| Scan | 16 chains, every flop, spares included | 16 chains (225 to 653 flops on `clk`, 172 on `pclk`), every flop, 129 spare flops; every chain flushed | frozen placement and clocks; spare flops renamed to A1 registers | release_1_0 (own scan shift check); chain lengths: rel_repeat |
-| Spares | 2% of cell area, clocked, on chains, beside their logic | 2.11% of the cell area after scan replacement; 129 flops clocked and on chains; every cell in its region | 123 spare cells, 5 repeaters and 4 delay buffers used | A0: rel_repeat (`checks/spares.py`), release_1_0 (own check, 0 misses); A1: a1_lead |
+| Scan | 16 chains, every flop, spares included | 16 chains (225 to 653 flops on `clk`, 172 on `pclk`), every flop, 129 spare flops; every chain flushed | frozen placement and clocks; spare flops renamed to A1 registers; no scan shift simulation ran on A1 | release_1_0 (own scan shift check); chain lengths: rel_repeat |
+| Spares | 2% of cell area, clocked, on chains, beside their logic | 2.11% of the cell area after scan replacement; 129 flops clocked and on chains; every cell in its region | 123 spare cells, 5 repeaters and 4 delay buffers used; the spares check did not run on A1 | A0: rel_repeat (`checks/spares.py`), release_1_0 (own check, 0 misses); A1: a1_lead |
 | Static IR drop | at most 3% of the supply on each rail | passes; figures not kept | passes; figures not kept | release_1_0 (sign-off ir) |
 | Power (reported) | none | 45.10 mW | 45.13 mW | release_1_0 (`runs/signoff.csv`) |
 
