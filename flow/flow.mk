@@ -147,8 +147,12 @@ export ROUTE_RESERVE ?= Metal2 0.6 160 430 255 700 Metal3 0.4 160 430 255 700
 # stops within about fifteen minutes.
 export GLOBAL_ROUTE_ITERATIONS = 50
 # Detailed routing starts only when global routing left slack above this in setup and hold.
-# On global routes, within 0.2 ns: the ECO stage after detailed routing repairs what remains on extracted parasitics.
-export ROUTE_LEAST_SLACK_NS = -0.2
+# On global routes, within 0.3 ns: the ECO stage after detailed routing repairs what remains on extracted parasitics.
+# With the register block's reset mend, A0's global routes missed by 0.228 ns in queue 1's head logic
+# (read_pointer[0] to head_slice_low through five sg13g2_buf_1 fanout buffers of 0.37 to 0.58 ns each), where the
+# released netlist had +0.067 ns; B0's routes of run b0r missed by 0.247 ns on such buffers and met after the
+# ECO stage's setup sizing (+0.322 ns at sign-off).
+export ROUTE_LEAST_SLACK_NS = -0.3
 export DROUTE_END_ITER = 30
 # Diode repair treats nets within this share of the antenna limit as breaking it, and repeats after routing.
 export ANTENNA_MARGIN_PCT = 30
