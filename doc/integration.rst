@@ -36,30 +36,30 @@ Clocks and resets
      - A1
    * - Latest register, slow corner
      - 2.445 ns
-     - 2.449 ns
+     - not measured
    * - Earliest register, slow corner
      - 1.990 ns
-     - 1.990 ns
+     - not measured
    * - Register mean, slow corner
      - 2.236 ns
-     - 2.240 ns
+     - not measured
    * - Macros ahead of the register mean, slow corner
      - 0.252 to 0.283 ns
-     - 0.252 to 0.282 ns
+     - not measured
    * - Skew over every ``clk`` sink, slow corner
      - 0.493 ns
-     - 0.491 ns
+     - not measured
    * - Latest register and skew, fast corner
      - 1.125 ns and 0.265 ns
-     - not kept
+     - not measured
    * - Register mean, fast corner
-     - not kept
-     - not kept
+     - 0.997 ns
+     - not measured
 
-A0's slow-corner figures come from the final stage's clock report of run route_lead, whose final DEF the
-release repeated, and agree with the release run's own clock check (run release_1_0). A0's fast-corner
-figures come from the own clock check of run route_lead, and A1's from run a1_lead. The register mean at
-the fast corner is in no kept report.
+A0's figures come from the final stage's clock report of run route_lead, whose final DEF the release
+repeated, and agree with the own clock checks of runs release_1_0 and rel_repeat2; the fast-corner register
+mean is rel_repeat2's. No clock check ran on A1's released database, so its column is empty. A1 keeps A0's
+clock tree cells, places and sinks (sign-off's frozen check), but its clock wires run beside rerouted nets.
 
 - The ten macros' clock arrives ahead of the register mean on purpose, for the macros' read paths and
   input hold.
