@@ -75,7 +75,7 @@ reason = "enable, the skip request and acknowledge of the four-phase handshake, 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset_seen.stage1", "u_core_reset_seen.stage2"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset_seen.stage1"]
 reason = "the core reset, released through its own synchronizer in clk, and sampled by the register side through a two-flop synchronizer in pclk that asserts and releases on pclk edges"
 
 [[crossing]]
