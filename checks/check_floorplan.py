@@ -17,11 +17,11 @@ ASPECT_TOLERANCE = 0.01
 UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE_PCT = 0.25
 # The core is fixed since RTL freeze, where the netlist started at 54%. A later netlist in it follows from its
-# cells and may grow to one point more: A0's with the register block's reset mend, and B0, a drop-in with new
-# clock gates (Design plan, sections Floorplan and B0 stepping).
+# cells: A0's, with the register block's reset mend, stays at 54% to the precision of that figure (below 54.5%),
+# and B0, a drop-in with new clock gates, may grow to 55% (Design plan, sections Floorplan and B0 stepping).
 DROP_IN = os.environ.get("DESIGN_JSON", "design.json") == "design_b0.json"
 DROP_IN_CORE_UM = (1998.24, 1428.84)
-UTILIZATION_MAX_PCT = 55.0
+UTILIZATION_MAX_PCT = 55.0 if DROP_IN else 54.5
 HALO_UM = 10.0
 CHAINS = {"clk": 15, "pclk": 1}
 TOP_SIGNAL_LAYER = "Metal5"

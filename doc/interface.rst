@@ -420,9 +420,10 @@ Resets
      - ``CTRL`` and the configuration registers return to their reset values, so ``ENABLE`` is
        cleared. ``STATUS`` and the counts report core state and keep their values. A running core
        finishes its picture and goes idle as above, and a core that is initializing returns to idle.
-       A skip command in flight completes its handshake with the core, which takes it as usual. A
-       ``SKIP`` write that the reset cuts is either taken with its picture or not taken at all, and a
-       refused one leaves a pending skip and its picture as they were.
+       A skip command in flight completes its handshake with the core, which takes it as usual; so does
+       an accepted ``SKIP`` write that completed before the reset, however soon after it the reset
+       falls. A ``SKIP`` write that the reset cuts is either taken with its picture or not taken at
+       all, and a refused one leaves a pending skip and its picture as they were.
    * - both
      - the longer of the two
      - Both of the above. The core is idle after the resets.

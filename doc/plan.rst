@@ -240,8 +240,11 @@ Every crossing lives in ``mbr_regs``. Status bits cross through ``sync_2ff``. Th
 two counts change by at most one step a core cycle and cross in Gray code. The configuration is steady
 whenever the core captures it, because writes are refused unless the core is idle and disabled. The skip
 command crosses through a handshake, with its picture number held steady until the core has taken it.
-A ``SKIP`` write is first held in a register that ``presetn`` clears and raises the request one ``pclk``
-edge later, so a write cut by ``presetn``, whose bus inputs change with it, is taken whole or not at all.
+The picture of an accepted ``SKIP`` write is taken from the bus on the edge that ends its setup phase and
+stays until the skip is no longer pending. The access phase then sets a single bit, which raises the
+request one ``pclk`` edge later, so a write cut by ``presetn``, whose bus inputs change with it, is taken
+whole or not at all. None of these registers is cleared by ``presetn``, so a write that has completed is
+taken however soon the reset follows it.
 A core reset clears a Gray word at once, so the ``pclk`` copies of the words pass one more register,
 which the sampled core reset clears before a mix of old and new bits can reach it. The project's reset
 crossing check lists every path from a register that an asynchronous reset clears into one that it does
@@ -608,10 +611,10 @@ rounded to whole rows and sites:
      - 60.54%
 
 The outline is fixed since RTL freeze, so the released RTL, with the spare groups of DR-18, starts at
-54.07% in the same core. The register block's reset mend adds 41 registers and their logic, about
-3,000 um2, for 54.30% (689,637 um2). The floorplan check holds every netlist in this core, B0's
-included, between 53.75% and 55%. The last column comes from the floorplan and placement reports of run rel_repeat
-(``floorplan_size.txt``, ``place_cells.txt``).
+54.07% in the same core. The register block's reset mend adds 42 registers and their logic, about
+3,000 um2, for 54.29% (689,497 um2, run r30). The floorplan check holds A0's netlist between 53.75% and
+54.5%, the requirement's 54% to the precision of that figure, and B0's between 53.75% and 55%. The last column
+comes from the floorplan and placement reports of run rel_repeat (``floorplan_size.txt``, ``place_cells.txt``).
 
 Placement
 ~~~~~~~~~

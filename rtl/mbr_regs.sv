@@ -60,6 +60,8 @@ module mbr_regs (
   logic [7:0]  base;
   logic [23:0] stall_limit;
 
+  logic        skip_setup;
+  logic        skip_accepted;
   logic        skip_written;
   logic [3:0]  skip_written_picture;
   logic        skip_busy;
@@ -122,7 +124,7 @@ module mbr_regs (
         read_data[0] = enable;
       end
       ADDR_SKIP: begin
-        refused = apb_pwrite & skip_pending;
+        refused = apb_pwrite & ~(skip_setup | skip_accepted);
       end
       ADDR_PIC_SIZE: begin
         read_data[6:0] = width;
@@ -231,27 +233,43 @@ module mbr_regs (
   // SKIP HANDSHAKE
   // Four-phase request and acknowledge. The pclk half is cleared by the core
   // reset and not by the register reset, so that a register reset can never
-  // withdraw a request that the clk half may already have taken.
+  // withdraw a request that the clk half may already have taken, nor drop a
+  // SKIP write that has completed.
   //
   // The register reset, and the bus inputs that change with it, can split the
-  // capture of a SKIP write. The write is therefore first held in a register
-  // that the register reset clears, and raises the request one edge later, so
-  // a cut write is either taken whole or not at all. The held picture follows
-  // the written one whenever no skip is pending and never depends on the
-  // request's own capture.
-  always_ff @(posedge pclk or negedge preset_sync_n) begin
-    if (!preset_sync_n) begin
-      skip_written <= 1'b0;
+  // capture of a SKIP write. The picture is therefore taken on the edge that
+  // ends the setup phase of an accepted write, from the bus inputs alone, and
+  // stays as it is until the skip is no longer pending. The access phase then
+  // sets skip_written, a single bit that a cut write can leave either way,
+  // and skip_written raises the request one edge later with that picture, so
+  // a cut write is either taken whole or not at all. skip_accepted marks the
+  // accepted write through its wait states, decides the response, and keeps
+  // a bus that a reset ends in the access phase from looking like a new
+  // setup phase that loads the picture again.
+  assign skip_setup = apb_psel & ~apb_penable & apb_pwrite & (apb_paddr == ADDR_SKIP) & ~skip_pending &
+                      ~skip_accepted;
+
+  always_ff @(posedge pclk or negedge core_reset_seen_n) begin
+    if (!core_reset_seen_n) begin
+      skip_accepted <= 1'b0;
     end else begin
-      skip_written <= write_done && apb_paddr == ADDR_SKIP;
+      skip_accepted <= skip_setup | (skip_accepted & apb_psel & apb_penable & ~apb_pready);
     end
   end
 
   always_ff @(posedge pclk or negedge core_reset_seen_n) begin
     if (!core_reset_seen_n) begin
       skip_written_picture <= 4'd0;
-    end else if (write_done && apb_paddr == ADDR_SKIP) begin
+    end else if (skip_setup) begin
       skip_written_picture <= apb_pwdata[3:0];
+    end
+  end
+
+  always_ff @(posedge pclk or negedge core_reset_seen_n) begin
+    if (!core_reset_seen_n) begin
+      skip_written <= 1'b0;
+    end else begin
+      skip_written <= transfer_done & skip_accepted;
     end
   end
 

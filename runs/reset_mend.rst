@@ -25,14 +25,21 @@ Mend
 - A core reset clears a Gray word at once, which a synchronizer can take as a mix of old and new bits. The
   picture number and the counts pass one more register (``*_gray_read``) before the read, and the seen
   reset has cleared it by the time a mix could arrive.
-- A ``SKIP`` write is first held in ``skip_written``, which ``presetn`` clears, and raises the request one
-  ``pclk`` edge later. The held picture follows the written picture (``skip_written_picture``) while no skip
-  is pending and is frozen from the edge that raises the request, so it never depends on the request's own
+- The picture of an accepted ``SKIP`` write is loaded into ``skip_written_picture`` on the edge that ends
+  the setup phase, from the bus inputs alone, and ``skip_accepted`` marks the write until its access phase
+  ends and decides its response. The access phase sets ``skip_written``, a single bit, which raises the
+  request one ``pclk`` edge later. The held picture follows ``skip_written_picture`` while no skip is
+  pending and is frozen from the edge that raises the request, so it never depends on the request's own
   capture. ``SKIP_PENDING`` covers ``skip_written``, so a second ``SKIP`` write is refused at once.
+- None of these registers is cleared by ``presetn``. The first form of the mend (commit 505801c) held the
+  write in a ``skip_written`` that ``presetn`` cleared, so a register reset in the ``pclk`` cycle after a
+  completed write dropped it: the reader stayed at the stalled macroblock and the core never went idle.
+  The testbench's ``skip_resets`` test has four passes of that case, with ``presetn`` falling 0.1 to 0.82
+  ``pclk`` cycles after the completing edge.
 
 The handshake takes one ``pclk`` cycle more (about 170 to 220 ns) and the picture number and counts lag by
-up to four ``pclk`` cycles; the Interface specification says so. The mend adds 41 registers, and A0's
-utilization at floorplan goes from 54.07% to 54.30%.
+up to four ``pclk`` cycles; the Interface specification says so. The mend adds 42 registers, and A0's
+utilization at floorplan goes from 54.07% to 54.29% (run r30).
 
 Check
 -----
@@ -50,16 +57,15 @@ On the released register block (``rtl/`` of commit eeb8fe8)::
     rst_n    u_regs.idle_seen                   apb_pslverr                    1   NO REASON
     RESET CROSSINGS FAIL: 23 of 198 crossings without a reason, 5 reasons that match no crossing
 
-On the mended one (commit 505801c), and on A1's and B0's synthesis with their additions::
+On the mended one, and on A1's and B0's synthesis with their additions (run r30)::
 
-    RESET CROSSINGS PASS: 191 crossings, each with a reason
-    RESET CROSSINGS PASS: 202 crossings, each with a reason
-    RESET CROSSINGS PASS: 223 crossings, each with a reason
+    RESET CROSSINGS PASS: 196 crossings, each with a reason
+    RESET CROSSINGS PASS: 207 crossings, each with a reason
+    RESET CROSSINGS PASS: 228 crossings, each with a reason
 
 The check runs in CI for all three steppings and in each sign-off target's own checks. It judges reset
-assertion only. A ``SKIP`` write that completes on the last ``pclk`` edge before the seen core reset
-releases raises a request for picture 0, because the written picture is still held in reset; the core is
-then idle or initializing and drops it, as the Interface specification has a write during a core reset do.
+assertion only. A ``SKIP`` write whose setup phase ends while the seen core reset still holds the skip
+registers returns OKAY and is not taken, as the Interface specification has a write during a core reset do.
 
 Function
 --------

@@ -3249,6 +3249,7 @@ module mbr_tb;
   localparam int PHASE_WRITTEN = 0;
   localparam int PHASE_PENDING = 1;
   localparam int PHASE_CLEARED = 2;
+  localparam int PHASE_COMPLETED = 3;
 
   // After a reset the reader waits in picture 0 at macroblock 3, which is never sent, with macroblocks 4
   // and 5 filed behind it. A skip left over from before the reset would have moved it on by then.
@@ -3316,7 +3317,19 @@ module mbr_tb;
     $display("%s: skip of picture %0d at cycle %0d", what, picture.seq, cycle);
 
     // skip, then the reset in its phase
-    apb_write(ADDRESS_SKIP, 32'(picture.seq % 16), 1'b0);
+    if (phase == PHASE_COMPLETED) begin
+      // presetn falls inside the pclk cycle that follows the edge on which the SKIP write completed
+      fork
+        apb_write(ADDRESS_SKIP, 32'(picture.seq % 16), 1'b0);
+        begin
+          @(posedge pclk iff (apb_psel && apb_penable && apb_pready));
+          #(pclk_period_ns * (0.1 + 0.08 * real'(rng.range(0, 9))));
+          presetn = 1'b0;
+        end
+      join
+    end else begin
+      apb_write(ADDRESS_SKIP, 32'(picture.seq % 16), 1'b0);
+    end
     if (phase == PHASE_PENDING) begin
       read_status(idle, stalled, pending, reader);
       if (!pending) fail({what, ": SKIP_PENDING is not set after the SKIP write"});
@@ -3344,7 +3357,21 @@ module mbr_tb;
       RESET_REGISTER: begin
         // The skip completes its handshake and ends the picture, and the core stops at macroblock 0 of
         // the next one because ENABLE is clear. The same skip written again at once is refused while
-        // the first is pending, and has no effect otherwise.
+        // the first is pending, and has no effect otherwise. After a write that had completed as the reset
+        // fell, nothing is written again, so only the first skip can end the picture.
+        if (phase == PHASE_COMPLETED) begin
+          #(4.0 * pclk_period_ns);
+          release_register_reset();
+          check_register_reset_values(what);
+          wait_idle(2000, what);
+          check_stopped_picture(picture.seq + 1, what);
+          wait_skip_taken(what);
+          check_counts(what);
+          start_session(3, 2, base, RESET_STALL_LIMIT);
+          wait_init(what);
+          skip_after_reset(what);
+          return;
+        end
         pulse_register_reset(4.0 * pclk_period_ns);
         apb_access(1'b1, ADDRESS_SKIP, 32'(picture.seq % 16), data, error);
         $display("%s: SKIP written in the first cycle after the reset %s", what, error ? "refused" : "accepted");
@@ -3403,6 +3430,11 @@ module mbr_tb;
         skip_reset_pass(kind, phase, 8'(8'h80 + pass),
                         $sformatf("skip_resets: %s reset %s", reset_names[kind], phase_names[phase]));
       end
+    end
+    for (int k = 0; k < 4; k++) begin
+      pass++;
+      skip_reset_pass(RESET_REGISTER, PHASE_COMPLETED, 8'(8'h80 + pass),
+                      "skip_resets: register reset in the pclk cycle after the SKIP write completed");
     end
 
     picture = make_picture(profile_fixed(1, 3, 1));
