@@ -105,9 +105,14 @@ def main():
     values0 = a0.simulate(leaves, seed=1)
     values1 = a1.simulate(leaves, seed=2)
 
-    # A0 nets that keep their function after the patch
-    patched0 = set(PATCH_NETS["grant"])
-    changing = a0.fanout_nets(patched0)
+    # A0 nets that keep their function after the patch. The patch drives each A0 net that carries a grant, in
+    # either polarity, so the grant may reach a load without passing the named net.
+    carried = {}
+    for net in PATCH_NETS["grant"]:
+        same, inverted = a0.carriers(values0, net)
+        carried.update({carrier: (net, False) for carrier in same})
+        carried.update({carrier: (net, True) for carrier in inverted})
+    changing = a0.fanout_nets(carried)
     available = {}
     for net, value in values0.items():
         if net in changing or net.startswith("1'b"):
@@ -211,8 +216,8 @@ def main():
     # VERIFICATION
     # A0 with every patch point taking its A1 value must match A1 at every endpoint that A0 has.
     overrides = {}
-    for net in PATCH_NETS["grant"]:
-        overrides[net] = values1[net]
+    for carrier, (net, inverted) in carried.items():
+        overrides[carrier] = ~values1[net] & netlist.MASK if inverted else values1[net]
     patched_leaves = dict(leaves)
     check0 = a0.simulate(patched_leaves, seed=1, overrides=overrides)
     mismatches = []

@@ -23,8 +23,13 @@ for stepping in a0 a1; do
 done
 
 # SPARE MAPPING
+# The grant patch adds an inverter for each grant that this A0 netlist carries only inverted.
+inverted_grants=$(python3 eco/a1_eco_check.py --liberty "$STDCELL_SLOW_LIB" --a0 "$build/a0/synth.v" --inverted-grants)
+echo "eco_grant: INVERTED_GRANTS=$inverted_grants"
 mkdir -p "$build/spare"
-for top in eco_grant eco_axi_error eco_error_core eco_status_read; do
+SPARE_TOP=eco_grant SPARE_PARAMETERS="INVERTED_GRANTS=$inverted_grants" SPARE_NETLIST="$build/spare/eco_grant.v" \
+  yosys -q -l "$build/spare/eco_grant.log" -c eco/a1_spare_map.tcl
+for top in eco_axi_error eco_error_core eco_status_read; do
   SPARE_TOP=$top SPARE_NETLIST="$build/spare/$top.v" yosys -q -l "$build/spare/$top.log" -c eco/a1_spare_map.tcl
 done
 

@@ -133,6 +133,9 @@ proc read_patch {path} {
     } elseif {$cell ne "" && $line eq ");"} {
       lappend cells $cell
       set cell ""
+    } elseif {[regexp {^assign\s+\S+\s*=\s*\d+'[bh]0+;$} $line]} {
+      # An output that the binding leaves open is tied low in the patch and drives nothing.
+      continue
     } elseif {[regexp {^assign\s} $line]} {
       error "$path: assignments are not supported ($line)"
     }
@@ -232,6 +235,9 @@ foreach cell $patch_cells {
         }
         dict set net_keys $id "$module.$local"
         dict set moved_pins "$module.$local" [list $target_inst $target_pin $old_net]
+      }
+      open {
+        dict set net_keys $id "$module.$local"
       }
       patch {
         if {[dict get $entry direction] eq "output"} {

@@ -28,7 +28,8 @@ def status_selected(q):
 
 # BINDINGS
 # Each port names an A0 net, an A0 function to find, or another patch module's output. An output takes over
-# an A0 net from its driver, or moves an A0 input pin onto itself.
+# an A0 net from its driver, or moves an A0 input pin onto itself. A carrier output takes over the A0 net that
+# carries the named net's function in its own polarity, wherever synthesis put it, and stays open if none does.
 MODULES = {
     "eco_grant": {
         "location": "arbiter",
@@ -46,7 +47,8 @@ MODULES = {
                ("net", "g_queue[%d].u_queue.g_head_gate[0].bits[%d]" % (engine, bit))
                for engine in range(4) for bit in range(3)},
         },
-        "outputs": {"granted[%d]" % engine: ("drive_net", "u_xbar.granted[%d]" % engine) for engine in range(4)},
+        "outputs": {"granted[%d]" % engine: ("carrier", "u_xbar.granted[%d]" % engine) for engine in range(4)}
+        | {"granted_n[%d]" % engine: ("inverted_carrier", "u_xbar.granted[%d]" % engine) for engine in range(4)},
         "flops": {"refused[%d]$_DFF_PN0_" % engine: "u_xbar.refused[%d]$_DFF_PN0_" % engine for engine in range(4)}
         | {"rotation[%d]$_DFF_PN0_" % bit: "u_xbar.rotation[%d]$_DFF_PN0_" % bit for bit in range(2)},
     },
@@ -89,6 +91,22 @@ MODULES = {
 }
 
 
+def resolve_carriers(design, values):
+    """Carrier outputs as drive_net on the A0 net they take over, or as open."""
+    for module_name, module in MODULES.items():
+        for port, spec in module["outputs"].items():
+            if spec[0] not in ("carrier", "inverted_carrier"):
+                continue
+            if spec[1] not in design.driver:
+                raise SystemExit("%s.%s: no A0 net %s" % (module_name, port, spec[1]))
+            same, inverted = design.carriers(values, spec[1])
+            nets = same if spec[0] == "carrier" else inverted
+            if len(nets) > 1:
+                raise SystemExit("%s.%s: A0 nets %s each carry the function of %s, and a port takes over one"
+                                 % (module_name, port, " ".join(nets), spec[1]))
+            module["outputs"][port] = ("drive_net", nets[0]) if nets else ("open", spec[1])
+
+
 def driver_text(design, net):
     if net in design.ports:
         return "port %s" % net
@@ -100,18 +118,28 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--a0", required=True)
-    parser.add_argument("--a1", required=True)
-    parser.add_argument("--patches", required=True, help="folder of the spare-mapped modules, one NAME.v each")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--a1")
+    parser.add_argument("--patches", help="folder of the spare-mapped modules, one NAME.v each")
+    parser.add_argument("--out")
     parser.add_argument("--swap", default=None, help="bind two ports the wrong way round, PORT,PORT, for a failing run")
+    parser.add_argument("--inverted-grants", action="store_true",
+                        help="print the INVERTED_GRANTS parameter of eco_grant for this A0 netlist and stop")
     args = parser.parse_args()
-    os.makedirs(args.out, exist_ok=True)
 
     library = netlist.read_liberty(args.liberty)
     a0 = netlist.Netlist(args.a0, library)
-    a1 = netlist.Netlist(args.a1, library)
     leaves = {}
     values0 = a0.simulate(leaves, seed=1)
+    resolve_carriers(a0, values0)
+    if args.inverted_grants:
+        outputs = MODULES["eco_grant"]["outputs"]
+        print("4'b" + "".join("1" if outputs["granted_n[%d]" % engine][0] == "drive_net" else "0"
+                              for engine in reversed(range(4))))
+        return
+    if not (args.a1 and args.patches and args.out):
+        parser.error("--a1, --patches and --out are needed for the check")
+    os.makedirs(args.out, exist_ok=True)
+    a1 = netlist.Netlist(args.a1, library)
     values1 = a1.simulate(leaves, seed=2)
 
     def q(net):
@@ -192,6 +220,9 @@ def main():
                 elif spec[0] == "drive_pin":
                     instance, pin = spec[1].split("/")
                     text = "%s/%s moves from net %s to this output" % (instance, pin, a0.cells[instance][1][pin][0])
+                    a0_net = "-"
+                elif spec[0] == "open":
+                    text = "left open, since no A0 net carries the function of %s in this polarity" % spec[1]
                     a0_net = "-"
                 else:
                     text = "to the next patch module"

@@ -3,8 +3,12 @@
 // GRANT RULE
 // Takes the A0 request nets of engines 0 to 2, rebuilds engine 3's from its head flags, and drives the A0
 // grant nets, by the same rule as the arbiter in write_xbar. The ranks depend on flops only and map apart
-// from the request path, so that an A0 request net passes three cells to its grant.
-module eco_grant (
+// from the request path, so that an A0 request net passes three cells to its grant. Synthesis can keep a grant
+// only inverted on the net that its queue pops from. The binding then sets that engine's bit of INVERTED_GRANTS,
+// and granted_n takes the net over.
+module eco_grant #(
+  parameter logic [3:0] INVERTED_GRANTS = 4'b0000
+) (
   input  logic            clk,
   input  logic            core_rst_n,
   input  logic [2:0]      request_low,       // A0 request nets of engines 0 to 2
@@ -13,7 +17,8 @@ module eco_grant (
   input  logic            head_request_current_3,
   input  logic            head_request_next_3,
   input  logic [3:0][2:0] head_bank_number,
-  output logic [3:0]      granted
+  output logic [3:0]      granted,
+  output logic [3:0]      granted_n          // constant low for an engine whose bit is clear
 );
 
   logic [3:0]      refused;
@@ -38,6 +43,14 @@ module eco_grant (
     .granted                (granted),
     .refused_next           (refused_next)
   );
+
+  for (genvar e = 0; e < 4; e++) begin : g_engine
+    if (INVERTED_GRANTS[e]) begin : g_inverted
+      sg13g2_inv_1 u_granted_n (.A(granted[e]), .Y(granted_n[e]));
+    end else begin : g_open
+      assign granted_n[e] = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

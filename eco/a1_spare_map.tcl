@@ -18,7 +18,13 @@ foreach {match cell} [regexp -all -inline {\n\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\
 
 # RTL
 yosys read_liberty -lib $stdcell_lib
-yosys read_slang --keep-hierarchy --top $top eco/a1_patch.sv
+set parameters {}
+if {[info exists ::env(SPARE_PARAMETERS)]} {
+  foreach parameter $::env(SPARE_PARAMETERS) {
+    lappend parameters -G $parameter
+  }
+}
+yosys read_slang --keep-hierarchy --top $top {*}$parameters eco/a1_patch.sv
 yosys hierarchy -check -top $top
 # Each module maps on its own, so that abc cannot pull the rank terms into the request path.
 yosys synth -top $top -noabc

@@ -242,6 +242,22 @@ class Netlist:
                             stack.append(result)
         return seen
 
+    def carriers(self, values, net):
+        """Nets that carry the function of net, as (same, inverted), less those that a buffer or an inverter
+        makes from another of them."""
+        value = values[net]
+        members = {name: candidate == value for name, candidate in values.items()
+                   if candidate in (value, ~value & MASK) and self.is_comb_net(name)}
+        same = []
+        inverted = []
+        for name, polarity in sorted(members.items()):
+            cell_type, pins = self.cells[self.driver[name][0]]
+            inputs = [input_net for pin in self.library[cell_type]["inputs"] for input_net in pins.get(pin, [])]
+            if len(inputs) == 1 and inputs[0] in members:
+                continue
+            (same if polarity else inverted).append(name)
+        return same, inverted
+
     def fanin_cells(self, nets):
         """Combinational cells in the cones of the given nets."""
         seen = set()

@@ -28,7 +28,7 @@
   "port": "granted[0]",
   "direction": "output",
   "a0_net": "u_xbar.granted[0]",
-  "driven_by": "takes over net u_xbar.granted[0] from _14082_/Y, whose output is left open",
+  "driven_by": "takes over net u_xbar.granted[0] from _13759_/Y, whose output is left open",
   "bound_by": "drive_net"
  },
  {
@@ -36,7 +36,7 @@
   "port": "granted[1]",
   "direction": "output",
   "a0_net": "u_xbar.granted[1]",
-  "driven_by": "takes over net u_xbar.granted[1] from _19058_/X, whose output is left open",
+  "driven_by": "takes over net u_xbar.granted[1] from _19186_/X, whose output is left open",
   "bound_by": "drive_net"
  },
  {
@@ -44,15 +44,47 @@
   "port": "granted[2]",
   "direction": "output",
   "a0_net": "u_xbar.granted[2]",
-  "driven_by": "takes over net u_xbar.granted[2] from _19043_/X, whose output is left open",
+  "driven_by": "takes over net u_xbar.granted[2] from _13922_/Y, whose output is left open",
   "bound_by": "drive_net"
  },
  {
   "module": "eco_grant",
   "port": "granted[3]",
   "direction": "output",
-  "a0_net": "u_xbar.granted[3]",
-  "driven_by": "takes over net u_xbar.granted[3] from _15763_/Y, whose output is left open",
+  "a0_net": "-",
+  "driven_by": "left open, since no A0 net carries the function of u_xbar.granted[3] in this polarity",
+  "bound_by": "open"
+ },
+ {
+  "module": "eco_grant",
+  "port": "granted_n[0]",
+  "direction": "output",
+  "a0_net": "-",
+  "driven_by": "left open, since no A0 net carries the function of u_xbar.granted[0] in this polarity",
+  "bound_by": "open"
+ },
+ {
+  "module": "eco_grant",
+  "port": "granted_n[1]",
+  "direction": "output",
+  "a0_net": "-",
+  "driven_by": "left open, since no A0 net carries the function of u_xbar.granted[1] in this polarity",
+  "bound_by": "open"
+ },
+ {
+  "module": "eco_grant",
+  "port": "granted_n[2]",
+  "direction": "output",
+  "a0_net": "-",
+  "driven_by": "left open, since no A0 net carries the function of u_xbar.granted[2] in this polarity",
+  "bound_by": "open"
+ },
+ {
+  "module": "eco_grant",
+  "port": "granted_n[3]",
+  "direction": "output",
+  "a0_net": "_03116_",
+  "driven_by": "takes over net _03116_ from _15460_/X, whose output is left open",
   "bound_by": "drive_net"
  },
  {
@@ -171,24 +203,24 @@
   "module": "eco_grant",
   "port": "request_low[0]",
   "direction": "input",
-  "a0_net": "_02096_",
-  "driven_by": "_14073_/Y (sg13g2_nor2b_1)",
+  "a0_net": "_01639_",
+  "driven_by": "_13749_/Y (sg13g2_a21oi_1)",
   "bound_by": "function"
  },
  {
   "module": "eco_grant",
   "port": "request_low[1]",
   "direction": "input",
-  "a0_net": "_03386_",
-  "driven_by": "_15731_/Y (sg13g2_nor2b_1)",
+  "a0_net": "_01785_",
+  "driven_by": "_13902_/Y (sg13g2_a21oi_1)",
   "bound_by": "function"
  },
  {
   "module": "eco_grant",
   "port": "request_low[2]",
   "direction": "input",
-  "a0_net": "_03389_",
-  "driven_by": "_15734_/Y (sg13g2_nor2b_1)",
+  "a0_net": "_01781_",
+  "driven_by": "_13898_/Y (sg13g2_nor2_1)",
   "bound_by": "function"
  },
  {
@@ -227,8 +259,8 @@
   "module": "eco_axi_error",
   "port": "beat_taken_n",
   "direction": "input",
-  "a0_net": "_11609_",
-  "driven_by": "_26023_/Y (sg13g2_nand2_1)",
+  "a0_net": "_12235_",
+  "driven_by": "_26858_/Y (sg13g2_nand2_1)",
   "bound_by": "function"
  },
  {
@@ -307,8 +339,8 @@
   "module": "eco_status_read",
   "port": "prdata_3_next",
   "direction": "input",
-  "a0_net": "_00143_",
-  "driven_by": "_22021_/Y (sg13g2_inv_1)",
+  "a0_net": "_00144_",
+  "driven_by": "_22479_/Y (sg13g2_inv_1)",
   "bound_by": "pin_net"
  },
  {
@@ -316,23 +348,23 @@
   "port": "prdata_3_next_a1",
   "direction": "output",
   "a0_net": "-",
-  "driven_by": "apb_prdata[3]$_DFFE_PN0P_/D moves from net _00143_ to this output",
+  "driven_by": "apb_prdata[3]$_DFFE_PN0P_/D moves from net _00144_ to this output",
   "bound_by": "drive_pin"
  },
  {
   "module": "eco_status_read",
   "port": "read_respond_n",
   "direction": "input",
-  "a0_net": "_08600_",
-  "driven_by": "_21867_/X (sg13g2_or2_1)",
+  "a0_net": "_08890_",
+  "driven_by": "_22327_/Y (sg13g2_nand3_1)",
   "bound_by": "function"
  },
  {
   "module": "eco_status_read",
   "port": "status_selected",
   "direction": "input",
-  "a0_net": "_08691_",
-  "driven_by": "_21981_/X (sg13g2_and3_1)",
+  "a0_net": "_08980_",
+  "driven_by": "_22440_/Y (sg13g2_inv_1)",
   "bound_by": "function"
  }
 ]
