@@ -135,9 +135,12 @@ export HOLD_BUFFER_PCT = 60
 
 # ROUTING
 # Capacity held back from global routing on each layer, for pin access. Metal2 and Metal3 reach the cells' pins.
-# Metal4 and Metal5 have few pins, and Metal5 alone crosses the macros, so they keep nearly all their tracks.
-# With 0.3 on every layer the channel overflowed at the via stacks under the TopMetal1 straps.
-export ROUTING_ADJUSTMENT = Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.05
+# Metal4 and Metal5 have few pins, so they keep nearly all their tracks. With 0.3 on every layer the channel
+# overflowed at the via stacks under the TopMetal1 straps. Metal4 carries every clock net's upright wires, and
+# at 0.15 the channel's west mouth had no upright track left beside the A1 reserve: repaired nets there went
+# round by up to 1.7 mm and setup missed by 4.2 ns on global routes (run r30a). At 0.05 one net went more than
+# 300 um round and setup missed by 0.083 ns (run r30_m4).
+export ROUTING_ADJUSTMENT = Metal2 0.4 Metal3 0.2 Metal4 0.05 Metal5 0.05
 # Global routing reserve for the A1 ECO (flow/route_global.tcl): the A1 arbiter's spare groups stand in the
 # channel's west mouth, where the A0 wires left the A1 patch one or two tracks short per gcell (design review
 # DR-19). Inside x 160-255 um, y 430-700 um, the A0 route keeps 60% of Metal2 and 40% of Metal3 free. The window

@@ -1,10 +1,4 @@
-source flow/corners.tcl
-source flow/parasitics.tcl
-source flow/clock_arrivals.tcl
 read_db $::env(CTS_DB)
-set_estimate_rc
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
 
 # REGIONS
 # The regions held each unit's cells through placement and the clock tree. From here on, repair puts buffers
@@ -34,7 +28,6 @@ puts "spare cells locked: $locked"
 # left hold misses of 1.8 ns into the channel (run route_clock_m2).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use $::env(RESIZER_DONT_USE)
 
 # GLOBAL ROUTE
 # The route must close without overflow, or the stage stops here with its congestion report and database.
@@ -65,8 +58,57 @@ proc legalize_and_route {report} {
     error $message
   }
 }
+# CLOCK LAYERS
+# The global router gives the clock layers only to clock nets that drive no register clock pin, and it knows a
+# register's clock pin from the Liberty views. With the views loaded, the leaf nets of the tree took Metal2 and
+# Metal3 (58 and 79 mm of detailed routes against 29 and 46 on Metal4 and Metal5), and the channel's and the north
+# and west regions' registers arrived 0.3 to 0.6 ns after the south's on extracted parasitics (run r26). The first
+# route therefore runs before the views are read, and puts every clock net on Metal4 and Metal5. From then on no
+# register or clock cell moves, so that the incremental routes after each repair leave the clock nets as they are.
+proc clock_layer_lengths {} {
+  set lengths [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [join [lmap layer [lsort [dict keys $lengths]] {
+    format "%s %.0f um" $layer [expr {[dict get $lengths $layer] / double($dbu)}]
+  }] ", "]
+}
 pin_access
 global_route_closed route_congestion.rpt
+set clock_layers [open $::env(REPORTS_DIR)/route_global_clock_layers.txt w]
+puts $clock_layers "clock net guides by layer, first route: [clock_layer_lengths]"
+
+source flow/corners.tcl
+source flow/parasitics.tcl
+source flow/clock_arrivals.tcl
+set_estimate_rc
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_dont_use $::env(RESIZER_DONT_USE)
+
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+      break
+    }
+  }
+}
+puts "clock cells and registers held in place: [llength $held]"
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
@@ -162,6 +204,12 @@ proc report_detours {file} {
   puts [exec head -1 $file]
 }
 report_detours $::env(REPORTS_DIR)/route_global_detours.txt
+puts $clock_layers "clock net guides by layer, after repair: [clock_layer_lengths]"
+close $clock_layers
+puts [exec cat $::env(REPORTS_DIR)/route_global_clock_layers.txt]
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # Detailed routing starts only with timing nearly met.
 set setup_wns [expr {min([worst_slack_at slow max], [worst_slack_at fast max])}]
