@@ -3,7 +3,7 @@ SHELL := /bin/bash
 NUM_THREADS ?= 8
 export NUM_THREADS
 
-.PHONY: all ci bench function early check-floorplan check-spares xcheck reset-crossings model own-checks signoff signoff-a0 signoff-a1 signoff-b0 doc clean
+.PHONY: all ci bench function early check-floorplan check-spares xcheck skip-wait-states reset-crossings model own-checks signoff signoff-a0 signoff-a1 signoff-b0 doc clean
 
 all: place
 
@@ -21,6 +21,10 @@ function:
 
 xcheck:
 	bash checks/xcheck.sh
+
+# A SKIP write with wait states after the register reset, which the locked testbench does not judge
+skip-wait-states:
+	bash checks/skip_wait_states.sh
 
 # RESET CROSSINGS
 # Every path from a register that an asynchronous reset clears into one that it does not clear, on each
@@ -47,8 +51,8 @@ check-spares: build/mbr/place.odb
 	python3 checks/spares.py build/mbr/place.odb
 
 # CONTINUOUS INTEGRATION
-ci: function xcheck reset-crossings a1-reset-crossings place early check-floorplan check-spares \
-  b0-reset-crossings b0-function b0-xcheck b0-lockstep b0-place b0-early b0-check-floorplan b0-check-spares
+ci: function xcheck skip-wait-states a1-skip-wait-states reset-crossings a1-reset-crossings place early check-floorplan check-spares \
+  b0-reset-crossings b0-function b0-xcheck b0-skip-wait-states b0-lockstep b0-place b0-early b0-check-floorplan b0-check-spares
 
 # FULL SIGN-OFF (outside CI)
 # The routed block to GDS and its hand-off views, the A1 ECO on it with the layer comparison, B0 from its own
@@ -61,6 +65,7 @@ OWN_CHECKS = \
 	"python3 checks/scan_shift.py build/mbr/final.v --report build/mbr/reports/scan_chains.txt" \
 	"python3 checks/check_floorplan.py build/mbr/place.odb" \
 	"bash checks/xcheck.sh" \
+	"bash checks/skip_wait_states.sh" \
 	"$(MAKE) --no-print-directory reset-crossings"
 
 run_checks = failed=0; for check in $(1); do echo "=== $$check"; $$check || { echo "FAILED: $$check"; failed=1; }; done

@@ -85,6 +85,10 @@ b0-reset-crossings: b0-synth
 	python3 checks/reset_crossings.py $(B0_DIR)/synth.v checks/reset_crossings.toml $(RESET_CROSSING_LIBS) \
 	  --more eco/reset_crossings.toml --more b0/reset_crossings.toml --paths $(B0_DIR)/reports/reset_crossings.txt
 
+.PHONY: b0-skip-wait-states
+b0-skip-wait-states: b0-rtl
+	env SKIP_WAIT_STATES_DIR=$(B0_DIR)/skip_wait_states bash checks/skip_wait_states.sh $(B0_RTL_DIR)/rtl
+
 # OWN CHECKS
 # A0's checks on B0's database, netlist and RTL, each writing to B0's folder
 B0_OWN_CHECKS = \
@@ -94,6 +98,7 @@ B0_OWN_CHECKS = \
 	"python3 checks/scan_shift.py $(B0_DIR)/final.v --report $(B0_DIR)/reports/scan_chains.txt --out $(B0_DIR)/scan_sim" \
 	"env STAGE_DIR=$(B0_DIR) DESIGN_JSON=$(B0_DESIGN_JSON) python3 checks/check_floorplan.py $(B0_DIR)/place.odb" \
 	"env DESIGN_JSON=$(B0_DESIGN_JSON) XCHECK_DIR=$(B0_DIR)/xcheck bash checks/xcheck.sh" \
+	"$(MAKE) --no-print-directory b0-skip-wait-states" \
 	"$(MAKE) --no-print-directory b0-reset-crossings"
 
 .PHONY: b0-own-checks signoff-b0

@@ -135,9 +135,14 @@ A1_OWN_CHECKS = \
 	"env DESIGN_JSON=$(A1_DESIGN_JSON) A1_DIR=$(A1_DIR) python3 checks/spares.py $(A1_DIR)/final.odb" \
 	"python3 checks/scan_shift.py $(A1_DIR)/final.v --report $(REPORTS_DIR)/scan_chains.txt --renamed $(A1_REPORTS_DIR)/a1_edits.txt --out $(A1_DIR)/scan_sim" \
 	"env DESIGN_JSON=$(A1_DESIGN_JSON) XCHECK_DIR=$(A1_DIR)/xcheck bash checks/xcheck.sh" \
+	"$(MAKE) --no-print-directory a1-skip-wait-states" \
 	"$(MAKE) --no-print-directory a1-reset-crossings"
 
-.PHONY: a1-own-checks
+.PHONY: a1-skip-wait-states a1-own-checks
+
+a1-skip-wait-states: $(A1_RTL_DIR)/patched
+	env SKIP_WAIT_STATES_DIR=$(A1_DIR)/skip_wait_states bash checks/skip_wait_states.sh $(A1_RTL_DIR)/rtl
+
 
 a1-own-checks: a1-final
 	@$(call run_checks,$(A1_OWN_CHECKS)); exit $$failed
