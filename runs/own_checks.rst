@@ -57,6 +57,14 @@ made in scratch folders under ``build/`` and are not kept.
    * - ``checks/scan_shift.py --renamed``
      - the same renamed netlist without the rename list, whose chain 14 ends on a renamed spare flop
      - ``FAIL`` on chain 14's last flop, exit 1; with the list, 16 chains and 0 mismatches
+   * - ``checks/skip_wait_states.sh``
+     - a copy of the RTL with ``apb_psel`` inverted in ``skip_accepted``'s hold term (the mutant that
+       survives the locked testbench), and the same script with a 1 s time limit
+     - ``SKIP WAIT STATES FAIL: 30 checks failed``, every case refused with ``apb_pslverr``; ``simulation
+       timed out``; exit 1 each
+   * - ``checks/check_floorplan.py`` utilization bound
+     - A0's placed database of run r30 (54.29%) against a bound lowered to 54.2%
+     - ``MISS utilization at floorplan 54.29% in the frozen core, planned from 53.75% to 54.2%``, exit 1
    * - ``murphi/run.sh``
      - a copy of the map model with the next-picture rule ignoring the reader position
      - ``next-picture write ahead of the reader``, exit 1
