@@ -14,19 +14,19 @@ start = "build/mbr/final.odb"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 # Each spare flop that A1 uses is excepted under its A0 name and its A1 register name. The ECO chooses those flops
-# on the A0 database, and each "Renamed:" line of build/mbr_a1/reports/a1_edits.txt gives one pair, A0 name first.
-# Each entry "A0 NAME OF X" is replaced by the A0 name that the ECO run renamed X from.
+# on the A0 database, and each "Renamed:" line of build/mbr_a1/reports/a1_edits.txt gives one pair, A0 name first
+# (run r30; a new A0 synthesis or placement can choose other flops).
 except = [
-  "u_xbar.refused[0]$_DFF_PN0_", "A0 NAME OF u_xbar.refused[0]$_DFF_PN0_",
-  "u_xbar.refused[1]$_DFF_PN0_", "A0 NAME OF u_xbar.refused[1]$_DFF_PN0_",
-  "u_xbar.refused[2]$_DFF_PN0_", "A0 NAME OF u_xbar.refused[2]$_DFF_PN0_",
-  "u_xbar.refused[3]$_DFF_PN0_", "A0 NAME OF u_xbar.refused[3]$_DFF_PN0_",
-  "u_xbar.rotation[0]$_DFF_PN0_", "A0 NAME OF u_xbar.rotation[0]$_DFF_PN0_",
-  "u_xbar.rotation[1]$_DFF_PN0_", "A0 NAME OF u_xbar.rotation[1]$_DFF_PN0_",
-  "axi_error$_DFFE_PN0P_", "A0 NAME OF axi_error$_DFFE_PN0P_",
-  "u_regs.axi_error_core$_DFF_PN0_", "A0 NAME OF u_regs.axi_error_core$_DFF_PN0_",
-  "u_regs.u_axi_error_sync.stage1$_DFF_PN0_", "A0 NAME OF u_regs.u_axi_error_sync.stage1$_DFF_PN0_",
-  "u_regs.axi_error_seen$_DFF_PN0_", "A0 NAME OF u_regs.axi_error_seen$_DFF_PN0_",
+  "u_xbar.refused[0]$_DFF_PN0_", "g_spare_xbar[8].u_spare.u_flop_0",
+  "u_xbar.refused[1]$_DFF_PN0_", "g_spare_xbar[6].u_spare.u_flop_0",
+  "u_xbar.refused[2]$_DFF_PN0_", "g_spare_xbar[3].u_spare.u_flop_0",
+  "u_xbar.refused[3]$_DFF_PN0_", "g_spare_xbar[2].u_spare.u_flop_0",
+  "u_xbar.rotation[0]$_DFF_PN0_", "g_spare_xbar[7].u_spare.u_flop_0",
+  "u_xbar.rotation[1]$_DFF_PN0_", "g_spare_xbar[1].u_spare.u_flop_0",
+  "axi_error$_DFFE_PN0P_", "g_spare_axi[0].u_spare.u_flop_0",
+  "u_regs.axi_error_core$_DFF_PN0_", "g_spare_regs[1].u_spare.u_flop_1",
+  "u_regs.u_axi_error_sync.stage1$_DFF_PN0_", "g_spare_pclk[0].u_spare.u_flop_1",
+  "u_regs.axi_error_seen$_DFF_PN0_", "g_spare_pclk[1].u_spare.u_flop_1",
 ]
 reason = "A1 rewires spare cells on Metal1 to Metal5 only, so cells, fill, pins, outline, the clock tree and the TopMetal1 grid stay as in A0. The spare flops that A1 uses keep their places and clocks but take the names of the A1 registers, which equivalence and the crossing list need"
 
