@@ -103,3 +103,8 @@ ci5,2026-12-28,149dc69,ci,,,,,,,"bash .ci/run (two lanes) on a clean clone with 
 b0s_route,2026-12-28,6b23b3a,route,,,,,,,"b0s route stage in its clean clone, 6 threads, beside other runs: first detailed route clean after 21 iterations (32 to 143 violations at iterations 13 to 18), antenna rounds 54, 2 and 1 violations; make terminated at 05:06 UTC after 3 h 44 min, in the third antenna round, at the session's end; no routed database"
 rel_repeat2_signoff,2026-12-28,133acab,signoff,,,,,0,,"rel_repeat2 continued in the same clean clone and build/ after the session stop (make -j2 -k signoff NUM_THREADS=8, pinned to 8 cores, from its ECO stage at 05:33 UTC): SIGNOFF PASS mbr (28 passed) and mbr-a1 (29 passed), every A0 own check PASS (clock tree 2.445 ns, 0.493 ns, lead 0.252-0.283 ns; fast 1.125/0.265 ns, mean 0.997 ns; spares 2.11% after scan replacement, 1.79% of the final 810470.7 um2); A0 power 45.100 mW, A1 45.134 mW; IR A0 0.05475%/0.047333% (0.657/0.568 mV), A1 0.05475%/0.047583%; excerpts runs/rel_repeat2_signoff_a0.txt and _a1.txt"
 b0s_signoff,2026-12-28,98ece43,signoff,0.411,,,,0,,"b0s continued in its clean clone from global route (make signoff-b0, 6 threads, pinned): route stage 16730 s, then ECO, final, views; signoff --record: SIGNOFF FAIL, 26 passed; clocks, electrical and record failed only on stale pending rows of b0r (every item of theirs passed); power 37.241 mW (goal 40.6); IR 0.048%/0.042%; own clock tree check FAIL skew 0.783 ns (lead 0.201-0.389 ns, insertion 2.671 ns); spares 2.06% of the final cell area; scan shift, floorplan, TopMetal2, four-state PASS; excerpt runs/b0s_signoff.txt"
+r26,2026-12-28,7d1fdbd,final,-0.058,,0.015,0,0,,"A0 with the first form of the reset mend in a clean clone, 8 threads, ROUTE_LEAST_SLACK_NS -0.3: 24337 cells; global route -0.228 ns, 28 nets over 300 um round; route stage 2219 s, no violation; ECO 481 s; own clock tree check FAIL skew 0.876 ns (channel registers mean 2.81 ns against the south's 2.19 ns; leaf clock nets on Metal2 and Metal3); sign-off crossings failed on the seen core reset's second flop (reason list mended in ee20c3a), other checks that ran passed; not kept as A0"
+r30a,2026-12-29,83fb367,route_global,-4.151,-162.618,0.053,0,,,"A0 of the current RTL, first global route before the Liberty views (every clock net on Metal4 and Metal5), Metal4 adjustment 0.15: 23 nets over 300 um round, worst 1713 um through the channel's west mouth beside the A1 reserve; stopped by the slack gate"
+r30_reserve,2026-12-29,83fb367,route_global,-0.015,,0.051,0,,,"as r30a with ROUTE_RESERVE Metal2 0.5 and Metal3 0.3 (4 threads, experiment): 5 nets over 300 um round; not taken, since the reserve is the A1 ECO's room"
+r30_m4,2026-12-29,83fb367,route_global,-0.083,,0.047,0,,,"as r30a with Metal4 adjustment 0.05 (4 threads, experiment): 1 net over 300 um round; the same figures as run r30's global route on 8 threads"
+r30,2026-12-29,9e044c6,final,0.169,0.000,0.050,0,0,811759,"A0 in build/, 8 threads (make final): 24513 cells, 54.29% at floorplan, 60.64% placed; global route 385 s, -0.083 ns, clock guides Metal4 181456 um and Metal5 161222 um; route stage 3214 s, antenna rounds 76, 11, 2; ECO 702 s, 68 cells, 191 nets; own clock tree check PASS insertion 2.446 ns skew 0.572 ns lead 0.237-0.330 ns (fast 1.062/0.235 ns); grant path 5.420 ns"

@@ -1,0 +1,93 @@
+Run r30: A0, A1 and B0 with the register block's reset mend
+============================================================
+
+Run r30 lays out the register block of commits 505801c and 83fb367 (Design plan, section Clocks and
+resets; ``runs/reset_mend.rst``) in every stepping. A0 was built from synthesis in the project's
+``build/`` on 8 threads (``make final``), B0 beside it on 6 (``make b0-final``), and the A1 ECO on the
+routed A0. The flow is that of commit 9e044c6; the later commits of this change touch checks, tests and
+documents only.
+
+Clock nets on the signal layers
+-------------------------------
+
+The first full build on this machine (run r26, commit 7d1fdbd and the first form of the mend) missed the
+skew limit on A0: 0.876 ns against 0.6 ns on extracted parasitics, where release 1.0's tree gave 0.493 ns.
+The clock tree database was balanced (region means 2.03 to 2.20 ns), but after routing the channel's, north
+and west registers arrived 0.3 to 0.6 ns after the south's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks (run r26, slow, extracted)
+     - Arrival
+   * - south registers and gates
+     - 2.02 to 2.41 ns, mean 2.19 ns
+   * - north, north-west and west
+     - means 2.45 to 2.57 ns
+   * - channel registers
+     - 2.60 to 2.89 ns, mean 2.81 ns
+   * - macros
+     - 2.13 to 2.36 ns
+
+The installed global router gives the clock layers only to clock nets that drive no register clock pin,
+and it knows a register clock pin from the Liberty views. Our route stage reads the views before its
+first route, so the tree's leaf nets took Metal2 and Metal3 (r26's detailed routes: 58 and 79 mm of clock
+wire there, against 29 and 46 mm on Metal4 and Metal5), and in the crowded channel they went round.
+Release 1.0's machine did not do this: its synthesis of the released RTL also gives 24,484 cells where
+this machine gives 24,494, so the tools differ.
+
+``flow/route_global.tcl`` now runs the first global route before the views and the SDC are read, so that
+every clock net takes Metal4 and Metal5, and locks the registers and clock cells through the repair steps
+so that no incremental route takes a clock net again. With Metal4 carrying every clock net's upright wires,
+Metal4's adjustment had to come down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route of A0
+     - Setup, slow
+     - Nets over 300 um round
+   * - r26: leaf nets on Metal2 and Metal3
+     - -0.228 ns
+     - 28 (worst 789 um)
+   * - r30a: every clock net on Metal4 and Metal5, Metal4 adjustment 0.15
+     - -4.151 ns
+     - 23 (worst 1,713 um, through the channel's west mouth)
+   * - r30_reserve: as r30a with the A1 reserve lowered to Metal2 0.5, Metal3 0.3
+     - -0.015 ns
+     - 5
+   * - r30 (r30_m4): as r30a with Metal4 adjustment 0.05
+     - -0.083 ns
+     - 1
+
+In r30a the repaired nets beside the A1 reserve found no upright track: Metal2 is held 60% free there and
+Metal4 was full of clock wires. Lowering the reserve takes room that the A1 ECO needs, so Metal4, which
+has few pins, keeps nearly all its tracks as Metal5 does. The clock guides stay where the first route put
+them (``route_global_clock_layers.txt``): Metal4 181,456 um, Metal5 161,222 um, Metal1 to Metal3 about
+73,000 um each, which are the pin stacks.
+
+A0
+--
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Synthesis
+     - 24,513 cells; 54.29% at floorplan (689,497 um2), 60.64% placed
+   * - Global route (385 s)
+     - no overflow; setup -0.083 ns, hold +0.047 ns (fast); 1 net over 300 um round
+   * - Route stage (3,214 s)
+     - first detailed route 28.6 min; antenna rounds 76, 11 and 2 nets; no violation
+   * - ECO stage (702 s)
+     - before it, extracted: setup +0.187 ns, hold -0.035 ns; 68 cells added, 191 nets routed again, one
+       clock gate buffer sized up; after it: setup +0.169 ns (slow), hold +0.050 ns (fast)
+   * - Final stage
+     - grant path slack 5.420 ns
+   * - Own clock tree check
+     - PASS: insertion 2.446 ns, skew 0.572 ns, macro lead 0.237 to 0.330 ns (slow); 1.062 ns, 0.235 ns
+       (fast)
+   * - Other own checks
+     - TopMetal2, scan shift (53 s), floorplan, four-state simulation, SKIP wait states, reset crossings
+       (196) PASS; spares 0 misses, 2.10% after scan replacement and 1.79% of the final 811,758.9 um2
