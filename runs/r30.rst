@@ -91,3 +91,49 @@ A0
    * - Other own checks
      - TopMetal2, scan shift (53 s), floorplan, four-state simulation, SKIP wait states, reset crossings
        (196) PASS; spares 0 misses, 2.10% after scan replacement and 1.79% of the final 811,758.9 um2
+   * - Sign-off (``make signoff-a0``, ``--record``)
+     - SIGNOFF PASS ``mbr``, 29 checks (``runs/r30_signoff_a0.txt``): setup +0.169 ns, hold +0.052 ns,
+       power 45.584 mW, static drop 0.748 mV (0.062%), sign-off's clock skew 0.438 ns; every own check
+       passed in the same target
+
+``runs/r30_final.png`` is A0's final DEF of this run, drawn by ``flow/picture.py`` with the colours of the
+README's picture.
+
+The mutants check passed with one survivor, ``apb_psel`` inverted in ``skip_accepted``'s hold term. The
+locked testbench writes SKIP in a wait state but accepts either outcome, so ``checks/skip_wait_states.sv``
+judges that case and fails on the mutant (``runs/own_checks.rst``).
+
+B0
+--
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Synthesis
+     - 24,508 cells (24,869 by sign-off); 54.87% at floorplan, 61.40% placed
+   * - Global route (478 s)
+     - setup -0.026 ns, hold +0.050 ns (fast); 4 nets over 300 um round (13 with Metal4 at 0.15)
+   * - Route stage (6,051 s on 6 threads beside A0)
+     - antenna rounds 54, 7 and 3 nets; no violation
+   * - ECO stage (666 s)
+     - 62 cells added, 143 nets routed again; setup +0.273 ns, hold +0.049 ns
+   * - Own clock tree check
+     - **FAIL**: skew 0.625 ns against 0.6 ns (insertion 2.593 ns, lead 0.240 to 0.297 ns; fast 1.137 and
+       0.261 ns). The latest sink is the spare flop ``g_spare_core[57].u_spare.u_flop_1``, which no clock
+       gate buffer drives, so the ECO's clock balance changed nothing (``signoff/pending``,
+       ``b0_clock_skew_ns``)
+   * - Other own checks
+     - TopMetal2, scan shift (60 s), floorplan, four-state simulation, SKIP wait states, reset crossings
+       (228) PASS; spares 0 misses, 2.41% after scan replacement, 2.05% of the final 817,826.3 um2
+   * - Function (``make b0-function``, ``make b0-lockstep``)
+     - 16 of 16 runs, coverage and mutants PASS (one survivor, the register block's as on A0); lockstep
+       12 of 12 runs, no mismatch
+
+A1
+--
+
+The A1 ECO ran on A0's final database with the spare map of commit 8b4a006, which also takes over the
+inverted grant net that this A0's synthesis made for queue 3. Its spare flops are named in
+``signoff/mbr_a1.toml``.

@@ -32,6 +32,23 @@ the unit that the floorplan assigns them to:
 
 ## Status
 
+**HEAD is not signed off as a whole.** Since release 1.0 the register block was mended against resets of
+one domain that split a capture in the other (Design plan, section Clocks and resets; `runs/reset_mend.rst`),
+A1's sign-off target runs the project's own checks on A1, and the global route keeps every clock net on
+Metal4 and Metal5 again. Run r30 laid out all three steppings from the RTL of commit 83fb367 with the flow
+of commit 9e044c6 (`runs/r30.rst`); its sign-off runs used the configurations of commit fdfb8bc.
+
+| Stepping | State in run r30 |
+|---|---|
+| A0 | **SIGNOFF PASS** for `mbr`, 29 checks, with every own check passing (`make signoff-a0`): setup +0.169 ns, hold +0.052 ns, clock skew 0.572 ns and insertion 2.446 ns (own check), power 45.584 mW, static drop 0.062%, 24,513 cells in the synthesis report (24,503 by sign-off), 54.29% at floorplan (`runs/r30_signoff_a0.txt`, picture `runs/r30_final.png`) |
+| A1 | **not signed off**: the ECO's detailed route was still running when this README was written, with 2 Metal4 shorts left after its first passes; no A1 sign-off or own check has run on the layout of HEAD. The ECO's spare map was regenerated for this A0 (commit 8b4a006), and A1's RTL passes the bench (16 of 16), the four-state simulation, the SKIP wait-state test and the reset crossing check (207 crossings) |
+| B0 | **not signed off**: the own clock tree check fails on skew, 0.625 ns against 0.6 ns (0.783 ns before), and sign-off's clocks check fails on 8 clock pins at 163 ps against 150 ps (typical corner); every other check that ran passed, and setup +0.273 ns, hold +0.049 ns |
+
+Open items, each with its reason, are the rows of `signoff/pending`. The released A0 and A1 (below) are
+not the layout of HEAD: their RTL is commit deb3b1a's, which the reset mend changed.
+
+### Release 1.0
+
 **Release 1.0 is signed off.** Its content is commit deb3b1a. One `make -j2 -k signoff NUM_THREADS=8` from
 an empty `build/` in a clean clone of that commit (run release_1_0, 6 h 39 min, `runs/release_1_0.rst`)
 built A0, the A1 ECO, the hand-off views of both revisions and the layer comparison, and gave SIGNOFF PASS
@@ -60,7 +77,7 @@ none, and without them the global router saw an empty block), with bounding-box 
 around the spare groups, hold-delay buffers from the AXI response ports, antenna loading with free spare
 inputs, and a repair step for a net that the router left open with no marker.
 
-**Latest runs (2026-12-28).** Run rel_repeat2 (clean clone of commit 133acab, whose A0 and A1 stage
+**Runs of 2026-12-28.** Run rel_repeat2 (clean clone of commit 133acab, whose A0 and A1 stage
 inputs are release 1.0's and HEAD's), continued in the same folder after a session stop from its ECO
 stage, gave SIGNOFF PASS for `mbr` (28 checks) and `mbr-a1` (29 checks) with every A0 own check passing:
 A0 power 45.100 mW, A1 45.134 mW (clock 10.787, sequential 16.212, combinational 3.414, macro 14.721 mW
@@ -115,8 +132,9 @@ rel_repeat2 133acab (release 1.0's stage inputs):
 | Spares | at least 2% of the final database's cell area, clocked, on chains | 2.05% of the final database's cell area (2.41% after scan replacement); 151 flops clocked and on chains | 2.06% of the global route database's (2.42% after scan replacement) |
 | TopMetal2, scan shift, four-state simulation | no signal; every chain flushes; no unknown | PASS, PASS, PASS (own checks) | four-state simulation PASS in CI |
 
-**RTL freeze** is declared at commit bbb6960. Since then one change was made to `rtl/`, with its reason in
-the design review (DR-18): the spare groups beside the arbiter. B0's changes are patches in `b0/`, applied to
+**RTL freeze** is declared at commit bbb6960. Since then two changes were made to `rtl/`: the spare groups
+beside the arbiter, with their reason in the design review (DR-18), and the register block's reset mend
+(commits 505801c and 83fb367, from issues filed against release 1.0). B0's changes are patches in `b0/`, applied to
 a copy, so `rtl/` is still A0's.
 
 ### Targets and measured figures
@@ -247,7 +265,7 @@ repository.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: for A0 and, in a second lane beside it, for B0: bench, coverage and mutants, four-state simulation, the reset crossing check (A0, A1 and B0), flow through placement, early sign-off, floorplan and spare checks, and for B0 the lockstep simulation with A1 (18 to 21 min on a clean clone with an empty HOME in runs ci3, ci4 and ci5, beside routes on the machine) |
+| `bash .ci/run` | the test command: for A0 and, in a second lane beside it, for B0: bench, coverage and mutants, four-state simulation, the SKIP wait-state test and the reset crossing check (A0, A1 and B0), flow through placement, early sign-off, floorplan and spare checks, and for B0 the lockstep simulation with A1 (18 to 21 min on a clean clone with an empty HOME in runs ci3, ci4 and ci5, beside routes on the machine) |
 | `make bench` | testbench on the RTL through `signoff` |
 | `make function` | bench, coverage and mutants through `signoff` |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement into `build/mbr/` |
@@ -261,7 +279,7 @@ repository.
 | `make a1-compare` | the layer-by-layer comparison of the A0 and A1 GDS (`checks/layer_compare.py`) |
 | `make a1-spare-map` | regenerates `eco/spare_map/` from the patches in `eco/` after any new A0 synthesis |
 | `make views` | hand-off views into `build/mbr/views/`: GDS, LEF, netlist, SPEF and Liberty at three corners, SDC of both modes (`make a1-views` for A1) |
-| `make own-checks` | the project's own checks on the final database: clock tree, TopMetal2, spares, scan shift, floorplan, four-state simulation |
+| `make own-checks` | the project's own checks on the final database: clock tree, TopMetal2, spares, scan shift, floorplan, four-state simulation, SKIP wait states, reset crossings (`make a1-own-checks` and `make b0-own-checks` for A1 and B0) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make doc` | the documents as HTML |
 
@@ -315,15 +333,29 @@ repository.
 - Repeated code left in place (`duplicates`): the antenna rounds of `flow/eco.tcl` repeat those of
   `flow/route_detail.tcl`, and the clock sink walk of `checks/clock_tree.tcl` repeats `flow/cts.tcl` and
   `flow/scan_stitch.tcl`. The Metal4 blockage over the macros is one procedure (`flow/macro_blockage.tcl`)
-  for the A0 route and ECO stages and the A1 route and repair steps.
+  for the A0 route and ECO stages and the A1 route and repair steps. `checks/skip_wait_states.sv` repeats
+  the top's signal declarations and instance of `checks/xcheck_tb.sv` and its compile line of `checks/xcheck.sh`.
 - B0's clock gates are checked for function by the bench and the lockstep simulation, but a gate whose
   enable is stuck open changes only power, so neither of them can see it; only sign-off's power check
   would, as a higher figure. Run b0r_function's mutant draw held three mutants in B0's new gating (the
   index map's, since dropped) and run b0s_function's one, in the queue input register; all were caught.
-- One mutant survives on the current B0 RTL (run b0s_function, control draw, 19 of 20 caught against a bar
-  of 70%): `u_avail.g_column[109].g_inner.tap` stuck at 0, the row-above tap for a picture 110 macroblocks
-  wide, which is A1's logic unchanged. No bench run uses that width, and the bench and its cases are
-  locked since release 1.0, so no test can be added for it.
+- One control mutant of the register block survives the locked testbench on A0 and on B0 (run r30's
+  `make function` and `make b0-function`): `apb_psel` inverted in `skip_accepted`'s hold term, which only a
+  SKIP write with wait states after a register reset can show. The bench writes SKIP there but accepts
+  either outcome, and it is locked, so the project's own test `checks/skip_wait_states.sv` judges that case
+  instead (in CI and in each stepping's own checks) and fails on the mutant. signoff's mutants check still
+  lists the survivor. The test passes with Icarus Verilog 13 (`/usr/local/bin`); with the Debian Icarus 12
+  first on `PATH` it fails on the good RTL ("record of macroblock 0 missing"), a false failure whose cause
+  was not looked into. B0's earlier survivor, `u_avail.g_column[109].g_inner.tap` stuck at 0 (run
+  b0s_function), was not drawn in run r30; no bench run uses a picture 110 macroblocks wide.
+- Every clock net keeps Metal4 and Metal5 only because the route stage's first global route runs before
+  the Liberty views are read: the installed global router gives the clock layers only to nets that drive
+  no register clock pin once it knows the registers, and incremental routes take a clock net to the signal
+  layers if one of its cells moves or is resized. The route stage locks those cells; the ECO stage's clock
+  balance resizes gate buffers, whose nets it routes again on the signal layers (one in run r30).
+- The A1 ECO's spare flops depend on A0's synthesis and placement, so the `[frozen]` except list of
+  `signoff/mbr_a1.toml` names the ten spare flops that run r30's ECO chose; another A0 needs the list
+  again from `build/mbr_a1/reports/a1_edits.txt`, and `make a1-spare-map` again after any new A0 synthesis.
 - B0 routes in detail from global-route setup slack down to -0.3 ns, where A0 stops at -0.2 ns
   (`b0/b0.mk`). On run b0r the ECO stage met setup (+0.322 ns at sign-off), but the ECO stage's electrical
   step left one crossbar issue register over the capacitance limit and one clock pin over the slew limit.
