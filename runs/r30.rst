@@ -127,6 +127,11 @@ B0
    * - Other own checks
      - TopMetal2, scan shift (60 s), floorplan, four-state simulation, SKIP wait states, reset crossings
        (228) PASS; spares 0 misses, 2.41% after scan replacement, 2.05% of the final 817,826.3 um2
+   * - Sign-off (``make signoff-b0``, ``--record``)
+     - SIGNOFF FAIL ``mbr-b0``: 28 passed, clocks failed on 8 clock pins at 163.33 ps against 150 ps at the
+       typical corner (``runs/r30_signoff_b0.txt``); setup +0.319 ns, hold +0.049 ns, power 37.279 mW
+       against the goal of 40.6 mW, static drop 0.668 mV (0.056%). The pending rows were written after
+       this run
    * - Function (``make b0-function``, ``make b0-lockstep``)
      - 16 of 16 runs, coverage and mutants PASS (one survivor, the register block's as on A0); lockstep
        12 of 12 runs, no mismatch

@@ -108,3 +108,6 @@ r30a,2026-12-29,83fb367,route_global,-4.151,-162.618,0.053,0,,,"A0 of the curren
 r30_reserve,2026-12-29,83fb367,route_global,-0.015,,0.051,0,,,"as r30a with ROUTE_RESERVE Metal2 0.5 and Metal3 0.3 (4 threads, experiment): 5 nets over 300 um round; not taken, since the reserve is the A1 ECO's room"
 r30_m4,2026-12-29,83fb367,route_global,-0.083,,0.047,0,,,"as r30a with Metal4 adjustment 0.05 (4 threads, experiment): 1 net over 300 um round; the same figures as run r30's global route on 8 threads"
 r30,2026-12-29,9e044c6,final,0.169,0.000,0.050,0,0,811759,"A0 in build/, 8 threads (make final): 24513 cells, 54.29% at floorplan, 60.64% placed; global route 385 s, -0.083 ns, clock guides Metal4 181456 um and Metal5 161222 um; route stage 3214 s, antenna rounds 76, 11, 2; ECO 702 s, 68 cells, 191 nets; own clock tree check PASS insertion 2.446 ns skew 0.572 ns lead 0.237-0.330 ns (fast 1.062/0.235 ns); grant path 5.420 ns"
+r30_b0,2026-12-29,9e044c6,final,0.273,0.000,0.049,0,0,817826,"B0 in build/mbr_b0, 6 threads beside A0 (make b0-final): 24508 cells, 54.87% at floorplan; global route 478 s, -0.026 ns, 4 nets over 300 um round; route stage 6051 s, antenna rounds 54, 7, 3; ECO 666 s, 62 cells, 143 nets; own clock tree check FAIL skew 0.625 ns (insertion 2.593 ns, lead 0.240-0.297 ns)"
+r30_signoff_a0,2026-12-29,fdfb8bc,signoff,0.169,,0.052,,0,813350,"make signoff-a0 SIGNOFF_JOBS=4 on run r30's A0: every own check PASS (clock tree 2.446/0.572 ns, fast 1.062/0.235 ns; spares 2.10% after scan replacement, 1.79% of the final 811758.9 um2; scan shift 53 s; SKIP wait states; reset crossings 196); SIGNOFF PASS mbr, 29 passed; power 45.584 mW; IR 0.748 mV (0.062%); mutants one survivor (apb_psel in skip_accepted's hold term); excerpt runs/r30_signoff_a0.txt"
+r30_signoff_b0,2026-12-29,fdfb8bc,signoff,0.319,,0.049,,0,,"make signoff-b0 SIGNOFF_JOBS=4 on run r30's B0 (its ECO and final stages ran again in this target): own clock tree check FAIL skew 0.625 ns, other own checks PASS; SIGNOFF FAIL mbr-b0, 28 passed, clocks failed on 8 clock pins at 163.33 ps (typical, limit 150 ps); power 37.279 mW; IR 0.668 mV (0.056%); excerpt runs/r30_signoff_b0.txt"

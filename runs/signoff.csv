@@ -30,16 +30,16 @@ mbr-a1,timed_endpoints,36973
 mbr-a1,wire_length_um,3.36312e+06
 mbr-b0,bench_grant_wait_max,4
 mbr-b0,bench_mb_cycles,24
-mbr-b0,cell_area_um2,815912
+mbr-b0,cell_area_um2,819748
 mbr-b0,core_area_um2,2.85517e+06
 mbr-b0,die_area_um2,2.90756e+06
-mbr-b0,excepted_endpoints,2604
+mbr-b0,excepted_endpoints,2696
 mbr-b0,exceptions,16
-mbr-b0,hold_slack_ns,0.050283
+mbr-b0,hold_slack_ns,0.048632
 mbr-b0,max_delays_ns,10
 mbr-b0,period_ns,10
-mbr-b0,power_mw,37.2411
-mbr-b0,setup_slack_ns,0.410951
-mbr-b0,synth_cells,24869
-mbr-b0,timed_endpoints,37263
-mbr-b0,wire_length_um,3.38706e+06
+mbr-b0,power_mw,37.2795
+mbr-b0,setup_slack_ns,0.318833
+mbr-b0,synth_cells,24498
+mbr-b0,timed_endpoints,37519
+mbr-b0,wire_length_um,3.37292e+06
