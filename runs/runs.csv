@@ -111,3 +111,4 @@ r30,2026-12-29,9e044c6,final,0.169,0.000,0.050,0,0,811759,"A0 in build/, 8 threa
 r30_b0,2026-12-29,9e044c6,final,0.273,0.000,0.049,0,0,817826,"B0 in build/mbr_b0, 6 threads beside A0 (make b0-final): 24508 cells, 54.87% at floorplan; global route 478 s, -0.026 ns, 4 nets over 300 um round; route stage 6051 s, antenna rounds 54, 7, 3; ECO 666 s, 62 cells, 143 nets; own clock tree check FAIL skew 0.625 ns (insertion 2.593 ns, lead 0.240-0.297 ns)"
 r30_signoff_a0,2026-12-29,fdfb8bc,signoff,0.169,,0.052,,0,813350,"make signoff-a0 SIGNOFF_JOBS=4 on run r30's A0: every own check PASS (clock tree 2.446/0.572 ns, fast 1.062/0.235 ns; spares 2.10% after scan replacement, 1.79% of the final 811758.9 um2; scan shift 53 s; SKIP wait states; reset crossings 196); SIGNOFF PASS mbr, 29 passed; power 45.584 mW; IR 0.748 mV (0.062%); mutants one survivor (apb_psel in skip_accepted's hold term); excerpt runs/r30_signoff_a0.txt"
 r30_signoff_b0,2026-12-29,fdfb8bc,signoff,0.319,,0.049,,0,,"make signoff-b0 SIGNOFF_JOBS=4 on run r30's B0 (its ECO and final stages ran again in this target): own clock tree check FAIL skew 0.625 ns, other own checks PASS; SIGNOFF FAIL mbr-b0, 28 passed, clocks failed on 8 clock pins at 163.33 ps (typical, limit 150 ps); power 37.279 mW; IR 0.668 mV (0.056%); excerpt runs/r30_signoff_b0.txt"
+ci31,2026-12-29,2055c24,ci,,,,,,,"bash .ci/run (two lanes) on a clean clone with an empty HOME, at nice 10 beside the A1 ECO route and B0's sign-off: 19 passed, 0 failed, about 11 min (08:32 to 08:43 UTC); includes the SKIP wait-state test on A0, A1 and B0"

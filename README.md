@@ -265,7 +265,7 @@ repository.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: for A0 and, in a second lane beside it, for B0: bench, coverage and mutants, four-state simulation, the SKIP wait-state test and the reset crossing check (A0, A1 and B0), flow through placement, early sign-off, floorplan and spare checks, and for B0 the lockstep simulation with A1 (18 to 21 min on a clean clone with an empty HOME in runs ci3, ci4 and ci5, beside routes on the machine) |
+| `bash .ci/run` | the test command: for A0 and, in a second lane beside it, for B0: bench, coverage and mutants, four-state simulation, the SKIP wait-state test and the reset crossing check (A0, A1 and B0), flow through placement, early sign-off, floorplan and spare checks, and for B0 the lockstep simulation with A1 (18 to 21 min on a clean clone with an empty HOME in runs ci3, ci4 and ci5, and about 11 min in run ci31 at commit 2055c24, each beside routes on the machine) |
 | `make bench` | testbench on the RTL through `signoff` |
 | `make function` | bench, coverage and mutants through `signoff` |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement into `build/mbr/` |
