@@ -142,3 +142,8 @@ A1
 The A1 ECO ran on A0's final database with the spare map of commit 8b4a006, which also takes over the
 inverted grant net that this A0's synthesis made for queue 3. Its spare flops are named in
 ``signoff/mbr_a1.toml``.
+
+The route step (``eco/a1_route.tcl``) had not ended when the session closed. Its first detailed route of
+the touched nets stayed at 2 Metal4 shorts through the later passes of its 30 iterations, and its first
+antenna round (jumpers on 1 of 4 nets) had 4 violations left at 09:07 UTC, 1 h 15 min after the step
+began. No A1 database, own check or sign-off run exists for this A0 (``signoff/pending``, ``a1_layout``).

@@ -41,7 +41,7 @@ of commit 9e044c6 (`runs/r30.rst`); its sign-off runs used the configurations of
 | Stepping | State in run r30 |
 |---|---|
 | A0 | **SIGNOFF PASS** for `mbr`, 29 checks, with every own check passing (`make signoff-a0`): setup +0.169 ns, hold +0.052 ns, clock skew 0.572 ns and insertion 2.446 ns (own check), power 45.584 mW, static drop 0.062%, 24,513 cells in the synthesis report (24,503 by sign-off), 54.29% at floorplan (`runs/r30_signoff_a0.txt`, picture `runs/r30_final.png`) |
-| A1 | **not signed off**: the ECO's detailed route was still running when this README was written, with 2 Metal4 shorts left after its first passes; no A1 sign-off or own check has run on the layout of HEAD. The ECO's spare map was regenerated for this A0 (commit 8b4a006), and A1's RTL passes the bench (16 of 16), the four-state simulation, the SKIP wait-state test and the reset crossing check (207 crossings) |
+| A1 | **not signed off**: the ECO's route step was still running when this README was written: its first detailed route ended with 2 Metal4 shorts, and its first antenna round had 4 violations left at 09:07 UTC after 1 h 15 min; no A1 sign-off or own check has run on the layout of HEAD. The ECO's spare map was regenerated for this A0 (commit 8b4a006), and A1's RTL passes the bench (16 of 16), the four-state simulation, the SKIP wait-state test and the reset crossing check (207 crossings) |
 | B0 | **not signed off**: the own clock tree check fails on skew, 0.625 ns against 0.6 ns (0.783 ns before), and sign-off's clocks check fails on 8 clock pins at 163 ps against 150 ps (typical corner); sign-off gave SIGNOFF FAIL with 28 checks passed (`runs/r30_signoff_b0.txt`): setup +0.319 ns, hold +0.049 ns, power 37.279 mW against the goal of 40.6 mW |
 
 Open items, each with its reason, are the rows of `signoff/pending`. The released A0 and A1 (below) are
