@@ -258,13 +258,54 @@ proc instance_states {} {
 }
 set before [instance_states]
 
+# CLOCK PIN SLEW
+# Sign-off limits the slew at every clock pin to 150 ps at the typical corner. On B0's run r30 a queue head gate's
+# sg13g2_buf_4 gave its eight registers 163 ps there and 262 ps at the slow corner; on the clock pins of that run
+# the slow corner's slews stood at 1.54 to 1.63 times the typical corner's. The buffer that drives a register clock
+# pin with more than CLOCK_PIN_SLEW_NS at the slow corner goes one size up, ahead of the clock balance.
+set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set slew_report [open $::env(REPORTS_DIR)/eco_clock_slew.txt w]
+set slow_drivers [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins "[$inst getName]/CLK"]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= $::env(CLOCK_PIN_SLEW_NS)} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {![dict exists $slow_drivers $driver] || [dict get $slow_drivers $driver] < $slew} {
+        dict set slow_drivers $driver $slew
+      }
+    }
+  }
+}
+puts $slew_report "[dict size $slow_drivers] clock drivers give a register clock pin more than $::env(CLOCK_PIN_SLEW_NS) ns at the slow corner"
+dict for {driver slew} $slow_drivers {
+  set master [[$driver getMaster] getName]
+  set index [lsearch -exact $sizes $master]
+  if {$index >= 0 && $index < [llength $sizes] - 1} {
+    replace_cell [$driver getName] [lindex $sizes [expr {$index + 1}]]
+    puts $slew_report [format "  %s %s -> %s (%.3f ns)" [$driver getName] $master [lindex $sizes [expr {$index + 1}]] $slew]
+  } else {
+    puts $slew_report [format "  %s %s: no larger size (%.3f ns)" [$driver getName] $master $slew]
+  }
+}
+close $slew_report
+puts [exec cat $::env(REPORTS_DIR)/eco_clock_slew.txt]
+
 # CLOCK BALANCE
 # Skew over every clk sink, the macros included, is at most 0.6 ns at the slow corner, and the macros lead the
 # registers on purpose, so the latest registers set the skew. On run route_next they were a few gated branches
 # of queue 3, whose sg13g2_buf_4 behind the clock gate drives seven registers: 2.475 ns against the earliest
-# macro's 1.865 ns (0.610 ns). A gate buffer whose registers arrive more than CLOCK_SKEW_TARGET_NS after the
-# earliest sink is sized up, one size a round, on the extracted parasitics; its nets route again below.
-set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# macro's 1.865 ns (0.610 ns). On B0's run r30 they were a leaf of the channel's register tree, an sg13g2_buf_8
+# whose five registers lie 476 um apart (2.593 ns against 1.968 ns, 0.625 ns). The buffer (a gate's buffer or a
+# tree's leaf) that drives a register arriving more than CLOCK_SKEW_TARGET_NS after the earliest sink is sized up,
+# one size a round, on the extracted parasitics; its nets route again below.
 set balance_report [open $::env(REPORTS_DIR)/eco_clock_balance.txt w]
 # A round is kept only if the latest sink arrives earlier after it: on run route_next a second size (sg13g2_buf_16)
 # loaded the clock gate so much that its branch came back to where it started.
@@ -292,12 +333,12 @@ for {set round 0} {$round <= 3} {incr round} {
   set late [dict create]
   foreach sink $sinks {
     lassign $sink inst arrival
-    if {$arrival <= $earliest + $::env(CLOCK_SKEW_TARGET_NS)} {
+    if {$arrival <= $earliest + $::env(CLOCK_SKEW_TARGET_NS) || [[$inst getMaster] isBlock]} {
       continue
     }
     set net [[$inst findITerm CLK] getNet]
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match "*u_gate_buffer" [[$iterm getInst] getName]]} {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $sizes} {
         dict set late [$iterm getInst] 1
       }
     }

@@ -127,6 +127,9 @@ export MACRO_CLOCK_SKEW_MAX_NS = 0.58
 # corner, or buffers its output where no stronger cell of the function exists.
 export ELECTRICAL_MARGIN_PCT = 10
 export ELECTRICAL_BUFFER = sg13g2_buf_4
+# The ECO stage sizes up the buffer that gives a register clock pin more slew than this at the slow corner
+# (sign-off's limit is 150 ps at the typical corner, about 0.24 ns at the slow one).
+export CLOCK_PIN_SLEW_NS = 0.2
 export MACRO_CLOCK_DELAY_BUFFER = sg13g2_buf_1
 export SETUP_MARGIN_NS = 0.1
 export HOLD_MARGIN_NS = 0.05
@@ -275,7 +278,7 @@ $(ROUTE_DB): $(HASH_DIR)/route
 # database, and the final stage reads its result.
 export ECO_SPEF = $(STAGE_DIR)/eco.spef
 $(HASH_DIR)/eco: flow/extract.tcl flow/eco.tcl flow/macro_blockage.tcl flow/corners.tcl flow/parasitics.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_DB) FORCE
-	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE ROUTING_ADJUSTMENT SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT DROUTE_END_ITER ANTENNA_MARGIN_PCT ANTENNA_ROUNDS FILL_CELLS CLOCK_SKEW_TARGET_NS MACRO_CLOCK_LEAD_MIN_NS MACRO_CLOCK_LEAD_MAX_NS MACRO_CLOCK_SKEW_MAX_NS ELECTRICAL_MARGIN_PCT ELECTRICAL_BUFFER)
+	$(call hash,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER RESIZER_DONT_USE ROUTING_ADJUSTMENT SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_BUFFER_PCT DROUTE_END_ITER ANTENNA_MARGIN_PCT ANTENNA_ROUNDS FILL_CELLS CLOCK_SKEW_TARGET_NS MACRO_CLOCK_LEAD_MIN_NS MACRO_CLOCK_LEAD_MAX_NS MACRO_CLOCK_SKEW_MAX_NS ELECTRICAL_MARGIN_PCT ELECTRICAL_BUFFER CLOCK_PIN_SLEW_NS)
 
 $(ECO_DB): $(HASH_DIR)/eco
 	$(call run,extract,$(OPENROAD) flow/extract.tcl)
