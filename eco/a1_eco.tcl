@@ -1145,8 +1145,8 @@ global_route -end_incremental -verbose -allow_congestion
 # and once routed they loaded their flops with 0.9 pF (setup -4.08 ns, run a1_lead_grt). A net whose guides run
 # longer than A1_DETOUR_FACTOR (A1_DETOUR_FACTOR_GATE where a gate, not a flop, drives it, mid-path) times its
 # pins' half perimeter plus A1_DETOUR_GCELLS gcells is also given the gcells of its pins' bounding box, widened by
-# A1_CORRIDOR_GCELLS, on every routing layer (on Metal4 outside the macros), with its pins' gcells on the layer
-# below: the detailed router, which prefers the shorter way, routes it directly where it finds room, and keeps
+# A1_CORRIDOR_GCELLS, on every routing layer, with its pins' gcells on the layer below, unless that box overlaps a
+# macro: the detailed router, which prefers the shorter way, routes it directly where it finds room, and keeps
 # the global route's way out of the crowded spots. Tie nets keep their detours, since no path is timed through
 # them. In experiment exp_a1_detour, corridors in place of the global route's guides left 8 markers after ten
 # passes with 112 such nets (factor 1.5, 10 gcells, corridors of 1) and 37 after six with 33 (factor 2, 20
@@ -1191,57 +1191,6 @@ foreach layer [[ord::get_db_tech] getLayers] {
     lappend routing_layers $layer
   }
 }
-# A corridor's guides on a layer run along a row or a column of gcells. On Metal4 they leave out the gcells over a
-# macro, where the route step holds Metal4 off (flow/macro_blockage.tcl). With them, the route step of run r30 ended
-# with two Metal4 shorts between VSS and a1_patch.eco_axi_error_axi_error_repeated_2, whose corridor crossed bank 0
-# upright on Metal4: the detailed router took a 336 um wire straight over the bank, through the blockage.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    lappend macro_boxes [$inst getBBox]
-  }
-}
-proc gcell_range {first last} {
-  set values {}
-  for {set value $first} {$value <= $last} {incr value} {
-    lappend values $value
-  }
-  return $values
-}
-proc over_macro {x1 y1 x2 y2} {
-  foreach box $::macro_boxes {
-    if {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]} {
-      return 1
-    }
-  }
-  return 0
-}
-proc corridor_guides {net layer cells} {
-  set runs {}
-  set run {}
-  foreach cell $cells {
-    lassign $cell column row
-    set box [list [lindex $::grid_x $column] [lindex $::grid_y $row] [lindex $::grid_x [expr {$column + 1}]] \
-      [lindex $::grid_y [expr {$row + 1}]]]
-    if {[$layer getName] eq "Metal4" && [over_macro {*}$box]} {
-      if {[llength $run] > 0} {
-        lappend runs $run
-      }
-      set run {}
-    } else {
-      lappend run $box
-    }
-  }
-  if {[llength $run] > 0} {
-    lappend runs $run
-  }
-  foreach run $runs {
-    set first [lindex $run 0]
-    set last [lindex $run end]
-    odb::dbGuide_create $net $layer $layer [odb::new_Rect [lindex $first 0] [lindex $first 1] [lindex $last 2] \
-      [lindex $last 3]] 0
-  }
-}
 set detours {}
 dict for {key net} $touched {
   set pins [$net getITerms]
@@ -1282,14 +1231,39 @@ dict for {key net} $touched {
   set c2 [expr {min($last_column, [gcell_index $grid_x $x2] + $widen)}]
   set r1 [expr {max(0, [gcell_index $grid_y $y1] - $widen)}]
   set r2 [expr {min($last_row, [gcell_index $grid_y $y2] + $widen)}]
+  # No corridor over a macro: the route step holds Metal4 off the macros, and no other layer crosses a bank
+  # upright. The corridor of a1_patch.eco_axi_error_axi_error_repeated_2, whose pins lie either side of bank 0,
+  # spanned the bank, and in run r30 and in a repeat with Metal4 left out of it, the detailed router took a
+  # 336 um Metal4 wire straight over the bank through the blockage (two shorts, with VSS and the blockage,
+  # left after every pass). Such a net keeps the global route's guides alone.
+  set corridor [list [lindex $grid_x $c1] [lindex $grid_y $r1] [lindex $grid_x [expr {$c2 + 1}]] \
+    [lindex $grid_y [expr {$r2 + 1}]]]
+  set over_macro 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      if {[lindex $corridor 0] < [$box xMax] && [lindex $corridor 2] > [$box xMin] &&
+          [lindex $corridor 1] < [$box yMax] && [lindex $corridor 3] > [$box yMin]} {
+        set over_macro 1
+      }
+    }
+  }
+  if {$over_macro} {
+    lappend detours [format "%s: guides %.0f um for a half perimeter of %.0f um; no corridor, over a macro" \
+      [plain [$net getName]] [expr {double($length) / [$block getDefUnits]}] \
+      [expr {double($half_perimeter) / [$block getDefUnits]}]]
+    continue
+  }
   foreach layer $routing_layers {
     if {[$layer getDirection] eq "HORIZONTAL"} {
       for {set row $r1} {$row <= $r2} {incr row} {
-        corridor_guides $net $layer [lmap column [gcell_range $c1 $c2] {list $column $row}]
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect [lindex $grid_x $c1] [lindex $grid_y $row] \
+          [lindex $grid_x [expr {$c2 + 1}]] [lindex $grid_y [expr {$row + 1}]]] 0
       }
     } else {
       for {set column $c1} {$column <= $c2} {incr column} {
-        corridor_guides $net $layer [lmap row [gcell_range $r1 $r2] {list $column $row}]
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect [lindex $grid_x $column] [lindex $grid_y $r1] \
+          [lindex $grid_x [expr {$column + 1}]] [lindex $grid_y [expr {$r2 + 1}]]] 0
       }
     }
   }

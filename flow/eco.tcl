@@ -610,6 +610,44 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [ant::antenna_violation_co
     -verbose 1
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.txt
 }
+# A net that the diode rounds leave over the limit gets jumpers: its long runs change layer. On B0's ECO of run
+# r31 two nets (issue_row[26], a 600 um Metal3 run to an a22oi input at 491 against 200, and net2200) stayed over
+# the limit through four diode rounds. The global router reads the block's routing from the guides, as in the A1
+# route step (eco/a1_route.tcl).
+if {[ant::antenna_violation_count] > 0} {
+  set jumper_nets [dict create]
+  set channel [open $::env(REPORTS_DIR)/eco_antennas.txt r]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> name] && [$block findNet $name] ne "NULL"} {
+      dict set jumper_nets $name [$block findNet $name]
+    }
+  }
+  close $channel
+  set guide_file [file rootname $::env(ECO_DB)].guide
+  $block writeGuides $guide_file
+  read_guides $guide_file
+  global_route -start_incremental
+  repair_antennas -jumper_only -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN_PCT)
+  set jumpered 0
+  dict for {name net} $jumper_nets {
+    if {[$net hasJumpers]} {
+      incr jumpered
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  puts "eco: jumpers on $jumpered of [dict size $jumper_nets] nets over the antenna limit"
+  if {$jumpered > 0} {
+    detailed_route \
+      -droute_end_iter $::env(DROUTE_END_ITER) \
+      -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
+      -verbose 1
+    check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.txt
+  }
+}
 release_blockages $macro_blockages
 filler_placement $::env(FILL_CELLS)
 global_connect
