@@ -25,41 +25,51 @@ Clocks and resets
      - The APB bridge's reset, asserted asynchronously
 
 - The insertion delay from ``clk`` to the block's registers is at most 3.0 ns at the slow corner, to
-  match the engines and reconstruction. The Liberty view gives the block's own figure. The released
-  databases give the figures below, in ``func`` mode with sign-off's extraction. A1 keeps A0's clock tree.
+  match the engines and reconstruction. The Liberty view gives the block's own figure. The layouts of this
+  revision of the design give the figures below, in ``func`` mode with sign-off's extraction (the project's
+  clock tree check and the final stage's clock report). A0's layout is signed off, A1's and B0's are not
+  yet (the README's Status): theirs are figures to plan against.
 
 .. list-table::
    :header-rows: 1
 
    * - ``clk`` arrival
-     - A0
-     - A1
+     - A0 (run r30)
+     - A1 (run r31)
+     - B0 (run r31)
    * - Latest register, slow corner
-     - 2.445 ns
-     - not measured
+     - 2.446 ns
+     - 2.452 ns
+     - 2.565 ns
    * - Earliest register, slow corner
-     - 1.990 ns
-     - not measured
+     - 1.987 ns
+     - 1.988 ns
+     - 1.995 ns
    * - Register mean, slow corner
-     - 2.236 ns
-     - not measured
+     - 2.205 ns
+     - 2.208 ns
+     - 2.265 ns
    * - Macros ahead of the register mean, slow corner
-     - 0.252 to 0.283 ns
-     - not measured
+     - 0.237 to 0.330 ns
+     - 0.239 to 0.332 ns
+     - 0.247 to 0.296 ns
    * - Skew over every ``clk`` sink, slow corner
-     - 0.493 ns
-     - not measured
+     - 0.572 ns
+     - 0.576 ns
+     - 0.597 ns
    * - Latest register and skew, fast corner
-     - 1.125 ns and 0.265 ns
-     - not measured
+     - 1.062 ns and 0.235 ns
+     - 1.065 ns and 0.238 ns
+     - 1.152 ns and 0.277 ns
    * - Register mean, fast corner
+     - 0.967 ns
+     - 0.968 ns
      - 0.997 ns
-     - not measured
 
-A0's figures come from the final stage's clock report of run route_lead, whose final DEF the release
-repeated, and agree with the own clock checks of runs release_1_0 and rel_repeat2; the fast-corner register
-mean is rel_repeat2's. No clock check ran on A1's released database, so its column is empty. A1 keeps A0's
-clock tree cells, places and sinks (sign-off's frozen check), but its clock wires run beside rerouted nets.
+Release 1.0's A0 gave 2.445 ns, 1.990 ns, 2.236 ns, 0.252 to 0.283 ns and 0.493 ns at the slow corner (run
+route_lead); the register block's reset mend since then changed the netlist, so every stepping was laid out
+again. A1 keeps A0's clock tree cells, places and sinks (sign-off's frozen check), but its clock wires run
+beside rerouted nets.
 
 - The ten macros' clock arrives ahead of the register mean on purpose, for the macros' read paths and
   input hold.
@@ -144,26 +154,44 @@ Power grid
   so the chip's own drop from its pads to the crossings must fit in what its total budget leaves after
   the block's figure.
 
-The drop of the released databases on each rail is not known. Sign-off's ir check passed on A0 and A1
-against 3% in run release_1_0, at the power given below, but its figures were not kept. The last drop
-measured on a routed A0 is that of run signoff_a0 (commit 71a9e57): 0.110% on VDD and 0.073% on VSS,
-about 1.3 mV and 0.9 mV of 1.20 V, at 45.8 mW at the typical corner on the same workload. On that figure the
-block leaves about 2.89% of the supply on VDD and 2.93% on VSS to the chip's own drop.
+On the layouts of this revision, sign-off's ir check gives A0 0.748 mV (0.062%) on VDD and 0.592 mV (0.049%)
+on VSS at 45.584 mW (run r30_signoff_a0), and A1 0.764 mV (0.064%) and 0.595 mV (0.050%) at 45.647 mW (run
+r31_signoff_a1). On A0's figure the block leaves about 2.94% of the supply on each rail to the chip's own
+drop. The drop of release 1.0's databases on each rail was not kept; its ir check passed against 3%.
 
 Power
 -----
 
 Sign-off's power check runs at the typical corner (``typ_1p20V_25C``, 1.20 V and 25 C), in mode ``func``,
 on the activity of the bench run ``test=workload`` at 100 MHz, with parasitics extracted from the final
-layout and no glitch power. It gives 45.10 mW for A0 and 45.13 mW for A1 (run release_1_0). The figure is
-therefore neither a slow-corner nor a worst-case figure.
+layout and no glitch power. The figure is therefore neither a slow-corner nor a worst-case figure.
 
-The check also reports clock, sequential, combinational, macro, leakage, internal and switching power.
-Those figures are not known for the released databases, because release_1_0's sign-off reports were not
-kept and neither repeat of the release build reached sign-off (runs rel_repeat and rel_repeat2). On A0's
-route stage database, before the ECO stage, the check gives 45.09 mW: clock 10.776, sequential 16.197,
-combinational 3.395 and macro 14.722 mW; internal 37.042, switching 8.033 and leakage 0.015 mW (run
-a0_route_power, ``runs/b0_power.rst``). A1's split was not measured.
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - A0 (run r30_signoff_a0)
+     - A1 (run r31_signoff_a1)
+   * - Total
+     - 45.584
+     - 45.647
+   * - Clock
+     - 10.630
+     - 10.652
+   * - Sequential
+     - 16.346
+     - 16.366
+   * - Combinational
+     - 3.886
+     - 3.908
+   * - Macros
+     - 14.722
+     - 14.722
+   * - Internal, switching, leakage
+     - 37.273, 8.296, 0.015
+     - 37.281, 8.351, 0.015
+
+Release 1.0 gave 45.10 mW for A0 and 45.13 mW for A1 (run release_1_0).
 
 Hand-off views
 --------------
@@ -209,26 +237,20 @@ TopMetal1 supply straps and the same assumed TopMetal2 feeds, so the chip's floo
 and supply for A0 hold for B0. Its ports, registers and behaviour are A1's (Interface specification,
 section Revision A1): a lockstep simulation of A1's and B0's RTL on the bench's twelve runs finds the same
 handshakes on every cycle, the same data wherever a valid is high and the same register reads (``make
-b0-lockstep``). B0 is not signed off, and no B0 views are released. The figures below come from run b0r, a
-B0 candidate built to a final database that misses the skew limit, and from run b0s, the current RTL,
-whose route stage was stopped unfinished (``runs/b0_power.rst``).
+b0-lockstep``). B0 is not signed off, and no B0 views are released. The figures below come from run r31,
+B0's layout of this revision of the design (``runs/r31.rst``).
 
 - Power: B0's goal is at most 40.6 mW on the bench's ``test=workload`` run at the typical corner in
-  ``func``, against A1's 45.13 mW. Sign-off's power check gave 34.153 mW on b0r's final database. The
-  current RTL keeps the index map's registers in A1's form, and its clock tree database is estimated at
-  37.03 mW.
+  ``func``, against A1's 45.647 mW (run r31_signoff_a1). Sign-off's power check gave 37.346 mW on B0's final
+  database (run r31_signoff_b0).
 - The largest part of the saving, about 3 mW, comes from the descriptor queues: their input registers load
   only on an accept, so the 3,688 queue entries' data pins stay still between transfers. The bench's
   engines drive new data on the descriptor ports on cycles without a transfer. An engine that holds
   ``descN_data`` steady while ``descN_valid`` is low already leaves the entries still, and sees less of
   this saving from B0; one that toggles its data freely sees all of it.
-- Static drop: 0.729 mV (0.06%) on VDD and 0.595 mV (0.05%) on VSS at 34.153 mW on b0r's final database
-  (sign-off's ir check, same feeds as A0), which leaves about 2.94% of the supply to the chip's own drop.
-- Clock: on the current RTL's clock tree database the latest register is at 2.279 ns and the skew over every
-  ``clk`` sink 0.493 ns at the slow corner, with the macros 0.311 to 0.339 ns ahead of the register mean of
-  2.125 ns; at the fast corner 0.984 ns and 0.227 ns (run b0s, placement parasitics). b0r's final database
-  had its latest register at 2.687 ns and its register mean at 2.232 ns. The chip balances its neighbours to
-  B0's register mean as it does to A0's; B0's routed figures come with its Liberty view.
+- Static drop: 0.668 mV (0.056%) on VDD and 0.529 mV (0.044%) on VSS (sign-off's ir check, same feeds as A0).
+- Clock: see the table of section Clocks and resets. The chip balances its neighbours to B0's register mean
+  as it does to A0's.
 - Until B0 is signed off, the timing views, hand-off views and clock figures to integrate against are A0's
   and A1's.
 

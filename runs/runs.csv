@@ -112,3 +112,8 @@ r30_b0,2026-12-29,9e044c6,final,0.273,0.000,0.049,0,0,817826,"B0 in build/mbr_b0
 r30_signoff_a0,2026-12-29,fdfb8bc,signoff,0.169,,0.052,,0,813350,"make signoff-a0 SIGNOFF_JOBS=4 on run r30's A0: every own check PASS (clock tree 2.446/0.572 ns, fast 1.062/0.235 ns; spares 2.10% after scan replacement, 1.79% of the final 811758.9 um2; scan shift 53 s; SKIP wait states; reset crossings 196); SIGNOFF PASS mbr, 29 passed; power 45.584 mW; IR 0.748 mV (0.062%); mutants one survivor (apb_psel in skip_accepted's hold term); excerpt runs/r30_signoff_a0.txt"
 r30_signoff_b0,2026-12-29,fdfb8bc,signoff,0.319,,0.049,,0,,"make signoff-b0 SIGNOFF_JOBS=4 on run r30's B0 (its ECO and final stages ran again in this target): own clock tree check FAIL skew 0.625 ns, other own checks PASS; SIGNOFF FAIL mbr-b0, 28 passed, clocks failed on 8 clock pins at 163.33 ps (typical, limit 150 ps); power 37.279 mW; IR 0.668 mV (0.056%); excerpt runs/r30_signoff_b0.txt"
 ci31,2026-12-29,2055c24,ci,,,,,,,"bash .ci/run (two lanes) on a clean clone with an empty HOME, at nice 10 beside the A1 ECO route and B0's sign-off: 19 passed, 0 failed, about 11 min (08:32 to 08:43 UTC); includes the SKIP wait-state test on A0, A1 and B0"
+r31_b0,2026-12-29,8fb165b,final,0.261,0.000,0.049,0,0,,"B0 of run r30 carried on from the ECO stage (6 threads): clock slew step sized 2 queue head gate buffers (262 and 212 ps slow) to sg13g2_buf_8; clock balance round 0 sized 8 channel leaves to sg13g2_buf_16 (skew 0.616 -> 0.583 ns at the ECO), round 1 taken back; antenna diode rounds 5, 1, 2 nets, jumper round inserted no jumper, 2 nets left (issue_row[26], net2200); own clock tree check PASS insertion 2.565 ns skew 0.597 ns lead 0.247-0.296 ns (fast 1.152/0.277 ns)"
+r31_a1,2026-12-29,8fb165b,final,0.163,0.000,0.051,63,0,,"A1 ECO on run r30's A0 (8 threads): 223 nets touched, 251 routed, 10 spare flops renamed; 66 detours, 2 without a corridor (overlapping a macro); first detailed route 0 markers; antenna rounds 3, 2, 1: axi_error left at 210 against 200; layer comparison PASS; overflow is the incremental global route's (routed with -allow_congestion)"
+r31_signoff_a1,2026-12-29,8fb165b,signoff,0.163,,0.051,,0,813354,"make signoff-a1 SIGNOFF_JOBS=4: own checks clock tree PASS (2.452/0.576 ns, fast 1.065/0.238 ns), scan shift PASS (16 chains, renamed spares), xcheck, SKIP wait states, reset crossings 207, TopMetal2 PASS; spares FAIL 1.86% (1.58% of the final area); SIGNOFF FAIL mbr-a1, 28 passed, antenna (axi_error 210.47) and electrical (11 slew pins, worst 2.946 ns on a tie net) failed; power 45.647 mW; IR 0.064%/0.050%; excerpt runs/r31_signoff_a1.txt"
+ci32,2026-12-29,8fb165b,ci,,,,,,,"bash .ci/run (two lanes) on a clean clone with an empty HOME, at nice 10 beside A1's and B0's sign-off: 19 passed, 0 failed, 19:11 to 19:25 UTC"
+r31_signoff_b0,2026-12-29,8fb165b,signoff,0.323,,0.049,,0,820186,"make signoff-b0 SIGNOFF_JOBS=4 on run r31_b0's final database: every own check PASS (clock tree 2.565/0.597 ns, fast 1.152/0.277 ns; spares 2.41% after scan replacement, 2.05% of the final 818018.6 um2; scan shift 57 s; floorplan 54.87%; xcheck; SKIP wait states; reset crossings 228; TopMetal2); SIGNOFF FAIL mbr-b0, 28 passed, antenna failed (issue_row[26] 491.02, net2200 227.91); clocks and electrical PASS; power 37.346 mW; IR 0.056%/0.044%; excerpt runs/r31_signoff_b0.txt"

@@ -35,14 +35,20 @@ the unit that the floorplan assigns them to:
 **HEAD is not signed off as a whole.** Since release 1.0 the register block was mended against resets of
 one domain that split a capture in the other (Design plan, section Clocks and resets; `runs/reset_mend.rst`),
 A1's sign-off target runs the project's own checks on A1, and the global route keeps every clock net on
-Metal4 and Metal5 again. Run r30 laid out all three steppings from the RTL of commit 83fb367 with the flow
-of commit 9e044c6 (`runs/r30.rst`); its sign-off runs used the configurations of commit fdfb8bc.
+Metal4 and Metal5 again. Run r30 laid out all three steppings from the RTL of commit 83fb367
+(`runs/r30.rst`); run r31 carried A0's and B0's ECO and final stages and the A1 ECO on from it with the flow
+and ECO scripts of commit 8fb165b (`runs/r31.rst`). A0's ECO stage wrote the same database in r31 as in r30,
+so A0's final database is run r30's. The sign-off runs used the configurations of commit fdfb8bc, and each
+level went through sign-off in a run of its own (`make signoff-a0`, `make signoff-a1`, `make signoff-b0`); no
+single `make signoff` has built all three levels together.
 
-| Stepping | State in run r30 |
+| Stepping | State of the layout of HEAD |
 |---|---|
-| A0 | **SIGNOFF PASS** for `mbr`, 29 checks, with every own check passing (`make signoff-a0`): setup +0.169 ns, hold +0.052 ns, clock skew 0.572 ns and insertion 2.446 ns (own check), power 45.584 mW, static drop 0.062%, 24,513 cells in the synthesis report (24,503 by sign-off), 54.29% at floorplan (`runs/r30_signoff_a0.txt`, picture `runs/r30_final.png`) |
-| A1 | **not signed off**: the ECO's route step was still running when this README was written: its first detailed route ended with 2 Metal4 shorts, and its first antenna round had 4 violations left at 09:07 UTC after 1 h 15 min; no A1 sign-off or own check has run on the layout of HEAD. The ECO's spare map was regenerated for this A0 (commit 8b4a006), and A1's RTL passes the bench (16 of 16), the four-state simulation, the SKIP wait-state test and the reset crossing check (207 crossings) |
-| B0 | **not signed off**: the own clock tree check fails on skew, 0.625 ns against 0.6 ns (0.783 ns before), and sign-off's clocks check fails on 8 clock pins at 163 ps against 150 ps (typical corner); sign-off gave SIGNOFF FAIL with 28 checks passed (`runs/r30_signoff_b0.txt`): setup +0.319 ns, hold +0.049 ns, power 37.279 mW against the goal of 40.6 mW |
+| A0 | **SIGNOFF PASS** for `mbr`, 29 checks, with every own check passing (run r30_signoff_a0): setup +0.169 ns, hold +0.052 ns, clock skew 0.572 ns and insertion 2.446 ns (own check), power 45.584 mW, static drop 0.062%, 24,513 cells in the synthesis report (24,503 by sign-off), 54.29% at floorplan (`runs/r30_signoff_a0.txt`, picture `runs/r30_final.png`) |
+| A1 | **not signed off** (run r31_signoff_a1): SIGNOFF FAIL for `mbr-a1`, 28 passed; antenna fails on one net (`axi_error`, 210.47 against 200) and electrical on input slew at 11 spare-gate pins on tie nets that the ECO routed again (worst 2.946 ns against 2.507 ns, slow). Own checks: clock tree PASS (skew 0.576 ns, insertion 2.452 ns), scan shift through all 16 chains of A1's final netlist PASS, four-state simulation, SKIP wait states, reset crossings (207), TopMetal2 PASS; spares FAIL at 1.86% against 2% (a metal-only ECO uses spares and adds no cell; `signoff/pending` row a1_spares). Setup +0.163 ns, hold +0.051 ns, power 45.647 mW, static drop 0.064%; layer comparison PASS (`runs/r31_signoff_a1.txt`) |
+| B0 | **not signed off** (run r31_signoff_b0): SIGNOFF FAIL for `mbr-b0`, 28 passed; antenna fails on two nets (`issue_row[26]` at 491.02 and `net2200` at 227.91 against 200, Metal3) that the ECO stage's diode rounds and jumper round left. Clocks (clock pin slew included) and every own check pass: clock tree (skew 0.597 ns against 0.6 ns, insertion 2.565 ns), spares 2.41%, scan shift, floorplan, four-state simulation, SKIP wait states, reset crossings (228), TopMetal2. Setup +0.323 ns, hold +0.049 ns, power 37.346 mW against the goal of 40.6 mW, static drop 0.056% (`runs/r31_signoff_b0.txt`) |
+
+CI (`bash .ci/run` on a clean clone of commit 8fb165b with an empty HOME, run ci32): 19 passed, 0 failed.
 
 Open items, each with its reason, are the rows of `signoff/pending`. The released A0 and A1 (below) are
 not the layout of HEAD: their RTL is commit deb3b1a's, which the reset mend changed.
@@ -77,60 +83,35 @@ none, and without them the global router saw an empty block), with bounding-box 
 around the spare groups, hold-delay buffers from the AXI response ports, antenna loading with free spare
 inputs, and a repair step for a net that the router left open with no marker.
 
-**Runs of 2026-12-28.** Run rel_repeat2 (clean clone of commit 133acab, whose A0 and A1 stage
-inputs are release 1.0's and HEAD's), continued in the same folder after a session stop from its ECO
+**Repeat of release 1.0.** Run rel_repeat2 (clean clone of commit 133acab, whose A0 and A1 stage
+inputs are release 1.0's), continued in the same folder after a session stop from its ECO
 stage, gave SIGNOFF PASS for `mbr` (28 checks) and `mbr-a1` (29 checks) with every A0 own check passing:
 A0 power 45.100 mW, A1 45.134 mW (clock 10.787, sequential 16.212, combinational 3.414, macro 14.721 mW
 for A1); static drop A0 0.657 mV (0.055%) on VDD and 0.568 mV (0.047%) on VSS; spares 1.79% of the final
 database's 810,470.7 um2 and 2.11% after scan replacement. Excerpts: `runs/rel_repeat2_signoff_a0.txt`,
-`runs/rel_repeat2_signoff_a1.txt` (generated by `runs/signoff_excerpt.py`). Run b0s_signoff (the current
-B0 RTL, commit 6b23b3a, in a clean clone at commit 98ece43, continued from its global route) reached a
-final database: sign-off power 37.241 mW against the goal of 40.6 mW, and every sign-off check passed
-except that clocks, electrical and record failed on pending rows left from run b0r under which nothing
-failed any more (those rows are now removed). The project's clock tree check still FAILS on it: skew
-0.783 ns against 0.6 ns (`runs/b0s_signoff.txt`, `signoff/pending` row b0_clock_skew_ns). B0 is
-therefore not signed off. The tables below predate these runs where they say "not kept" or "not
+`runs/rel_repeat2_signoff_a1.txt` (generated by `runs/signoff_excerpt.py`). The tables below predate these runs where they say "not kept" or "not
 measured".
 
-**Release 2.0 (B0) is not signed off.** B0 is A1's function built in every layer with power recovered, a
-drop-in for A0 and A1 (level `mbr-b0`, `make signoff-b0`, Design plan section B0 stepping). Its RTL, level,
-lockstep simulation with A1 and CI steps are in (commits 79edd44 to 6b23b3a). Five B0 candidates were
-built, and two went past global route. Run b0r (the RTL of commits 79edd44 to d20bec1) went to a final database. Sign-off's power check
-gave 34.153 mW there against the goal of 40.6 mW, and 27 sign-off checks passed. It fails the skew limit:
-0.782 ns against 0.6 ns (the project's clock tree check), from gated registers in the channel. Sign-off's
-clocks and electrical checks each failed on one pin. The current RTL (commit 6b23b3a, run b0s) keeps those
-registers in A1's form. Its clock tree database has 0.493 ns of skew and an estimated 37.03 mW. Its route
-stage was stopped unfinished at the session's end, so its routed skew and power are not measured. No release 2.0 run from an empty `build/` has been made.
-`signoff/pending` lists B0's open items, and `runs/b0_power.rst` holds the power budget and both runs.
+**B0 (release 2.0).** B0 is A1's function built in every layer with power recovered, a drop-in for A0 and
+A1 (level `mbr-b0`, `make signoff-b0`, Design plan section B0 stepping). Release 2.0 is not made: no
+`make signoff` from an empty `build/` has built A0, A1 and B0 together (`signoff/pending` row b0_release).
+The earlier B0 candidates (runs b0r and b0s) are told in `runs/b0_power.rst`. B0's figures on the layout of
+HEAD, run r31 (from run r30's global route, built on 6 threads):
 
-B0's figures, each from the run named beside it. Both runs were built on 6 threads. b0r ran in the
-project's `build/`, and b0s in a clean clone with the current patch. The runs are of these commits: b0r
-and b0r_signoff d20bec1 (B0's RTL and flow of commits 79edd44 to d20bec1 are the same files), b0s and
-b0s_function 6b23b3a, ci3 d20bec1, ci4 545e7bf, b0_lockstep_break d20bec1, and a0_route_power and
-rel_repeat2 133acab (release 1.0's stage inputs):
-
-| Target | Limit | b0r (routed, not kept as B0) | Current RTL (b0s) |
-|---|---|---|---|
-| Sign-off (`signoff run signoff/mbr_b0.toml`) | SIGNOFF PASS | FAIL: 27 passed; clocks, electrical, record failed (b0r_signoff, without `--record`) | not run |
-| Power on the workload, typical corner, `func` | at most 40.6 mW (A1 45.13 mW) | 34.153 mW, sign-off's power check on the final database (34.143 mW after the route stage, against A0's 45.09 mW after its route stage, run a0_route_power) | estimate 37.03 mW on the clock tree database (b0r's estimate there, 34.16 mW, came within 0.1% of its routed figure) |
-| Bench (A1's 12 runs), coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 613/613 lines, 248/248 branches; 30/30 and 20/20 (b0r_function); sign-off PASS on all three | pass (b0s_function) |
-| Bench on the synthesized and final netlists | every run passes | PASS, 24 of 24 items (sign-off gatesim) | not run |
-| Mean interval between 12-beat records (`test=workload`, read latency 20 to 40 cycles); worst grant wait of a refused head | at most 25 cycles; at most 4 | 24 cycles; 4 cycles | 24 cycles; 4 cycles (b0s_function) |
-| Lockstep with A1 (handshakes every cycle, data under valid, register reads) | no mismatch; a broken gate caught | 12 of 12 runs, no mismatch (ci3); a gate held shut (`u_fetch.g_tag[0].g_gate[0]`) caught in 12 of 12 (b0_lockstep_break) | 12 of 12 runs, no mismatch (ci4) |
-| Outline, pins | A0's die, core, pins, pin order, layers | 2013.60 x 1443.96 um, A0's core; floorplan check 0 misses | the same; 0 misses |
-| Cells, utilization at floorplan | at most 62,000; at most 55% in A0's core | 24,916 at synthesis (24,906 by sign-off); 54.70% | 24,879; 54.63% |
-| Setup, slow corner | met | +0.322 ns at sign-off | +0.362 ns placed, +0.168 ns on the clock tree, -0.089 ns on global routes |
-| Hold, fast corner | met | +0.026 ns at sign-off | +0.047 ns on the clock tree and on global routes |
-| Grant path slack | at least 2.0 ns | 5.373 ns placed | 6.144 ns placed |
-| Clock insertion, slow | at most 3.0 ns | 2.687 ns on the final database (fast 1.145 ns) | 2.279 ns on the clock tree (fast 0.984 ns) |
-| Clock skew over all clk sinks, slow | within 0.6 ns | **0.782 ns**: fails (fast 0.279 ns) | 0.493 ns on the clock tree (fast 0.227 ns) |
-| Macro clock lead | 0.2 to 0.4 ns (plan) | **0.186** to 0.327 ns: fails | 0.311 to 0.339 ns on the clock tree |
-| Clock pin slew (typical); capacitance | at most 150 ps; at most 300 fF | **150.87 ps** on one pin; **321.5 fF** on one pin | not measured |
-| Global routing | no overflow | none; 40 nets with detours over 300 um | none; 12 nets with detours over 300 um |
-| Detailed routing, antennas, LVS, DRC, parasitics | clean | clean: sign-off routing, antenna, lvs, drc (the kit's deck, no density), parasitics PASS | route stage stopped unfinished at the session's end, in its third antenna round (first detailed route clean after 21 iterations) |
-| Static IR drop | at most 3% on each rail | 0.729 mV (0.06%) on VDD, 0.595 mV (0.05%) on VSS at 34.153 mW | not measured |
-| Spares | at least 2% of the final database's cell area, clocked, on chains | 2.05% of the final database's cell area (2.41% after scan replacement); 151 flops clocked and on chains | 2.06% of the global route database's (2.42% after scan replacement) |
-| TopMetal2, scan shift, four-state simulation | no signal; every chain flushes; no unknown | PASS, PASS, PASS (own checks) | four-state simulation PASS in CI |
+| Target | Limit | B0, run r31 |
+|---|---|---|
+| Sign-off (`make signoff-b0`) | SIGNOFF PASS | FAIL, 28 passed; antenna failed on `issue_row[26]` (491.02) and `net2200` (227.91) (run r31_signoff_b0) |
+| Power on the workload, typical corner, `func` | at most 40.6 mW (A1 45.647 mW, run r31_signoff_a1) | 37.346 mW (sign-off's power check; clock 10.443, sequential 9.885, combinational 2.294, macro 14.724 mW) |
+| Bench, coverage, mutants | every run passes; 90% lines and branches | 16 of 16 bench items, coverage, mutants PASS (one survivor, the register block's `apb_psel` mutant that `checks/skip_wait_states.sv` catches); gatesim 24 of 24 |
+| Lockstep with A1 | no mismatch | 12 of 12 runs (run r30's `make b0-lockstep`) |
+| Outline, pins | A0's die, core, pins, pin order, layers | 2013.60 x 1443.96 um, A0's core; floorplan check PASS |
+| Cells, utilization at floorplan | at most 62,000; at most 55% in A0's core | 24,508 at synthesis; 54.87% |
+| Setup, slow corner; hold, fast corner | met | +0.323 ns; +0.049 ns (sign-off) |
+| Clock insertion and skew over every clk sink, slow | at most 3.0 ns; within 0.6 ns | 2.565 ns and 0.597 ns (fast 1.152 and 0.277 ns), own check |
+| Macro clock lead | 0.2 to 0.4 ns (plan) | 0.247 to 0.296 ns |
+| Clock pin slew (typical) | at most 150 ps | met (sign-off's clocks check PASS; the two queue head gates' buffers sized by the ECO stage) |
+| Static IR drop | at most 3% on each rail | 0.668 mV (0.056%) on VDD, 0.529 mV (0.044%) on VSS |
+| Spares, scan shift, TopMetal2, four-state simulation, SKIP wait states, reset crossings | own checks | spares 2.41% after scan replacement (2.05% of the final 818,018.6 um2), 151 flops clocked and on chains; scan shift, TopMetal2, four-state, SKIP wait states, reset crossings (228) PASS |
 
 **RTL freeze** is declared at commit bbb6960. Since then two changes were made to `rtl/`: the spare groups
 beside the arbiter, with their reason in the design review (DR-18), and the register block's reset mend
@@ -301,21 +282,33 @@ repository.
   in run a0_make and 2 h 8 min in run release_1_0). The
   electrical step resizes registers and buffers long nets in the west column beside bank 0, where the route
   stage is densest; with the lead step alone it routed in three passes.
-- The ECO stage's clock balance only sizes the buffers behind clock gates; skew is 0.493 ns against 0.6 ns
-  over all sinks on route_lead, with the macros leading on purpose, so the registers themselves spread over
-  0.455 ns. Its macro lead step can only take out whole delay buffers or size the tap: a bank pair with a
-  single delay buffer (0.19 ns) cannot be moved by a smaller step.
+- The ECO stage's clock balance sizes the buffers that drive the latest registers (clock gates' buffers and
+  tree leaves), one size a round, and keeps a round only if the latest register comes earlier; it does not
+  move or split a leaf whose registers lie far apart. B0's skew is 0.597 ns against 0.6 ns after it (run
+  r31), 3 ps inside the limit. Its macro lead step can only take out whole delay buffers or size the tap: a
+  bank pair with a single delay buffer (0.19 ns) cannot be moved by a smaller step.
+- The ECO stage judges clock pin slew at the slow corner (0.2 ns), where sign-off's limit is 150 ps at the
+  typical corner; the ratio of the two corners' slews on clock pins was 1.54 to 1.63 on B0 (run r30).
 - The kit's SRAM abstracts carry antenna gate areas on their pins, so the flow's antenna check covers the
   nets into the macros. A stricter copy of the kit's antenna deck, which gives no credit to a diode that
   joins a net only through a higher metal, marks four nets of A0 at ratios 200.1 to 207.0 against 200,
   within the 220 that may stand (`runs/closure_a0.rst`); it is a one-off run, not part of `make signoff`.
+- The ECO stage's antenna repair ends with diode rounds and a jumper round; on B0 (run r31) two nets stayed
+  over the limit through four diode rounds and took no jumper, so B0 fails sign-off's antenna check. The
+  A1 route step's jumper round and spare-input loading left `axi_error` at 210 against 200 on A1.
+- A1's ECO routes tie nets of spare inputs again without judging their slew; on run r31 eleven spare-gate
+  inputs on such nets broke the slow corner's slew limit (worst 2.946 ns against 2.507 ns, on the
+  sg13g2_tielo net `scan_out[0]_1094`).
 - A1's route leaves nets to the repair step by name: the detailed router left the tie net
   `scan_out[0]_1063` open with no marker (run a1_lead_open), and `A1_REPAIR_NETS` in `eco/a1.mk` names it
   from that sign-off report. Another A0 or another A1 route could leave another net open; only sign-off's
   routing check finds it.
 - A1's global route is still 190 gcell-layers short beside the arbiter's spare groups; nets that it sends
   far around them take their pins' bounding box as guides as well, by thresholds (3 x the half perimeter,
-  1.4 x for nets that a gate drives) chosen from the runs on this A0 (`runs/a1_eco.rst`). Jumper-only
+  1.4 x for nets that a gate drives) chosen from the runs on release 1.0's A0 (`runs/a1_eco.rst`), unless the
+  box overlaps a macro: on run r31 two nets, a queue head bit and a repeated AXI error net, keep their global
+  route's detours alone (1,426 and 1,296 um of guides), since the detailed router otherwise crossed bank 0 on
+  Metal4 through the blockage (`runs/r31.rst`). Jumper-only
   antenna repair inserted no jumper on A1; nets over the antenna limit take free spare inputs, so a net that
   needed more than the fanout limit allows, or a port's net, would stay over it (sign-off's antenna check
   would then fail).
@@ -352,7 +345,8 @@ repository.
   the Liberty views are read: the installed global router gives the clock layers only to nets that drive
   no register clock pin once it knows the registers, and incremental routes take a clock net to the signal
   layers if one of its cells moves or is resized. The route stage locks those cells; the ECO stage's clock
-  balance resizes gate buffers, whose nets it routes again on the signal layers (one in run r30).
+  slew and balance steps resize gate buffers and tree leaves, whose nets it routes again on the signal layers
+  (one in A0's run r30, ten in B0's run r31).
 - The A1 ECO's spare flops depend on A0's synthesis and placement, so the `[frozen]` except list of
   `signoff/mbr_a1.toml` names the ten spare flops that run r30's ECO chose; another A0 needs the list
   again from `build/mbr_a1/reports/a1_edits.txt`, and `make a1-spare-map` again after any new A0 synthesis.
